@@ -27,14 +27,15 @@ export TMPDIR ?= /tmp
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-# script, input database, output database; the log and report take the
-# output's name, and the stage's time and memory close the log.
+# script, input database, output database and optionally more environment;
+# the log and report take the output's name, and the stage's time and memory
+# close the log.
 top_log = $(TOP_BUILD)/logs/$(basename $(notdir $(3))).log
 top_env = PLATFORM_DIR=$(TOP_KIT) BCS_SDC=$(TOP_SDC) BCS_DONT_USE="$(TOP_DONT_USE)" \
           BCS_PANEL_VIEWS=$(PANEL_VIEWS) BCS_PANEL_GDS=$(PANEL_GDS)
 define top_stage
 	mkdir -p $(TOP_BUILD)/logs $(TOP_BUILD)/reports
-	$(top_env) BCS_TEST_FREE=1 BCS_IN=$(2) BCS_OUT=$(3) \
+	$(top_env) $(4) BCS_TEST_FREE=1 BCS_IN=$(2) BCS_OUT=$(3) \
 	BCS_REPORT=$(TOP_BUILD)/reports/$(basename $(notdir $(3))).txt \
 	  /usr/bin/time -f "stage time %e s, peak memory %M kB" \
 	  $(TOP_OPENROAD) $(TOP_SCRIPTS)/$(1).tcl > $(top_log) 2>&1 \
@@ -69,7 +70,8 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(TOP_SCRIPTS)/top_r
 # Vt swaps of the same footprint on extracted parasitics, which need no
 # new routing
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_SCRIPTS)/top_eco.tcl
-	$(call top_stage,top_eco,$<,$@)
+	$(call top_stage,top_eco,$<,$(TOP_BUILD)/5_3_eco_swaps.tcl)
+	$(call top_stage,top_eco,$<,$@,BCS_ECO_SWAPS=$(TOP_BUILD)/5_3_eco_swaps.tcl)
 
 # The clock arrivals at the panels' pins are measured again on the
 # extracted parasitics.

@@ -26,9 +26,18 @@ read_liberty $views/bcs_panel_slow.lib
 # ------------------------------------------------------------------------------
 # Database, constraints and extracted parasitics
 # ------------------------------------------------------------------------------
+# A database written after extraction loses the router's patches from its
+# DEF and GDS, so the swaps are chosen in one session and written to a list,
+# and a second session with BCS_ECO_SWAPS set applies that list to the routed
+# database.
 set ::clock_tree_built 1
 read_db $stage_in
 set block [ord::get_db_block]
+if {[info exists ::env(BCS_ECO_SWAPS)]} {
+  source $::env(BCS_ECO_SWAPS)
+  write_db $stage_out
+  exit
+}
 read_sdc $::env(BCS_SDC)
 set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
@@ -44,12 +53,14 @@ proc arrival {pin clock} {
   return [expr {1e12 * [lindex [dict get [::clock_arrival::at_vertex $vertex rise] $clock] 1]}]
 }
 
+set swaps {}
 proc swap_vt {inst vt} {
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_(L|R|SL)$} $name "_ASAP7_75t_$vt" swapped] || $swapped eq $name} {
     return 0
   }
   $inst swapMaster [[ord::get_db] findMaster $swapped]
+  lappend ::swaps [list [$inst getName] $swapped]
   return 1
 }
 
@@ -151,4 +162,9 @@ foreach panel $panels {
 puts $report "slew drivers swapped $swapped, pins over 300 ps after $after"
 close $report
 
-write_db $stage_out
+set channel [open $stage_out w]
+foreach swap $swaps {
+  lassign $swap name master
+  puts $channel "\[\$block findInst [list $name]\] swapMaster \[\[ord::get_db\] findMaster $master\]"
+}
+close $channel
