@@ -44,6 +44,8 @@ dict for {index inst} $panels {
 # pins east toward the walker and the command registers beside the panels.
 # The library pair sits north of them beside the refresh engine. The spine
 # column between the banks and the panels holds each panel's input registers.
+# The two macros of a pair stand two rows apart, since a pin 0.048 um above a
+# macro's lower edge cannot keep its M4 spacing to a blockage abutting it.
 set spine_column 11.0
 set sram_master  [[ord::get_db] findMaster fakeram_256x64]
 set sram_width   [ord::dbu_to_microns [$sram_master getWidth]]
@@ -51,12 +53,13 @@ set sram_height  [ord::dbu_to_microns [$sram_master getHeight]]
 set sram_x       [expr {$panel_x - $spine_column - $sram_width}]
 set middle       [expr {($core_y0 + $core_y1) / 2.0}]
 set pair_gap     20.0
+set stack_gap    0.54
 
 set sram_y [dict create \
-  u_sched_bank1 [expr {$middle - $sram_height}] \
-  u_sched_bank0 $middle \
+  u_sched_bank1 [expr {$middle - $sram_height - $stack_gap / 2.0}] \
+  u_sched_bank0 [expr {$middle + $stack_gap / 2.0}] \
   u_cal_lib_t1  [expr {$middle + $sram_height + $pair_gap}] \
-  u_cal_lib_t0  [expr {$middle + 2 * $sram_height + $pair_gap}]]
+  u_cal_lib_t0  [expr {$middle + 2 * $sram_height + $pair_gap + $stack_gap}]]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
     continue
