@@ -95,63 +95,6 @@ write_def $final.def
 write_verilog $final.v
 
 # ------------------------------------------------------------------------------
-# Bump sites
-# ------------------------------------------------------------------------------
-# The top is fed at bump sites about 50 um apart on M9, alternating between
-# VDD and VSS. The sites fill the die on the nearest whole numbers of columns
-# and rows. Each bump moves to the nearest M9 strap of its net and feeds it at
-# five points under its 16 um pad. The table is written for the power sources
-# of the sign-off configuration.
-set die    [$block getDieArea]
-set width  [ord::dbu_to_microns [$die dx]]
-set height [ord::dbu_to_microns [$die dy]]
-set columns [expr {max(1, round($width / 50.0))}]
-set rows    [expr {max(1, round($height / 50.0))}]
-set pitch_x [expr {$width / $columns}]
-set pitch_y [expr {$height / $rows}]
-
-foreach name {VDD VSS} {
-  set straps($name) {}
-  foreach swire [[$block findNet $name] getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M9"} {
-        lappend straps($name) [expr {([ord::dbu_to_microns [$box xMin]] + [ord::dbu_to_microns [$box xMax]]) / 2.0}]
-      }
-    }
-  }
-  if {[llength $straps($name)] == 0} {
-    error "top_finish: no M9 straps on $name"
-  }
-  set sources($name) {}
-}
-for {set column 0} {$column < $columns} {incr column} {
-  for {set row 0} {$row < $rows} {incr row} {
-    set name [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
-    set site_x [expr {($column + 0.5) * $pitch_x}]
-    set site_y [expr {($row + 0.5) * $pitch_y}]
-    set x ""
-    foreach strap $straps($name) {
-      if {$x eq "" || abs($strap - $site_x) < abs($x - $site_x)} {
-        set x $strap
-      }
-    }
-    foreach offset {-6 -3 0 3 6} {
-      lappend sources($name) [format {["M9", %.3f, %.3f]} $x [expr {$site_y + $offset}]]
-    }
-  }
-}
-set channel [open ${final}_power.toml w]
-puts $channel "\[power\]"
-foreach name {VDD VSS} {
-  puts $channel "sources.$name = \["
-  puts $channel "  [join $sources($name) ",\n  "],"
-  puts $channel "\]"
-}
-close $channel
-puts [format "final: %d x %d bump sites, %.1f x %.1f um apart, in %s" \
-  $columns $rows $pitch_x $pitch_y ${final}_power.toml]
-
-# ------------------------------------------------------------------------------
 # GDS
 # ------------------------------------------------------------------------------
 # The platform's KLayout technology maps LEF and DEF layers to GDS layers. Its
