@@ -23,6 +23,9 @@ help:
 	@echo "make bench        testbench runs under the sign-off command"
 	@echo "make place-panel  bcs_panel from synthesis through detailed placement"
 	@echo "make place-top    bcs_top from synthesis through detailed placement"
+	@echo "make signoff      both levels from synthesis to GDS, the sign-off command on"
+	@echo "                  each, the own checks and the hand-off views"
+	@echo "make handoff      hand-off views of both levels from the signed-off layouts"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -66,3 +69,102 @@ ci-early-top: synth-top
 # ----------------------------------------------------------------------------
 bench:
 	$(SIGNOFF) run signoff/bcs_top.toml --only design,bench -j $(JOBS) --out build/signoff_bench
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Both levels from synthesis to GDS, the panel first, since the top is built
+# on the routed panel's abstract. Then the sign-off command on each level,
+# the own checks and the hand-off views. Every step runs even when an earlier
+# one fails, and the target fails at the end if any step did; the steps and
+# their results are listed in build/signoff/steps.txt.
+SIGNOFF_BUILD  := build/signoff
+ROUTED_VIEWS   := $(FLOW_BUILD)/bcs_panel/abstract
+SIGNOFF_STEPS  := flow-panel flow-top signoff-run-panel signoff-run-top power-sources \
+                  floorplan-panel floorplan-top scan-flush-panel scan-flush-top four-state \
+                  vt-share-panel vt-share-top clock-slew-panel sta-flat handoff
+
+.PHONY: signoff $(SIGNOFF_STEPS) handoff
+
+signoff:
+	@mkdir -p $(SIGNOFF_BUILD); : > $(SIGNOFF_BUILD)/steps.txt; status=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory OWN_PANEL_SPEF=$(PANEL)/6_final.spef $$step; then result=PASS; else result=FAIL; status=1; fi; \
+	  printf "%-18s %s %6d s\n" $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_BUILD)/steps.txt; \
+	done; \
+	echo "make signoff at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown):"; \
+	cat $(SIGNOFF_BUILD)/steps.txt; exit $$status
+
+flow-panel:
+	$(MAKE) --no-print-directory place-panel
+	$(MAKE) --no-print-directory final-panel abstract-panel
+
+flow-top:
+	$(MAKE) --no-print-directory PANEL_VIEWS=$(ROUTED_VIEWS) place-top
+	$(MAKE) --no-print-directory PANEL_VIEWS=$(ROUTED_VIEWS) final-top
+
+# The top's levels check reads the panel's run in build/signoff/bcs_panel.
+signoff-run-panel:
+	$(SIGNOFF) run signoff/bcs_panel.toml -j $(JOBS) --out $(SIGNOFF_BUILD)/bcs_panel
+
+signoff-run-top:
+	$(SIGNOFF) run signoff/bcs_top.toml -j $(JOBS) --out $(SIGNOFF_BUILD)/bcs_top
+
+# The power sources of the top's configuration must be those that its grid
+# stage wrote from the layout.
+POWER_TABLE ?= $(FLOW_BUILD)/bcs_top/2_5_grid_power.toml
+
+power-sources:
+	@[ -f $(POWER_TABLE) ] || { echo "FAIL power-sources: no $(POWER_TABLE)"; exit 1; }
+	@mkdir -p $(SIGNOFF_BUILD)
+	@if diff <(grep -v "^#" signoff/bcs_top.power.toml) <(grep -v "^#" $(POWER_TABLE)) > $(SIGNOFF_BUILD)/power_sources.diff; then \
+	  echo "PASS power-sources: signoff/bcs_top.power.toml matches $(POWER_TABLE)"; \
+	else \
+	  echo "FAIL power-sources: signoff/bcs_top.power.toml differs from $(POWER_TABLE) in $$(grep -c '^[<>]' $(SIGNOFF_BUILD)/power_sources.diff) lines"; exit 1; \
+	fi
+
+# Outline, utilization, macros, channels and layers of each placed level
+floorplan-panel:
+	$(call CHECK_FLOORPLAN,bcs_panel,$(PANEL)/3_3_place.odb)
+
+floorplan-top:
+	$(call CHECK_FLOORPLAN,bcs_top,$(TOP)/3_3_place.odb)
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Each level's GDS, LEF, netlist, constraints, and Liberty and SPEF for each
+# corner, with the kit set-up script and the bench's latency figures. The
+# Liberty views are written one corner a session; the SPEF files are those
+# that sign-off extracted.
+HANDOFF        := build/handoff
+
+handoff:
+	rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/bcs_panel $(HANDOFF)/bcs_top
+	cp $(PANEL)/6_final.gds $(PANEL)/6_final.v $(HANDOFF)/bcs_panel/
+	cp $(ROUTED_VIEWS)/bcs_panel.lef $(ROUTED_VIEWS)/bcs_panel_*.lib $(HANDOFF)/bcs_panel/
+	cp constraints/bcs_panel_*.sdc $(HANDOFF)/bcs_panel/
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v constraints/bcs_top_*.sdc $(HANDOFF)/bcs_top/
+	for level in bcs_panel bcs_top; do \
+	  for corner in SS TT FF; do \
+	    cp $(SIGNOFF_BUILD)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/6_final_$$corner.spef || exit 1; \
+	  done; \
+	  mv $(HANDOFF)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
+	  mv $(HANDOFF)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
+	done
+	for index in 1 2 3; do \
+	  corner=$$(echo slow typical fast | cut -d" " -f$$index); spef=$$(echo SS TT FF | cut -d" " -f$$index); \
+	  PLATFORM_DIR=$(KIT) BCS_CORNER=$$corner BCS_IN=$(TOP)/6_final.odb BCS_OUT=$(HANDOFF)/bcs_top \
+	  BCS_SDC=constraints/bcs_top_func.sdc BCS_SPEF=$(SIGNOFF_BUILD)/bcs_top/parasitics/$$spef.spef \
+	  BCS_PANEL_VIEWS=$(ROUTED_VIEWS) \
+	    openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/handoff_views.tcl \
+	    > $(HANDOFF)/bcs_top/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/bcs_top/views_$$corner.log; exit 1; }; \
+	done
+	cp scripts/kit_setup.sh $(HANDOFF)/
+	python3 -c 'import json,sys; r=json.load(open(sys.argv[1])); f=r.get("figures",{}); \
+	  names=[n for n in sorted(f) if n.startswith("bench_")]; \
+	  names or sys.exit("no bench figures in "+sys.argv[1]); \
+	  [print(n, f[n]) for n in names]' $(SIGNOFF_BUILD)/bcs_top/report.json > $(HANDOFF)/latency.txt
+	cat $(HANDOFF)/latency.txt
+	ls -l $(HANDOFF)/*

@@ -8,7 +8,7 @@ BACKEND_KIT      := $(BACKEND_ROOT)/build/kit/asap7
 BACKEND_SCRIPTS  := $(BACKEND_ROOT)/flow/scripts
 BACKEND_SDC      := $(BACKEND_ROOT)/constraints/bcs_panel_func.sdc
 BACKEND_CORES    ?= 8
-BACKEND_SIGNOFF  := $(BACKEND_ROOT)/build/signoff/bcs_panel_full
+BACKEND_SIGNOFF  := $(BACKEND_ROOT)/build/signoff/bcs_panel
 
 # Synthesis never picks scan flops, but the stages may size them.
 BACKEND_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*

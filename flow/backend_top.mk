@@ -8,7 +8,7 @@ TOP_KIT       := $(TOP_ROOT)/build/kit/asap7
 TOP_SCRIPTS   := $(TOP_ROOT)/flow/scripts
 TOP_SDC       := $(TOP_ROOT)/constraints/bcs_top_func.sdc
 TOP_CORES     ?= 8
-TOP_SIGNOFF   := $(TOP_ROOT)/build/signoff/bcs_top_full
+TOP_SIGNOFF   := $(TOP_ROOT)/build/signoff/bcs_top
 
 # Views of the routed panel; the placed panel's views serve until it lands.
 PANEL_BUILD   := $(TOP_ROOT)/build/flow/bcs_panel

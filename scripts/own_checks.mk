@@ -107,8 +107,8 @@ clock-slew-panel:
 # The final netlists and per-corner parasitics that signoff writes for each
 # level. sta-flat-dry runs the same script on placed databases with
 # placement estimates.
-OWN_SIGNOFF_PANEL ?= $(OWN_ROOT)/build/signoff/bcs_panel_full
-OWN_SIGNOFF_TOP   ?= $(OWN_ROOT)/build/signoff/bcs_top_full
+OWN_SIGNOFF_PANEL ?= $(OWN_ROOT)/build/signoff/bcs_panel
+OWN_SIGNOFF_TOP   ?= $(OWN_ROOT)/build/signoff/bcs_top
 OWN_FLAT_CORNERS  ?= slow fast
 OWN_PANEL_VIEWS   ?= $(OWN_PANEL)/abstract_placed
 

@@ -149,4 +149,13 @@ PLATFORM_DIR="$KIT" BCS_MODE=func BCS_CORNER=slow BCS_SDC="$ROOT/constraints/bcs
   sta -no_init -no_splash -exit "$SCRIPTS/sta_flat.tcl" > "$log" 2>&1
 expect_failure sta_flat_paths $? "$log" "^ERROR sta-flat: [0-9]+ names of .*bcs_top.spef under u_panel0 are not in the netlist"
 
+# ------------------------------------------------------------------------------
+# Power sources
+# ------------------------------------------------------------------------------
+# The first VDD point moved to x = 1 um
+log="$WORK/power_sources.log"
+sed '0,/\["M9", [0-9.]*, /s//["M9", 1.000, /' "$ROOT/signoff/bcs_top.power.toml" > "$WORK/power_moved.toml"
+make -C "$ROOT" --no-print-directory power-sources POWER_TABLE="$WORK/power_moved.toml" > "$log" 2>&1
+expect_failure power_sources $? "$log" "^FAIL power-sources: signoff/bcs_top.power.toml differs from .* in 2 lines"
+
 exit $status

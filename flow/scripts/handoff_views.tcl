@@ -1,0 +1,52 @@
+# ==============================================================================
+# handoff_views.tcl : one corner's Liberty view and the LEF of a level
+# ==============================================================================
+
+set kit    $::env(PLATFORM_DIR)
+set corner $::env(BCS_CORNER)
+set folder $::env(BCS_OUT)
+source $kit/liberty_suppressions.tcl
+file mkdir $folder
+
+# ------------------------------------------------------------------------------
+# One corner
+# ------------------------------------------------------------------------------
+# With several corners loaded, the view would get the slow clock to output
+# delay at every corner.
+set suffix   [dict get {slow SS typical TT fast FF} $corner]
+set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
+foreach vt {LVT RVT SLVT} {
+  dict for {group release} $releases {
+    read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_${release}.lib*]
+  }
+}
+foreach macro {fakeram_256x64 fakeram7_64x256} {
+  read_liberty $kit/lib/NLDM/$macro.lib
+}
+if {[info exists ::env(BCS_PANEL_VIEWS)]} {
+  read_liberty $::env(BCS_PANEL_VIEWS)/bcs_panel_$corner.lib
+}
+
+# ------------------------------------------------------------------------------
+# Design, constraints and parasitics
+# ------------------------------------------------------------------------------
+# Port drivers are taken off, because the model would count their delay into
+# every arc.
+read_db $::env(BCS_IN)
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set ::env(BCS_TIMING_VIEW) 1
+read_sdc $::env(BCS_SDC)
+set_drive 0 [all_inputs]
+read_spef $::env(BCS_SPEF)
+set_propagated_clock [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+set name [$block getName]
+write_timing_model -library_name ${name}_$corner -cell_name $name $folder/${name}_$corner.lib
+if {$corner eq "typical"} {
+  write_abstract_lef -bloat_occupied_layers $folder/$name.lef
+}
+puts "handoff: $name $corner view in $folder"
