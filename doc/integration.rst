@@ -153,13 +153,15 @@ delay.
 The block has one supply, VDD and VSS. Its signal routing uses M1 to M7,
 and M8 and M9 carry its power grid only, so the block occupies every layer
 over its area and chip signals must route around it. The chip feeds the
-block's power on M9, at bump sites about 50 um apart (estimate). The static
-IR-drop limit of 2% of the supply is shared between the block's levels
-(0.5% in each panel and 1.5% in the top) and counts from those feed points,
-so any drop up to them belongs to the chip's own budget. The grid is sized
-for about 94 mW at the typical corner (estimate), of which the 24 macros at
-full activity take 80 mW. The measured power and
-IR drop are recorded under ``runs/`` and in the README.
+block's power on M9, at bump sites about 50 um apart for each rail, with the
+VSS sites offset from the VDD sites by half a pitch in both directions. The
+static IR-drop limit of 2% of the supply is shared between the block's
+levels (0.5% in each panel and 1.5% in the top) and counts from those feed
+points, so any drop up to them belongs to the chip's own budget. The grid is
+sized for the 171 mW that the sign-off command's power analysis gives the
+top's workload at the typical corner, of which the four panels take about
+141 mW. The measured power and IR drop are recorded under ``runs/`` and in
+the README.
 
 8 Scan
 ======

@@ -554,13 +554,24 @@ following table. Macro power is taken at full activity.
 The panel's grid has M1 and M2 rails on every row, vertical M5 straps and
 horizontal M6 straps at a pitch of 5.4 um. The M5 pitch puts at least three
 straps across every 256x64 (16.72 um wide), where they connect to the
-macro's M4 power rails. The panel's power pins are on M6. The top has its
-own M1, M2, M5 and M6 grid in the west strip, vertical M7 straps that land
-on the panels' M6 pins, and horizontal M8 and vertical M9 straps, which
-carry power only. The top is fed at bump sites about 50 um apart on M9,
-about 50 sites shared between VDD and VSS, or about 5 mA per VDD site
-(estimate). The estimated drops are about 0.2% in the panel and about 1.05%
-in the top (finding R11 of the BCS Design Review).
+macro's M4 power rails. The panel's power pins are on M6.
+
+The top has its own M1, M2, M5 and M6 grid in the west strip, vertical M7
+straps (0.544 um wide, 10.8 um pitch) that land on the panels' M6 pins, and
+horizontal M8 and vertical M9 straps (2.0 um wide, 10.8 um pitch), which
+carry power only. Its M5 straps stand 2.7 um apart, because the M1 and M2
+rails together read about 28 ohm/um and a cell at the end of a row beside a
+macro's keep-out would otherwise lie 5 um from the nearest via stack. Each
+rail is fed at its own bump sites about 50 um apart on M9, in 5 columns and
+9 rows, with the VSS sites offset from the VDD sites by half a pitch in both
+directions. Each site feeds the M9 straps of its net under a 16 um pad.
+
+The sign-off command's power analysis of the top's workload gives each panel
+about 35 mW, more than the estimate above, so the top carries about 171 mW.
+The panels draw about four fifths of it through M7 to M9, which sets the
+density of the M8 and M9 straps. The estimated drops before layout were about
+0.2% in the panel and about 1.05% in the top (finding R11 of the BCS Design
+Review). The measured drops are recorded under ``runs/``.
 
 10 Routing Layers
 =================
