@@ -2554,8 +2554,19 @@ module bcs_top_tb;
       while (tu_symbol != 0)
         tu_step(10'd0);
 
-      // host writes to the active bank around the walker's read
+      // host writes to the active bank around the walker's read, in each
+      // bank, then back to the first
       write_bank_collisions(beams[0][4]);
+      for (int i = 0; i < 2; i++) begin
+        bit bank;
+        bank = model.active_bank;
+        write32(A_CTRL, RUN | SWAP_REQ);
+        do
+          tu_slot_run(10'd0);
+        while (model.active_bank == bank);
+        if (i == 0)
+          write_bank_collisions(beams[0][3]);
+      end
 
       // chip address bytes rewritten in mid-frame, and the latch offset
       // lowered below the lane count before the latch
@@ -2715,14 +2726,21 @@ module bcs_top_tb;
     endtask
 
     // The high half of a schedule word is sent near a strobe, at offsets that
-    // bracket the walker's read; the word is used later in the same slot.
+    // bracket the walker's read; the word is used later in the same slot. The
+    // entry read at the strobe sweeps panel 0 and the target's old entry does
+    // not, so a read that returned the target's word would drop a frame.
     task automatic write_bank_collisions(int beam);
-      for (int d = -6; d <= 5; d++) begin
+      for (int d = -12; d <= 5; d++) begin
+        int          first;
         int          target;
         logic [63:0] value;
         wait_frames_done();
-        target = 14 * model.slot_next() + 9;
+        first  = 14 * model.slot_next();
+        target = first + 9;
         value  = entry4(16'h0, 16'h0, 16'h0, entry_field(1, beam, rand_range(0, 3)));
+        write64(a_sched(model.active_bank, first),
+                entry4(16'h0, 16'h0, 16'h0, entry_field(1, beam, rand_range(0, 3))));
+        write64(a_sched(model.active_bank, target), 64'h0);
         write32(a_sched(model.active_bank, target), value[31:0]);
         tu_resume(40);
         if ((tu_next + d) % 2 != 0)
@@ -3272,7 +3290,7 @@ module bcs_top_tb;
   end
 
   // watchdog
-  localparam longint WATCHDOG_EDGES = 400000;
+  localparam longint WATCHDOG_EDGES = 600000;
 
   initial begin
     wait (period > 0.0);
