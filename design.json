@@ -69,6 +69,7 @@
       "+test=registers",
       "+test=schedule",
       "+test=lanephase",
+      "+test=collisions",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
       "+test=resets +seed=3"

@@ -625,6 +625,8 @@ module bcs_top_tb;
   int          spare_beam;
   int          beam_main     [PANELS];
   bit          spare_unknown [32];
+  int          clears_kept;
+  int          clears_applied;
 
   // Procedures live in a class so that every one is compiled once rather
   // than inlined at each call.
@@ -2761,6 +2763,188 @@ module bcs_top_tb;
     endtask
 
     // --------------------------------------------------------------------------
+    // Host writes and refresh rows that meet a sweep
+    // --------------------------------------------------------------------------
+    task automatic test_collisions();
+      int beam [PANELS];
+
+      setup_panels(250);
+      write32(A_CAL_T0, 32'd300);
+      write32(A_CAL_SLOPE, 32'd900);
+      load_library(MIXED);
+      for (int p = 0; p < PANELS; p++) begin
+        beam[p] = rand_range(0, 31);
+        load_beam(p, beam[p], MIXED);
+      end
+      load_set(0, MIXED);
+      for (int a = 0; a < 14; a++)
+        write64(a_sched(0, a), {entry_field(1, beam[3], 0), entry_field(1, beam[2], 1),
+                                entry_field(1, beam[1], 2), entry_field(1, beam[0], 3)});
+      write32(A_CTRL, RUN);
+      tu_begin();
+      tu_step(10'd0);
+      wait_until(last_strobe + 60);
+      clear_slot_error();
+
+      // maximum registers cleared across the update of a sweep
+      clears_kept    = 0;
+      clears_applied = 0;
+      for (int offset = -16; offset <= 64; offset++)
+        clear_across_sweep(0, (offset + 16) % PANELS, offset);
+      for (int offset = -16; offset <= 64; offset++)
+        clear_across_sweep(1, (offset + 16) % PANELS, offset);
+      $display("maximum register clears across a sweep: %0d kept the new value, %0d cleared it",
+               clears_kept, clears_applied);
+
+      // codebook words of every panel and bank pair across the row reads
+      for (int pair = 0; pair < 2; pair++)
+        for (int offset = -14; offset <= 33; offset++) begin
+          int group;
+          group = (offset + 14) / 4;
+          codebook_word_across_sweep((group + offset + 14) % PANELS, beam, pair, offset);
+        end
+      tu_step(10'd0);
+      wait_frames_done();
+
+      // refresh rows behind the row reads of a sweep, in both cycle parities
+      refresh_across_sweeps(beam);
+
+      wait_frames_done();
+      check_all_registers();
+    endtask
+
+    // A write to LAT_MAX or SWEEP_MAX of a sweeping panel at a given offset
+    // from the strobe. Where the clear meets the update of the sweep the
+    // order is left open, so the register then holds 0 or the new value. A
+    // write answered before the strobe must leave the new value, and one
+    // taken after the registers of the sweep are read elsewhere (edge 60)
+    // must leave 0.
+    task automatic clear_across_sweep(bit sweep_register, int p, int offset);
+      logic [15:0] addr;
+      logic [7:0]  updated;
+      logic [31:0] data;
+      logic [1:0]  resp;
+      bit          done;
+      longint      t;
+      string       name;
+
+      addr    = sweep_register ? a_sweep_max(p) : a_lat_max(p);
+      updated = sweep_register ? 8'(SWEEP_CYCLES) : 8'(LATENCY);
+      name    = $sformatf("%s%0d", sweep_register ? "SWEEP_MAX" : "LAT_MAX", p);
+
+      wait_frames_done();
+      tu_resume(40);
+      if ((tu_next + offset) % 2 != 0)
+        tu_next++;
+      t = tu_next;
+      fork
+        tu_step(10'd0);
+        begin
+          wait_until(t + offset);
+          axi_write_raw(addr, rand32(), 4'hF, resp, done);
+        end
+      join
+      wait_frames_done();
+      if (!done || resp !== OKAY)
+        fail($sformatf("%s write at edge %0d of the strobe: done %0d response %s", name, offset,
+                       done, resp_name(resp)));
+
+      axi_read_raw(addr, data, resp, done);
+      if (verbose)
+        $display("edge %0d: %s write taken at edge %0d and answered at edge %0d of the strobe, then 0x%08h",
+                 edge_now(), name, last_aw_edge - t, last_b_edge - t, data);
+      if (!done || resp !== OKAY)
+        fail($sformatf("%s read: done %0d response %s", name, done, resp_name(resp)));
+      else if (last_b_edge <= t && data !== 32'(updated))
+        fail($sformatf("%s 0x%08h after a write answered before the strobe, expected %0d", name,
+                       data, updated));
+      else if (last_aw_edge >= t + 60 && data !== 32'h0)
+        fail($sformatf("%s 0x%08h after a write taken at edge %0d of the strobe, expected 0", name,
+                       data, last_aw_edge - t));
+      else if (data !== 32'(updated) && data !== 32'h0)
+        fail($sformatf("%s 0x%08h after a write at edge %0d of the strobe, expected 0 or %0d", name,
+                       data, offset, updated));
+
+      if (data === 32'h0)
+        clears_applied++;
+      else
+        clears_kept++;
+      if (sweep_register)
+        model.sweep_max[p] = data[7:0];
+      else
+        model.lat_max[p] = data[7:0];
+    endtask
+
+    // The high half of a codebook word of the swept beam, on one panel and
+    // one bank pair (weight rows of one parity), at an offset from the strobe.
+    // The frame of that sweep may carry either value of the word, and every
+    // later frame must carry the new one.
+    task automatic codebook_word_across_sweep(int p, int beam [PANELS], int pair, int offset);
+      int          word;
+      logic [63:0] value;
+      word  = 32 * beam[p] + 4 * rand_range(0, 7) + 2 * pair + rand_range(0, 1);
+      value = codebook_word(FULL);
+      wait_frames_done();
+      write32(a_codebook(p, word), value[31:0]);
+      tu_resume(40);
+      if ((tu_next + offset) % 2 != 0)
+        tu_next++;
+      alt_armed = 1;
+      alt_panel = p;
+      alt_word  = word;
+      alt_value = value;
+      fork
+        tu_step(10'd0);
+        begin
+          wait_until(tu_next + offset);
+          write32(a_codebook(p, word) + 16'd4, value[63:32]);
+        end
+      join
+      alt_armed = 0;
+      if (verbose)
+        $display("edge %0d: panel %0d codebook word %0d taken at edge %0d and answered at edge %0d of the strobe",
+                 edge_now(), p, word, last_aw_edge - last_strobe, last_b_edge - last_strobe);
+    endtask
+
+    // Panel p sweeps at symbol 2 + p, while the pass sends the pairs of that
+    // panel, so its refresh rows complete beside the sweep's row reads. The
+    // symbols after symbol 0 come one cycle later in every other slot. Each
+    // slot swaps to the set of the pass before, so its sweeps read back the
+    // rows that the pass wrote.
+    task automatic refresh_across_sweeps(int beam [PANELS]);
+      longint t;
+      for (int a = 0; a < 14; a++) begin
+        logic [63:0] entry;
+        entry = '0;
+        if (a >= 2 && a <= 5)
+          entry[16 * (a - 2) +: 16] = entry_field(1, beam[a - 2], small_backoff());
+        write64(a_sched(0, a), entry);
+      end
+      write32(A_CTRL, RUN | CAL_EN);
+      wait_frames_done();
+      tu_resume(20);
+      while (tu_symbol != 0)
+        tu_step(10'd0);
+
+      t = tu_next;
+      for (int slot = 0; slot < 4; slot++) begin
+        strobe_at(t, 1, 10'(rand_range(250, 450)));
+        if (slot == 0) begin
+          wait_until(t + 40);
+          clear_slot_error();
+        end
+        for (int s = 1; s < 14; s++)
+          strobe_at(t + 64 * s + slot % 2, 0, 10'd0);
+        wait_until(t + 64 * 13 + 60);
+        check_read(A_STATUS);
+        t += 1100;
+      end
+      write32(A_CTRL, RUN);
+      tu_symbol = 0;
+      tu_next   = t;
+    endtask
+
+    // --------------------------------------------------------------------------
     // Core reset at each lane divider phase, in the middle of a frame
     // --------------------------------------------------------------------------
     task automatic test_lanephase();
@@ -3271,6 +3455,7 @@ module bcs_top_tb;
       "registers":   tests.test_registers();
       "schedule":    tests.test_schedule();
       "lanephase":   tests.test_lanephase();
+      "collisions":  tests.test_collisions();
       "resets":      tests.test_resets();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
