@@ -3369,6 +3369,27 @@ module bcs_top_tb;
       tu_begin();
       tu_slot_run(10'd0);
       wait_frames_done();
+
+      // every register written just before rst_n
+      write_before_reset(A_CTRL, RUN | SWAP_REQ | CAL_EN);
+      write_before_reset(A_SCHED_LEN, {19'b0, 5'(rand_range(2, 18)), 3'b000, 5'(rand_range(2, 18))});
+      write_before_reset(A_CAL_T0, 32'(rand_range(1, 1023)));
+      write_before_reset(A_CAL_SLOPE, 32'(rand_range(1, 131071)));
+      for (int p = 0; p < PANELS; p++) begin
+        for (int r = 0; r < 16'h10; r += 4)
+          write_before_reset(a_panel(p, r), rand32());
+        write_before_reset(a_panel(p, 16'h10), 32'(rand_range(241, 1023)));
+      end
+    endtask
+
+    // the write is the last access before rst_n, and every register must
+    // read its reset value after it
+    task automatic write_before_reset(logic [15:0] addr, logic [31:0] data);
+      write32(addr, data);
+      core_reset_pulse(4);
+      wait_core_ready();
+      tu_symbol = 0;
+      check_all_registers();
     endtask
 
   endclass
