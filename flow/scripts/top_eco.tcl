@@ -80,8 +80,9 @@ set panels [lsort -command {apply {{a b} {
 # The routed trees keep their shape but not their match: the router took one
 # half of a tree partly on M3 and the other on M5 and M7, and the panels of
 # one half read 16 to 20 ps apart. In the half whose lane or clk branch runs
-# early, the nodes of that branch are swapped to RVT, one at a time from the
-# top, until the half's mean difference at SS is within 5 ps.
+# early, the three nodes of that branch can take their RVT cells. Every
+# combination is timed at SS and the one with the smallest mean difference
+# is kept, since one node alone can carry the half past the match.
 proc half_gap {half} {
   set gaps {}
   foreach panel $half {
@@ -89,6 +90,10 @@ proc half_gap {half} {
     lappend gaps [expr {[arrival $name/clk_lane clk_lane] - [arrival $name/clk clk]}]
   }
   return [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
+}
+
+proc set_master {inst master} {
+  $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
 set middle [expr {[llength $panels] / 2}]
@@ -99,17 +104,49 @@ foreach side {n s} half [list [lrange $panels 0 [expr {$middle - 1}]] [lrange $p
     continue
   }
   set tree [expr {$gap < 0 ? "clk_lane_tree" : "clk_panel_tree"}]
+  set nodes {}
   foreach node [list ${tree}_$side ${tree}_${side}_n ${tree}_${side}_s] {
     set inst [$block findInst $node]
-    if {$inst eq "NULL" || ![swap_vt $inst R]} {
+    if {$inst eq "NULL"} {
       continue
     }
-    set gap [half_gap $half]
-    puts [format "eco: %s to RVT, clk_lane %.1f ps after clk" $node $gap]
-    if {abs($gap) <= 5.0} {
-      break
+    set master [[$inst getMaster] getName]
+    if {[regsub {_ASAP7_75t_(L|SL)$} $master _ASAP7_75t_R slower]} {
+      lappend nodes [list $inst $master $slower]
     }
   }
+
+  set best_gap  $gap
+  set best_mask 0
+  for {set mask 1} {$mask < (1 << [llength $nodes])} {incr mask} {
+    set names {}
+    for {set index 0} {$index < [llength $nodes]} {incr index} {
+      lassign [lindex $nodes $index] inst master slower
+      if {$mask & (1 << $index)} {
+        set_master $inst $slower
+        lappend names [$inst getName]
+      } else {
+        set_master $inst $master
+      }
+    }
+    set trial [half_gap $half]
+    puts [format "eco: %s to RVT, clk_lane %.1f ps after clk" [join $names ", "] $trial]
+    if {abs($trial) < abs($best_gap)} {
+      set best_gap  $trial
+      set best_mask $mask
+    }
+  }
+
+  for {set index 0} {$index < [llength $nodes]} {incr index} {
+    lassign [lindex $nodes $index] inst master slower
+    if {$best_mask & (1 << $index)} {
+      set_master $inst $slower
+      lappend swaps [list [$inst getName] $slower]
+    } else {
+      set_master $inst $master
+    }
+  }
+  puts [format "eco: half %s kept at clk_lane %.1f ps after clk" $side [half_gap $half]]
 }
 
 # ------------------------------------------------------------------------------
