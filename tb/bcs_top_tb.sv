@@ -1495,6 +1495,15 @@ module bcs_top_tb;
       write32(a_calstore(3, 25) + 16'd4, cal_field(FULL));
       load_row(3, 6, MIXED);
 
+      // a codebook word inside a row, then a word out of order and the one
+      // after it, both refused
+      write64(a_calstore(0, 36), {cal_field(MIXED), cal_field(MIXED)});
+      write64(a_codebook(1, 32 * beam_b[1] + 5), codebook_word(MIXED));
+      for (int j = 1; j < 4; j++)
+        write64(a_calstore(0, 36 + j), {cal_field(MIXED), cal_field(MIXED)});
+      write64(a_calstore(1, 46), {cal_field(FULL), cal_field(FULL)});
+      write64(a_calstore(1, 47), {cal_field(FULL), cal_field(FULL)});
+
       // bank 0: four sweeping symbols with different backoffs
       write64(a_sched(0, 0), {entry_field(1, beam_a[3], 0), entry_field(1, beam_a[2], 0),
                               entry_field(1, beam_a[1], 0), entry_field(1, beam_a[0], 0)});
