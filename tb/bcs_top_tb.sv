@@ -2818,6 +2818,12 @@ module bcs_top_tb;
       // refresh rows behind the row reads of a sweep, in both cycle parities
       refresh_across_sweeps(beam);
 
+      // CAL_BUSY read across the end of a pass
+      wait_frames_done();
+      for (int offset = PASS_START + PASS_PAIRS - 24; offset <= PASS_START + PASS_PAIRS + 40; offset++)
+        busy_at_pass_end(offset);
+      write32(A_CTRL, RUN);
+
       wait_frames_done();
       check_all_registers();
     endtask
@@ -2951,6 +2957,35 @@ module bcs_top_tb;
       write32(A_CTRL, RUN);
       tu_symbol = 0;
       tu_next   = t;
+    endtask
+
+    // STATUS read at an offset from a tu_slot strobe that starts a pass. The
+    // last pair is sent no earlier than in the pass's last read cycle, so a
+    // read answered within 16 cycles of that cycle must show CAL_BUSY.
+    task automatic busy_at_pass_end(int offset);
+      logic [31:0] data;
+      logic [1:0]  resp;
+      bit          done;
+      longint      t;
+      write32(A_CTRL, CAL_EN);
+      t = edge_now() + 20;
+      if (t < last_strobe + 64)
+        t = last_strobe + 64;
+      if ((t + offset) % 2 != 0)
+        t++;
+      strobe_at(t, 1, 10'(rand_range(0, 1023)));
+      wait_until(t + offset);
+      axi_read_raw(A_STATUS, data, resp, done);
+      if (verbose)
+        $display("edge %0d: STATUS 0x%08h answered at edge %0d of the tu_slot strobe", edge_now(), data,
+                 edge_now() - t);
+      if (!done || resp !== OKAY)
+        fail($sformatf("STATUS read at the end of a pass: done %0d response %s", done, resp_name(resp)));
+      else if (edge_now() <= t + PASS_START + PASS_PAIRS - 1 + 16 && !data[5])
+        fail($sformatf("CAL_BUSY 0 at edge %0d of a tu_slot strobe, before 16 cycles after the pass's last read",
+                       edge_now() - t));
+      wait_until(t + PASS_START + PASS_PAIRS + 64);
+      check_read(A_STATUS);
     endtask
 
     // --------------------------------------------------------------------------
