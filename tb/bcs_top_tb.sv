@@ -3134,6 +3134,11 @@ module bcs_top_tb;
       cycles(4);
       test_mode = 1'b0;
       scan_en   = 1'b0;
+
+      // Register state is undefined in test mode, so the resets' bounds on
+      // the AXI outputs count from the return to functional mode.
+      axi_fall  = edge_now();
+      core_fall = edge_now();
       cycles(8);
       core_reset_release();
       axi_reset_release();
