@@ -54,10 +54,15 @@ lib    = { slow = "$panel_views/bcs_panel_slow.lib", typical = "$panel_views/bcs
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
+hold   = { scan_en = 0, test_mode = 0, "u_panel0/scan_in*" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flops are swapped in and stitched into chains after floorplan, so the functional netlist is compared with both enables low"
+reason = "scan flops are swapped in and stitched into chains after floorplan, so the functional netlist is compared with both enables low; each chain runs through the top's own flops before panel 0, whose scan inputs are rewired and are read only while scan_en is high"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_0"]
+reason = "lockup latch of scan chain 0, where the chain passes from the s_axi_aclk flops to the clk flops; it is clocked by s_axi_aclk, transparent while that clock is low, and lies on the scan path only"
 
 # ----------------------------------------------------------------------------
 # Crossings
