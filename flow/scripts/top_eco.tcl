@@ -28,13 +28,15 @@ read_liberty $views/bcs_panel_slow.lib
 # ------------------------------------------------------------------------------
 # A database written after extraction loses the router's patches from its
 # DEF and GDS, so the swaps are chosen in one session and written to a list,
-# and a second session with BCS_ECO_SWAPS set applies that list to the routed
-# database.
+# and a last session with BCS_ECO_SWAPS set applies that list, and the hold
+# swaps chosen at FF, to the routed database.
 set ::clock_tree_built 1
 read_db $stage_in
 set block [ord::get_db_block]
 if {[info exists ::env(BCS_ECO_SWAPS)]} {
-  source $::env(BCS_ECO_SWAPS)
+  foreach list $::env(BCS_ECO_SWAPS) {
+    source $list
+  }
   write_db $stage_out
   exit
 }
