@@ -69,10 +69,11 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(TOP_SCRIPTS)/top_r
 # Also 6_final.def, .v, .gds and .spef
 # Vt swaps of the same footprint on extracted parasitics, which need no
 # new routing: clock match and slew at SS, then hold at FF
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/top_eco_hold.tcl
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/eco_hold.tcl
 	$(call top_stage,top_eco,$<,$(TOP_BUILD)/5_3_eco_swaps.tcl)
-	$(call top_stage,top_eco_hold,$<,$(TOP_BUILD)/5_3_eco_hold.tcl,BCS_ECO_SWAPS=$(TOP_BUILD)/5_3_eco_swaps.tcl)
-	$(call top_stage,top_eco,$<,$@,BCS_ECO_SWAPS="$(TOP_BUILD)/5_3_eco_swaps.tcl $(TOP_BUILD)/5_3_eco_hold.tcl")
+	$(call top_stage,eco_hold,$<,$(TOP_BUILD)/5_3_eco_hold.tcl,BCS_ECO_SWAPS=$(TOP_BUILD)/5_3_eco_swaps.tcl \
+	  BCS_SPEF=$(TOP_BUILD)/reports/5_3_eco.spef BCS_FUNCTIONAL=1)
+	$(call top_stage,eco_hold,$<,$@,BCS_ECO_APPLY="$(TOP_BUILD)/5_3_eco_swaps.tcl $(TOP_BUILD)/5_3_eco_hold.tcl")
 
 # The clock arrivals at the panels' pins are measured again on the
 # extracted parasitics.

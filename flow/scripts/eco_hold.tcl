@@ -1,13 +1,27 @@
 # ==============================================================================
-# top_eco_hold.tcl : Vt swaps for hold on the routed top at FF
+# eco_hold.tcl : Vt swaps for hold on a routed level at FF
 # ==============================================================================
 
 set kit $::env(PLATFORM_DIR)
 source $kit/liberty_suppressions.tcl
 set stage_in  $::env(BCS_IN)
 set stage_out $::env(BCS_OUT)
-set views     $::env(BCS_PANEL_VIEWS)
-set reports   [file dirname $::env(BCS_REPORT)]
+
+# ------------------------------------------------------------------------------
+# Swap lists applied
+# ------------------------------------------------------------------------------
+# A database written after extraction loses the router's patches from its
+# DEF and GDS, so the swaps are chosen in sessions of their own and applied
+# to the routed database in this one.
+if {[info exists ::env(BCS_ECO_APPLY)]} {
+  read_db $stage_in
+  set block [ord::get_db_block]
+  foreach list $::env(BCS_ECO_APPLY) {
+    source $list
+  }
+  write_db $stage_out
+  exit
+}
 
 # ------------------------------------------------------------------------------
 # Libraries of one corner
@@ -18,26 +32,32 @@ foreach vt {LVT RVT SLVT} {
     read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_${release}.lib*]
   }
 }
-read_liberty $kit/lib/NLDM/fakeram_256x64.lib
-read_liberty $views/bcs_panel_fast.lib
+foreach macro {fakeram_256x64 fakeram7_64x256} {
+  read_liberty $kit/lib/NLDM/$macro.lib
+}
+if {[info exists ::env(BCS_PANEL_VIEWS)]} {
+  read_liberty $::env(BCS_PANEL_VIEWS)/bcs_panel_fast.lib
+}
 
 # ------------------------------------------------------------------------------
-# Database, SS swaps, constraints and parasitics
+# Database, earlier swaps, constraints and parasitics
 # ------------------------------------------------------------------------------
-# The wires are those of the SS session's extraction, since a swap of the
-# same footprint moves none.
+# The wires are those of the last extraction, since a swap of the same
+# footprint moves none. Sign-off holds scan_en constant in both modes, so
+# its own paths are not repaired here.
 set ::clock_tree_built 1
 read_db $stage_in
 set block [ord::get_db_block]
-source $::env(BCS_ECO_SWAPS)
+foreach list [expr {[info exists ::env(BCS_ECO_SWAPS)] ? $::env(BCS_ECO_SWAPS) : ""}] {
+  source $list
+}
 read_sdc $::env(BCS_SDC)
-set_case_analysis 0 [get_ports test_mode]
+if {[info exists ::env(BCS_FUNCTIONAL)]} {
+  set_case_analysis 0 [get_ports test_mode]
+}
 set_propagated_clock [all_clocks]
-
-# Sign-off holds scan_en constant in both modes, so its own paths are not
-# repaired here.
 set_false_path -from [get_ports scan_en]
-read_spef $reports/5_3_eco.spef
+read_spef $::env(BCS_SPEF)
 
 # ------------------------------------------------------------------------------
 # Hold
@@ -45,8 +65,8 @@ read_spef $reports/5_3_eco.spef
 # A data path that misses hold at FF, or holds by less than 3 ps, takes RVT
 # cells from its capture end backwards until it holds by 3 ps. Only the gates
 # of the path between the two registers change, at most six of them, since
-# those paths (core registers into the AXI slave's read data) have setup slack
-# to spare at SS.
+# the paths found so far (core registers into the AXI slave's read data) have
+# setup slack to spare at SS.
 set margin 3e-12
 set swaps  {}
 set fixed  0
