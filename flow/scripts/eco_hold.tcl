@@ -63,10 +63,12 @@ read_spef $::env(BCS_SPEF)
 # Hold
 # ------------------------------------------------------------------------------
 # A data path that misses hold at FF, or holds by less than 3 ps, takes RVT
-# cells from its capture end backwards until it holds by 3 ps. Only the gates
-# of the path between the two registers change, at most six of them, since
-# the paths found so far (core registers into the AXI slave's read data) have
-# setup slack to spare at SS.
+# cells from its capture end backwards until it holds by 3 ps. The gates of
+# the path between the two registers change first, at most six of them, and
+# then the launching flop, whose slower clock to output also serves a path
+# with no gate (a spine register into a panel pin). The paths found so far
+# (core registers into the AXI slave's read data, spine registers into the
+# panels) have setup slack to spare at SS.
 set margin 3e-12
 set swaps  {}
 set fixed  0
@@ -77,25 +79,31 @@ puts "eco_hold: [llength $ends] endpoints under $margin s of hold slack at FF"
 set paths {}
 foreach end $ends {
   set cells {}
+  set launch {}
   foreach pin [lrange [[$end path] pins] 1 end] {
     set iterm [sta::sta_to_db_pin $pin]
     if {$iterm eq "NULL"} {
       break
     }
     set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] || [$master isBlock]} {
+    if {[$master isSequential]} {
+      set launch [list [[$iterm getInst] getName]]
+      break
+    }
+    if {[$master isBlock]} {
       break
     }
     if {[$iterm isOutputSignal]} {
       lappend cells [[$iterm getInst] getName]
     }
   }
+  set cells [concat [lrange $cells 0 5] $launch]
   lappend paths [list [get_full_name [$end pin]] [$end slack] $cells]
 }
 
 foreach path $paths {
   lassign $path endpoint slack cells
-  foreach name [lrange $cells 0 5] {
+  foreach name $cells {
     if {$slack >= $margin} {
       break
     }

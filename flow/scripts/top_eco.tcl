@@ -81,17 +81,22 @@ set panels [lsort -command {apply {{a b} {
 # ------------------------------------------------------------------------------
 # The routed trees keep their shape but not their match: the router took one
 # half of a tree partly on M3 and the other on M5 and M7, and the panels of
-# one half read 16 to 20 ps apart. In the half whose lane or clk branch runs
-# early, the three nodes of that branch can take their RVT cells. Every
-# combination is timed at SS and the one with the smallest mean difference
-# is kept, since one node alone can carry the half past the match.
-proc half_gap {half} {
+# one half read 16 to 20 ps apart. The three nodes of each branch in a half
+# (its root and the leaf to each of its two panels) can take their RVT cells.
+# Every combination of those six swaps is timed at SS, and the one with the
+# smallest worst difference at the half's panels is kept. Flat timing allows
+# 50 ps between the two clocks with OCV, of which OCV takes about 46 ps at SS.
+proc panel_gaps {half} {
   set gaps {}
   foreach panel $half {
     set name [$panel getName]
     lappend gaps [expr {[arrival $name/clk_lane clk_lane] - [arrival $name/clk clk]}]
   }
-  return [expr {[tcl::mathop::+ {*}$gaps] / [llength $gaps]}]
+  return $gaps
+}
+
+proc worst_gap {gaps} {
+  return [tcl::mathfunc::max {*}[lmap gap $gaps {expr {abs($gap)}}]]
 }
 
 proc set_master {inst master} {
@@ -100,55 +105,50 @@ proc set_master {inst master} {
 
 set middle [expr {[llength $panels] / 2}]
 foreach side {n s} half [list [lrange $panels 0 [expr {$middle - 1}]] [lrange $panels $middle end]] {
-  set gap [half_gap $half]
-  puts [format "eco: half %s, clk_lane %.1f ps after clk" $side $gap]
-  if {abs($gap) <= 5.0} {
-    continue
-  }
-  set tree [expr {$gap < 0 ? "clk_lane_tree" : "clk_panel_tree"}]
+  set gaps [panel_gaps $half]
+  puts [format "eco: half %s, clk_lane after clk by %s ps" $side [join [lmap gap $gaps {format %.1f $gap}] ", "]]
   set nodes {}
-  foreach node [list ${tree}_$side ${tree}_${side}_n ${tree}_${side}_s] {
-    set inst [$block findInst $node]
-    if {$inst eq "NULL"} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if {[regsub {_ASAP7_75t_(L|SL)$} $master _ASAP7_75t_R slower]} {
-      lappend nodes [list $inst $master $slower]
-    }
-  }
-
-  set best_gap  $gap
-  set best_mask 0
-  for {set mask 1} {$mask < (1 << [llength $nodes])} {incr mask} {
-    set names {}
-    for {set index 0} {$index < [llength $nodes]} {incr index} {
-      lassign [lindex $nodes $index] inst master slower
-      if {$mask & (1 << $index)} {
-        set_master $inst $slower
-        lappend names [$inst getName]
-      } else {
-        set_master $inst $master
+  foreach tree {clk_lane_tree clk_panel_tree} {
+    foreach node [list ${tree}_$side ${tree}_${side}_n ${tree}_${side}_s] {
+      set inst [$block findInst $node]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[regsub {_ASAP7_75t_(L|SL)$} $master _ASAP7_75t_R slower]} {
+        lappend nodes [list $inst $master $slower]
       }
     }
-    set trial [half_gap $half]
-    puts [format "eco: %s to RVT, clk_lane %.1f ps after clk" [join $names ", "] $trial]
-    if {abs($trial) < abs($best_gap)} {
-      set best_gap  $trial
-      set best_mask $mask
+  }
+
+  set best_worst [worst_gap $gaps]
+  set best_mask  0
+  for {set mask 1} {$mask < (1 << [llength $nodes])} {incr mask} {
+    for {set index 0} {$index < [llength $nodes]} {incr index} {
+      lassign [lindex $nodes $index] inst master slower
+      set_master $inst [expr {$mask & (1 << $index) ? $slower : $master}]
+    }
+    set worst [worst_gap [panel_gaps $half]]
+    if {$worst < $best_worst} {
+      set best_worst $worst
+      set best_mask  $mask
     }
   }
 
+  set names {}
   for {set index 0} {$index < [llength $nodes]} {incr index} {
     lassign [lindex $nodes $index] inst master slower
     if {$best_mask & (1 << $index)} {
       set_master $inst $slower
       lappend swaps [list [$inst getName] $slower]
+      lappend names [$inst getName]
     } else {
       set_master $inst $master
     }
   }
-  puts [format "eco: half %s kept at clk_lane %.1f ps after clk" $side [half_gap $half]]
+  set gaps [panel_gaps $half]
+  puts [format "eco: half %s kept with %s to RVT, clk_lane after clk by %s ps" $side \
+    [expr {[llength $names] ? [join $names ", "] : "no node"}] [join [lmap gap $gaps {format %.1f $gap}] ", "]]
 }
 
 # ------------------------------------------------------------------------------
