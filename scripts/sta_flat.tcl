@@ -178,6 +178,13 @@ set ::clock_tree_built 1
 read_sdc $::env(BCS_SDC)
 set_propagated_clock [all_clocks]
 
+# In functional mode scan_en holds every scan flop on its D input, so the
+# paths into SI pins (from the scan_in ports and along the chains) are not
+# functional paths. Each level's own sign-off times them in shift mode.
+if {$mode eq "func"} {
+  set_false_path -to [get_pins -hierarchical */SI]
+}
+
 # ------------------------------------------------------------------------------
 # Slack
 # ------------------------------------------------------------------------------
