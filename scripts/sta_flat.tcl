@@ -232,12 +232,21 @@ proc pin_arrivals {panel port} {
   return [list $early $late]
 }
 
+# Both clocks reach the panels from the split buffer that the clk port feeds,
+# so the OCV of the path up to its output is common to the two and is removed.
+set split [get_pins -quiet clk_split/Y]
+if {[llength $split] != 1} {
+  stop "no clk_split/Y, the common point of clk and clk_lane"
+}
+set common [expr {[get_property $split arrival_max_rise] - [get_property $split arrival_min_rise]}]
+puts [format "sta-flat %s %s: common path pessimism %.1f ps at clk_split/Y removed" $mode $::env(BCS_CORNER) $common]
+
 set skew_lines {}
 foreach panel $panels {
   lassign [pin_arrivals $panel clk] clk_early clk_late
   lassign [pin_arrivals $panel clk_lane] lane_early lane_late
-  set lane_late_by [expr {$lane_late - $clk_early}]
-  set lane_early_by [expr {$clk_late - $lane_early}]
+  set lane_late_by [expr {$lane_late - $clk_early - $common}]
+  set lane_early_by [expr {$clk_late - $lane_early - $common}]
   set mean [expr {($lane_early + $lane_late - $clk_early - $clk_late) / 2.0}]
   lappend skew_lines [format "  %-8s clk %7.1f to %7.1f  clk_lane %7.1f to %7.1f  clk_lane later by up to %6.1f, earlier by up to %6.1f, mean %6.1f ps" \
     $panel $clk_early $clk_late $lane_early $lane_late $lane_late_by $lane_early_by $mean]

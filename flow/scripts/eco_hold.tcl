@@ -63,17 +63,19 @@ read_spef $::env(BCS_SPEF)
 # Hold
 # ------------------------------------------------------------------------------
 # A data path that misses hold at FF, or holds by less than 3 ps, takes RVT
-# cells from its capture end backwards until it holds by 3 ps. The gates of
+# cells from its capture end backwards until it holds by 3 ps. A path into a
+# panel pin needs 12 ps there, since flat timing read hold at the registers
+# behind those pins up to 7 ps worse than the panel's timing view. The gates of
 # the path between the two registers change first, at most six of them, and
 # then the launching flop, whose slower clock to output also serves a path
 # with no gate (a spine register into a panel pin). The paths found so far
 # (core registers into the AXI slave's read data, spine registers into the
 # panels) have setup slack to spare at SS.
-set margin 3e-12
-set swaps  {}
-set fixed  0
-set ends   [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin]
-puts "eco_hold: [llength $ends] endpoints under $margin s of hold slack at FF"
+set margin       3e-12
+set margin_block 12e-12
+set swaps        {}
+set fixed        0
+set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin_block]
 
 # Paths are read in full before the first swap, which invalidates them.
 set paths {}
@@ -98,13 +100,21 @@ foreach end $ends {
     }
   }
   set cells [concat [lrange $cells 0 5] $launch]
-  lappend paths [list [get_full_name [$end pin]] [$end slack] $cells]
+  set target $margin
+  set capture [sta::sta_to_db_pin [$end pin]]
+  if {$capture ne "NULL" && [[[$capture getInst] getMaster] isBlock]} {
+    set target $margin_block
+  }
+  if {[$end slack] < $target} {
+    lappend paths [list [get_full_name [$end pin]] [$end slack] $cells $target]
+  }
 }
+puts "eco_hold: [llength $paths] endpoints under their hold margin at FF"
 
 foreach path $paths {
-  lassign $path endpoint slack cells
+  lassign $path endpoint slack cells target
   foreach name $cells {
-    if {$slack >= $margin} {
+    if {$slack >= $target} {
       break
     }
     set inst   [$block findInst $name]
@@ -121,7 +131,7 @@ foreach path $paths {
     incr fixed
   }
 }
-puts "eco_hold: [llength $swaps] cells to RVT, $fixed of [llength $ends] endpoints hold"
+puts "eco_hold: [llength $swaps] cells to RVT, $fixed of [llength $paths] endpoints hold"
 
 # ------------------------------------------------------------------------------
 # Swap list
@@ -133,5 +143,5 @@ foreach swap $swaps {
 }
 close $channel
 set report [open $::env(BCS_REPORT) w]
-puts $report "hold cells to RVT [llength $swaps], endpoints [llength $ends], holding after $fixed"
+puts $report "hold cells to RVT [llength $swaps], endpoints [llength $paths], holding after $fixed"
 close $report
