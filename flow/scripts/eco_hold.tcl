@@ -71,11 +71,13 @@ read_spef $::env(BCS_SPEF)
 # with no gate (a spine register into a panel pin). The paths found so far
 # (core registers into the AXI slave's read data, spine registers into the
 # panels) have setup slack to spare at SS.
+# Slack reads in seconds, while the search limit takes the Liberty unit (ps).
 set margin       3e-12
 set margin_block 12e-12
 set swaps        {}
 set fixed        0
-set ends [find_timing_paths -path_delay min -group_path_count 200 -endpoint_path_count 1 -slack_max $margin_block]
+set ends [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
+  -slack_max [expr {$margin_block * 1e12}]]
 
 # Paths are read in full before the first swap, which invalidates them.
 set paths {}
