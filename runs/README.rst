@@ -146,6 +146,66 @@ hold at FF. A dash marks a figure that the stage does not give.
      - -
      - -
      - bench_frame_start.rst
+   * - G1
+     - f402f14 layout
+     - bcs_top
+     - grid variants on the routed layout
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - top_power_grid.rst
+   * - S6
+     - 12db3fd
+     - bcs_top
+     - routed, SIGNOFF PASS (29 passed)
+     - 25,878
+     - 3,196 / 102,385
+     - +40.2
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - top_signoff_2.rst
+   * - S7
+     - 3f59197
+     - bcs_top
+     - routed, flat timing
+     - 25,878
+     - -
+     - +21.2 flat
+     - 0
+     - -3.4 flat
+     - 0
+     - 0
+     - top_signoff_2.rst
+   * - S8
+     - 03b7cc5
+     - bcs_top
+     - routed, flat timing
+     - -
+     - -
+     - +21.2 flat
+     - 0
+     - 0.0 flat
+     - 0
+     - -
+     - top_signoff_2.rst
+   * - R1
+     - 0c252bc
+     - both
+     - make signoff, clean checkout
+     - 30,292 panel
+     - 3,909 / 15,783 panel
+     - +18.9 panel
+     - 0
+     - -6.0 panel
+     - 0
+     - 0
+     - make_signoff.rst
    * - CI1
      - aa85b27
      - CI

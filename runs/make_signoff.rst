@@ -1,0 +1,113 @@
+.. ===========================================================================
+.. make_signoff.rst : make signoff from clean checkouts
+.. ===========================================================================
+
+========================================
+Run Record: make signoff R1, R2
+========================================
+
+1 Runs
+======
+
+Each run cloned the repository into an empty folder with an empty build/
+and ran `make signoff`, which builds both levels from synthesis to GDS, runs
+the sign-off command on each level, then the own checks and `make handoff`.
+R1 ran on eight threads, R2 on six, both beside other work on the same 15
+cores. The steps and their results are given in the following table, as
+build/signoff/steps.txt lists them.
+
+.. list-table:: Steps of make signoff
+   :header-rows: 1
+
+   * - Step
+     - R1 (0c252bc)
+     - R2 (0c1bbcc)
+   * - flow-panel
+     - PASS, 2,633 s
+     - PASS, 3,235 s
+   * - flow-top
+     - PASS, 2,006 s
+     - see section 3
+   * - signoff-run-panel
+     - FAIL, 700 s (slack)
+     - see section 3
+   * - signoff-run-top
+     - FAIL, 909 s (stopped, see below)
+     - see section 3
+   * - power-sources
+     - PASS
+     - see section 3
+   * - floorplan-panel
+     - PASS (52,748 checks)
+     - see section 3
+   * - floorplan-top
+     - PASS (92,186 checks)
+     - see section 3
+   * - scan-flush-panel
+     - PASS
+     - see section 3
+   * - scan-flush-top
+     - PASS, 569 s
+     - see section 3
+   * - four-state
+     - PASS (12 outputs, 200 cycles)
+     - see section 3
+   * - vt-share-panel, vt-share-top
+     - PASS
+     - see section 3
+   * - clock-slew-panel
+     - FAIL (81.3 ps at typical)
+     - see section 3
+   * - sta-flat
+     - FAIL (clock skew at SS)
+     - see section 3
+   * - handoff
+     - FAIL (no report of the top)
+     - see section 3
+
+2 Run R1
+========
+
+The panel built from the clean checkout has the same final netlist at six
+and eight threads, and differs from the panel of run S5 in its clock tree, which was
+built with the final constraints. Its sign-off run passed 26 checks and
+failed slack on one endpoint:
+
+.. code-block:: text
+
+   fail hold/shift/FF: -0.00601 ns (at least 0), u_latch/latch_armed$_SDFF_PN0_/QN
+        to u_panel_in/frame_request$_SDFF_PN0_/D; 1 of 7457 endpoints miss
+
+The path is clk_lane to clk in shift mode and already holds four RVT hold
+buffers. It misses because the panel's shift constraints let clk_lane lead
+clk by 200 ps more than in functional mode (258 ps of hold uncertainty),
+while flat timing at the top reads at most 48 ps either way. The panel's own
+clock-slew check failed at the typical corner on two pins of the tree's
+first level, both driven by the clock port's buffer:
+
+.. code-block:: text
+
+   FAIL clock-slew func typical: 81.3 ps at clkbuf_regs_0_/A, driven by clkbuf_pin6222/Y, over 60.0 ps (kit)
+   FAIL clock-slew func typical: 70.2 ps at clkbuf_0_clk/A, driven by clkbuf_pin6222/Y, over 60.0 ps (kit)
+
+The top's sign-off run was stopped after 909 s by a kill command meant for
+another run, so its verdict is missing, and handoff then failed for want of
+its report. The three steps were run again in the same clone after the loop
+(section 4). Flat timing read the clk to clk_lane skew at panels 0, 1 and 3
+up to 55.8 ps against 50 ps. The ECO of that commit matched each half of the
+tree on its mean, and the flat check still counted the OCV of the clock path
+that both clocks share (fixed in e9f36c2 and 3f59197).
+
+3 Run R2
+========
+
+R2 is the commit after the fixes of runs S6 and S7 to the top (hold ECO,
+lockup latch and panel scan inputs in the configuration, the bench's reset
+bounds after shift mode, the per-panel clock match). Its figures follow when
+the run has ended.
+
+4 R1, Top Steps Run Again
+=========================
+
+The top's sign-off, flat timing and hand-off steps of R1 were run again in
+the same clone and build folder, on the same layout.

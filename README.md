@@ -9,40 +9,46 @@ four 256x64 and one 64x256 in each panel). The memory release withdraws the
 kit set-up script removes the withdrawn views, so that any instance of the old
 shape fails the build.
 
-![bcs_panel after routing (run S3)](runs/images/bcs_panel_routed.png)
+![bcs_top after routing, with the four panels (run S6)](runs/images/bcs_top_routed.png)
 
-The design is **not signed off**. Both levels are placed at 1.0 GHz. The
-panel is routed. Its full sign-off run with `--record` (S4, same layout as
-S3) passed 27 checks and failed only on a pending row of the record check
-that nothing failed under any more; that row is removed and the figures are
-in `runs/signoff.csv`. The confirming run that followed (S5, same layout)
-printed `SIGNOFF PASS bcs_panel: 28 passed`, so the panel is signed off on
-that layout; the design as a whole is not, since the top is not. The top has had one routed pass (S2), which misses its IR-drop share,
-hold and slew.
-Everything open is listed below and in signoff/pending.
+The design is **not signed off**. `make signoff` rebuilds both levels from a
+clean checkout, runs the sign-off command on each and the project's own
+checks, and writes the hand-off views. It has run end to end from clean
+checkouts of 0c252bc (run R1) and 0c1bbcc (run R2); their step lists and
+verdicts are in [runs/make_signoff.rst](runs/make_signoff.rst). The panel
+that `make signoff` builds misses hold in shift mode by 6.0 ps on one
+endpoint, so its verdict is OPEN, and the top's levels check stays open with
+it. The top built on the routed panel of run S5 (which printed `SIGNOFF PASS
+bcs_panel: 28 passed`) printed `SIGNOFF PASS bcs_top: 29 passed` in run S6.
+Flat timing across both levels still misses hold at FF inside panel 2 on
+that layout (run S7). Everything open is listed below and in
+signoff/pending.
 
 ## Targets and Results
 
 The table gives each target of the specification against the measured
 result, with the run and commit that made it. Runs are recorded in
-[runs/](runs/README.rst).
+[runs/](runs/README.rst). Runs S6 and S7 are the top on the routed panel of
+run S5; runs R1 and R2 are `make signoff` from a clean checkout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +19.8 ps routed and extracted (S3); top +31.7 ps routed (S2), +85.9 ps placed from the frozen RTL (T2) | S3, 70e88a2; S2; T2, d63eedc |
-| Hold at FF, 8 ps uncertainty | met | panel +7.2 ps in every mode and corner (S3); top -10.5 ps (S2) | S3, S2 |
-| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | bench workload, CI1, aa85b27 |
-| Sweep of 128 weights | at most 64 cycles (LANES 2) | 32 cycles at LANES = 4 | bench workload, CI1 |
-| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | bench workload, CI1 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +18.9 ps (R1); top +40.2 ps (S6); flat +21.2 ps (S7) | R1, 0c252bc; S6, 12db3fd; S7, 3f59197 |
+| Hold at FF, 8 ps uncertainty | met | panel -6.0 ps in shift, +7.2 ps in every mode on the layout of S5; top +0.2 ps (S6); flat -3.4 ps inside panel 2 (S7) | R1; S5; S6; S7 |
+| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | bench workload, S6 |
+| Sweep of 128 weights | at most 64 cycles (LANES 2) | 32 cycles at LANES = 4 | bench workload, S6 |
+| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | bench workload, S6 |
 | LANES | 2 to 6, placed panel nearest 26,000 cells | 4: 26,997 placed cells | P2, ee6d391 |
-| Cells | about 118,000 (26,000 per panel, 14,000 top) | 128,186 placed (4 x 26,997 + 20,198) | P2, T2 |
+| Cells | about 118,000 (26,000 per panel, 14,000 top) | 115,786 logic cells at all levels (4 x 24,214 + 18,930) | S6 |
 | SRAMs | 24, no 256x128 | 24; the kit test stops a 256x128 instance | CI1 |
-| SLVT share | at most 32% of cells | panel 23.7% of logic cells routed (S3, make vt-share-panel), top 26.4% at placement (T2); 33.0% at panel synthesis | S3, T2 |
-| Panel utilization | 53% routed | 52.9% routed | S3 |
-| Channels between panels | at most 12 um | 10.44 um | T2 |
-| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | panel on M2 to M6 with no router or DRC violation (S3); top on M2 to M7 with 2 router violations (S2) | S3, S2 |
-| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.373% (S3); top 3.63% (S2) | S3, S2 |
-| Port budgets, both modes | requirements' I/O delays | early sign-off of both levels passes | CI1 |
+| SLVT share | at most 32% of cells | panel 23.8% of logic cells routed (R1, make vt-share-panel), top 26.4% at placement (T2) | R1, T2 |
+| Panel utilization | 53% routed | 52.9% routed | R1 |
+| Channels between panels | at most 12 um | 10.44 um | R1 (floorplan-top) |
+| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | panel on M2 to M6, top on M2 to M7, no router or DRC violation | R1, S6 |
+| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.372% (R1); top 1.14% (S6) | R1, S6 |
+| Clock slew | within the kit's limits | panel 44.3 ps (R1); top 53.3 ps (S6) | R1, S6 |
+| Power, typical, workload | not given | panel 35.2 mW, top with four panels 170.6 mW | R1, S6 |
+| Port budgets, both modes | requirements' I/O delays | early sign-off of both levels passes; full runs pass the sdc and constrained checks | CI1, S6 |
 
 ## Closed and Open
 
@@ -51,32 +57,41 @@ Closed at this commit:
 - Specification (doc/specification.rst, doc/interface.rst), design review
   table (doc/design_review.rst), integration notes (doc/integration.rst).
 - Reference model and all RTL at full size, LANES = 4.
-- Top-level testbench: ten runs, all passing, about 15 s together; coverage
-  and mutant checks of `bcs_top` pass in CI (survivors and their reasons in
-  tb/SURVIVORS.rst).
+- Top-level testbench: eleven runs, all passing, about 17 s together; line
+  coverage 99.9% and branch coverage 99.2% (S6); mutant checks pass in CI.
+  Survivors and uncovered lines that no port-level test can reach are listed
+  with their reasons in tb/SURVIVORS.rst.
 - Kit set-up script and the test that the withdrawn shape fails the build.
 - Constraints by mode (`func`, `shift`) for both levels, with panel budgets
   derived from the top's crossing and a 50 ps clk-to-clk_lane skew budget.
-- Floorplan, macro and pin placement, power grid, scan insertion (eight chains
-  per panel) and placement of both levels at 1.0 GHz with WNS >= 0 at SS.
+- Floorplan, macros, pins, power grid, scan (eight chains a panel, chain k
+  through the top's segment and then panels 0 to 3), clock trees, routing,
+  ECO and GDS of both levels, all from `make signoff`.
+- The top's power grid and bump sites (run G1): 1.14% static drop against
+  its 1.5% share (S6).
+- Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty (one
+  session a corner), netlist, SPEF for each corner and SDC, with the kit
+  set-up script and the latency figures.
+- Own checks run by `make signoff`: scan flush of the final netlists, four-
+  state simulation, SLVT share, floorplan (utilization, channels), clock slew
+  of the panel, the power-source table and flat timing. Each is seen failing
+  on a bad input (`make test-own-cases`).
 
 Open:
 
-- Panel: SIGNOFF PASS in run S5; a rebuild of the panel from the committed
-  files, in which every stage sees the final constraints, has not been run (run S3 built its tree before the last
-  constraint change). The panel has 30,411 cells routed, 3,157 of them hold
-  cells.
-- Top: one routed pass (run S2), from a placement made before the RTL
-  freeze: setup +31.7 ps, hold -10.5 ps at FF, static IR drop 3.6% against
-  the top's 1.5% share, two router violations at SRAM pins, and clock and
-  data slew misses. clk_lane is within 4.3 ps of clk at every panel pin. The
-  top's function, logic and deck checks were not run on it, and it must be
-  placed and routed again from the frozen RTL.
-- The top's tree has not yet been checked against the panel's clk-to-clk_lane
-  skew budget (flat timing script written, `scripts/sta_flat.tcl`).
-- The four-state simulation (`make four-state`) and scan flush of the final
-  netlists are written; their results on the final netlists are not recorded.
-- The top has 20,198 cells against the estimate of 14,000.
+- The panel built by `make signoff` misses hold at FF in shift mode by
+  6.0 ps on one endpoint (u_latch/latch_armed to u_panel_in/frame_request,
+  clk_lane to clk). The path already holds four RVT hold buffers; the miss
+  comes from the 200 ps shift-mode lead of clk_lane in the panel's
+  constraints, where flat timing reads at most 48 ps at the top (S7). The
+  budget needs to come down, with the top's tree as its reason, and the
+  panel rebuilt. The earlier panel layout of run S5 passes.
+- Flat timing (S7, make sta-flat) misses hold at FF by 3.4 ps at registers
+  inside panel 2 that the top's spine registers feed
+  (g_panel[2].host_data_q[9] to u_panel2/u_panel_in/chip_address[9]); the
+  top's run passed them at the panel's pins. The hold ECO now works paths
+  into panel pins to 12 ps at the pin; its result under flat timing is in
+  runs/top_signoff_2.rst.
 - The locked planned cell counts are twice the specification's figures; the
   item stands in signoff/pending.
 
@@ -104,9 +119,18 @@ The test command is `make ci` (run by `.ci/run`). It runs:
 - `signoff run --early` on the placed panel and on the top's synthesized
   netlist.
 
+`make signoff` takes both levels from synthesis to GDS (the panel first,
+since the top is built on its routed abstract), runs `signoff run` on each
+level into build/signoff/bcs_panel and build/signoff/bcs_top, then the own
+checks and `make handoff`. Every step runs even when an earlier one fails;
+the steps and their results are listed in build/signoff/steps.txt, and the
+target fails if any step did. It takes about two and a half hours on eight
+threads (NUM_CORES, BACKEND_CORES, TOP_CORES and JOBS set the threads).
+
 Other targets: `make place-panel`, `make place-top` (synthesis through
-detailed placement), `make bench`, and the back-end and own-check targets
-listed by `make help`.
+detailed placement), `make handoff` (views from the signed-off layouts into
+build/handoff), `make test-own-cases` (each own check on its bad input),
+`make bench`, and the back-end and own-check targets listed by `make help`.
 
 ## Tools
 
