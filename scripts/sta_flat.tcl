@@ -234,12 +234,16 @@ proc pin_arrivals {panel port} {
 
 # Both clocks reach the panels from the split buffer that the clk port feeds,
 # so the OCV of the path up to its output is common to the two and is removed.
+# A netlist without the tree (placement estimates) has no split buffer, and
+# nothing is removed.
 set split [get_pins -quiet clk_split/Y]
-if {[llength $split] != 1} {
-  stop "no clk_split/Y, the common point of clk and clk_lane"
+if {[llength $split] == 1} {
+  set common [expr {[get_property $split arrival_max_rise] - [get_property $split arrival_min_rise]}]
+  puts [format "sta-flat %s %s: common path pessimism %.1f ps at clk_split/Y removed" $mode $::env(BCS_CORNER) $common]
+} else {
+  set common 0.0
+  puts "sta-flat $mode $::env(BCS_CORNER): no clk_split/Y, no common path pessimism removed"
 }
-set common [expr {[get_property $split arrival_max_rise] - [get_property $split arrival_min_rise]}]
-puts [format "sta-flat %s %s: common path pessimism %.1f ps at clk_split/Y removed" $mode $::env(BCS_CORNER) $common]
 
 set skew_lines {}
 foreach panel $panels {
