@@ -185,14 +185,14 @@ hold at FF. A dash marks a figure that the stage does not give.
    * - S8
      - 03b7cc5
      - bcs_top
-     - routed, flat timing
-     - -
-     - -
-     - +21.2 flat
+     - routed, SIGNOFF PASS (30 passed), flat timing passes
+     - 25,878
+     - 3,196 / 102,385
+     - +40.1 (+21.2 flat)
      - 0
-     - 0.0 flat
+     - +3.6 (0.0 flat)
      - 0
-     - -
+     - 0
      - top_signoff_2.rst
    * - R1
      - 0c252bc

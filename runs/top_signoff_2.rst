@@ -3,7 +3,7 @@
 .. ===========================================================================
 
 ========================================
-Run Record: bcs_top Routed Passes S6, S7
+Run Record: bcs_top Routed Passes S6 to S8
 ========================================
 
 1 Runs
@@ -21,42 +21,45 @@ swaps. The sign-off command then ran every check on the routed top, with the
 panel's run S5 for the levels check. The following table gives the main
 figures.
 
-.. list-table:: Figures of runs S6 and S7
+.. list-table:: Figures of runs S6 and S8
    :header-rows: 1
 
    * - Figure
      - S6 (scripts of 12db3fd)
-     - S7 (scripts of 3f59197)
+     - S8 (scripts of 03b7cc5)
    * - Verdict
      - SIGNOFF PASS bcs_top, 29 passed
-     - see section 3
+     - SIGNOFF PASS bcs_top, 30 passed
    * - Setup slack, SS
      - +40.2 ps
-     - see section 3
+     - +40.1 ps
    * - Hold slack, FF
      - +0.2 ps
-     - see section 3
+     - +3.6 ps
+   * - Flat timing (make sta-flat)
+     - not run
+     - setup +21.2 ps at SS, hold +0.0 ps at FF, clock skew within budget
    * - Static IR drop (share 1.5%)
      - 1.14% (8.0 mV)
-     - see section 3
+     - 1.14%
    * - Clock slew
      - 53.3 ps
-     - see section 3
+     - 53.3 ps
    * - Power, typical, workload
      - 170.6 mW
-     - see section 3
+     - 170.6 mW
    * - Placed cells (logic cells)
      - 25,878 (18,930)
-     - see section 3
+     - 25,878 (18,930)
    * - Utilization with macros
      - 70.4%
-     - see section 3
+     - 70.4%
    * - Router and DRC violations
      - 0 and 0
-     - see section 3
+     - 0 and 0
    * - Cells at all levels
      - 115,786
-     - see section 3
+     - 115,786
 
 2 Failures and Fixes
 ====================
@@ -99,9 +102,29 @@ panel's pins with the panel's timing view. The flat check now removes the
 common path pessimism up to clk_split/Y, and the hold ECO works paths into a
 panel pin to 12 ps.
 
-3 Run S7
-========
+3 Runs S7 and S8
+================
 
 S7 is the same layout after the ECO changes of e9f36c2 and 3f59197: the
 clock match minimizes the worst difference at each panel rather than a
-half's mean, and the hold pass also swaps the launching flop.
+half's mean, and the hold pass also swaps the launching flop. Its top run
+passed every check that had ended when it was stopped for the next change,
+and flat timing then passed the clock skew (with the common path removed)
+and missed hold at FF by 3.4 ps inside panel 2, as before.
+
+The hold pass had searched only endpoints at or below zero, since its limit
+was given in seconds where the command takes ps. With the limit in ps (S8,
+03b7cc5) it worked 38 endpoints, among them u_panel2/host_data[9] from 1.3
+to 8.7 ps at the pin. The top's full run printed `SIGNOFF PASS bcs_top: 30
+passed`, and flat timing passed in both modes at SS and FF:
+
+.. code-block:: text
+
+   sta-flat func fast: setup WNS    261.8 ps  TNS        0.0 ps
+   sta-flat func fast: hold  WNS      0.0 ps  TNS        0.0 ps
+   u_panel2/u_panel_in/latch_offset[1]$_SDFFE_PN0P_/D  380.1  380.1  0.0 (MET)
+   PASS sta-flat
+
+The worst flat hold path has no margin left, so a rebuild that moves it by a
+picosecond can fail. These layouts use the panel of run S5, which is not the
+panel that `make signoff` builds (runs/make_signoff.rst).

@@ -19,22 +19,22 @@ verdicts are in [runs/make_signoff.rst](runs/make_signoff.rst). The panel
 that `make signoff` builds misses hold in shift mode by 6.0 ps on one
 endpoint, so its verdict is OPEN, and the top's levels check stays open with
 it. The top built on the routed panel of run S5 (which printed `SIGNOFF PASS
-bcs_panel: 28 passed`) printed `SIGNOFF PASS bcs_top: 29 passed` in run S6.
-Flat timing across both levels still misses hold at FF inside panel 2 on
-that layout (run S7). Everything open is listed below and in
-signoff/pending.
+bcs_panel: 28 passed`) printed `SIGNOFF PASS bcs_top: 30 passed` in run S8,
+and flat timing across both levels passes on that pair of layouts, with no
+hold margin left at FF. That pair was not built by one `make signoff` run.
+Everything open is listed below and in signoff/pending.
 
 ## Targets and Results
 
 The table gives each target of the specification against the measured
 result, with the run and commit that made it. Runs are recorded in
-[runs/](runs/README.rst). Runs S6 and S7 are the top on the routed panel of
+[runs/](runs/README.rst). Runs S6 to S8 are the top on the routed panel of
 run S5; runs R1 and R2 are `make signoff` from a clean checkout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +18.9 ps (R1); top +40.2 ps (S6); flat +21.2 ps (S7) | R1, 0c252bc; S6, 12db3fd; S7, 3f59197 |
-| Hold at FF, 8 ps uncertainty | met | panel -6.0 ps in shift, +7.2 ps in every mode on the layout of S5; top +0.2 ps (S6); flat -3.4 ps inside panel 2 (S7) | R1; S5; S6; S7 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +18.9 ps (R1); top +40.1 ps (S8); flat +21.2 ps (S8) | R1, 0c252bc; S8, 03b7cc5 |
+| Hold at FF, 8 ps uncertainty | met | panel -6.0 ps in shift (R1), +7.2 ps in every mode on the layout of S5; top +3.6 ps (S8); flat +0.0 ps (S8) | R1; S5; S8 |
 | Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | bench workload, S6 |
 | Sweep of 128 weights | at most 64 cycles (LANES 2) | 32 cycles at LANES = 4 | bench workload, S6 |
 | Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | bench workload, S6 |
@@ -83,15 +83,18 @@ Open:
   6.0 ps on one endpoint (u_latch/latch_armed to u_panel_in/frame_request,
   clk_lane to clk). The path already holds four RVT hold buffers; the miss
   comes from the 200 ps shift-mode lead of clk_lane in the panel's
-  constraints, where flat timing reads at most 48 ps at the top (S7). The
+  constraints, where flat timing reads at most 48 ps at the top (S8). The
   budget needs to come down, with the top's tree as its reason, and the
   panel rebuilt. The earlier panel layout of run S5 passes.
-- Flat timing (S7, make sta-flat) misses hold at FF by 3.4 ps at registers
-  inside panel 2 that the top's spine registers feed
-  (g_panel[2].host_data_q[9] to u_panel2/u_panel_in/chip_address[9]); the
-  top's run passed them at the panel's pins. The hold ECO now works paths
-  into panel pins to 12 ps at the pin; its result under flat timing is in
-  runs/top_signoff_2.rst.
+- Flat timing failed in R1 (clk to clk_lane skew up to 55.8 ps at SS against
+  50 ps). After the per-panel clock match, the removal of common path
+  pessimism and the hold ECO's 12 ps at panel pins it passes on the layouts
+  of S5 and S8, with 0.0 ps of hold left at FF inside panel 2. A clean
+  `make signoff` of these scripts has not been run to its end.
+- The panel built by `make signoff` reads 81.3 ps of clock slew at the
+  typical corner on the two tree roots that its clock port's buffer drives,
+  against the kit's 60 ps (own check clock-slew-panel). The panel of run S5
+  read 52.7 ps.
 - The locked planned cell counts are twice the specification's figures; the
   item stands in signoff/pending.
 
