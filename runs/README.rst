@@ -218,6 +218,21 @@ hold at FF. A dash marks a figure that the stage does not give.
      - -
      - -
      - this table
+   * - CI2
+     - 4274dbc
+     - CI
+     - bcs_panel global placement, both levels early
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
+
+CI2 ran ``.ci/run`` in a fresh clone of 4274dbc with an empty HOME in 12
+minutes, and every step passed.
 
 CI1 ran ``.ci/run`` in a fresh clone with an empty HOME in 16 minutes. Every
 step passed: the bench, coverage and mutants of the top, the bench of the

@@ -110,4 +110,40 @@ the run has ended.
 =========================
 
 The top's sign-off, flat timing and hand-off steps of R1 were run again in
-the same clone and build folder, on the same layout.
+the same clone and build folder, on the same layout. The results are given
+in the following table.
+
+.. list-table:: Top steps of R1, run again
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - signoff-run-top
+     - FAIL, 1,295 s, 19 passed
+   * - sta-flat
+     - FAIL, 229 s
+   * - handoff
+     - PASS, 62 s
+
+The top's layout itself met its figures: setup +68.2 ps at SS, hold +2.9 ps
+at FF, static drop 1.07%, clock slew 52.9 ps, no router or DRC violation,
+170.6 mW. The checks failed on what the commits after 0c252bc fixed or
+removed: the lockup latch not yet allowed (structure), panel 0's rewired
+scan inputs (equiv and rtl), the pending rows of run S2 that nothing failed
+under any more (electrical, slack, clocks, ir, routing), no recorded figures
+of the top (record), and the panel's failed run (levels). Flat timing failed
+on the clock skew only:
+
+.. code-block:: text
+
+   FAIL sta-flat func slow: u_panel0: clk_lane up to 54.7 ps before clk, budget 50 ps
+   FAIL sta-flat func slow: u_panel1: clk_lane up to 54.8 ps after clk, budget 50 ps
+   FAIL sta-flat func slow: u_panel3: clk_lane up to 50.1 ps after clk, budget 50 ps
+   FAIL sta-flat shift slow: u_panel1: clk_lane up to 55.8 ps after clk, budget 50 ps
+   FAIL sta-flat shift slow: u_panel3: clk_lane up to 51.1 ps after clk, budget 50 ps
+
+The hand-off folder then held, for each level, the GDS, LEF, Liberty at the
+slow, typical and fast corners, netlist, SPEF at SS, TT and FF and both
+modes' SDC, with the kit set-up script and the latency figures (12 cycles
+from strobe to first weight, 32 cycles a sweep, 871 cycles to the last frame
+bit).

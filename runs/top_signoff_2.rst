@@ -2,9 +2,9 @@
 .. top_signoff_2.rst : routed bcs_top from the frozen RTL
 .. ===========================================================================
 
-========================================
+==========================================
 Run Record: bcs_top Routed Passes S6 to S8
-========================================
+==========================================
 
 1 Runs
 ======
