@@ -40,12 +40,13 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
 
 # Skew between clk and clk_lane
-# The functional budget of 50 ps holds, except that the top's test clock mux
-# takes clk straight to the lane tree, past the divider register and lane
-# buffer (about 100 and 60 ps at SS). clk_lane can then lead clk by up to
-# 200 ps more, which makes only hold from clk_lane to clk harder.
+# The functional budget of 50 ps holds, and clk_lane may lead clk by 30 ps
+# more. The top's test clock mux takes clk past the divider register and lane
+# buffer, but from the point of the top's delay chain whose arrival matches
+# the divided clock's, so the lane tree starts at about its functional time.
+# The lead makes only hold from clk_lane to clk harder.
 set lane_skew 50
-set lane_lead 200
+set lane_lead 30
 set_clock_uncertainty -from clk      -to clk_lane -setup [expr {30 + $lane_skew}]
 set_clock_uncertainty -from clk_lane -to clk      -setup [expr {30 + $lane_skew}]
 set_clock_uncertainty -from clk      -to clk_lane -hold  [expr { 8 + $lane_skew}]

@@ -672,6 +672,14 @@ closed at zero slack does not have (finding S2 of the BCS Design Review). The
 values are set in the functional mode constraints of ``bcs_panel``, section
 Margins.
 
+In shift mode the test multiplexer drives the lane tree from ``clk`` past the
+divider register and clock buffer. The top takes that clock from the point of
+its panel delay chain whose arrival matches the divided clock's, so the lane
+tree starts at about its functional time. The shift constraints of
+``bcs_panel`` therefore allow ``clk_lane`` to lead ``clk`` by 30 ps more
+than the functional budget (88 ps for hold from ``clk_lane`` to ``clk``), and
+the flat timing run checks 80 ps in that direction at every panel.
+
 11.4 Forwarded Clock Outputs
 ----------------------------
 

@@ -204,9 +204,9 @@ report_checks -path_delay min -format end -group_path_count 5 -digits 1
 # Skew between clk and clk_lane at each panel
 # ------------------------------------------------------------------------------
 # The panel's constraints give the two pins 50 ps either way, from late on one
-# branch to early on the other. In shift, clk_lane may lead clk by 200 ps more.
+# branch to early on the other. In shift, clk_lane may lead clk by 30 ps more.
 set lane_after 50.0
-set lane_before [expr {$mode eq "shift" ? 250.0 : 50.0}]
+set lane_before [expr {$mode eq "shift" ? 80.0 : 50.0}]
 
 # Arrivals of the leaf pins inside the panel on each clock pin's net
 proc pin_arrivals {panel port} {

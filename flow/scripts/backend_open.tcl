@@ -42,10 +42,10 @@ read_sdc $::env(BCS_SDC)
 set_false_path -setup -from [get_ports -quiet {scan_en test_mode}]
 
 # In shift the top's test multiplexer drives the lane tree from clk past the
-# divider, so clk_lane can lead clk by 200 ps more than in functional mode
+# divider, so clk_lane can lead clk by 30 ps more than in functional mode
 # (shift constraints, section Margins). The lane to core paths, scan_out[7]
 # among them, get that hold margin here, so one repair closes both modes.
-set_clock_uncertainty -from clk_lane -to clk -hold [expr {8 + 50 + 200}]
+set_clock_uncertainty -from clk_lane -to clk -hold [expr {8 + 50 + 30}]
 
 # ------------------------------------------------------------------------------
 # Parasitic estimates
