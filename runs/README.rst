@@ -206,6 +206,18 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - make_signoff.rst
+   * - P3
+     - 56cf881
+     - bcs_panel
+     - routed, SIGNOFF PASS (27 passed)
+     - 30,281
+     - -
+     - +18.8
+     - 0
+     - +4.7
+     - 0
+     - 0
+     - make_signoff.rst
    * - CI1
      - aa85b27
      - CI

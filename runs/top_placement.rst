@@ -2,9 +2,9 @@
 .. top_placement.rst : first placement of bcs_top
 .. ===========================================================================
 
-========================================
+===========================================
 Run Record: bcs_top Floorplan and Placement
-========================================
+===========================================
 
 1 Run
 =====

@@ -16,13 +16,15 @@ clean checkout, runs the sign-off command on each and the project's own
 checks, and writes the hand-off views. It has run end to end from clean
 checkouts of 0c252bc (run R1) and 0c1bbcc (run R2); their step lists and
 verdicts are in [runs/make_signoff.rst](runs/make_signoff.rst). The panel
-that `make signoff` builds misses hold in shift mode by 6.0 ps on one
-endpoint, so its verdict is OPEN, and the top's levels check stays open with
-it. The top built on the routed panel of run S5 (which printed `SIGNOFF PASS
-bcs_panel: 28 passed`) printed `SIGNOFF PASS bcs_top: 30 passed` in run S8,
-and flat timing across both levels passes on that pair of layouts, with no
-hold margin left at FF. That pair was not built by one `make signoff` run.
-Everything open is listed below and in signoff/pending.
+that those runs built missed hold in shift mode by 6.0 ps on one endpoint.
+With the shift-mode budget corrected (56cf881), the panel rebuilt from the
+same placement prints `SIGNOFF PASS bcs_panel: 27 passed` (run P3). The top
+built on the routed panel of run S5 prints `SIGNOFF PASS bcs_top: 30 passed`
+(run S8), and flat timing across both levels passes on that pair of layouts,
+with no hold margin left at FF. Those layouts were not built by one
+`make signoff` run, the panel's own clock-slew check still fails, and no
+clean run of the latest commit has been made. Everything open is listed
+below and in signoff/pending.
 
 ## Targets and Results
 
@@ -34,7 +36,7 @@ run S5; runs R1 and R2 are `make signoff` from a clean checkout.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +18.9 ps (R1); top +40.1 ps (S8); flat +21.2 ps (S8) | R1, 0c252bc; S8, 03b7cc5 |
-| Hold at FF, 8 ps uncertainty | met | panel -6.0 ps in shift (R1), +7.2 ps in every mode on the layout of S5; top +3.6 ps (S8); flat +0.0 ps (S8) | R1; S5; S8 |
+| Hold at FF, 8 ps uncertainty | met | panel -6.0 ps in shift (R1, R2), +4.7 ps in every mode with the corrected shift budget (P3); top +3.6 ps (S8); flat +0.0 ps (S8) | R1; P3, 56cf881; S8 |
 | Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | bench workload, S6 |
 | Sweep of 128 weights | at most 64 cycles (LANES 2) | 32 cycles at LANES = 4 | bench workload, S6 |
 | Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | bench workload, S6 |
@@ -79,22 +81,21 @@ Closed at this commit:
 
 Open:
 
-- The panel built by `make signoff` misses hold at FF in shift mode by
-  6.0 ps on one endpoint (u_latch/latch_armed to u_panel_in/frame_request,
-  clk_lane to clk). The path already holds four RVT hold buffers; the miss
-  comes from the 200 ps shift-mode lead of clk_lane in the panel's
-  constraints, where flat timing reads at most 48 ps at the top (S8). The
-  budget needs to come down, with the top's tree as its reason, and the
-  panel rebuilt. The earlier panel layout of run S5 passes.
+- The panel built by `make signoff` at 0c252bc and 0c1bbcc missed hold at
+  FF in shift mode by 6.0 ps on one endpoint (u_latch/latch_armed to
+  u_panel_in/frame_request, clk_lane to clk), because its shift constraints
+  let clk_lane lead clk by 200 ps. The top's tree keeps that lead within
+  48 ps (S8), so the budget is now 30 ps; the panel rebuilt with it passes
+  every sign-off check (P3). The top has not been rebuilt on that panel.
 - Flat timing failed in R1 (clk to clk_lane skew up to 55.8 ps at SS against
   50 ps). After the per-panel clock match, the removal of common path
   pessimism and the hold ECO's 12 ps at panel pins it passes on the layouts
   of S5 and S8, with 0.0 ps of hold left at FF inside panel 2. A clean
   `make signoff` of these scripts has not been run to its end.
 - The panel built by `make signoff` reads 81.3 ps of clock slew at the
-  typical corner on the two tree roots that its clock port's buffer drives,
-  against the kit's 60 ps (own check clock-slew-panel). The panel of run S5
-  read 52.7 ps.
+  typical corner (78.3 ps in P3) on the two tree roots that its clock port's
+  buffer drives, against the kit's 60 ps (own check clock-slew-panel). The
+  panel of run S5 read 52.7 ps; sign-off's own clocks check passes.
 - The locked planned cell counts are twice the specification's figures; the
   item stands in signoff/pending.
 
