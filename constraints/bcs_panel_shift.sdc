@@ -44,7 +44,7 @@ set_clock_uncertainty -hold   8 [all_clocks]
 # more. The top's test clock mux takes clk past the divider register and lane
 # buffer, but from the point of the top's delay chain whose arrival matches
 # the divided clock's, so the lane tree starts at about its functional time.
-# The lead makes only hold from clk_lane to clk harder.
+# An early clk_lane makes only hold from clk_lane to clk harder.
 set lane_skew 50
 set lane_lead 30
 set_clock_uncertainty -from clk      -to clk_lane -setup [expr {30 + $lane_skew}]
