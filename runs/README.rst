@@ -206,6 +206,18 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - make_signoff.rst
+   * - R2
+     - 0c1bbcc
+     - both
+     - make signoff, clean checkout
+     - 30,292 panel, 25,942 top
+     - -
+     - +18.9 panel, +62.9 top
+     - 0
+     - -6.0 panel, +2.9 top
+     - 0
+     - 0
+     - make_signoff.rst
    * - P3
      - 56cf881
      - bcs_panel
@@ -242,9 +254,21 @@ hold at FF. A dash marks a figure that the stage does not give.
      - -
      - -
      - this table
+   * - CI3
+     - e0345fc
+     - CI
+     - bcs_panel global placement, both levels early
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
 
-CI2 ran ``.ci/run`` in a fresh clone of 4274dbc with an empty HOME in 12
-minutes, and every step passed.
+CI2 and CI3 ran ``.ci/run`` in fresh clones of 4274dbc and e0345fc with an
+empty HOME in 12 and 10 minutes, and every step passed.
 
 CI1 ran ``.ci/run`` in a fresh clone with an empty HOME in 16 minutes. Every
 step passed: the bench, coverage and mutants of the top, the bench of the

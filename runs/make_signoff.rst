@@ -27,43 +27,43 @@ build/signoff/steps.txt lists them.
      - PASS, 3,235 s
    * - flow-top
      - PASS, 2,006 s
-     - see section 3
+     - PASS, 2,967 s
    * - signoff-run-panel
      - FAIL, 700 s (slack)
-     - see section 3
+     - PASS, 899 s (OPEN: slack listed)
    * - signoff-run-top
      - FAIL, 909 s (stopped, see below)
-     - see section 3
+     - FAIL, 1,429 s (record)
    * - power-sources
      - PASS
-     - see section 3
+     - PASS
    * - floorplan-panel
      - PASS (52,748 checks)
-     - see section 3
+     - PASS
    * - floorplan-top
      - PASS (92,186 checks)
-     - see section 3
+     - PASS
    * - scan-flush-panel
      - PASS
-     - see section 3
+     - PASS
    * - scan-flush-top
      - PASS, 569 s
-     - see section 3
+     - PASS, 515 s
    * - four-state
      - PASS (12 outputs, 200 cycles)
-     - see section 3
+     - PASS
    * - vt-share-panel, vt-share-top
      - PASS
-     - see section 3
+     - PASS
    * - clock-slew-panel
      - FAIL (81.3 ps at typical)
-     - see section 3
+     - FAIL (81.3 ps at typical)
    * - sta-flat
      - FAIL (clock skew at SS)
-     - see section 3
+     - FAIL (clock skew at SS)
    * - handoff
      - FAIL (no report of the top)
-     - see section 3
+     - PASS, 60 s
 
 2 Run R1
 ========
@@ -103,8 +103,30 @@ that both clocks share (fixed in e9f36c2 and 3f59197).
 
 R2 is the commit after the fixes of runs S6 and S7 to the top (hold ECO,
 lockup latch and panel scan inputs in the configuration, the bench's reset
-bounds after shift mode, the per-panel clock match). Its figures follow when
-the run has ended.
+bounds after shift mode, the per-panel clock match). Its panel has the same
+final netlist as R1's, and its sign-off printed `SIGNOFF OPEN bcs_panel: 26
+passed; open: slack`, with the shift-mode hold miss of 6.0 ps on its
+pending row. The top's run passed 27 checks, left levels open with the panel,
+and failed only the record check, since runs/signoff.csv then held the
+figures of run S6:
+
+.. code-block:: text
+
+   fail setup_slack_ns: 0.062879, recorded as 0.040207 (within 0.02)
+   SIGNOFF FAIL bcs_top (not signed off): 27 passed; failed: record; open: levels
+
+The top's figures are setup +62.9 ps at SS, hold +2.9 ps at FF, static drop
+1.07%, clock slew 52.9 ps, 170.6 mW, 25,942 placed cells (18,930 logic
+cells), 70.5% utilization, no router or DRC violation. A second run of the
+top in the same clone with ``--record`` (out folder bcs_top_record) printed
+`SIGNOFF OPEN bcs_top: 27 passed; open: levels` and wrote the figures that
+runs/signoff.csv now holds.
+
+Flat timing passed hold (+2.9 ps at FF) and failed the clock skew at SS,
+up to 53.9 ps against 50 ps. The same netlists and parasitics read with the
+flat script of 3f59197, which removes the 7.9 ps of common path pessimism
+at ``clk_split/Y``, pass in both modes at SS and FF. The panel's clock-slew
+check failed as in R1. The hand-off step wrote every view.
 
 4 R1, Top Steps Run Again
 =========================

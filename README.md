@@ -35,8 +35,8 @@ run S5; runs R1 and R2 are `make signoff` from a clean checkout.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +18.9 ps (R1); top +40.1 ps (S8); flat +21.2 ps (S8) | R1, 0c252bc; S8, 03b7cc5 |
-| Hold at FF, 8 ps uncertainty | met | panel -6.0 ps in shift (R1, R2), +4.7 ps in every mode with the corrected shift budget (P3); top +3.6 ps (S8); flat +0.0 ps (S8) | R1; P3, 56cf881; S8 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +18.9 ps (R2); top +62.9 ps (R2), +40.1 ps (S8); flat +18.9 ps (R2), +21.2 ps (S8) | R2, 0c1bbcc; S8, 03b7cc5 |
+| Hold at FF, 8 ps uncertainty | met | panel -6.0 ps in shift (R1, R2), +4.7 ps in every mode with the corrected shift budget (P3); top +2.9 ps (R2), +3.6 ps (S8); flat +2.9 ps (R2), +0.0 ps (S8) | R2; P3, 56cf881; S8 |
 | Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | bench workload, S6 |
 | Sweep of 128 weights | at most 64 cycles (LANES 2) | 32 cycles at LANES = 4 | bench workload, S6 |
 | Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | bench workload, S6 |
@@ -47,8 +47,8 @@ run S5; runs R1 and R2 are `make signoff` from a clean checkout.
 | Panel utilization | 53% routed | 52.9% routed | R1 |
 | Channels between panels | at most 12 um | 10.44 um | R1 (floorplan-top) |
 | Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | panel on M2 to M6, top on M2 to M7, no router or DRC violation | R1, S6 |
-| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.372% (R1); top 1.14% (S6) | R1, S6 |
-| Clock slew | within the kit's limits | panel 44.3 ps (R1); top 53.3 ps (S6) | R1, S6 |
+| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.372% (R2); top 1.07% (R2), 1.14% (S8) | R2, S8 |
+| Clock slew | within the kit's limits | sign-off: panel 44.3 ps, top 52.9 ps (R2); own check at every tree pin: panel 81.3 ps at typical against 60 ps (R2) | R2 |
 | Power, typical, workload | not given | panel 35.2 mW, top with four panels 170.6 mW | R1, S6 |
 | Port budgets, both modes | requirements' I/O delays | early sign-off of both levels passes; full runs pass the sdc and constrained checks | CI1, S6 |
 
@@ -87,11 +87,12 @@ Open:
   let clk_lane lead clk by 200 ps. The top's tree keeps that lead within
   48 ps (S8), so the budget is now 30 ps; the panel rebuilt with it passes
   every sign-off check (P3). The top has not been rebuilt on that panel.
-- Flat timing failed in R1 (clk to clk_lane skew up to 55.8 ps at SS against
-  50 ps). After the per-panel clock match, the removal of common path
-  pessimism and the hold ECO's 12 ps at panel pins it passes on the layouts
-  of S5 and S8, with 0.0 ps of hold left at FF inside panel 2. A clean
-  `make signoff` of these scripts has not been run to its end.
+- Flat timing failed in R1 and R2 on the clk to clk_lane skew at SS (up to
+  55.8 and 53.9 ps against 50 ps). The check now removes the common path
+  pessimism at the split buffer (3f59197), and with it R2's netlists and
+  parasitics pass in every mode and corner. The top on the panel of S5
+  passes too (S8), with 0.0 ps of hold left at FF. A clean `make signoff`
+  of the latest commit has not been run.
 - The panel built by `make signoff` reads 81.3 ps of clock slew at the
   typical corner (78.3 ps in P3) on the two tree roots that its clock port's
   buffer drives, against the kit's 60 ps (own check clock-slew-panel). The
