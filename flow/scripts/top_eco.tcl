@@ -27,19 +27,11 @@ read_liberty $views/bcs_panel_slow.lib
 # Database, constraints and extracted parasitics
 # ------------------------------------------------------------------------------
 # A database written after extraction loses the router's patches from its
-# DEF and GDS, so the swaps are chosen in one session and written to a list,
-# and a last session with BCS_ECO_SWAPS set applies that list, and the hold
-# swaps chosen at FF, to the routed database.
+# DEF and GDS, so the swaps are written to a list, which eco_hold.tcl applies
+# to the routed database with the hold swaps chosen at FF.
 set ::clock_tree_built 1
 read_db $stage_in
 set block [ord::get_db_block]
-if {[info exists ::env(BCS_ECO_SWAPS)]} {
-  foreach list $::env(BCS_ECO_SWAPS) {
-    source $list
-  }
-  write_db $stage_out
-  exit
-}
 read_sdc $::env(BCS_SDC)
 set_case_analysis 0 [get_ports test_mode]
 set_propagated_clock [all_clocks]
