@@ -128,6 +128,9 @@ flat script of 3f59197, which removes the 7.9 ps of common path pessimism
 at ``clk_split/Y``, pass in both modes at SS and FF. The panel's clock-slew
 check failed as in R1. The hand-off step wrote every view.
 
+The routed top of R2, with the four panels' GDS merged, is
+``images/bcs_top_routed_r2.png``.
+
 4 R1, Top Steps Run Again
 =========================
 
@@ -191,3 +194,5 @@ compare in that clone. The own clock-slew check still fails at the typical
 corner (78.3 ps at ``clkbuf_regs_0_/A``, 68.0 ps at ``clkbuf_0_clk/A``,
 against 60 ps). The top has not been rebuilt on this panel, and no clean
 `make signoff` of 56cf881 has been run.
+
+The routed panel of P3 is ``images/bcs_panel_routed_p3.png``.
