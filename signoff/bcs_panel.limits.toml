@@ -38,3 +38,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 3.0, fakeram7_64x256 = 5.0 }
+
+# Outline at RTL freeze: 53% utilization of the routed core
+[[goal]]
+figure = "die_area_um2"
+max = 16500

@@ -92,10 +92,17 @@ macro_mw = { fakeram_256x64 = 3.0 }
 figure = "bench_latency_cycles"
 max = 14
 
+# Four lanes correct 128 weights in 32 core cycles
 [[goal]]
 figure = "bench_sweep_cycles"
-max = 64
+max = 32
 
 [[goal]]
 figure = "bench_frame_cycles"
 max = 1116
+
+# Outline at RTL freeze: four panels stacked with channels of at most 12 um,
+# about twice as tall as wide
+[[goal]]
+figure = "die_area_um2"
+max = 105000

@@ -142,6 +142,59 @@ insert_buffer \
   -buffer_name clkbuf_pin \
   -net_name    clknet_pin
 
+# ------------------------------------------------------------------------------
+# Repeaters to the tree roots
+# ------------------------------------------------------------------------------
+# clk has two roots, of the register tree and of the gate tree, 70 and 95 um
+# from the pin, and the pin buffer drove both wires with 81 ps of slew at TT.
+# Each root farther than 30 um from its driver gets a repeater half way. The
+# lane root gets one too, ahead of the lane delay buffers.
+proc split_root_wire {net} {
+  set block [ord::get_db_block]
+  set driver_x ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found driver_x driver_y
+    }
+  }
+  if {$driver_x eq ""} {
+    set box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+    set driver_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set driver_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set roots {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend roots $iterm
+    }
+  }
+  foreach iterm $roots {
+    lassign [$iterm getAvgXY] found x y
+    set distance [ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]]
+    set load [[$iterm getInst] getName]
+    if {$distance <= 30.0} {
+      puts [format "cts: %s %.1f um from its driver, no repeater" $load $distance]
+      continue
+    }
+    insert_buffer \
+      -net         [$net getName] \
+      -load_pins   [list $load/[[$iterm getMTerm] getName]] \
+      -buffer_cell BUFx12f_ASAP7_75t_SL \
+      -location    [list [ord::dbu_to_microns [expr {($x + $driver_x) / 2}]] \
+                         [ord::dbu_to_microns [expr {($y + $driver_y) / 2}]]] \
+      -buffer_name clkbuf_root \
+      -net_name    clknet_root
+    puts [format "cts: repeater half way to %s, %.1f um from its driver" $load $distance]
+  }
+}
+
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_pin* [$inst getName]]} {
+    split_root_wire [[$inst findITerm Y] getNet]
+  }
+}
+split_root_wire [[$block findBTerm clk_lane] getNet]
+
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
