@@ -35,30 +35,30 @@ define backend_stage
 	@grep -E "^[a-z_]+: |^stage time" $(backend_log) | tail -16
 endef
 
-BACKEND_OPEN = $(BACKEND_SCRIPTS)/backend_open.tcl
+BACKEND_DEPS = $(call source_stamp,$(BACKEND_SDC)) $(call setting_stamp,BACKEND_DONT_USE)
 
-$(BACKEND_PANEL)/4_1_cts.odb: $(BACKEND_PANEL)/3_3_place.odb $(BACKEND_SCRIPTS)/panel_cts.tcl $(BACKEND_OPEN) $(BACKEND_SDC)
+$(BACKEND_PANEL)/4_1_cts.odb: $(BACKEND_PANEL)/3_3_place.odb $(call script_stamp,panel_cts.tcl) $(BACKEND_DEPS)
 	$(call backend_stage,panel_cts,$<,$@)
 
-$(BACKEND_PANEL)/4_2_cts_repair.odb: $(BACKEND_PANEL)/4_1_cts.odb $(BACKEND_SCRIPTS)/panel_cts_repair.tcl
+$(BACKEND_PANEL)/4_2_cts_repair.odb: $(BACKEND_PANEL)/4_1_cts.odb $(call script_stamp,panel_cts_repair.tcl)
 	$(call backend_stage,panel_cts_repair,$<,$@)
 
 # The stage also writes 5_1_grt.odb, after global routing and its repair,
 # and the extracted 5_2_route.spef.
-$(BACKEND_PANEL)/5_2_route.odb: $(BACKEND_PANEL)/4_2_cts_repair.odb $(BACKEND_SCRIPTS)/panel_route.tcl
+$(BACKEND_PANEL)/5_2_route.odb: $(BACKEND_PANEL)/4_2_cts_repair.odb $(call script_stamp,panel_route.tcl)
 	$(call backend_stage,panel_route,$<,$@)
 
-$(BACKEND_PANEL)/5_3_eco.odb: $(BACKEND_PANEL)/5_2_route.odb $(BACKEND_SCRIPTS)/panel_eco.tcl
+$(BACKEND_PANEL)/5_3_eco.odb: $(BACKEND_PANEL)/5_2_route.odb $(call script_stamp,panel_eco.tcl)
 	$(call backend_stage,panel_eco,$<,$@,BCS_SPEF=$(BACKEND_PANEL)/5_2_route.spef)
 
 # Also 6_final.def, .v, .gds and .spef
-$(BACKEND_PANEL)/6_final.odb: $(BACKEND_PANEL)/5_3_eco.odb $(BACKEND_SCRIPTS)/panel_finish.tcl
+$(BACKEND_PANEL)/6_final.odb: $(BACKEND_PANEL)/5_3_eco.odb $(call script_stamp,panel_finish.tcl)
 	$(call backend_stage,panel_finish,$<,$@)
 
 # ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
-$(BACKEND_PANEL)/6_final.png: $(BACKEND_PANEL)/6_final.odb $(BACKEND_SCRIPTS)/panel_picture.py
+$(BACKEND_PANEL)/6_final.png: $(BACKEND_PANEL)/6_final.odb $(call script_stamp,panel_picture.py)
 	klayout -zz -rd gds=$(BACKEND_PANEL)/6_final.gds -rd layers=$(BACKEND_KIT)/KLayout/asap7.lyp \
 	  -rd picture=$@ -rd width=1800 -r $(BACKEND_SCRIPTS)/panel_picture.py
 
@@ -68,7 +68,7 @@ $(BACKEND_PANEL)/6_final.png: $(BACKEND_PANEL)/6_final.odb $(BACKEND_SCRIPTS)/pa
 # One session per corner; the typical one also writes the LEF.
 BACKEND_ABSTRACT = $(BACKEND_PANEL)/abstract
 
-$(BACKEND_ABSTRACT)/bcs_panel_%.lib: $(BACKEND_PANEL)/6_final.odb $(BACKEND_SCRIPTS)/panel_abstract.tcl
+$(BACKEND_ABSTRACT)/bcs_panel_%.lib: $(BACKEND_PANEL)/6_final.odb $(call script_stamp,panel_abstract.tcl)
 	mkdir -p $(BACKEND_ABSTRACT) $(BACKEND_PANEL)/logs
 	PLATFORM_DIR=$(BACKEND_KIT) BCS_TEST_FREE=1 BCS_CORNER=$* BCS_IN=$< BCS_OUT=$(BACKEND_ABSTRACT) \
 	BCS_SDC=$(BACKEND_SDC) BCS_SPEF=$(BACKEND_PANEL)/6_final.spef \

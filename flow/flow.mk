@@ -20,6 +20,8 @@ OPENROAD    = openroad -exit -no_init -threads $(NUM_CORES)
 
 export TMPDIR ?= /tmp
 
+include $(BCS_ROOT)/flow/stamps.mk
+
 .PHONY: kit synth-panel place-panel synth-top place-top ci-flow test-withdrawn test-ci-cases \
         check-floorplan-panel check-floorplan-top abstract-panel-early
 
@@ -34,45 +36,62 @@ kit:
 # ------------------------------------------------------------------------------
 # ORFS keeps its own work tree under each level; the synthesized database is
 # copied beside the stage databases.
+ORFS_LEVEL = $(ORFS) DESIGN_CONFIG=$(BCS_ROOT)/flow/$(1)/config.mk WORK_HOME=$(FLOW_BUILD)/$(1)/orfs
+KIT_STAMP  = $(BCS_ROOT)/build/kit/asap7.stamp
+
+# Synthesis inputs. The constraints directory wins over the temporary
+# constraints.
+level_sdc         = $(firstword $(wildcard $(BCS_ROOT)/constraints/$(1)_func.sdc) $(FLOW_BUILD)/sdc/$(1)_func.sdc)
+SYNTH_SOURCES     = $(sort $(wildcard $(BCS_ROOT)/rtl/*.sv $(BCS_ROOT)/flow/cells/*)) $(BCS_ROOT)/flow/common.mk
+SYNTH_SDC_bcs_top = $(BCS_ROOT)/constraints/bcs_clock_cells.tcl
+synth_inputs      = $(call source_stamp,$(SYNTH_SOURCES) $(BCS_ROOT)/flow/$(1)/config.mk $(call level_sdc,$(1)) \
+                      $(SYNTH_SDC_$(1))) $(foreach name,SYNTH_SOURCES DONT_USE,$(call setting_stamp,$(name))) \
+                    $(KIT_STAMP)
+
+$(KIT_STAMP):
+	$(BCS_ROOT)/scripts/kit_setup.sh
+
+# ORFS runs only when an input stamp is newer than the copied results, and
+# then from a clean synthesis, because its own checks go by the dates of
+# the sources. The copies keep its times.
 define synth_level
-	$(ORFS) DESIGN_CONFIG=$(BCS_ROOT)/flow/$(1)/config.mk \
-	  WORK_HOME=$(FLOW_BUILD)/$(1)/orfs synth
+	mkdir -p $(FLOW_BUILD)/$(1)
+	$(call ORFS_LEVEL,$(1)) clean_synth
+	$(call ORFS_LEVEL,$(1)) synth
 	cp -p $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_synth.odb \
 	  $(FLOW_BUILD)/$(1)/orfs/results/asap7/$(1)/base/1_2_yosys.v \
 	  $(FLOW_BUILD)/$(1)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(FLOW_BUILD)/$(1)/
 endef
 
-# ORFS decides whether synthesis is up to date; the copies keep its times, so
-# the stages below rebuild only after a new netlist.
 synth-panel: kit
-	mkdir -p $(FLOW_BUILD)/bcs_panel
-	$(call synth_level,bcs_panel)
+	$(MAKE) -f $(BCS_ROOT)/flow/flow.mk $(FLOW_BUILD)/bcs_panel/1_synth.odb
 
-$(FLOW_BUILD)/bcs_panel/1_synth.odb:
-	$(MAKE) -f $(BCS_ROOT)/flow/flow.mk synth-panel
+$(FLOW_BUILD)/bcs_panel/1_synth.odb: $(call synth_inputs,bcs_panel)
+	$(call synth_level,bcs_panel)
 
 # The top stops at the netlist, which needs no panel views; its floorplan
 # stage links the netlist to the panel abstract.
 TOP_ORFS = $(FLOW_BUILD)/bcs_top/orfs/results/asap7/bcs_top/base
 
 synth-top: kit
+	$(MAKE) -f $(BCS_ROOT)/flow/flow.mk $(FLOW_BUILD)/bcs_top/1_2_yosys.v
+
+$(FLOW_BUILD)/bcs_top/1_2_yosys.v: $(call synth_inputs,bcs_top)
 	mkdir -p $(FLOW_BUILD)/bcs_top
-	$(ORFS) DESIGN_CONFIG=$(BCS_ROOT)/flow/bcs_top/config.mk \
-	  WORK_HOME=$(FLOW_BUILD)/bcs_top/orfs $(TOP_ORFS)/1_2_yosys.v
+	$(call ORFS_LEVEL,bcs_top) clean_synth
+	$(call ORFS_LEVEL,bcs_top) $(TOP_ORFS)/1_2_yosys.v
 	cp -p $(TOP_ORFS)/1_2_yosys.v $(FLOW_BUILD)/bcs_top/orfs/reports/asap7/bcs_top/base/synth_stat.txt \
 	  $(FLOW_BUILD)/bcs_top/
-
-$(FLOW_BUILD)/bcs_top/1_2_yosys.v:
-	$(MAKE) -f $(BCS_ROOT)/flow/flow.mk synth-top
 
 # ------------------------------------------------------------------------------
 # Own stages
 # ------------------------------------------------------------------------------
 # Each stage reads the previous database and writes its own, with a log of the
-# same name. The constraints directory wins over the temporary constraints.
+# same name.
 KIT          = $(BCS_ROOT)/build/kit/asap7
-STAGE_DEPS   = $(BCS_ROOT)/flow/scripts/open.tcl
-level_sdc    = $(firstword $(wildcard $(BCS_ROOT)/constraints/$(1)_func.sdc) $(FLOW_BUILD)/sdc/$(1)_func.sdc)
+
+# Settings that every stage of a level takes
+stage_settings = $(foreach name,STAGE_DONT_USE ROW_HALO_$(1),$(call setting_stamp,$(name)))
 
 # level, script, input database, output database or report, more environment
 stage_log    = $(FLOW_BUILD)/$(1)/logs/$(basename $(notdir $(2))).log
@@ -92,25 +111,25 @@ ROW_HALO_bcs_top   = 1.0 1.0
 
 PANEL = $(FLOW_BUILD)/bcs_panel
 
-$(PANEL)/2_1_floorplan.odb: $(PANEL)/1_synth.odb $(BCS_ROOT)/flow/scripts/panel_floorplan.tcl $(STAGE_DEPS)
+$(PANEL)/2_1_floorplan.odb: $(PANEL)/1_synth.odb $(call script_stamp,panel_floorplan.tcl) $(call stage_settings,bcs_panel)
 	$(call run_stage,bcs_panel,panel_floorplan,$<,$@)
-$(PANEL)/2_2_macros.odb: $(PANEL)/2_1_floorplan.odb $(BCS_ROOT)/flow/scripts/panel_macros.tcl
+$(PANEL)/2_2_macros.odb: $(PANEL)/2_1_floorplan.odb $(call script_stamp,panel_macros.tcl)
 	$(call run_stage,bcs_panel,panel_macros,$<,$@)
-$(PANEL)/2_3_pins.odb: $(PANEL)/2_2_macros.odb $(BCS_ROOT)/flow/scripts/panel_pins.tcl
+$(PANEL)/2_3_pins.odb: $(PANEL)/2_2_macros.odb $(call script_stamp,panel_pins.tcl)
 	$(call run_stage,bcs_panel,panel_pins,$<,$@)
-$(PANEL)/2_4_taps.odb: $(PANEL)/2_3_pins.odb $(BCS_ROOT)/flow/scripts/taps.tcl
+$(PANEL)/2_4_taps.odb: $(PANEL)/2_3_pins.odb $(call script_stamp,taps.tcl)
 	$(call run_stage,bcs_panel,taps,$<,$@)
-$(PANEL)/2_5_grid.odb: $(PANEL)/2_4_taps.odb $(BCS_ROOT)/flow/scripts/panel_grid.tcl
+$(PANEL)/2_5_grid.odb: $(PANEL)/2_4_taps.odb $(call script_stamp,panel_grid.tcl)
 	$(call run_stage,bcs_panel,panel_grid,$<,$@)
-$(PANEL)/2_6_scan.odb: $(PANEL)/2_5_grid.odb $(BCS_ROOT)/flow/scripts/scan_swap.tcl
+$(PANEL)/2_6_scan.odb: $(PANEL)/2_5_grid.odb $(call script_stamp,scan_swap.tcl)
 	$(call run_stage,bcs_panel,scan_swap,$<,$@)
-$(PANEL)/3_1_global_place.odb: $(PANEL)/2_6_scan.odb $(BCS_ROOT)/flow/scripts/global_place.tcl
+$(PANEL)/3_1_global_place.odb: $(PANEL)/2_6_scan.odb $(call script_stamp,global_place.tcl)
 	$(call run_stage,bcs_panel,global_place,$<,$@)
-$(PANEL)/3_2_scan_chains.odb: $(PANEL)/3_1_global_place.odb $(BCS_ROOT)/flow/scripts/scan_stitch.tcl
+$(PANEL)/3_2_scan_chains.odb: $(PANEL)/3_1_global_place.odb $(call script_stamp,scan_stitch.tcl)
 	$(call run_stage,bcs_panel,scan_stitch,$<,$@)
-$(PANEL)/3_3_place.odb: $(PANEL)/3_2_scan_chains.odb $(BCS_ROOT)/flow/scripts/place_repair.tcl
+$(PANEL)/3_3_place.odb: $(PANEL)/3_2_scan_chains.odb $(call script_stamp,place_repair.tcl)
 	$(call run_stage,bcs_panel,place_repair,$<,$@)
-$(PANEL)/reports/3_place.txt: $(PANEL)/3_3_place.odb $(BCS_ROOT)/flow/scripts/report_place.tcl
+$(PANEL)/reports/3_place.txt: $(PANEL)/3_3_place.odb $(call script_stamp,report_place.tcl)
 	$(call run_stage,bcs_panel,report_place,$<,$@)
 
 place-panel: synth-panel
@@ -128,7 +147,7 @@ test-withdrawn: kit
 # Pictures
 # ------------------------------------------------------------------------------
 # The GUI renders into a virtual X server.
-$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb $(BCS_ROOT)/flow/scripts/save_image.tcl
+$(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb $(call script_stamp,save_image.tcl)
 	BCS_IN=$< BCS_IMAGE=$@ xvfb-run -a -s "-screen 0 1920x1200x24" \
 	  openroad -gui -no_splash -exit $(BCS_ROOT)/flow/scripts/save_image.tcl > $(basename $@)_image.log 2>&1 \
 	  || { tail -20 $(basename $@)_image.log; exit 1; }
@@ -164,7 +183,7 @@ test-ci-cases: ci-flow
 # panel, so that the top can start before the panel is routed.
 ABSTRACT_EARLY = $(PANEL)/abstract_placed
 
-$(ABSTRACT_EARLY)/bcs_panel_%.lib: $(PANEL)/3_3_place.odb $(BCS_ROOT)/flow/scripts/abstract_placed.tcl
+$(ABSTRACT_EARLY)/bcs_panel_%.lib: $(PANEL)/3_3_place.odb $(call script_stamp,abstract_placed.tcl)
 	mkdir -p $(ABSTRACT_EARLY) $(PANEL)/logs
 	PLATFORM_DIR=$(KIT) BCS_TEST_FREE=1 BCS_CORNER=$* BCS_IN=$< BCS_OUT=$(ABSTRACT_EARLY) \
 	BCS_SDC=$(call level_sdc,bcs_panel) \
@@ -181,33 +200,35 @@ abstract-panel-early: $(foreach corner,slow typical fast,$(ABSTRACT_EARLY)/bcs_p
 # ------------------------------------------------------------------------------
 # The panel's views come from the placed panel (estimates); give PANEL_VIEWS
 # the routed panel's abstract folder once it matches the current floorplan.
+# A change of PANEL_VIEWS redoes the top from its floorplan.
 TOP           = $(FLOW_BUILD)/bcs_top
 PANEL_VIEWS  ?= $(ABSTRACT_EARLY)
 PANEL_LEF     = $(PANEL_VIEWS)/bcs_panel.lef
 PANEL_SLOW    = $(PANEL_VIEWS)/bcs_panel_slow.lib
 BCS_LIBS_bcs_top = $(PANEL_SLOW)
 
-$(TOP)/2_1_floorplan.odb: $(TOP)/1_2_yosys.v $(PANEL_LEF) $(PANEL_SLOW) $(BCS_ROOT)/flow/scripts/top_floorplan.tcl
+$(TOP)/2_1_floorplan.odb: $(TOP)/1_2_yosys.v $(PANEL_LEF) $(PANEL_SLOW) $(call script_stamp,top_floorplan.tcl) \
+                          $(call stage_settings,bcs_top) $(call setting_stamp,PANEL_VIEWS)
 	$(call run_stage,bcs_top,top_floorplan,$<,$@,BCS_PANEL_LEF=$(PANEL_LEF) BCS_PANEL_LIB=$(PANEL_SLOW))
-$(TOP)/2_2_macros.odb: $(TOP)/2_1_floorplan.odb $(BCS_ROOT)/flow/scripts/top_macros.tcl
+$(TOP)/2_2_macros.odb: $(TOP)/2_1_floorplan.odb $(call script_stamp,top_macros.tcl)
 	$(call run_stage,bcs_top,top_macros,$<,$@)
-$(TOP)/2_3_pins.odb: $(TOP)/2_2_macros.odb $(BCS_ROOT)/flow/scripts/top_pins.tcl
+$(TOP)/2_3_pins.odb: $(TOP)/2_2_macros.odb $(call script_stamp,top_pins.tcl)
 	$(call run_stage,bcs_top,top_pins,$<,$@)
-$(TOP)/2_4_taps.odb: $(TOP)/2_3_pins.odb $(BCS_ROOT)/flow/scripts/taps.tcl
+$(TOP)/2_4_taps.odb: $(TOP)/2_3_pins.odb $(call script_stamp,taps.tcl)
 	$(call run_stage,bcs_top,taps,$<,$@)
-$(TOP)/2_5_grid.odb: $(TOP)/2_4_taps.odb $(BCS_ROOT)/flow/scripts/top_grid.tcl
+$(TOP)/2_5_grid.odb: $(TOP)/2_4_taps.odb $(call script_stamp,top_grid.tcl)
 	$(call run_stage,bcs_top,top_grid,$<,$@)
-$(TOP)/2_6_scan.odb: $(TOP)/2_5_grid.odb $(BCS_ROOT)/flow/scripts/scan_swap.tcl
+$(TOP)/2_6_scan.odb: $(TOP)/2_5_grid.odb $(call script_stamp,scan_swap.tcl)
 	$(call run_stage,bcs_top,scan_swap,$<,$@)
-$(TOP)/2_7_spine.odb: $(TOP)/2_6_scan.odb $(BCS_ROOT)/flow/scripts/top_spine.tcl
+$(TOP)/2_7_spine.odb: $(TOP)/2_6_scan.odb $(call script_stamp,top_spine.tcl)
 	$(call run_stage,bcs_top,top_spine,$<,$@)
-$(TOP)/3_1_global_place.odb: $(TOP)/2_7_spine.odb $(BCS_ROOT)/flow/scripts/global_place.tcl
+$(TOP)/3_1_global_place.odb: $(TOP)/2_7_spine.odb $(call script_stamp,global_place.tcl)
 	$(call run_stage,bcs_top,global_place,$<,$@)
-$(TOP)/3_2_scan_chains.odb: $(TOP)/3_1_global_place.odb $(BCS_ROOT)/flow/scripts/top_scan_stitch.tcl
+$(TOP)/3_2_scan_chains.odb: $(TOP)/3_1_global_place.odb $(call script_stamp,top_scan_stitch.tcl)
 	$(call run_stage,bcs_top,top_scan_stitch,$<,$@)
-$(TOP)/3_3_place.odb: $(TOP)/3_2_scan_chains.odb $(BCS_ROOT)/flow/scripts/place_repair.tcl
+$(TOP)/3_3_place.odb: $(TOP)/3_2_scan_chains.odb $(call script_stamp,place_repair.tcl)
 	$(call run_stage,bcs_top,place_repair,$<,$@)
-$(TOP)/reports/3_place.txt: $(TOP)/3_3_place.odb $(BCS_ROOT)/flow/scripts/report_place.tcl
+$(TOP)/reports/3_place.txt: $(TOP)/3_3_place.odb $(call script_stamp,report_place.tcl)
 	$(call run_stage,bcs_top,report_place,$<,$@)
 
 place-top: synth-top
