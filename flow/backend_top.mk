@@ -55,29 +55,47 @@ define top_clock_figures
 endef
 
 # The trees are built at SS and then measured at FF.
-$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_place.odb $(TOP_SCRIPTS)/top_cts.tcl $(PANEL_LIBS)
+$(TOP_BUILD)/4_1_cts.odb: $(TOP_BUILD)/3_3_place.odb $(call script_stamp,top_cts.tcl) $(PANEL_LIBS) \
+                          $(call setting_stamp,TOP_DONT_USE)
 	$(call top_stage,top_cts,$<,$@)
 	$(call top_clock_figures,$@,fast)
 
-$(TOP_BUILD)/4_2_cts_repair.odb: $(TOP_BUILD)/4_1_cts.odb $(TOP_SCRIPTS)/top_cts_repair.tcl
+$(TOP_BUILD)/4_2_cts_repair.odb: $(TOP_BUILD)/4_1_cts.odb $(call script_stamp,top_cts_repair.tcl)
 	$(call top_stage,top_cts_repair,$<,$@)
 
 # The stage also writes 5_1_grt.odb, after global routing and its repair.
-$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(TOP_SCRIPTS)/top_route.tcl
+$(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(call script_stamp,top_route.tcl)
 	$(call top_stage,top_route,$<,$@)
 
-# Also 6_final.def, .v, .gds and .spef
-# Vt swaps of the same footprint on extracted parasitics, which need no
-# new routing: clock match and slew at SS, then hold at FF
-$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(TOP_SCRIPTS)/top_eco.tcl $(TOP_SCRIPTS)/eco_hold.tcl
-	$(call top_stage,top_eco,$<,$(TOP_BUILD)/5_3_eco_swaps.tcl)
-	$(call top_stage,eco_hold,$<,$(TOP_BUILD)/5_3_eco_hold.tcl,BCS_ECO_SWAPS=$(TOP_BUILD)/5_3_eco_swaps.tcl \
-	  BCS_SPEF=$(TOP_BUILD)/reports/5_3_eco.spef BCS_FUNCTIONAL=1)
-	$(call top_stage,eco_hold,$<,$@,BCS_ECO_APPLY="$(TOP_BUILD)/5_3_eco_swaps.tcl $(TOP_BUILD)/5_3_eco_hold.tcl")
+# Vt swaps of the same footprint, which need no new routing: clock match and
+# slew at SS on the top's extraction, then hold at FF in flat timing with the
+# routed panels, in each mode, and all lists applied to the routed database
+TOP_FLAT_ECO = $(TOP_BUILD)/5_3_eco_hold_func.txt $(TOP_BUILD)/5_3_eco_hold_shift.txt
 
+# mode, earlier swap lists
+define top_flat_hold
+	PLATFORM_DIR=$(TOP_KIT) BCS_MODE=$(1) BCS_SDC=$(TOP_ROOT)/constraints/bcs_top_$(1).sdc \
+	BCS_TOP_NETLIST=$(TOP_BUILD)/reports/5_3_eco.v BCS_SPEF=$(TOP_BUILD)/reports/5_3_eco.spef \
+	BCS_PANEL_NETLIST=$(PANEL_BUILD)/6_final.v BCS_PANEL_SPEF=$(PANEL_BUILD)/6_final.spef \
+	BCS_ECO_SWAPS="$(2)" BCS_OUT=$(TOP_BUILD)/5_3_eco_hold_$(1).txt BCS_REPORT=$(TOP_BUILD)/reports/5_3_eco_hold_$(1).txt \
+	  /usr/bin/time -f "stage time %e s, peak memory %M kB" \
+	  sta -no_init -no_splash -exit $(TOP_SCRIPTS)/eco_hold.tcl > $(TOP_BUILD)/logs/5_3_eco_hold_$(1).log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/logs/5_3_eco_hold_$(1).log; exit 1; }
+	@grep -E "^eco_hold: $(1) |^stage time" $(TOP_BUILD)/logs/5_3_eco_hold_$(1).log
+endef
+
+$(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call script_stamp,top_eco.tcl) $(call script_stamp,eco_hold.tcl) \
+                          $(PANEL_BUILD)/6_final.v $(PANEL_BUILD)/6_final.spef
+	$(call top_stage,top_eco,$<,$(TOP_BUILD)/5_3_eco_swaps.txt)
+	$(call top_flat_hold,func,)
+	$(call top_flat_hold,shift,$(TOP_BUILD)/5_3_eco_hold_func.txt)
+	$(call top_stage,eco_hold,$<,$@,BCS_ECO_APPLY="$(TOP_BUILD)/5_3_eco_swaps.txt $(TOP_FLAT_ECO)")
+
+# Also 6_final.def, .v, .gds and .spef
 # The clock arrivals at the panels' pins are measured again on the
 # extracted parasitics.
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_SCRIPTS)/top_finish.tcl $(PANEL_GDS)
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(call script_stamp,top_finish.tcl) $(PANEL_GDS) \
+                           $(call setting_stamp,PANEL_GDS)
 	$(call top_stage,top_finish,$<,$@)
 	$(call top_clock_figures,$@,slow,BCS_SPEF=$(TOP_BUILD)/6_final.spef)
 	$(call top_clock_figures,$@,fast,BCS_SPEF=$(TOP_BUILD)/6_final.spef)
@@ -85,7 +103,7 @@ $(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_3_eco.odb $(TOP_SCRIPTS)/top_finish.tcl
 # ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
-$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/panel_picture.py
+$(TOP_BUILD)/6_final.png: $(TOP_BUILD)/6_final.odb $(call script_stamp,panel_picture.py)
 	klayout -zz -rd gds=$(TOP_BUILD)/6_final.gds -rd layers=$(TOP_KIT)/KLayout/asap7.lyp \
 	  -rd picture=$@ -rd width=1200 -r $(TOP_SCRIPTS)/panel_picture.py
 

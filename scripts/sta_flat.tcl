@@ -34,20 +34,7 @@ if {[info commands suppress_message] ne ""} {
 } else {
   suppress_msg 1212
 }
-set suffix [dict get {slow SS typical TT fast FF} $corner]
-set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt {LVT RVT SLVT} {
-  dict for {group release} $releases {
-    set found [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_${release}.lib*]
-    if {[llength $found] != 1} {
-      stop "no single Liberty for $group $vt $suffix in $kit"
-    }
-    read_liberty $found
-  }
-}
-foreach macro {fakeram_256x64 fakeram7_64x256} {
-  read_liberty $kit/lib/NLDM/$macro.lib
-}
+source [file join [file dirname [info script]] .. flow scripts flat_design.tcl]
 
 # ------------------------------------------------------------------------------
 # Dry run inputs
@@ -60,6 +47,9 @@ if {[info exists ::env(BCS_ESTIMATE_DB)]} {
     if {![info exists ::env($name)]} {
       stop "$name is not set"
     }
+  }
+  if {[catch {read_corner_libs $kit $corner} message]} {
+    stop $message
   }
   if {[info exists ::env(BCS_ESTIMATE_LIBS)]} {
     foreach lib $::env(BCS_ESTIMATE_LIBS) {
@@ -96,79 +86,9 @@ set mode $::env(BCS_MODE)
 # ------------------------------------------------------------------------------
 # Netlists and parasitics
 # ------------------------------------------------------------------------------
-read_verilog $::env(BCS_PANEL_NETLIST)
-read_verilog $::env(BCS_TOP_NETLIST)
-if {![link_design bcs_top]} {
-  stop "bcs_top does not link"
-}
-
-set panels {}
-foreach cell [get_cells u_panel*] {
-  if {[get_property $cell ref_name] eq "bcs_panel" && [get_property $cell is_hierarchical]} {
-    lappend panels [get_full_name $cell]
-  }
-}
-if {[lsort $panels] ne {u_panel0 u_panel1 u_panel2 u_panel3}} {
-  stop "bcs_top holds [llength $panels] hierarchical bcs_panel instances ([join $panels {, }]), not u_panel0 to u_panel3"
-}
-
-# A name of the parasitics that is not in the netlist stops the run, because
-# it means a wrong file or instance path.
-proc read_parasitics {file {path ""}} {
-  sta::redirect_string_begin
-  if {$path eq ""} {
-    read_spef $file
-  } else {
-    read_spef -path $path $file
-  }
-  set messages [sta::redirect_string_end]
-  set unmatched [regexp -all -inline -line {^Warning \d+: .* not found\.$} $messages]
-  if {[llength $unmatched] > 0} {
-    puts [join [lrange $unmatched 0 4] "\n"]
-    stop "[llength $unmatched] names of $file[expr {$path eq "" ? "" : " under $path"}] are not in the netlist"
-  }
-  puts -nonewline $messages
-}
-
-read_parasitics $::env(BCS_TOP_SPEF)
-foreach panel $panels {
-  read_parasitics $::env(BCS_PANEL_SPEF) $panel
-}
-
-# Every driver with a load must carry parasitics, or a wrong path or name
-# would pass with wires of zero length. Drivers of unloaded nets (unused SRAM
-# outputs and inputs) have none in an estimate.
-sta::redirect_string_begin
-report_parasitic_annotation -report_unannotated
-set annotation [sta::redirect_string_end]
-if {![regexp {Found (\d+) unannotated drivers} $annotation]} {
-  puts $annotation
-  stop "unparsed parasitic annotation report"
-}
-set missing {}
-foreach line [split $annotation "\n"] {
-  if {![regexp {^ +(\S+)$} $line -> name]} {
-    continue
-  }
-  set driver [get_pins -quiet $name]
-  if {[llength $driver] == 1} {
-    set net [get_nets -quiet -of_objects $driver]
-  } elseif {[llength [get_ports -quiet $name]] == 1} {
-    set driver [get_ports $name]
-    set net [get_nets -quiet $name]
-  } else {
-    stop "unannotated driver $name is not found"
-  }
-  if {[llength $net] == 0} {
-    continue
-  }
-  set others [concat [get_pins -quiet -of_objects $net] [get_ports -quiet -of_objects $net -filter "direction == output"]]
-  if {[llength [lsearch -all -inline -not -exact $others $driver]] > 0} {
-    lappend missing $name
-  }
-}
-if {[llength $missing] > 0} {
-  stop "[llength $missing] drivers with loads have no parasitics: [join [lrange $missing 0 7] {, }]"
+if {[catch {read_flat_design $kit $corner $::env(BCS_TOP_NETLIST) $::env(BCS_PANEL_NETLIST) \
+              $::env(BCS_TOP_SPEF) $::env(BCS_PANEL_SPEF)} panels]} {
+  stop $panels
 }
 
 # ------------------------------------------------------------------------------
@@ -232,17 +152,14 @@ proc pin_arrivals {panel port} {
   return [list $early $late]
 }
 
-# Both clocks reach the panels from the split buffer that the clk port feeds,
-# so the OCV of the path up to its output is common to the two and is removed.
-# A netlist without the tree (placement estimates) has no split buffer, and
-# nothing is removed.
-set split [get_pins -quiet clk_split/Y]
-if {[llength $split] == 1} {
-  set common [expr {[get_property $split arrival_max_rise] - [get_property $split arrival_min_rise]}]
-  puts [format "sta-flat %s %s: common path pessimism %.1f ps at clk_split/Y removed" $mode $::env(BCS_CORNER) $common]
+# Both clocks reach the panels from one buffer, whose OCV up to its output is
+# common to the two and is removed. A netlist without the tree (placement
+# estimates) has no such buffer, and nothing is removed.
+lassign [clock_split_pessimism] common split
+if {$split ne ""} {
+  puts [format "sta-flat %s %s: common path pessimism %.1f ps at %s removed" $mode $corner $common $split]
 } else {
-  set common 0.0
-  puts "sta-flat $mode $::env(BCS_CORNER): no clk_split/Y, no common path pessimism removed"
+  puts "sta-flat $mode $corner: no common clock pin, no common path pessimism removed"
 }
 
 set skew_lines {}

@@ -1,10 +1,8 @@
 # ==============================================================================
-# eco_hold.tcl : Vt swaps for hold on a routed level at FF
+# eco_hold.tcl : Vt swaps for hold on the routed top, from flat timing
 # ==============================================================================
 
-set kit $::env(PLATFORM_DIR)
-source $kit/liberty_suppressions.tcl
-set stage_in  $::env(BCS_IN)
+set kit       $::env(PLATFORM_DIR)
 set stage_out $::env(BCS_OUT)
 
 # ------------------------------------------------------------------------------
@@ -12,138 +10,159 @@ set stage_out $::env(BCS_OUT)
 # ------------------------------------------------------------------------------
 # A database written after extraction loses the router's patches from its
 # DEF and GDS, so the swaps are chosen in sessions of their own and applied
-# to the routed database in this one.
+# to the routed database in this one, under openroad. Each line of a list
+# holds an instance and its new master.
 if {[info exists ::env(BCS_ECO_APPLY)]} {
-  read_db $stage_in
+  read_db $::env(BCS_IN)
   set block [ord::get_db_block]
+  set applied 0
   foreach list $::env(BCS_ECO_APPLY) {
-    source $list
+    set channel [open $list]
+    foreach line [split [read $channel] "\n"] {
+      if {[llength $line] == 0} {
+        continue
+      }
+      lassign $line name master
+      set inst [$block findInst $name]
+      set cell [[ord::get_db] findMaster $master]
+      if {$inst eq "NULL" || $cell eq "NULL"} {
+        error "eco_hold: no instance $name or master $master in the database ($list)"
+      }
+      $inst swapMaster $cell
+      incr applied
+    }
+    close $channel
   }
+  puts "eco_hold: $applied swaps applied"
   write_db $stage_out
   exit
 }
 
 # ------------------------------------------------------------------------------
-# Libraries of one corner
+# Flat design at FF
 # ------------------------------------------------------------------------------
-set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt {LVT RVT SLVT} {
-  dict for {group release} $releases {
-    read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_${release}.lib*]
+# The choice runs under sta, on the top's netlist with the four routed panels
+# and both levels' parasitics, as flat timing reads them. Earlier lists are
+# applied first. Only the top's own cells can change.
+suppress_msg 1212
+source [file join [file dirname [info script]] flat_design.tcl]
+set panels [read_flat_design $kit fast $::env(BCS_TOP_NETLIST) $::env(BCS_PANEL_NETLIST) \
+              $::env(BCS_SPEF) $::env(BCS_PANEL_SPEF)]
+
+foreach list [expr {[info exists ::env(BCS_ECO_SWAPS)] ? $::env(BCS_ECO_SWAPS) : ""}] {
+  set channel [open $list]
+  foreach line [split [read $channel] "\n"] {
+    if {[llength $line] == 2} {
+      replace_cell [get_cells [lindex $line 0]] [lindex $line 1]
+    }
   }
-}
-foreach macro {fakeram_256x64 fakeram7_64x256} {
-  read_liberty $kit/lib/NLDM/$macro.lib
-}
-if {[info exists ::env(BCS_PANEL_VIEWS)]} {
-  read_liberty $::env(BCS_PANEL_VIEWS)/bcs_panel_fast.lib
+  close $channel
 }
 
-# ------------------------------------------------------------------------------
-# Database, earlier swaps, constraints and parasitics
-# ------------------------------------------------------------------------------
-# The wires are those of the last extraction, since a swap of the same
-# footprint moves none. Sign-off holds scan_en constant in both modes, so
-# its own paths are not repaired here.
+set mode $::env(BCS_MODE)
 set ::clock_tree_built 1
-read_db $stage_in
-set block [ord::get_db_block]
-foreach list [expr {[info exists ::env(BCS_ECO_SWAPS)] ? $::env(BCS_ECO_SWAPS) : ""}] {
-  source $list
-}
 read_sdc $::env(BCS_SDC)
-if {[info exists ::env(BCS_FUNCTIONAL)]} {
-  set_case_analysis 0 [get_ports test_mode]
-}
 set_propagated_clock [all_clocks]
-set_false_path -from [get_ports scan_en]
-read_spef $::env(BCS_SPEF)
+if {$mode eq "func"} {
+  set_false_path -to [get_pins -hierarchical */SI]
+}
 
 # ------------------------------------------------------------------------------
 # Hold
 # ------------------------------------------------------------------------------
 # A data path that misses hold at FF, or holds by less than 3 ps, takes RVT
-# cells from its capture end backwards until it holds by 3 ps. A path into a
-# panel pin needs 12 ps there, since flat timing read hold at the registers
-# behind those pins up to 7 ps worse than the panel's timing view. The gates of
-# the path between the two registers change first, at most six of them, and
-# then the launching flop, whose slower clock to output also serves a path
-# with no gate (a spine register into a panel pin). The paths found so far
-# (core registers into the AXI slave's read data, spine registers into the
-# panels) have setup slack to spare at SS.
-# Slack reads in seconds, while the search limit takes the Liberty unit (ps).
-set margin       3e-12
-set margin_block 12e-12
-set swaps        {}
-set fixed        0
-set ends [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 \
-  -slack_max [expr {$margin_block * 1e12}]]
+# cells from its capture end backwards until it holds by 3 ps. The top's gates
+# of the path between the two registers change first, at most six of them,
+# and then the launching flop, if it is the top's, whose slower clock to
+# output also serves a path with no gate (a spine register into a panel). The
+# paths found so far (core registers into the AXI slave's read data, spine
+# registers into the panels) have setup slack to spare at SS.
+# Path slacks read in seconds, the search limit and worst slack in ps.
+set margin 3.0
+set before_wns [worst_slack -min]
+set ends [find_timing_paths -path_delay min -group_path_count 400 -endpoint_path_count 1 -slack_max $margin]
+
+proc top_cell {pin} {
+  set cell [get_cells -of_objects $pin]
+  if {[regexp {^u_panel[0-9]+/} [get_full_name $cell]]} {
+    return ""
+  }
+  return $cell
+}
+
+proc is_register {cell} {
+  foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_register_clock]} {
+      return 1
+    }
+  }
+  return 0
+}
 
 # Paths are read in full before the first swap, which invalidates them.
 set paths {}
 foreach end $ends {
+  set slack [expr {1e12 * [$end slack]}]
+  if {$slack >= $margin} {
+    continue
+  }
   set cells {}
   set launch {}
   foreach pin [lrange [[$end path] pins] 1 end] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {$iterm eq "NULL"} {
+    if {[get_property $pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $pin]
+    if {[is_register $cell]} {
+      if {[top_cell $pin] ne ""} {
+        set launch [list [get_full_name $cell]]
+      }
       break
     }
-    set master [[$iterm getInst] getMaster]
-    if {[$master isSequential]} {
-      set launch [list [[$iterm getInst] getName]]
-      break
-    }
-    if {[$master isBlock]} {
-      break
-    }
-    if {[$iterm isOutputSignal]} {
-      lappend cells [[$iterm getInst] getName]
+    if {[top_cell $pin] ne ""} {
+      lappend cells [get_full_name $cell]
     }
   }
-  set cells [concat [lrange $cells 0 5] $launch]
-  set target $margin
-  set capture [sta::sta_to_db_pin [$end pin]]
-  if {$capture ne "NULL" && [[[$capture getInst] getMaster] isBlock]} {
-    set target $margin_block
-  }
-  if {[$end slack] < $target} {
-    lappend paths [list [get_full_name [$end pin]] [$end slack] $cells $target]
-  }
+  lappend paths [list [get_full_name [$end pin]] $slack [concat [lrange $cells 0 5] $launch]]
 }
-puts "eco_hold: [llength $paths] endpoints under their hold margin at FF"
+puts [format "eco_hold: %s %d endpoints under %.0f ps of hold at FF, worst %.1f ps" \
+  $mode [llength $paths] $margin $before_wns]
 
+set swaps {}
+set fixed 0
 foreach path $paths {
-  lassign $path endpoint slack cells target
+  lassign $path endpoint slack cells
   foreach name $cells {
-    if {$slack >= $target} {
+    if {$slack >= $margin} {
       break
     }
-    set inst   [$block findInst $name]
-    set master [[$inst getMaster] getName]
+    set cell   [get_cells $name]
+    set master [get_property $cell ref_name]
     if {![regsub {_ASAP7_75t_(L|SL)$} $master _ASAP7_75t_R slower]} {
       continue
     }
-    $inst swapMaster [[ord::get_db] findMaster $slower]
+    replace_cell $cell $slower
     lappend swaps [list $name $slower]
-    set slack [[lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0] slack]
+    set slack [expr {1e12 * [[lindex [find_timing_paths -path_delay min -to [get_pins $endpoint]] 0] slack]}]
   }
-  puts [format "eco_hold: %s hold %.1f ps" $endpoint [expr {1e12 * $slack}]]
+  puts [format "eco_hold: %s hold %.1f ps" $endpoint $slack]
   if {$slack >= 0} {
     incr fixed
   }
 }
-puts "eco_hold: [llength $swaps] cells to RVT, $fixed of [llength $paths] endpoints hold"
+set after_wns [worst_slack -min]
+puts [format "eco_hold: %s %d cells to RVT, %d of %d endpoints hold, worst %.1f ps" \
+  $mode [llength $swaps] $fixed [llength $paths] $after_wns]
 
 # ------------------------------------------------------------------------------
 # Swap list
 # ------------------------------------------------------------------------------
 set channel [open $stage_out w]
 foreach swap $swaps {
-  lassign $swap name master
-  puts $channel "\[\$block findInst [list $name]\] swapMaster \[\[ord::get_db\] findMaster $master\]"
+  puts $channel $swap
 }
 close $channel
 set report [open $::env(BCS_REPORT) w]
-puts $report "hold cells to RVT [llength $swaps], endpoints [llength $paths], holding after $fixed"
+puts $report [format "%s flat hold at FF before %.1f ps, after %.1f ps; cells to RVT %d, endpoints %d, holding after %d" \
+  $mode $before_wns $after_wns [llength $swaps] [llength $paths] $fixed]
 close $report

@@ -14,13 +14,8 @@ set reports   [file dirname $::env(BCS_REPORT)]
 # ------------------------------------------------------------------------------
 # The lane clock is timed right only in a session of one corner. Only cells
 # of the same footprint are swapped, so the routing stands as it is.
-set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt {LVT RVT SLVT} {
-  dict for {group release} $releases {
-    read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_${release}.lib*]
-  }
-}
-read_liberty $kit/lib/NLDM/fakeram_256x64.lib
+source [file join [file dirname [info script]] corner_libs.tcl]
+read_corner_libs $kit slow
 read_liberty $views/bcs_panel_slow.lib
 
 # ------------------------------------------------------------------------------
@@ -193,9 +188,20 @@ foreach panel $panels {
 puts $report "slew drivers swapped $swapped, pins over 300 ps after $after"
 close $report
 
+# The swap list, and the netlist with the swaps, which the hold ECO times flat
+# with the panels
 set channel [open $stage_out w]
 foreach swap $swaps {
-  lassign $swap name master
-  puts $channel "\[\$block findInst [list $name]\] swapMaster \[\[ord::get_db\] findMaster $master\]"
+  puts $channel $swap
 }
 close $channel
+
+set physical {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {([$master isFiller] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match ENDCAP* [$master getType]])
+      && [$master getName] ni $physical} {
+    lappend physical [$master getName]
+  }
+}
+write_verilog -remove_cells $physical $reports/5_3_eco.v
