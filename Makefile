@@ -74,27 +74,38 @@ bench:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels from synthesis to GDS, the panel first, since the top is built
-# on the routed panel's abstract. Then the sign-off command on each level,
-# the own checks and the hand-off views. Every step runs even when an earlier
-# one fails, and the target fails at the end if any step did; the steps and
-# their results are listed in build/signoff/steps.txt.
+# on the routed panel's abstract. While the top is built, the panel's sign-off
+# and own checks run beside it on fewer threads. Then the top's sign-off, the
+# remaining checks and the hand-off views. Every step runs even when an
+# earlier one fails, and the target fails at the end if any step did; the
+# steps and their results are listed in build/signoff/steps.txt, and the
+# panel's steps beside the top write their output to build/signoff/panel.log.
 SIGNOFF_BUILD  := build/signoff
 ROUTED_VIEWS   := $(FLOW_BUILD)/bcs_panel/abstract
-SIGNOFF_STEPS  := flow-panel flow-top signoff-run-panel signoff-run-top power-sources \
-                  floorplan-panel floorplan-top scan-flush-panel scan-flush-top four-state \
-                  vt-share-panel vt-share-top clock-slew-panel sta-flat handoff
+SIGNOFF_FIRST  := flow-panel
+SIGNOFF_TOP    := flow-top
+SIGNOFF_PANEL  := signoff-run-panel floorplan-panel scan-flush-panel vt-share-panel clock-slew-panel
+SIGNOFF_LAST   := signoff-run-top power-sources floorplan-top scan-flush-top four-state vt-share-top \
+                  sta-flat handoff
+SIGNOFF_STEPS  := $(SIGNOFF_FIRST) $(SIGNOFF_TOP) $(SIGNOFF_PANEL) $(SIGNOFF_LAST)
+PANEL_JOBS     ?= 6
 
 .PHONY: signoff $(SIGNOFF_STEPS) handoff
 
-signoff:
-	@mkdir -p $(SIGNOFF_BUILD); : > $(SIGNOFF_BUILD)/steps.txt; status=0; \
-	for step in $(SIGNOFF_STEPS); do \
+signoff_steps = for step in $(1); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory OWN_PANEL_SPEF=$(PANEL)/6_final.spef $$step; then result=PASS; else result=FAIL; status=1; fi; \
+	  if $(MAKE) --no-print-directory OWN_PANEL_SPEF=$(PANEL)/6_final.spef $(2) $$step; then result=PASS; else result=FAIL; fi; \
 	  printf "%-18s %s %6d s\n" $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_BUILD)/steps.txt; \
-	done; \
-	echo "make signoff at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown):"; \
-	cat $(SIGNOFF_BUILD)/steps.txt; exit $$status
+	done
+
+signoff:
+	@mkdir -p $(SIGNOFF_BUILD); : > $(SIGNOFF_BUILD)/steps.txt
+	@$(call signoff_steps,$(SIGNOFF_FIRST))
+	@{ $(call signoff_steps,$(SIGNOFF_PANEL),JOBS=$(PANEL_JOBS)); } > $(SIGNOFF_BUILD)/panel.log 2>&1 & \
+	$(call signoff_steps,$(SIGNOFF_TOP)); wait
+	@$(call signoff_steps,$(SIGNOFF_LAST))
+	@echo "make signoff at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown):"; \
+	cat $(SIGNOFF_BUILD)/steps.txt; ! grep -q " FAIL " $(SIGNOFF_BUILD)/steps.txt
 
 flow-panel:
 	$(MAKE) --no-print-directory place-panel
