@@ -35,7 +35,7 @@ define backend_stage
 	@grep -E "^[a-z_]+: |^stage time" $(backend_log) | tail -16
 endef
 
-BACKEND_DEPS = $(call source_stamp,$(BACKEND_SDC)) $(call setting_stamp,BACKEND_DONT_USE)
+BACKEND_DEPS = $(call source_stamp,$(BACKEND_SDC) $(BACKEND_ROOT)/constraints/bcs_panel_shift.sdc) $(call setting_stamp,BACKEND_DONT_USE)
 
 $(BACKEND_PANEL)/4_1_cts.odb: $(BACKEND_PANEL)/3_3_place.odb $(call script_stamp,panel_cts.tcl) $(BACKEND_DEPS)
 	$(call backend_stage,panel_cts,$<,$@)

@@ -34,16 +34,9 @@ foreach path [list $::env(BCS_DB) $::env(BCS_SDC)] {
 # Libraries of one corner
 # ------------------------------------------------------------------------------
 source $kit/liberty_suppressions.tcl
-set suffix [dict get {slow SS typical TT fast FF} $corner]
-set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt {LVT RVT SLVT} {
-  dict for {group release} $releases {
-    set found [glob -nocomplain $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_${release}.lib*]
-    if {[llength $found] != 1} {
-      stop "no single Liberty for $group $vt $suffix in $kit"
-    }
-    read_liberty $found
-  }
+source [file join [file dirname [info script]] .. flow scripts corner_libs.tcl]
+if {[catch {read_corner_libs $kit $corner} message]} {
+  stop $message
 }
 
 read_db $::env(BCS_DB)
@@ -53,11 +46,6 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] && [$master getName] ni $macros} {
     lappend macros [$master getName]
-  }
-}
-foreach name $macros {
-  if {[file exists $kit/lib/NLDM/$name.lib]} {
-    read_liberty $kit/lib/NLDM/$name.lib
   }
 }
 if {[sta::unit_scale time] < 0.99e-12 || [sta::unit_scale time] > 1.01e-12} {

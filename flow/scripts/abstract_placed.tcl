@@ -7,6 +7,7 @@
 
 set kit $::env(PLATFORM_DIR)
 source $kit/liberty_suppressions.tcl
+source [file join [file dirname [info script]] corner_libs.tcl]
 set corner $::env(BCS_CORNER)
 set folder $::env(BCS_OUT)
 file mkdir $folder
@@ -16,19 +17,7 @@ file mkdir $folder
 # ------------------------------------------------------------------------------
 # With several corners loaded, every view would get the slow corner's clock to
 # output delay.
-set suffix [dict get {slow SS typical TT fast FF} $corner]
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SEQ SIMPLE} {
-    foreach lib [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_*.lib*] {
-      if {![string match *250407* $lib]} {
-        read_liberty $lib
-      }
-    }
-  }
-}
-foreach macro {fakeram_256x64 fakeram7_64x256} {
-  read_liberty $kit/lib/NLDM/$macro.lib
-}
+read_corner_libs $kit $corner
 
 # ------------------------------------------------------------------------------
 # Design and constraints

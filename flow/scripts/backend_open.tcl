@@ -4,26 +4,17 @@
 
 set kit $::env(PLATFORM_DIR)
 source $kit/liberty_suppressions.tcl
+source [file join [file dirname [info script]] corner_libs.tcl]
 set stage_in  $::env(BCS_IN)
 set stage_out $::env(BCS_OUT)
 
 # ------------------------------------------------------------------------------
 # Libraries
 # ------------------------------------------------------------------------------
-# Setup is repaired at SS and hold at FF in one session. Files are named by
-# release, as in the platform's own lists.
+# Setup is repaired at SS and hold at FF in one session.
 define_corners slow fast
-set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach {corner suffix} {slow SS fast FF} {
-  foreach vt {LVT RVT SLVT} {
-    dict for {group release} $releases {
-      read_liberty -corner $corner [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_${release}.lib*]
-    }
-  }
-  foreach macro {fakeram_256x64 fakeram7_64x256} {
-    read_liberty -corner $corner $kit/lib/NLDM/$macro.lib
-  }
-}
+read_corner_libs $kit slow slow
+read_corner_libs $kit fast fast
 
 # ------------------------------------------------------------------------------
 # Database and constraints
@@ -45,7 +36,27 @@ set_false_path -setup -from [get_ports -quiet {scan_en test_mode}]
 # divider, so clk_lane can lead clk by 30 ps more than in functional mode
 # (shift constraints, section Margins). The lane to core paths, scan_out[7]
 # among them, get that hold margin here, so one repair closes both modes.
-set_clock_uncertainty -from clk_lane -to clk -hold [expr {8 + 50 + 30}]
+# The budget is summed from the constraint files. read_sdc leaves lane_skew
+# as a global variable, and the hold uncertainty and the lane_lead of the
+# shift file beside the functional one are read from their text.
+proc sdc_value {file pattern} {
+  if {![file readable $file]} {
+    error "backend_open: no file $file"
+  }
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp -line $pattern $text -> value] || ![string is double -strict $value]} {
+    error "backend_open: no value for {$pattern} in $file"
+  }
+  return $value
+}
+if {![info exists ::lane_skew] || ![string is double -strict $::lane_skew]} {
+  error "backend_open: $::env(BCS_SDC) sets no lane_skew"
+}
+set hold_uncertainty [sdc_value $::env(BCS_SDC) {^set_clock_uncertainty\s+-hold\s+(\S+)\s+\[all_clocks\]}]
+set lane_lead [sdc_value [file join [file dirname $::env(BCS_SDC)] bcs_panel_shift.sdc] {^set\s+lane_lead\s+(\S+)}]
+set_clock_uncertainty -from clk_lane -to clk -hold [expr {$hold_uncertainty + $::lane_skew + $lane_lead}]
 
 # ------------------------------------------------------------------------------
 # Parasitic estimates

@@ -4,6 +4,7 @@
 
 set kit $::env(PLATFORM_DIR)
 source $kit/liberty_suppressions.tcl
+source [file join [file dirname [info script]] corner_libs.tcl]
 set corner $::env(BCS_CORNER)
 set folder $::env(BCS_OUT)
 file mkdir $folder
@@ -13,16 +14,7 @@ file mkdir $folder
 # ------------------------------------------------------------------------------
 # With several corners loaded, every view would get the slow clock to output
 # delay, which hides hold misses at the top.
-set suffix [dict get {slow SS typical TT fast FF} $corner]
-set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt {LVT RVT SLVT} {
-  dict for {group release} $releases {
-    read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_${release}.lib*]
-  }
-}
-foreach macro {fakeram_256x64 fakeram7_64x256} {
-  read_liberty $kit/lib/NLDM/$macro.lib
-}
+read_corner_libs $kit $corner
 
 # ------------------------------------------------------------------------------
 # Design and constraints

@@ -4,6 +4,7 @@
 
 set kit $::env(PLATFORM_DIR)
 source $kit/liberty_suppressions.tcl
+source [file join [file dirname [info script]] corner_libs.tcl]
 set stage_in     $::env(BCS_IN)
 set stage_out    $::env(BCS_OUT)
 set views        $::env(BCS_PANEL_VIEWS)
@@ -18,14 +19,7 @@ set figures_only [info exists ::env(BCS_CLOCK_FIGURES)]
 # belongs to neither, which was 38 ps short at SS. With BCS_CLOCK_FIGURES set,
 # a built database is only measured, at BCS_CLOCK_CORNER, with the parasitics
 # of BCS_SPEF where it is given.
-set suffix [dict get {slow SS typical TT fast FF} $corner]
-set releases {AO 211120 INVBUF 220122 OA 211120 SEQ 220123 SIMPLE 211120}
-foreach vt {LVT RVT SLVT} {
-  dict for {group release} $releases {
-    read_liberty [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${suffix}_nldm_${release}.lib*]
-  }
-}
-read_liberty $kit/lib/NLDM/fakeram_256x64.lib
+read_corner_libs $kit $corner
 read_liberty $views/bcs_panel_$corner.lib
 
 # ------------------------------------------------------------------------------
