@@ -156,7 +156,7 @@ handoff:
 	cp $(PANEL)/6_final.gds $(PANEL)/6_final.v $(HANDOFF)/bcs_panel/
 	cp $(ROUTED_VIEWS)/bcs_panel.lef $(ROUTED_VIEWS)/bcs_panel_*.lib $(HANDOFF)/bcs_panel/
 	cp constraints/bcs_panel_*.sdc $(HANDOFF)/bcs_panel/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v constraints/bcs_top_*.sdc $(HANDOFF)/bcs_top/
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v constraints/bcs_top_*.sdc constraints/bcs_clock_cells.tcl $(HANDOFF)/bcs_top/
 	for level in bcs_panel bcs_top; do \
 	  for corner in SS TT FF; do \
 	    cp $(SIGNOFF_BUILD)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/6_final_$$corner.spef || exit 1; \

@@ -14,10 +14,12 @@ began, by working concrete cases through it and recomputing its budgets. Each
 fault below is shown by a failing case. Findings R1 to R11 and the note N1 on
 the SRAM models come from the first check, and S1 to S6 from the second. Every
 fix is now part of the BCS Interface Specification or the BCS Design
-Specification. A finding is rated high where the design would fail its
-function or sign-off, and medium where a particular sequence gives a wrong
-result or a figure that cannot be trusted. The findings are listed in the
-following table.
+Specification. The findings C1 to C8 made while closing the design are in
+section 3, and the limits changed then in section 4. A finding is rated high
+where the design would fail its function or sign-off, medium where a
+particular sequence gives a wrong result or a figure that cannot be trusted,
+and low where nothing fails but the repository is harder to keep correct. The
+findings are listed in the following table.
 
 .. table:: Findings
 
@@ -174,7 +176,8 @@ with their state at the commit of the README's figures.
      - passes
    * - R6
      - ``+test=lanephase``; four-state simulation (``make four-state``)
-     - bench passes; four-state result on the final netlist not recorded
+     - bench passes; four-state simulation of the RTL passes in R2, not run on
+       the final netlist
    * - R7
      - ``+test=registers``, ``+test=resets`` at three seeds
      - passes
@@ -189,7 +192,7 @@ with their state at the commit of the README's figures.
      - LANES = 4, 26,997 placed cells
    * - R11
      - ``ir`` of the full sign-off run at both levels
-     - not run yet
+     - passes: panel 0.373% of 0.5% (P3), top 1.07% of 1.5% (R2)
    * - N1
      - ``+test=registers`` (rewrites that clear bits)
      - passes
@@ -199,7 +202,9 @@ with their state at the commit of the README's figures.
    * - S2
      - panel functional constraints (50 ps budget); flat timing at all four
        panels (``scripts/sta_flat.tcl``)
-     - constraints in place; flat timing on the routed top not run yet
+     - constraints in place; flat timing passes on the layouts of S8 and of
+       R2 (the latter read with the flat script of 3f59197), after R2's own
+       step had failed at 53.9 ps
    * - S3
      - ``+test=resets`` at three seeds
      - passes
@@ -211,5 +216,154 @@ with their state at the commit of the README's figures.
      - passes
    * - S6
      - ``+test=lanephase``; four-state simulation
-     - bench passes; four-state result on the final netlist not recorded
+     - bench passes; four-state simulation of the RTL passes in R2, not run on
+       the final netlist
 
+3 Closure Findings
+==================
+
+The findings below were made while closing the design, on the layouts of
+runs R1, R2, P3 and S8 and on the repository's flow. Each has its failing
+case, its fix, the test or run that covers it and the commit and run that
+close it. They are listed in the following table.
+
+.. list-table:: Closure findings
+   :header-rows: 1
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Closed by
+   * - C1
+     - In the panel that ``make signoff`` built (R1, R2), the clock port's
+       buffer drove the wires to both roots of the ``clk`` tree, 70 and 95 um
+       away and about 170 um together. The panel's own clock-slew check read
+       81.3 ps at TT at ``clkbuf_regs_0_/A`` against the kit's 60 ps (78.3 ps
+       in P3), so ``make signoff`` failed.
+     - high
+     - The clock tree stage places a repeater half way to every tree root
+       that lies more than 30 um from its driver, on both ``clk`` roots and
+       on the ``clk_lane`` root. The estimate after the tree reads 49.6 ps at
+       TT on the placed panel (65.2 ps at SS, where the kit sets no limit).
+     - own check ``clock-slew-panel`` at every tree pin, in both modes and at
+       every corner
+     - commit 2ac90de; run: pending the final run R3
+   * - C2
+     - Flat timing of S8 held by 0.0 ps at FF
+       (``u_panel2/u_panel_in/latch_offset[1]``), so a rebuild that moved
+       that path by a picosecond would fail. The top's hold ECO worked
+       against the panel's timing view, which reads hold up to about 7 ps
+       better than flat timing of the same paths, with a 12 ps pad at the
+       panel pins to make up for it.
+     - high
+     - The ECO chooses its Vt swaps from flat timing, on the top's netlist
+       with the four routed panels' netlists and both levels' parasitics, in
+       each mode, at a uniform margin of 3 ps, and the pad goes. Only the
+       top's own cells can be swapped, so a path with no swappable top cell
+       cannot be fixed this way, and a hold miss on it stays a failure of
+       flat timing.
+     - flat timing (``make sta-flat``) in both modes at SS and FF; the top's
+       slack check
+     - commit c44fd1f; run: pending the final run R3
+   * - C3
+     - A shift loads scan data into the registers that drive the SRAMs'
+       enables, addresses and data, so all 24 macros were read and written at
+       random addresses at the shift rate, and every memory lost its contents
+       in test mode.
+     - medium
+     - Each SRAM wrapper holds the macro's chip enable and write enable
+       inactive while ``scan_en`` is 1. The BCS Interface Specification,
+       section 7.3, states that a shift keeps every memory's contents and
+       that a capture cycle can write any word.
+     - ``+test=lanephase``: memories loaded, the bus writing the inverse of
+       every loaded word during a shift, and every loaded word then read
+       back through the frames
+     - commit and run: pending the final run R3
+   * - C4
+     - ``bcs_latmon`` had its own LANES, which had to equal the panels'. A
+       build that set LANES = 2 on the panels alone would leave the monitor
+       adding two write steps instead of four, so SWEEP_LAST and SWEEP_MAX
+       would read 62 for a sweep of 64 cycles.
+     - medium
+     - LANES is a parameter of ``bcs_top``, passed to the four panels and to
+       the latency monitor (BCS Design Specification, section 7).
+     - one definition left in the RTL; ``+test=workload`` checks the sweep
+       of 32 cycles at LANES = 4
+     - commit and run: pending the final run R3
+   * - C5
+     - A calibration library write waiting for a refresh pass when ``rst_n``
+       falls could land or be lost, and the specification did not say which,
+       so the testbench could not check that word. An SLVERR answer does not
+       tell either.
+     - medium
+     - The BCS Interface Specification, section 7.2, states the outcome. The
+       word is written whole or not at all, in cycle 384 of the symbol whose
+       strobe started the pass, and it lands if the first ``clk`` edge that
+       samples ``rst_n`` low is edge 381 or later.
+     - ``+test=temperature``: ``rst_n`` at several offsets around the end
+       of a pass with a library write waiting, among them first low samples
+       at edges 381 and 380
+     - commit and run: pending the final run R3
+   * - C6
+     - The Liberty loading of each corner stood in every stage, view and
+       check script, the top's three back-end stages began with the same
+       54-line preamble, the panel's 88 ps lane-to-core hold budget was typed
+       again beside the constraint files, and flat timing named the clock
+       split point by instance. A change to one copy would leave the others
+       behind with no check failing.
+     - low
+     - ``corner_libs.tcl`` loads one corner's Liberty for every script,
+       ``top_open.tcl`` opens the top for its back-end stages, the budget is
+       summed from the constraint files, and the split point is found by
+       walking both clocks back to the ``clk`` port. Timing reports and
+       written constraints are identical before and after on the existing
+       databases.
+     - the final ``make signoff``, which builds every stage with them
+     - commits 2a8ab2a and c44fd1f; run: pending the final run R3
+   * - C7
+     - Stages depended on file times. A build folder brought into a new
+       checkout, where every file has a new time, redid every stage, and
+       ORFS synthesis judges its inputs by time as well.
+     - low
+     - Each stage depends on content stamps of its sources and settings
+       (``build/stamps``). A build folder that comes back in a new checkout
+       redoes no stage, synthesis runs only on changed inputs and then from
+       a clean ORFS synthesis, and a changed script redoes its stage and the
+       later ones.
+     - the final ``make signoff``
+     - commit 8ea67e0; run: pending the final run R3
+   * - C8
+     - The figures of the README and the BCS Integration Notes come from
+       different runs (bench S6, top S8 and R2, panel P3), and no
+       ``make signoff`` of one commit has built both levels and passed.
+     - medium
+     - The final ``make signoff`` is recorded under ``runs/`` with its steps,
+       the tools' own lines and its figures, which replace those of earlier
+       runs in the README, the run table and the BCS Integration Notes.
+     - run table and record of the final run
+     - commit and run: pending the final run R3
+
+4 Changed Limits
+================
+
+Two die area goals were added and the sweep goal was tightened while the
+design was closed. The limits are given in the following table, with the
+figures of the latest runs.
+
+.. table:: Changed limits
+
+   =========================  =================  ===================  =========================================================  ================
+   Limit                      Before             Now                  Reason                                                     Latest figure
+   =========================  =================  ===================  =========================================================  ================
+   die area of ``bcs_panel``  none               at most 16,500 um2   outline at RTL freeze, 53% utilization of the routed core  16,462 um2 (P3)
+   die area of ``bcs_top``    none               at most 105,000 um2  four panels stacked with channels of at most 12 um         103,367 um2 (R2)
+   sweep of the testbench     at most 64 cycles  at most 32 cycles    four lanes correct 128 weights in 32 core cycles           32 cycles (R2)
+   =========================  =================  ===================  =========================================================  ================
+
+The locked cell settings of 52,000 for the panel and 28,000 for the top set
+the ceiling on the synthesized size, which may reach 1.5 times the setting.
+They are twice the specification's estimates of 26,000 and 14,000
+cells, because the synthesis settings move the count by about half. Run R2
+synthesized 25,811 cells in the panel and 21,642 in the top.

@@ -10,38 +10,114 @@ BCS Integration Notes
 ========
 
 The beam command sequencer (BCS) is delivered as one hard block,
-``bcs_top``, for ASAP7 at 1.0 GHz. It contains four copies of the hardened
-partition ``bcs_panel`` and 24 SRAM macros, and is about 235 x 470 um
-(estimate). Its ports, registers and behaviour are defined in the BCS
-Interface Specification, and its structure, floorplan and budgets in the BCS
-Design Specification. This document lists what the chip needs in order to
-place, connect, time and power the block.
+``bcs_top``, for ASAP7 at 1.0 GHz on the new memory release. It contains four
+copies of the hardened partition ``bcs_panel`` and 24 SRAM macros. Its ports,
+registers and behaviour are defined in the BCS Interface Specification, and
+its structure and budgets in the BCS Design Specification. The panel's data
+are given here for a rebuild or an analysis of the top, because the top's
+views already contain the panels.
 
-2 Hand-off Views
-================
+Every figure names the run that made it, as listed in the run table under
+``runs/``. The views and the top's figures come from run R2, a ``make
+signoff`` from a clean checkout of commit 0c1bbcc. The panel's figures come
+from run P3 (commit 56cf881), which rebuilt the panel on the placement of R2
+from its clock tree on, with the corrected shift-mode budget. The block as a
+whole is not signed off at these runs. The kit gives the SRAMs one timing
+view, which is derated by 10% each way at every corner, so every timing
+figure below is an estimate in that respect.
 
-The repository's Makefile builds every view from a clean checkout. The views
-of both levels are listed in the following table. The panel's views are
-needed only to rebuild or analyse the top, because the top's views include
-the panels.
+2 Outline and Pins
+==================
 
-.. table:: Hand-off views
+The outlines of both levels are given in the following table.
 
-   ================ =================================== ===============================================
-   View             Levels                              Variants
-   ================ =================================== ===============================================
-   GDS              ``bcs_top`` (panels merged),         one
-                    ``bcs_panel``
-   LEF              ``bcs_top``, ``bcs_panel``           one
-   Liberty          ``bcs_top``, ``bcs_panel``           one file per corner: SS, TT, FF
-   netlist          ``bcs_top`` with panel instances,    one, Verilog
-                    ``bcs_panel``
-   SPEF             ``bcs_top``, ``bcs_panel``           one per corner
-   SDC              ``bcs_top``, ``bcs_panel``           one per mode: ``func``, ``shift``
-   ================ =================================== ===============================================
+.. table:: Outlines
 
-The corners are those of the kit, as given in the following table. Setup is
-closed at SS and hold at FF, with 5% OCV derates.
+   ============= ================= ================= ============= ============= =====
+   Level         Die (um)          Core (um)         Die area      Goal          Run
+   ============= ================= ================= ============= ============= =====
+   ``bcs_top``   227.34 x 454.68   227.34 x 450.36   103,367 um2   105,000 um2   R2
+   ``bcs_panel`` 157.14 x 104.76   157.14 x 100.44   16,462 um2    16,500 um2    P3
+   ============= ================= ================= ============= ============= =====
+
+The four panels stand in R0 in one column at x = 66.20 um, with ``u_panel0``
+at the north (y = 347.76 um), then ``u_panel1`` (232.56 um), ``u_panel2``
+(117.36 um) and ``u_panel3`` (2.16 um), and channels of 10.44 um between
+them. The top's four ``fakeram_256x64`` stand at x = 38.48 um in the west
+strip.
+
+Every signal pin of both levels is on M4, on the west or east edge. The pins
+of the top are given in the following table, with y measured from the south
+edge of the die (run R2, from its LEF).
+
+.. table:: Pins of bcs_top
+
+   ====  ===========================================================  =====  ==============
+   Edge  Pins                                                         Count  y (um)
+   ====  ===========================================================  =====  ==============
+   west  ``tu_strobe``, ``tu_slot``, ``tu_temp[9:0]``                 12     225.2 to 226.3
+   west  ``s_axi_*``, including ``s_axi_aclk`` and ``s_axi_aresetn``  122    226.4 to 302.2
+   west  ``rst_n``                                                    1      237.1
+   west  ``clk``, ``test_mode``, ``scan_en``, ``scan_in[7:0]``        11     301.2 to 303.1
+   west  ``scan_out[7:0]``                                            8      61.5 to 62.2
+   east  panel 0: ``fe_data[7:0]``, ``fe_clk[0]``, ``fe_latch[0]``    10     399.6 to 400.5
+   east  panel 1: ``fe_data[15:8]``, ``fe_clk[1]``, ``fe_latch[1]``   10     284.4 to 285.3
+   east  panel 2: ``fe_data[23:16]``, ``fe_clk[2]``, ``fe_latch[2]``  10     169.2 to 170.1
+   east  panel 3: ``fe_data[31:24]``, ``fe_clk[3]``, ``fe_latch[3]``  10     54.0 to 54.9
+   ====  ===========================================================  =====  ==============
+
+The pin placement script (``flow/scripts/top_pins.tcl``) keeps the AXI,
+clock, reset and ``scan_in`` pins in the middle third of the west edge
+(y = 151.6 to 303.1 um) and the ``tu_`` pins within 3 um of its mid-height,
+beside the walker. ``scan_out`` lies level with panel 3's chain outputs, and
+each panel's ten ``fe_`` ports lie level with that panel's own ``fe_`` pins.
+A rebuild can move pins within these regions. The timing unit should be
+placed next to the ``tu_`` pins, because its inputs have only 0.45 ns of
+input delay.
+
+The pins of the panel are given in the following table (run R2, whose pin
+placement P3 kept).
+
+.. table:: Pins of bcs_panel
+
+   ====  ===============================================================================  =====  ============
+   Edge  Pins                                                                             Count  y (um)
+   ====  ===============================================================================  =====  ============
+   west  ``clk``, ``clk_lane``, ``rst_n``, ``cmd_*``, ``cal_*``, ``host_*``, ``stat_*``,  168    50.7 to 60.3
+         ``scan_en``, ``test_mode``, ``scan_in[7:0]``, ``scan_out[7:0]``
+   east  ``fe_data[7:0]``, ``fe_clk``, ``fe_latch``                                       10     52.1 to 52.6
+   ====  ===============================================================================  =====  ============
+
+The west pins fill the gap between the codebook pairs and the east pins lie
+within 10 um of mid-height (``flow/scripts/panel_pins.tcl``). The top routes
+signals on M1 to M7, and M8 and M9 carry its power grid only. Its LEF
+obstructs M1 to M9 over the whole die, so chip signals must route around the
+block. The panel's LEF obstructs M1 to M6.
+
+3 Clocks
+========
+
+The clock pins of the block are given in the following table.
+
+.. table:: Clock pins of bcs_top
+
+   ================ ========== ========== =================================================
+   Pin              ``func``   ``shift``  Source
+   ================ ========== ========== =================================================
+   ``clk``          1.0 GHz    100 MHz    PLL, running whenever a reset is applied
+   ``s_axi_aclk``   500 MHz    100 MHz    the same PLL, rising edges aligned with ``clk``
+   ================ ========== ========== =================================================
+
+The block has no synchronizer between ``clk`` and ``s_axi_aclk``. It times
+every path between them as synchronous with 1.0 ns between the closest
+edges, so the chip must deliver the two clocks to the pins with their rising
+edges aligned, and any offset comes out of the chip's own clock budget. The
+lane clock ``clk_lane`` (250 MHz) and the four forwarded clocks on
+``fe_clk[3:0]`` are made inside the block. The clock uncertainty of the
+block's constraints (30 ps setup, 8 ps hold) includes the PLL's jitter.
+
+Setup is closed at SS and hold at FF, with 5% OCV derates. The corners are
+given in the following table.
 
 .. table:: Corners
 
@@ -53,136 +129,390 @@ closed at SS and hold at FF, with 5% OCV derates.
    FF     0.77 V    0 C           hold
    ====== ========= ============= ===================
 
-Each Liberty file holds one corner and is written from constraints that put
-no driving cell on the clock ports, so that its arcs carry no input slew of
-the block's own choosing. The SDC of each mode is the one the block was
-signed off with. The clock uncertainty in it (30 ps setup, 8 ps hold)
-includes the jitter of the chip's PLL.
+The insertion delay of each clock pin, as the mean arrival at the registers
+of its level, is given in the following table. The top's figures come from
+the sign-off command with the driving cell of the constraints on the clock
+port (``BUFx4_ASAP7_75t_L``). The panel's come from the sessions that wrote
+its Liberty views, with no driving cell, because the top drives those pins
+from its own tree.
 
-3 Kit Set-up
-============
+.. table:: Clock insertion delays in functional mode
+
+   ============= ================ ========= ========= ========= =====
+   Level         Pin              SS (ps)   TT (ps)   FF (ps)   Run
+   ============= ================ ========= ========= ========= =====
+   ``bcs_top``   ``clk``          498.0     382.9     317.6     R2
+   ``bcs_top``   ``s_axi_aclk``   526.8     405.6     337.9     R2
+   ``bcs_panel`` ``clk``          157.7     126.3     110.0     P3
+   ``bcs_panel`` ``clk_lane``     159.7     123.8     104.7     P3
+   ============= ================ ========= ========= ========= =====
+
+The panel's ``clk`` reaches its 3,200 registers with a spread of 36.0 ps at
+SS, and ``clk_lane`` its 216 registers with 8.8 ps (P3). The top's tree
+brings ``clk`` to the panels' pins between 343.2 and 393.8 ps at SS and
+between 200.5 and 235.1 ps at FF, early and late arrivals with OCV (R2).
+
+Each panel receives ``clk`` and ``clk_lane`` on separate pins, and paths
+between the two clocks are closed inside the panel against the skew budget
+in the following table (BCS Design Specification, section 11.3). The budget
+includes OCV on both branches, which must stay under 400 ps from their split
+at SS, and the mean arrivals of the two pins must lie within 10 ps of each
+other.
+
+.. table:: Skew budget between clk and clk_lane at each panel's pins
+
+   ======== ===================================== =====================================
+   Mode     ``clk_lane`` later than ``clk``       ``clk_lane`` earlier than ``clk``
+   ======== ===================================== =====================================
+   func     50 ps                                 50 ps
+   shift    50 ps                                 80 ps
+   ======== ===================================== =====================================
+
+The skew that flat timing reads at each panel is given in the following
+table, as the largest lead of ``clk_lane`` after ``clk`` (+) and before it
+(-), in ps. It was read on the netlists and parasitics of R2 with the flat
+timing script of 3f59197, which removes the common path pessimism up to the
+split buffer (``clk_split/Y``). R2's own flat timing step, which still
+counted the OCV of that shared path, read up to 53.9 ps and failed.
+
+.. table:: Skew between clk and clk_lane at the panel pins (R2)
+
+   ============ ================ ================ ================ ================
+   Panel        func, SS         func, FF         shift, SS        shift, FF
+   ============ ================ ================ ================ ================
+   ``u_panel0`` +42.7 / -36.2    +21.1 / -24.0    +43.7 / -31.1    +20.8 / -21.2
+   ``u_panel1`` +45.0 / -34.3    +23.2 / -22.4    +46.0 / -29.2    +22.9 / -19.5
+   ``u_panel2`` +34.5 / -44.4    +26.2 / -19.2    +35.5 / -39.3    +26.0 / -16.3
+   ``u_panel3`` +38.3 / -39.8    +30.5 / -14.1    +39.3 / -34.6    +30.3 / -11.3
+   ============ ================ ================ ================ ================
+
+4 Resets
+========
+
+Both resets are asserted asynchronously and are synchronized inside the
+block in assertion and in release, by two flip-flops in their own domain.
+They may come from any source and need no timing at the pins beyond their
+minimum low time. Both clocks must run while a reset is applied. The pins
+are given in the following table (BCS Interface Specification, section 7.2).
+
+.. table:: Reset pins
+
+   ==================== ======== ============================ ==================================================
+   Pin                  Active   Minimum low time             Resets
+   ==================== ======== ============================ ==================================================
+   ``rst_n``            low      4 ``clk`` cycles             core and lane domains of the top and every panel
+   ``s_axi_aresetn``    low      4 ``s_axi_aclk`` cycles      the AXI slave alone
+   ==================== ======== ============================ ==================================================
+
+The sequence of ``rst_n`` is given in the following table, in core cycles.
+
+.. table:: Reset sequence of rst_n
+
+   ========================================== ===============================================================
+   Time                                       Event
+   ========================================== ===============================================================
+   2 cycles after ``rst_n`` falls             core reset asserted, the AXI slave stops accepting transfers
+   within 16 cycles after ``rst_n`` falls     every ``fe_`` output low, ``fe_clk`` stopped
+   while ``rst_n`` is low                     lane divider running, lane domain held in reset
+   2 cycles after the first high sample       synchronized release
+   the next cycle                             lane divider loaded with its fixed phase
+   18 cycles after the first high sample      core and lane domains leave reset, strobes are taken from here
+   at most 4 cycles later                     the AXI slave accepts transfers again
+   ========================================== ===============================================================
+
+After ``s_axi_aresetn`` rises, the AXI ready outputs can be high from the
+second ``s_axi_aclk`` edge that samples it high, so a transfer presented at
+once completes its handshake at the third edge. Memories keep their contents
+through both resets. In test mode the reset synchronizers are bypassed, and
+while ``scan_en`` is 1 every scan flop takes its scan input, so neither reset
+acts during a shift. After test mode, ``rst_n`` must be applied before
+functional operation resumes (BCS Interface Specification, section 7.3).
+
+5 Port Budgets
+==============
+
+The budgets at the ports are the specification's, and the block is signed
+off with them. Except for the ``fe_`` outputs, they count from the clock as
+it arrives at the block's registers (at the register nearest the mean
+arrival), not from the clock pin. The chip therefore adds the insertion delay
+of section 3 when it times these ports against its own clock. The Liberty
+views give the arcs at the pins, with the insertion delay included. The
+functional budgets are given in the following table, where reset and scan
+stand for the ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` inputs
+and the ``scan_out`` outputs.
+
+.. table:: Port budgets of bcs_top in functional mode
+
+   ===================  =======  ============  ============  =====================  =====
+   Ports                Clock    Input delay   Output delay  Driver                 Load
+   ===================  =======  ============  ============  =====================  =====
+   ``s_axi_*``          clk_axi  0 to 1.0 ns   0 to 0.9 ns   ``BUFx4_ASAP7_75t_L``  10 fF
+   ``tu_*``             clk      0 to 0.45 ns                ``BUFx2_ASAP7_75t_L``  4 fF
+   ``fe_*`` of panel p  fclk p                 0 to 1.4 ns                          20 fF
+   reset and scan       clk      0 to 0.5 ns   0 to 0.5 ns   ``BUFx4_ASAP7_75t_L``  10 fF
+   ===================  =======  ============  ============  =====================  =====
+
+The ``fe_`` outputs of panel p are timed against the forwarded clock on
+``fe_clk[p]`` at its port. That clock is ``clk_lane`` inverted and gated in
+the panel. It has one rising edge in the middle of each of the 216 lane
+cycles of a frame and none between frames. ``fe_data`` and ``fe_latch``
+change on the rising edge of ``clk_lane``, 2 ns before the rising edge of
+``fe_clk``, where the front-end chip samples. The output delay of 1.4 ns is
+the set-up time that the front-end chips need. The board or package must keep
+each panel's ten lines matched so that this relation holds at the chips.
+
+In shift mode every clock port runs at 100 MHz and every port has the budget
+in the following table.
+
+.. table:: Port budgets of bcs_top in shift mode
+
+   ===================  =======  ===========  ============  =====================  =====
+   Ports                Clock    Input delay  Output delay  Driver                 Load
+   ===================  =======  ===========  ============  =====================  =====
+   ``s_axi_*``          clk_axi  0 to 3.0 ns  0 to 3.0 ns   ``BUFx4_ASAP7_75t_L``  10 fF
+   ``fe_*`` of panel p  fclk p                0 to 3.0 ns                          20 fF
+   every other port     clk      0 to 3.0 ns  0 to 3.0 ns   ``BUFx4_ASAP7_75t_L``  10 fF
+   ===================  =======  ===========  ============  =====================  =====
+
+The values are set in the functional and shift mode constraints of
+``bcs_top``, section Port budgets. The panel's budgets are the part of each
+boundary path that lies in the top, from registers placed within 20 um of
+the panel's pins. They are given in the following table (BCS Design
+Specification, sections 11.2 and 11.4).
+
+.. table:: Port budgets of bcs_panel
+
+   ===========================================  ========  =========  ===============  ===============
+   Ports                                        Clock     Direction  ``func``         ``shift``
+   ===========================================  ========  =========  ===============  ===============
+   ``cmd_*``, ``cal_*``, ``host_*``, ``rst_n``  clk       input      0 to 200 ps      0 to 200 ps
+   ``stat_*``                                   clk       output     -50 to 150 ps    -50 to 150 ps
+   ``fe_*``                                     fclk      output     -50 to 1,450 ps  -50 to 3,050 ps
+   ``scan_in[6:0]``                             clk       input      0 to 500 ps      0 to 5,000 ps
+   ``scan_out[6:0]``                            clk       output     -50 to 500 ps    -50 to 5,000 ps
+   ``scan_in[7]``                               clk_lane  input      0 to 500 ps      0 to 5,000 ps
+   ``scan_out[7]``                              clk_lane  output     -50 to 500 ps    -50 to 5,000 ps
+   ``scan_en``, ``test_mode``                   clk       input      0 to 700 ps      0 to 3,200 ps
+   ===========================================  ========  =========  ===============  ===============
+
+6 Power
+=======
+
+The block has one supply, VDD and VSS, at 0.70 V typical. The top's power
+pins are its M9 straps and the panel's are its M6 straps. The grid layers of
+both levels are given in the following table (``flow/scripts/top_grid.tcl``
+and ``panel_grid.tcl``).
+
+.. table:: Power grid layers
+
+   ======== =========================================== ===========================================================
+   Layer    ``bcs_panel``                               ``bcs_top``
+   ======== =========================================== ===========================================================
+   M1, M2   rails of 0.018 um on every row              rails of 0.018 um on every row
+   M5       straps of 0.12 um at 5.4 um pitch           straps of 0.12 um at 2.7 um pitch where the top has rows
+   M6       straps of 0.288 um at 5.4 um pitch, pins    straps of 0.288 um at 5.4 um pitch where the top has rows
+   M7       none                                        straps of 0.544 um at 10.8 um pitch, on the panels' M6 pins
+   M8       none                                        straps of 2.0 um at 10.8 um pitch
+   M9       none                                        straps of 2.0 um at 10.8 um pitch, pins and bump sites
+   ======== =========================================== ===========================================================
+
+The chip feeds the block at bump sites on M9. Each rail has its own array of
+5 columns by 9 rows, 45.5 um by 50.5 um apart, with the first VDD site at
+(11.4, 12.6) um and the VSS array offset by half a pitch in both directions.
+Each site feeds the M9 straps of its net under a 16 um pad at five points
+3 um apart, 315 points on each rail. The grid stage writes these points from
+the die and its straps, and the sign-off configuration reads them from
+``signoff/bcs_top.power.toml``, which ``make signoff`` compares with the
+layout (step power-sources, passed in R2). Any drop up to the bump sites
+belongs to the chip's own budget.
+
+The static IR-drop limit of 2% of the supply is shared between the levels,
+because their drops add. The shares and the measured drops at the typical
+corner are given in the following table, for the power of the testbench's
+sustained workload, with 3 mW per 256x64 and 5 mW per 64x256 at full
+activity.
+
+.. table:: Static IR drop
+
+   ============= ========= ===================== ========================== =====
+   Level         Share     Worst drop            Power                      Run
+   ============= ========= ===================== ========================== =====
+   ``bcs_panel`` 0.5%      0.373% (2.6 mV)       35.2 mW                    P3
+   ``bcs_top``   1.5%      1.07% (7.5 mV)        170.6 mW with four panels  R2
+   sum           2.0%      1.44%
+   ============= ========= ===================== ========================== =====
+
+The grid and bump arrangement of the top were chosen in run G1.
+
+7 Scan
+======
+
+The block has eight scan chains. Chain k runs from ``scan_in[k]`` through the
+top's own segment k and then through panels 0 to 3 in turn, to
+``scan_out[k]``. The chains are given in the following table (run R2, scan
+stages of both levels).
+
+.. table:: Scan chains
+
+   ======== ================================== ========================= ============ ========
+   Chain    Clock                              Top segment               Each panel   Length
+   ======== ================================== ========================= ============ ========
+   0        ``s_axi_aclk``, then ``clk``       114 flops, lockup latch   458          1,946
+   1 to 5   ``clk``                            414 flops                 458          2,246
+   6        ``clk``                            412 flops                 452          2,220
+   7        ``clk_lane``                       none                      216          864
+   ======== ================================== ========================= ============ ========
+
+The 16,260 scan flops are every flop of the block except the first stages of
+the two reset synchronizers. Segment 0 holds every ``s_axi_aclk`` flop of the
+top and ends at the lockup latch ``scan_lockup_0``, which is clocked by
+``s_axi_aclk`` and open while that clock is low, ahead of panel 0's ``clk``
+flops. It is the only lockup latch. The top's ``clk`` flops are shared by
+location among segments 1 to 6, and chain 7 holds each panel's ``clk_lane``
+flops with no top segment. The hops from the top to panel 0 and between
+panels stay on one clock and are timed for hold in the top's shift mode. At
+100 MHz one load of the longest chain takes 22.5 us.
+
+The two test pins select the modes in the following table.
+
+.. table:: Test modes
+
+   ============= =========== =====================================================================
+   ``test_mode`` ``scan_en`` Operation
+   ============= =========== =====================================================================
+   0             0           functional
+   1             1           shift: ``clk_lane`` is ``clk`` through the test clock multiplexer,
+                             the reset synchronizers are bypassed, every clock gate is open, and
+                             every SRAM's chip enable and write enable are held inactive
+   1             0           capture
+   ============= =========== =====================================================================
+
+Because the SRAM enables are held inactive while ``scan_en`` is 1, a shift
+neither reads nor writes any memory, and the memory contents survive it. A
+capture cycle and the ``clk`` edges after ``scan_en`` falls, until a reset
+has taken effect, can write any word (BCS Interface Specification,
+section 7.3). The gating is an RTL change made after R2, so the netlists of
+R2 still read and write the memories during a shift.
+
+8 Memory Release and Kit Set-up
+===============================
 
 This memory release withdraws the 256x128 single-port shape
-(``fakeram_256x128``). ``scripts/kit_setup.sh`` makes a stripped copy of the
-installed ASAP7 platform in which every view of that shape, and every line of
-a list or configuration that names it, is removed. Every step of the flow
-reads only that copy, so any instance of the withdrawn shape fails the build.
-The script stops with an error if the copy still names the shape or lacks
-one of the views that the block uses. The macros used are given in the
-following table.
+(``fakeram_256x128``). The codebook of each panel uses four 256x64 macros
+instead of two 256x128, with the same capacity and read width. The macros of
+the block are given in the following table.
 
 .. table:: Macros in the block
 
    ===================== =========== ============================================
    Macro                 Instances   Use
    ===================== =========== ============================================
-   ``fakeram_256x64``    20          four codebook banks per panel, two schedule banks and two library points in the top
+   ``fakeram_256x64``    20          four codebook banks per panel, two schedule
+                                     banks and two library points in the top
    ``fakeram7_64x256``   4           calibration store of each panel
    ===================== =========== ============================================
+
+``scripts/kit_setup.sh`` makes a stripped copy of the installed ASAP7
+platform, from which every view of the withdrawn shape and every line of a
+list or configuration that names it are removed. Every step of the flow reads
+only that copy, so any instance of the withdrawn shape fails the build. The
+script is run as follows, with ``FLOW_HOME`` set to the ``flow`` folder of the
+installed OpenROAD-flow-scripts::
+
+   FLOW_HOME=/path/to/OpenROAD-flow-scripts/flow KIT_HOME=/path/to/kits scripts/kit_setup.sh
+
+The copy is written to ``$KIT_HOME/asap7``. Without ``KIT_HOME`` it goes to
+``build/kit/asap7`` under the folder above the script, which is the
+repository's own ``build/`` when the script is run from ``scripts/``, so
+``KIT_HOME`` should be set when the copy in the hand-off folder is run.
+``make kit`` runs the script, and every synthesis target runs it first. A
+stamp beside the copy holds a listing of the source and of the copy, so an
+updated installation, a changed list of withdrawn shapes or a damaged copy
+makes the script rebuild it, and an unchanged copy is left as it is. The
+script stops with an error if the new copy still names the withdrawn shape or
+lacks the LEF, the NLDM Liberty view of either macro used, or the platform's
+``config.mk``. ``make test-withdrawn`` checks that a 256x128 instance stops
+synthesis, and runs in ``make ci``.
 
 The chip must be built against the same release. Its own use of the
 withdrawn shape would fail in the same way.
 
-4 Clocks and Resets at the Pins
-===============================
-
-The clock and reset pins have the requirements in the following table.
-
-.. table:: Clock and reset pins
-
-   ================== ============================================================================
-   Pin                Requirement
-   ================== ============================================================================
-   ``clk``            1.0 GHz from the PLL, running whenever a reset is applied
-   ``s_axi_aclk``     500 MHz from the same PLL, rising edges aligned with those of ``clk``
-   ``rst_n``          asynchronous, active low, minimum low time in section 7.2 of the BCS Interface Specification
-   ``s_axi_aresetn``  asynchronous, active low, minimum low time in the same section
-   ``test_mode``      0 in functional operation
-   ``scan_en``        0 in functional operation
-   ================== ============================================================================
-
-The block has no synchronizer between ``clk`` and ``s_axi_aclk``. It times
-every path between them as synchronous with 1.0 ns between the closest
-edges, so the chip must deliver the two clocks to the block pins with their
-rising edges aligned. Any offset between them comes out of the chip's own
-clock budget. The lane clock (250 MHz) and the four forwarded clocks are made
-inside the block. Both resets are synchronized inside the block in assertion
-and in release, so they may come from any source and need no timing at the
-pins beyond their minimum low time.
-
-5 Port Budgets
-==============
-
-The budgets at the ports are the specification's, and the block is signed
-off with them. They are given in the following table.
-
-.. table:: Port budgets in functional mode
-
-   ================ ======== ============== ============= ============================ ========
-   Ports            Clock    Input delay    Output delay  Driver                       Load
-   ================ ======== ============== ============= ============================ ========
-   ``s_axi_*``      clk_axi  0.0 to 1.0 ns  0.0 to 0.9 ns ``BUFx4_ASAP7_75t_L``        10 fF
-   ``tu_*``         clk      0.0 to 0.45 ns                ``BUFx2_ASAP7_75t_L``        4 fF
-   ``fe_*``         fclk0-3                 0.0 to 1.4 ns                              20 fF
-   other ports      clk      0.0 to 0.5 ns  0.0 to 0.5 ns ``BUFx4_ASAP7_75t_L``        10 fF
-   ================ ======== ============== ============= ============================ ========
-
-The ``fe_`` outputs of panel p are timed against the forwarded clock on
-``fe_clk[p]`` at the port. ``fe_data`` and ``fe_latch`` change 2 ns before
-the rising edge of ``fe_clk`` and again 2 ns after it. The output delay of
-1.4 ns is the set-up time that the front-end chips need. The
-board or package must keep each panel's ten lines matched so that this
-relation holds at the chips. In shift mode every port has up to 3.0 ns of
-input and output delay at 100 MHz. The values are set in the functional and
-shift mode constraints of ``bcs_top``, section Port budgets.
-
-6 Placement and Pins
-====================
-
-The block is a rectangle about twice as tall as wide. The ``s_axi_`` pins lie
-in the middle third of the west edge with the ``tu_`` pins at its centre,
-and ``clk``, ``rst_n`` and the scan pins are also on the west edge. The 32
-``fe_data``, four ``fe_clk`` and four ``fe_latch`` pins lie on the east edge,
-each panel's ten pins level with that panel. The timing unit should be
-placed next to the west edge, because its inputs have only 0.45 ns of input
-delay.
-
-7 Power
-=======
-
-The block has one supply, VDD and VSS. Its signal routing uses M1 to M7,
-and M8 and M9 carry its power grid only, so the block occupies every layer
-over its area and chip signals must route around it. The chip feeds the
-block's power on M9, at bump sites about 50 um apart for each rail, with the
-VSS sites offset from the VDD sites by half a pitch in both directions. The
-static IR-drop limit of 2% of the supply is shared between the block's
-levels (0.5% in each panel and 1.5% in the top) and counts from those feed
-points, so any drop up to them belongs to the chip's own budget. The grid is
-sized for the 171 mW that the sign-off command's power analysis gives the
-top's workload at the typical corner, of which the four panels take about
-141 mW. The measured power and IR drop are recorded under ``runs/`` and in
-the README.
-
-8 Scan
-======
-
-The block has eight scan chains on ``scan_in[7:0]`` and ``scan_out[7:0]``.
-Chain k runs through the top's own flops and then through panels 0 to 3 in
-turn. For shift, ``test_mode`` and ``scan_en`` are both 1 and every clock
-port runs at 100 MHz. The block then clocks its lane domain from ``clk``,
-opens every clock gate and bypasses its reset synchronizers, so ``rst_n`` and
-``s_axi_aresetn`` act directly. A chain holds about 2,100 flops (estimate),
-so one load takes about 21 us at 100 MHz.
-
 9 Latency
 =========
 
-The latency from a strobe at the ``tu_strobe`` pin to the first corrected
-weight in every serializer of every panel is 12 core cycles at LANES = 4,
-against the limit of 14. It is counted from the cycle in which ``tu_strobe``
-is high at the pin (cycle 0) to the clock edge at which the last serializer
-holds its weight (edge 12). The timing unit's strobe lead must cover it. The
-frame of each chip starts at edge 5 to 8 and its last bit leaves within
-872 ns of the strobe. The figure measured by the testbench on every panel and
-symbol of its sustained run is recorded under ``runs/`` and in the README,
-with the LANES value of the release.
+The latency figures measured by the testbench's sustained workload are given
+in the following table, against the targets of the sign-off configuration.
+They were read by the sign-off command in R2 and written to the hand-off
+folder.
+
+.. table:: Latency figures
+
+   ================================================== ============ =============== =====
+   Figure                                             Limit        Measured        Run
+   ================================================== ============ =============== =====
+   strobe to first corrected weight, each panel       14 cycles    12 cycles       R2
+   sweep of 128 weights                               32 cycles    32 cycles       R2
+   strobe to last frame bit at the ports              1,116 cycles 871 cycles      R2
+   ================================================== ============ =============== =====
+
+The latency is counted from the cycle in which ``tu_strobe`` is high at the
+pin (cycle 0) to the clock edge at which the last of a panel's eight
+serializers holds its first weight. The testbench asserts 12 on each of the
+four panels on every symbol of the run, and the figure is the largest over
+panels and symbols. The frame of each chip starts at edge 5 to 8, depending
+on the lane divider's phase at the strobe, and its last bit leaves within 872
+ns of the strobe.
+
+The timing unit's strobe lead is inherited from the previous radio, and the
+requirements bound the latency at 14 core cycles to fit it. The figures above
+assume that lead, and the block uses 12 of the 14 cycles. The weights take
+effect at ``fe_latch``, which rises 4 x LATCH_OFFSET core cycles after the
+frame start, at edge 965 to 968 with the reset value of 240. Software sets
+LATCH_OFFSET (217 to 1023 lane cycles) so that the pulse meets the cyclic-
+prefix boundary for the strobe lead in use. Strobes must be at least 64 core
+cycles apart.
+
+10 Hand-off Views
+=================
+
+``make handoff`` writes the views of both levels into ``build/handoff``, from
+the routed layouts and the sign-off runs of ``make signoff``. The files are
+given in the following table. The panel's views are needed only to rebuild or
+analyse the top.
+
+.. table:: Hand-off views
+
+   ============  ==============================================  ==================================================
+   View          ``bcs_top/``                                    ``bcs_panel/``
+   ============  ==============================================  ==================================================
+   GDS           ``bcs_top.gds``, with the panels merged         ``bcs_panel.gds``
+   LEF abstract  ``bcs_top.lef``                                 ``bcs_panel.lef``
+   Liberty       ``bcs_top_slow.lib``, ``bcs_top_typical.lib``,  ``bcs_panel_slow.lib``, ``bcs_panel_typical.lib``,
+                 ``bcs_top_fast.lib``                            ``bcs_panel_fast.lib``
+   netlist       ``bcs_top.v``, panels as ``bcs_panel``          ``bcs_panel.v``
+   SPEF          ``6_final_SS.spef``, ``6_final_TT.spef``,       the same names
+                 ``6_final_FF.spef``
+   SDC           ``bcs_top_func.sdc``, ``bcs_top_shift.sdc``     ``bcs_panel_func.sdc``, ``bcs_panel_shift.sdc``
+   ============  ==============================================  ==================================================
+
+The folder also holds ``kit_setup.sh`` (section 8) and ``latency.txt``, which
+lists the testbench figures of the top's sign-off report (section 9).
+
+Each Liberty view holds one corner and is written in an OpenROAD session of
+its own, because with several corners loaded the view would take the slow
+clock-to-output delay at every corner. It is written from the functional
+constraints with the clocks propagated, the sign-off parasitics of its corner
+and no driving cell on the inputs, so that its arcs carry no input slew of
+the block's own choosing. The top's session links the panel's view of the
+same corner, and the panel's views are those that the top was built on. The
+top's LEF is written in the typical session. The SPEF files are those that
+the sign-off command extracted. The kit has one set of extraction rules, so
+the three files of a level are identical. The SDC files are the ones the
+block was signed off with. They read the sign-off command's ``sdc.tcl``
+(``/opt/signoff/sdc.tcl``), and the top's read ``bcs_clock_cells.tcl`` from
+their own folder, which the hand-off folder of R2 does not hold, so the top's
+SDC files are read from ``constraints/``.
+
+The views described here were written by run R2, at commit 0c1bbcc, where the
+hand-off step passed in 60 s. Their figures are those of R2 in the sections
+above, and the panel's views are those of R2, not of P3.
