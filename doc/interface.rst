@@ -565,6 +565,15 @@ that samples ``s_axi_aresetn`` high, the ready outputs can be high from the
 second edge, so a transfer presented at once completes its handshake at the
 third edge.
 
+A calibration library write that ``rst_n`` ends is written whole or not at
+all, and no other library word changes. A write that waits for a refresh pass
+(section 9) is made in cycle 384 of the symbol whose strobe started the pass,
+right after the last read of the pass. It is written if the first ``clk``
+edge that samples ``rst_n`` low is edge 381 of that symbol or later, and it
+is lost if that edge is earlier. This holds whether the write is answered
+SLVERR or its response was dropped by ``s_axi_aresetn``, so an SLVERR response
+does not tell whether the word was written.
+
 7.3 Modes
 ---------
 
@@ -572,11 +581,19 @@ In functional mode ``test_mode`` and ``scan_en`` are 0. In shift mode both are
 1: every clock port runs at 100 MHz, ``clk_lane`` is ``clk`` through a clock
 multiplexer, the reset synchronizers are bypassed and every clock gate is open.
 
-Scan shift and capture load the registers that drive the memories' enables,
-addresses and data, so the contents of every memory and the state of every
-register are undefined after test mode. Functional operation resumes only
-after ``rst_n`` has been applied, and software then writes every memory and
-register again.
+Every SRAM has its chip enable and write enable held inactive while
+``scan_en`` is 1, so no memory is read or written during a scan shift and
+every memory keeps its contents through it. A capture cycle (``scan_en`` 0 in
+test mode) clocks the memories from whatever the scan registers hold and can
+write any word. So can the ``clk`` edges after ``scan_en`` falls, until a
+reset has taken effect. Memory contents are therefore kept through test mode
+only when it has no capture cycle and its last load leaves every scan flop at
+0, which holds every memory enable low and the core in reset.
+
+The state of every register is undefined after test mode. Functional
+operation resumes only after ``rst_n`` has been applied, and software then
+writes every register again, and every memory that a capture cycle may have
+changed.
 
 8 Schedule Walker
 =================

@@ -218,6 +218,13 @@ synchronizer. Clock gates are ICG cells whose test enable is driven by
 ``scan_en``. The kit's flow settings list the scan flops (SDF*) and the ICG
 cells as cells not to use, so the synthesis settings take them off that list.
 
+A shift fills the registers that drive the SRAM pins with scan data, which
+would read and write all 24 macros at random addresses at the shift rate.
+Each SRAM wrapper therefore gates the macro's chip enable and write enable
+with the inverse of ``scan_en``, in plain logic beside the macro, so the
+memories keep their contents through a shift (BCS Interface Specification,
+section 7.3).
+
 Each panel has eight chains, declared in its RTL with ``scan_out`` tied low
 until insertion. The top has eight ``scan_in`` and ``scan_out`` ports. Chain
 k runs from ``scan_in[k]`` through the top's own segment and then through
@@ -302,10 +309,11 @@ value of 240 leaves about 150 ns.
 7 Size
 ======
 
-The panel's size is set by LANES. The estimates at LANES = 4 are given in the
-following table, as synthesized cells and as cells after placement, which
-adds hold buffers, scan and repair buffers. Every figure in it is an
-estimate.
+The panel's size is set by LANES. Its value is one constant of the RTL
+(package ``bcs_lane_pkg``), which every panel and the latency monitor read, so
+the two cannot differ. The estimates at LANES = 4 are given in the following
+table, as synthesized cells and as cells after placement, which adds hold
+buffers, scan and repair buffers. Every figure in it is an estimate.
 
 .. table:: Cell estimates of the panel at LANES = 4
 
@@ -459,17 +467,17 @@ counts are checked against the edge length in the following table.
    ====== ======= ====================================================== ============ ============== ======
    Edge   Pins    Signals                                                Length used  Slots          Use
    ====== ======= ====================================================== ============ ============== ======
-   west   168     ``clk``, ``clk_lane``, ``rst_n``, ``cmd_`` (12),        14 um        254 on M4, M6  66%
-                  ``cal_`` (55), ``host_`` (77), ``stat_`` (3),
+   west   168     ``clk``, ``clk_lane``, ``rst_n``, ``cmd_`` (12),        gap between  330 on M4      51%
+                  ``cal_`` (55), ``host_`` (77), ``stat_`` (3),           the pairs
                   ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-   east   10      ``fe_data`` (8), ``fe_clk``, ``fe_latch``               100 um       over 1,000     1%
+   east   10      ``fe_data`` (8), ``fe_clk``, ``fe_latch``               20 um        over 200       5%
    ====== ======= ====================================================== ============ ============== ======
 
-The west pins use y = 43 to 57 um, 1 um clear of each pair. With a pin on
-every second track, M4 (0.048 um pitch) gives 145 slots and M6 (0.064 um
-pitch) gives 109, less the tracks under the M6 power straps. The east pins
-are grouped with ``fe_clk`` in the middle of the eight data pins, level with
-the serializers.
+The west pins lie in the gap between the codebook pairs, 0.3 um clear of each
+pair, on M4 only, so that the M6 power straps keep their tracks. They take
+about half of the 330 M4 tracks in the gap (y = 50.7 to 60.3 um in run R2).
+The east pins lie within 10 um of the middle of the east edge, level with
+the lanes, in the order that the pin placer chooses.
 
 8.4 Top
 -------
@@ -756,6 +764,32 @@ reports the largest latency, the largest sweep length and the largest number
 of cycles from a strobe to the last frame bit at the ports. The panel is
 tested where it stands, by the top's testbench. Each finding of the BCS
 Design Review names the test or run that covers it.
+
+The sign-off targets of each level are given in the following table. The
+size limits are ceilings on the synthesized cell count, set at twice the
+estimates of section 7 (26,000 placed cells a panel, 14,000 at the top),
+because synthesis settings alone move the count by about half. The planned
+sizes stay those estimates, and the README compares the placed counts with
+them. The outlines are those of the RTL freeze (section 8).
+
+.. table:: Sign-off targets
+
+   ================================ ================ ================
+   Target                           ``bcs_panel``    ``bcs_top``
+   ================================ ================ ================
+   synthesized cells, at most       52,000           28,000
+   die area, at most                16,500 um2       105,000 um2
+   static IR drop, at most          0.5%             1.5%
+   highest signal layer             M6               M7
+   strobe to first weight           --               14 cycles
+   sweep of 128 weights             --               32 cycles
+   strobe to last frame bit         --               1,116 cycles
+   ================================ ================ ================
+
+The panel is tested where it stands, in the top's testbench, so the latency
+targets are set on the top. The die areas follow from 53% utilization of the
+panel's routed core (16,462 um2) and from four panels stacked with channels
+of at most 12 um, about twice as tall as wide (103,367 um2).
 
 No figure in this document is a measured result. The measured figures of
 each run (cell counts, area, utilization, timing, IR drop and latency) are

@@ -1,6 +1,13 @@
 // ============================================================================
-// bcs_lane.sv : complex correction, backoff, round and saturate
+// bcs_lane.sv : lane count, complex correction, backoff and saturate
 // ============================================================================
+// The lane count of every panel and of the latency monitor. It is a package
+// constant, not a parameter of bcs_top, because the hardened panel must be
+// instantiated without a parameter override.
+package bcs_lane_pkg;
+  localparam int LANES = 4;
+endpackage
+
 module bcs_lane (
   input  logic        clk,
   input  logic [15:0] weight,

@@ -1,9 +1,7 @@
 // ============================================================================
 // bcs_latmon.sv : per-panel latency and sweep length monitor
 // ============================================================================
-module bcs_latmon #(
-  parameter int LANES = 4
-) (
+module bcs_latmon (
   input  logic            clk,
   input  logic            rst_n,
 
@@ -22,8 +20,8 @@ module bcs_latmon #(
   // A panel loads stat_first at the edge at which its last serializer gets
   // its first word, and stat_last at the edge of its last weight write. The
   // first write comes ceil(8 / LANES) - 1 edges before stat_first, so the
-  // sweep length is last - first + ceil(8 / LANES), 32 at LANES = 4. LANES
-  // must equal the panel's own value.
+  // sweep length is last - first + ceil(8 / LANES), 32 at LANES = 4.
+  localparam int         LANES       = bcs_lane_pkg::LANES;
   localparam logic [7:0] WRITE_STEPS = 8'((8 + LANES - 1) / LANES);
 
   // --------------------------------------------------------------------------

@@ -1,9 +1,7 @@
 // ============================================================================
 // bcs_panel.sv : one antenna panel partition
 // ============================================================================
-module bcs_panel #(
-  parameter int LANES = 4
-) (
+module bcs_panel (
   // clocks and synchronous reset from the top
   input  logic        clk,
   input  logic        clk_lane,
@@ -43,6 +41,9 @@ module bcs_panel #(
   input  logic [7:0]  scan_in,
   output logic [7:0]  scan_out
 );
+
+  // Lane count, shared with the top's latency monitor
+  localparam int LANES = bcs_lane_pkg::LANES;
 
   // --------------------------------------------------------------------------
   // Input registers
@@ -143,6 +144,7 @@ module bcs_panel #(
   ) u_codebook (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .row_read     (row_read),
     .row_index    (row_index),
     .beam         (beam),
@@ -157,6 +159,7 @@ module bcs_panel #(
   ) u_calstore (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .row_read       (row_read),
     .row_index      (row_index),
     .row_set        (row_set),

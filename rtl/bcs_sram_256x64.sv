@@ -3,6 +3,7 @@
 // ============================================================================
 module bcs_sram_256x64 (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -10,10 +11,18 @@ module bcs_sram_256x64 (
   output logic [63:0] rdata
 );
 
+  // Shifting loads the registers behind ce and we with scan data, so both are
+  // held low while scan_en is 1 to keep the contents through a shift.
+  logic macro_ce;
+  logic macro_we;
+
+  assign macro_ce = ce & ~scan_en;
+  assign macro_we = we & ~scan_en;
+
   fakeram_256x64 u_macro (
     .clk     (clk),
-    .ce_in   (ce),
-    .we_in   (we),
+    .ce_in   (macro_ce),
+    .we_in   (macro_we),
     .addr_in (addr),
     .wd_in   (wdata),
     .rd_out  (rdata)

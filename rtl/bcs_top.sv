@@ -272,21 +272,23 @@ module bcs_top (
   );
 
   bcs_sram_256x64 u_sched_bank0 (
-    .clk   (clk),
-    .ce    (bank_ce[0]),
-    .we    (bank_we[0]),
-    .addr  (bank_addr[0]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[0]),
+    .we      (bank_we[0]),
+    .addr    (bank_addr[0]),
+    .wdata   (bank_wdata),
+    .rdata   (bank_rdata[0])
   );
 
   bcs_sram_256x64 u_sched_bank1 (
-    .clk   (clk),
-    .ce    (bank_ce[1]),
-    .we    (bank_we[1]),
-    .addr  (bank_addr[1]),
-    .wdata (bank_wdata),
-    .rdata (bank_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (bank_ce[1]),
+    .we      (bank_we[1]),
+    .addr    (bank_addr[1]),
+    .wdata   (bank_wdata),
+    .rdata   (bank_rdata[1])
   );
 
   // ==========================================================================
@@ -332,21 +334,23 @@ module bcs_top (
   );
 
   bcs_sram_256x64 u_cal_lib_t0 (
-    .clk   (clk),
-    .ce    (lib_ce[0]),
-    .we    (lib_we[0]),
-    .addr  (lib_addr[0]),
-    .wdata (lib_wdata),
-    .rdata (lib_rdata[0])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (lib_ce[0]),
+    .we      (lib_we[0]),
+    .addr    (lib_addr[0]),
+    .wdata   (lib_wdata),
+    .rdata   (lib_rdata[0])
   );
 
   bcs_sram_256x64 u_cal_lib_t1 (
-    .clk   (clk),
-    .ce    (lib_ce[1]),
-    .we    (lib_we[1]),
-    .addr  (lib_addr[1]),
-    .wdata (lib_wdata),
-    .rdata (lib_rdata[1])
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (lib_ce[1]),
+    .we      (lib_we[1]),
+    .addr    (lib_addr[1]),
+    .wdata   (lib_wdata),
+    .rdata   (lib_rdata[1])
   );
 
   // ==========================================================================

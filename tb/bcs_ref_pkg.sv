@@ -24,6 +24,10 @@ package bcs_ref_pkg;
   localparam int          PASS_PAIRS    = 256;
   localparam int          PASS_MARGIN   = 40;
 
+  // first edge of the pass strobe's symbol at which rst_n may be sampled
+  // low and still let a library write that waits for the pass land
+  localparam int          LIBRARY_CUT_EDGE = 381;
+
   // ==========================================================================
   // Lane arithmetic
   // ==========================================================================
@@ -299,22 +303,10 @@ package bcs_ref_pkg;
       seq_valid  = 0;
     endfunction
 
-    // Scan shift overwrites the memories and every register, so after test
-    // mode nothing is known until software writes it again or the walker
-    // sets it.
-    function void forget_all();
-      for (int b = 0; b < 2; b++)
-        for (int a = 0; a < 256; a++) begin
-          sched_known[b][a]       = 0;
-          cal_library_known[b][a] = 0;
-        end
-      for (int p = 0; p < PANELS; p++) begin
-        for (int w = 0; w < 1024; w++)
-          codebook_known[p][w] = 0;
-        for (int r = 0; r < 64; r++)
-          for (int c = 0; c < CHIPS; c++)
-            calstore_known[p][r][c] = 0;
-      end
+    // Scan shift overwrites every register, so after test mode no register
+    // is known until software writes it again or the walker sets it. The
+    // memories are not clocked while scan_en is 1 and keep their contents.
+    function void forget_registers();
       pass_active = 0;
       busy_until  = 0;
 

@@ -1614,6 +1614,7 @@ module bcs_top_tb;
       point_t points [10];
       int     beam [PANELS];
       longint t;
+      bit     set;
 
       // below T0, at T0, half way, between, at T1, above T1, odd slope,
       // far below, far above with the largest slope, slope of exactly 1.0
@@ -1703,11 +1704,48 @@ module bcs_top_tb;
         pass_end_reset(offset, 1);
         pass_end_reset(offset, 0);
       end
+
+      // rst_n sampled low first at edge 381, then 380, of the pass strobe:
+      // the waiting write lands, then is lost
+      pass_end_reset(-4, 0);
+      pass_end_reset(-5, 1);
       write32(A_CTRL, CAL_EN);
       tu_resume(20);
       tu_slot_run(10'd0);
       check_read(A_STATUS);
+
+      // Every library word through a pass at f = 0.5 and the sweeps of the
+      // next slot. The codebook word goes after the lost write, so that a
+      // late commit of that write would show here.
+      write64(a_codebook(0, 32 * beam[0] + rand_range(0, 31)), codebook_word(LARGE));
+      write32(A_CAL_T0, 32'd300);
+      write32(A_CAL_SLOPE, 32'd1024);
+      write32(A_CTRL, RUN | CAL_EN);
+      tu_resume(20);
+      t = tu_next;
+      tu_step(10'd332);
+      set = model.cal_set;
+      wait_until(t + 40);
+      write32(A_CTRL, RUN | CAL_EN | SWAP_REQ);
+      tu_slot_run(10'd0);
+      tu_slot_run(10'd0);
+      wait_frames_done();
+      check_read(A_STATUS);
+      if (model.active_bank != 1 || model.cal_set == set)
+        fail("bench: the library readback missed bank 1 or the refreshed set");
     endtask
+
+    // library write that waited for the pass of the strobe at edge t when
+    // rst_n fell at core_fall
+    function automatic void library_write_cut(int point, int word, logic [63:0] value, longint t);
+      bit landed;
+      landed = core_fall + 1 >= t + LIBRARY_CUT_EDGE;
+      if (verbose)
+        $display("edge %0d: library write to word %0d of point %0d cut by rst_n at edge %0d of the pass strobe: %s",
+                 edge_now(), word, point, core_fall + 1 - t, landed ? "lands" : "lost");
+      if (landed)
+        model.cal_library[point][word] = value;
+    endfunction
 
     // library write in the core beside a held read beat
     task automatic held_read_across_reset();
@@ -1725,11 +1763,10 @@ module bcs_top_tb;
       value = {library_field(SMALL), library_field(SMALL)};
       write32(a_library(1, word), value[31:0]);
       held_responses(A_CAL_T0, a_library(1, word) + 16'd4, value[63:32], 8);
-      model.cal_library_known[1][word] = 0;
+      library_write_cut(1, word, value, t);
       wait_core_ready();
       tu_symbol = 0;
       check_all_registers();
-      write64(a_library(1, word), value);
     endtask
 
     // library write held by a pass, its response dropped by s_axi_aresetn
@@ -1761,7 +1798,6 @@ module bcs_top_tb;
       join
       if (done)
         fail("library write answered in the middle of a refresh pass");
-      model.cal_library_known[0][word] = 0;
     endtask
 
     // A read and a write wait in the slave behind the library write, and
@@ -1888,7 +1924,7 @@ module bcs_top_tb;
                        data, offset, write_resp === OKAY ? $sformatf(" or 0x%08h", write_data) : ""));
       model.cal_slope = data[16:0];
       check_all_registers();
-      write64(a_library(0, word), value);
+      library_write_cut(0, word, value, t);
     endtask
 
     // A library write during a pass holds the core until the pass ends. An
@@ -1966,7 +2002,7 @@ module bcs_top_tb;
       wait_core_ready();
       tu_symbol = 0;
       check_all_registers();
-      write64(a_library(0, word), value);
+      library_write_cut(0, word, value, t);
     endtask
 
     // --------------------------------------------------------------------------
@@ -2989,7 +3025,7 @@ module bcs_top_tb;
     endtask
 
     // --------------------------------------------------------------------------
-    // Core reset at each lane divider phase, in the middle of a frame
+    // Core reset at each lane divider phase in a frame, then a scan shift
     // --------------------------------------------------------------------------
     task automatic test_lanephase();
       int beam [PANELS];
@@ -3033,70 +3069,144 @@ module bcs_top_tb;
           check_read(A_CTRL);
       end
 
-      // shift mode, then a whole frame from contents written again
-      shift_mode_clocks(40);
-      check_all_registers();
-      rewrite_after_test_mode();
-      write32(A_CTRL, RUN);
-      tu_begin();
-      tu_slot_run(10'd0);
-      wait_frames_done();
-      check_all_registers();
+      // memories kept through a scan shift
+      shift_retention();
     endtask
 
-    // Every register and memory that the next frame reads is written with
-    // new values. The active schedule bank and calibration set cannot be
-    // written, so both banks and both sets get the same contents.
-    task automatic rewrite_after_test_mode();
-      int          beam [PANELS];
-      int          length;
-      logic [63:0] words [4];
+    // The bus writes the inverse of loaded words during a shift. Every
+    // loaded word is then read back through the frames: the beams and set 0
+    // in slot 0, the library through the pass of slot 0 and the sweeps of
+    // slot 1, and both banks by the commands of the two slots. Set 1 is not
+    // loaded, because after a reset only a refresh pass can make it active.
+    task automatic shift_retention();
+      int          beams [PANELS][2];
+      logic [63:0] entry;
+      longint      t;
+      bit          set;
 
-      // top registers
-      write32(A_CTRL, 32'h0);
-      write32(A_STATUS, 32'h0000_0F08);
-      length = rand_range(1, 18);
-      write32(A_SCHED_LEN, {19'b0, 5'(length), 3'b000, 5'(length)});
-      write32(A_CAL_T0, 32'(rand_range(0, 1023)));
-      write32(A_CAL_SLOPE, 32'(rand32() & 32'h0001_FFFF));
       for (int p = 0; p < PANELS; p++) begin
-        write32(a_lat_max(p), 32'h0);
-        write32(a_sweep_max(p), 32'h0);
+        beams[p][0] = rand_range(0, 15);
+        beams[p][1] = rand_range(16, 31);
+        load_beam(p, beams[p][0], LARGE);
+        load_beam(p, beams[p][1], LARGE);
       end
-      setup_panels(250);
+      load_set(0, MIXED);
+      load_library(SMALL);
 
-      // codebook, calibration store and schedule
-      for (int p = 0; p < PANELS; p++) begin
-        beam[p] = rand_range(0, 31);
-        load_beam(p, beam[p], MIXED);
-      end
-      for (int p = 0; p < PANELS; p++)
-        for (int k = 0; k < ROWS; k++) begin
-          for (int j = 0; j < 4; j++)
-            words[j] = {cal_field(MIXED), cal_field(MIXED)};
-          for (int set = 0; set < 2; set++)
-            for (int j = 0; j < 4; j++)
-              write64(a_calstore(p, 4 * (16 * set + k) + j), words[j]);
+      // Symbols 0 and 1 of each bank sweep every panel, the rest none. A
+      // small backoff keeps a changed word from rounding away.
+      for (int bank = 0; bank < 2; bank++)
+        for (int a = 0; a < 14; a++) begin
+          for (int p = 0; p < PANELS; p++)
+            entry[16 * p +: 16] = entry_field(a < 2, beams[p][(a + bank) % 2],
+                                              a < 2 ? rand_range(0, 2) : rand_range(0, 15));
+          write64(a_sched(bank, a), entry);
         end
-      words[0] = {entry_field(1, beam[3], small_backoff()), entry_field(1, beam[2], small_backoff()),
-                  entry_field(1, beam[1], small_backoff()), entry_field(1, beam[0], small_backoff())};
-      for (int bank = 0; bank < 2; bank++) begin
-        write64(a_sched(bank, 0), words[0]);
-        for (int a = 1; a < 14; a++)
-          write64(a_sched(bank, a), 64'h0);
+
+      // The shift outlasts the longest chain (about 2,250 flops), so that in a
+      // netlist with scan chains it ends with every flop at 0 and no memory
+      // is written when scan_en falls.
+      shift_mode_clocks(2500, beams);
+      check_all_registers();
+
+      // Register state is undefined after test mode, so a reset in
+      // functional mode gives the active bank and set their reset values.
+      core_reset_pulse(4);
+      wait_core_ready();
+      tu_symbol = 0;
+      check_all_registers();
+
+      // f = 0.5, so that both library points reach the corrections
+      write32(A_CAL_T0, 32'd300);
+      write32(A_CAL_SLOPE, 32'd1024);
+      write32(A_CTRL, RUN | CAL_EN);
+      tu_begin();
+      t = tu_next;
+      tu_step(10'd332);
+      set = model.cal_set;
+      wait_until(t + 60);
+      write32(A_CTRL, RUN | CAL_EN | SWAP_REQ);
+      tu_slot_run(10'd0);
+      tu_slot_run(10'd332);
+      wait_frames_done();
+      check_all_registers();
+      if (model.active_bank != 1 || model.cal_set == set)
+        fail("bench: the readback missed bank 1 or the refreshed set");
+    endtask
+
+    // A write on the pins that nothing checks or models. In a netlist with
+    // scan chains the slave's flops shift and never answer, so each transfer
+    // gives up after 40 aclk cycles.
+    task automatic write32_unchecked(logic [15:0] addr, logic [31:0] data);
+      int steps;
+      axi_lock();
+      axi_step();
+      s_axi_awaddr  = addr;
+      s_axi_awvalid = 1'b1;
+      s_axi_wdata   = data;
+      s_axi_wstrb   = 4'hF;
+      s_axi_wvalid  = 1'b1;
+      s_axi_bready  = 1'b1;
+      steps         = 0;
+      while (!s_axi_bvalid && steps < 40) begin
+        bit aw_hs;
+        bit w_hs;
+        aw_hs = s_axi_awvalid && s_axi_awready;
+        w_hs  = s_axi_wvalid && s_axi_wready;
+        axi_step();
+        if (aw_hs)
+          s_axi_awvalid = 1'b0;
+        if (w_hs)
+          s_axi_wvalid = 1'b0;
+        steps++;
+      end
+      axi_step();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid  = 1'b0;
+      axi_unlock();
+    endtask
+
+    task automatic write64_unchecked(logic [15:0] addr, logic [63:0] value);
+      write32_unchecked(addr, value[31:0]);
+      write32_unchecked(addr + 16'd4, value[63:32]);
+    endtask
+
+    // The inverse of loaded words in every kind of memory: a word of each
+    // beam of each panel, one row of set 0, an entry of each bank and a word
+    // of each library point. None may land while scan_en is 1.
+    task automatic shift_writes(int beams [PANELS][2]);
+      int p;
+      int row;
+      int word;
+      for (p = 0; p < PANELS; p++)
+        for (int i = 0; i < 2; i++) begin
+          word = 32 * beams[p][i] + rand_range(0, 31);
+          write64_unchecked(a_codebook(p, word), ~model.codebook[p][word]);
+        end
+
+      p   = rand_range(0, 3);
+      row = rand_range(0, 15);
+      for (int j = 0; j < 4; j++) begin
+        logic [63:0] word_value;
+        word_value = {8'h00, model.calstore[p][row][2 * j + 1], 8'h00, model.calstore[p][row][2 * j]};
+        write64_unchecked(a_calstore(p, 4 * row + j), ~word_value);
       end
 
-      // RUNNING is known again only after a tu_slot strobe with RUN at 0
-      tu_begin();
-      tu_slot_run(10'd0);
-      clear_slot_error();
+      for (int bank = 0; bank < 2; bank++) begin
+        word = rand_range(0, 13);
+        write64_unchecked(a_sched(bank, word), ~model.sched[bank][word]);
+      end
+      for (int point = 0; point < 2; point++) begin
+        word = rand_range(0, 255);
+        write64_unchecked(a_library(point, word), ~model.cal_library[point][word]);
+      end
     endtask
 
     // In shift mode clk_lane is clk and every clock gate is open, so fe_clk
-    // must be clk inverted. Both resets end the phase, because shifting
-    // changes every scan flop of the netlist, and the model then forgets
-    // every memory and register.
-    task automatic shift_mode_clocks(int count);
+    // must be clk inverted. The bus writes the memories meanwhile. Both
+    // resets end the phase, because shifting changes every scan flop of the
+    // netlist, and the model then forgets every register.
+    task automatic shift_mode_clocks(int count, int beams [PANELS][2]);
       int rises [PANELS];
 
       wait_frames_done();
@@ -3108,23 +3218,31 @@ module bcs_top_tb;
       scan_in    = 8'h00;
       cycles(4);
 
-      // fe_clk low while clk is high, high while clk is low
-      #(period / 4.0);
-      rises = rise_total;
-      for (int i = 0; i < count; i++) begin
-        @(posedge clk);
-        #(period / 4.0);
-        if (fe_clk !== 4'b0000)
-          fail($sformatf("shift mode: fe_clk %b while clk is high", fe_clk));
-        @(negedge clk);
-        #(period / 4.0);
-        if (fe_clk !== 4'b1111)
-          fail($sformatf("shift mode: fe_clk %b while clk is low", fe_clk));
-      end
-      for (int p = 0; p < PANELS; p++)
-        if (rise_total[p] - rises[p] != count)
-          fail($sformatf("shift mode: %0d fe_clk rising edges of panel %0d in %0d clk cycles",
-                         rise_total[p] - rises[p], p, count));
+      fork
+        shift_writes(beams);
+
+        // fe_clk low while clk is high, high while clk is low
+        begin
+          #(period / 4.0);
+          rises = rise_total;
+          for (int i = 0; i < count; i++) begin
+            @(posedge clk);
+            #(period / 4.0);
+            if (fe_clk !== 4'b0000)
+              fail($sformatf("shift mode: fe_clk %b while clk is high", fe_clk));
+            @(negedge clk);
+            #(period / 4.0);
+            if (fe_clk !== 4'b1111)
+              fail($sformatf("shift mode: fe_clk %b while clk is low", fe_clk));
+          end
+          for (int p = 0; p < PANELS; p++)
+            if (rise_total[p] - rises[p] != count)
+              fail($sformatf("shift mode: %0d fe_clk rising edges of panel %0d in %0d clk cycles",
+                             rise_total[p] - rises[p], p, count));
+        end
+      join
+      if (verbose)
+        $display("edge %0d: shift mode of %0d cycles ends", edge_now(), edge_now() - quiet_from);
 
       // back to functional mode under both resets
       @(negedge clk);
@@ -3144,7 +3262,7 @@ module bcs_top_tb;
       axi_reset_release();
       wait_core_ready();
       tu_symbol = 0;
-      model.forget_all();
+      model.forget_registers();
     endtask
 
     // --------------------------------------------------------------------------
