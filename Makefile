@@ -86,7 +86,7 @@ SIGNOFF_FIRST  := flow-panel
 SIGNOFF_TOP    := flow-top
 SIGNOFF_PANEL  := signoff-run-panel floorplan-panel scan-flush-panel vt-share-panel clock-slew-panel
 SIGNOFF_LAST   := signoff-run-top power-sources floorplan-top scan-flush-top four-state vt-share-top \
-                  sta-flat handoff
+                  sta-flat run-record handoff
 SIGNOFF_STEPS  := $(SIGNOFF_FIRST) $(SIGNOFF_TOP) $(SIGNOFF_PANEL) $(SIGNOFF_LAST)
 PANEL_JOBS     ?= 6
 

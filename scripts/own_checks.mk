@@ -158,3 +158,38 @@ sta-flat-dry:
 # ------------------------------------------------------------------------------
 test-own-cases:
 	$(OWN_ROOT)/tests/cases/own_checks.sh
+
+# ------------------------------------------------------------------------------
+# Run record
+# ------------------------------------------------------------------------------
+# Worst paths come from sign-off's own path reports, read when the record is
+# written. The sessions here time the hold cells at FF, count cells by class
+# and time the top flat, one a job with OWN_RECORD_JOBS at a time, longest
+# first. OWN_RECORD_FLAT=0 leaves out the top's flat section.
+OWN_RECORD       = $(OWN_OUT)/record
+OWN_RECORDS     ?= $(OWN_ROOT)/runs/records
+OWN_RECORD_JOBS ?= 4
+OWN_RECORD_FLAT ?= 1
+OWN_RECORD_SIGNOFF ?= $(OWN_ROOT)/build/signoff
+OWN_RECORD_LIST  = $(if $(filter 1,$(OWN_RECORD_FLAT)),flat:func:slow flat:func:fast flat:shift:slow flat:shift:fast) \
+                   $(foreach level,bcs_top bcs_panel,$(foreach mode,$(OWN_MODES),holds:$(level):$(mode))) \
+                   cells:bcs_top cells:bcs_panel
+OWN_RECORD_ENV   = BCS_ROOT=$(OWN_ROOT) PLATFORM_DIR=$(OWN_KIT) BCS_RECORD_DIR=$(OWN_RECORD) \
+                   BCS_SIGNOFF_DIR=$(OWN_RECORD_SIGNOFF) BCS_FLOW_DIR=$(OWN_ROOT)/build/flow BCS_RECORD_FLAT=$(OWN_RECORD_FLAT)
+
+.PHONY: run-record
+
+run-record:
+	@rm -rf $(OWN_RECORD); mkdir -p $(OWN_RECORD) $(OWN_RECORDS)
+	@echo "run-record: $(words $(OWN_RECORD_LIST)) sessions, $(OWN_RECORD_JOBS) at a time, logs in $(OWN_RECORD)"
+	@printf '%s\n' $(OWN_RECORD_LIST) | xargs -P $(OWN_RECORD_JOBS) -I{} sh -c ' \
+	  job=$$(echo {} | tr : " "); log=$(OWN_RECORD)/$$(echo {} | tr : _).log; \
+	  case {} in cells*) tool="openroad -exit -no_init -threads 1";; *) tool="sta -threads 1 -no_init -no_splash -exit";; esac; \
+	  $(OWN_RECORD_ENV) BCS_RECORD_JOB="$$job" timeout 3600 $$tool $(OWN_SCRIPTS)/run_record.tcl > $$log 2>&1 \
+	    || { echo "FAIL run-record $$job:"; grep -E "^(ERROR|Error)" $$log | head -3; tail -3 $$log; exit 1; }' \
+	  || { echo "FAIL run-record: a session failed (logs in $(OWN_RECORD))"; exit 1; }
+	@for level in bcs_panel bcs_top; do \
+	  $(OWN_RECORD_ENV) BCS_RECORD_JOB="write $$level $(OWN_RECORDS)/$$level.rst" \
+	    sta -threads 1 -no_init -no_splash -exit $(OWN_SCRIPTS)/run_record.tcl || exit 1; \
+	done
+	@echo "PASS run-record"
