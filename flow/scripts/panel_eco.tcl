@@ -68,6 +68,13 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The router's incremental run read the routed clk port net as broken
+# (DRT-0206, the pin not reached by its own wires), so both clock port nets,
+# each a few um from pin to buffer, are routed again with the changed nets.
+foreach port {clk clk_lane} {
+  set net [[$block findBTerm $port] getNet]
+  dict set changed [$net getName] $net
+}
 foreach net [dict values $changed] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
