@@ -230,6 +230,18 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - make_signoff.rst
+   * - P4
+     - 2ac90de, 7f89092
+     - bcs_panel
+     - routed (flow only, old RTL, scratch)
+     - 30,312
+     - -
+     - +10.4
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - panel_clock_slew.rst
    * - CI1
      - aa85b27
      - CI
