@@ -30,7 +30,7 @@ if {!$timing_view} {
 # The flow reads this file with BCS_TEST_FREE set, so that the enables stay
 # free there and shift paths also get hold repair.
 if {![info exists ::env(BCS_TEST_FREE)]} {
-  # Functional value, as at the top, although test_mode has no load here
+  # Functional value, as at the top
   set_case_analysis 0 [get_ports test_mode]
   # Scan flops capture functional data and clock gates follow their enables
   set_case_analysis 0 [get_ports scan_en]

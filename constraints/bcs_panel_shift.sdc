@@ -27,7 +27,7 @@ if {!$timing_view} {
 # Shift mode
 # ----------------------------------------------------------------------------
 
-# Shift value, as at the top, although test_mode has no load here
+# Shift value, as at the top
 set_case_analysis 1 [get_ports test_mode]
 # Scan flops shift and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]

@@ -582,18 +582,18 @@ In functional mode ``test_mode`` and ``scan_en`` are 0. In shift mode both are
 multiplexer, the reset synchronizers are bypassed and every clock gate is open.
 
 Every SRAM has its chip enable and write enable held inactive while
-``scan_en`` is 1, so no memory is read or written during a scan shift and
-every memory keeps its contents through it. A capture cycle (``scan_en`` 0 in
-test mode) clocks the memories from whatever the scan registers hold and can
-write any word. So can the ``clk`` edges after ``scan_en`` falls, until a
-reset has taken effect. Memory contents are therefore kept through test mode
-only when it has no capture cycle and its last load leaves every scan flop at
-0, which holds every memory enable low and the core in reset.
+``test_mode`` or ``scan_en`` is 1, so no memory is read or written in test
+mode, in shift or capture. Memory contents are kept through test mode when
+it ends under reset: ``scan_en`` falls, ``rst_n`` and ``s_axi_aresetn`` are
+held low for at least 4 cycles of each clock while ``test_mode`` is still 1,
+so that through the bypassed synchronizers every register with a reset is
+reset at once, and only then does ``test_mode`` fall. The ``clk`` edges after ``test_mode`` falls
+without such a reset clock the memories from whatever the scan registers
+hold, and can write any word.
 
 The state of every register is undefined after test mode. Functional
 operation resumes only after ``rst_n`` has been applied, and software then
-writes every register again, and every memory that a capture cycle may have
-changed.
+writes every register again.
 
 8 Schedule Walker
 =================

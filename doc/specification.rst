@@ -219,11 +219,15 @@ synchronizer. Clock gates are ICG cells whose test enable is driven by
 cells as cells not to use, so the synthesis settings take them off that list.
 
 A shift fills the registers that drive the SRAM pins with scan data, which
-would read and write all 24 macros at random addresses at the shift rate.
-Each SRAM wrapper therefore gates the macro's chip enable and write enable
-with the inverse of ``scan_en``, in plain logic beside the macro, so the
-memories keep their contents through a shift (BCS Interface Specification,
-section 7.3).
+would read and write all 24 macros at random addresses at the shift rate, and
+a capture cycle clocks the macros from that data. Each SRAM wrapper
+therefore gates the macro's chip enable and write enable with the inverse of
+``scan_en`` or ``test_mode``, in plain logic beside the macro, so the
+memories keep their contents through test mode when it ends under reset (BCS
+Interface Specification, section 7.3). Gating on ``scan_en`` alone was not
+enough: after a shift the chains, which invert at every SDFH stage, leave the
+registers in no reset state, and the ``clk`` edges before the reset took
+effect wrote the codebook in the gate-level run of the testbench (run R3).
 
 Each panel has eight chains, declared in its RTL with ``scan_out`` tied low
 until insertion. The top has eight ``scan_in`` and ``scan_out`` ports. Chain

@@ -7,7 +7,7 @@ module bcs_calstore #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          scan_en,
+  input  logic                          memory_hold,
 
   // sweep read, one cycle ahead of the macro cycle
   input  logic                          row_read,
@@ -153,13 +153,13 @@ module bcs_calstore #(
   end
 
   bcs_sram_64x256 u_store (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (macro_enable),
-    .we      (macro_write),
-    .addr    (macro_address),
-    .wdata   (macro_write_data),
-    .rdata   (macro_read_data)
+    .clk         (clk),
+    .memory_hold (memory_hold),
+    .ce          (macro_enable),
+    .we          (macro_write),
+    .addr        (macro_address),
+    .wdata       (macro_write_data),
+    .rdata       (macro_read_data)
   );
 
   // --------------------------------------------------------------------------

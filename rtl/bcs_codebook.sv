@@ -7,7 +7,7 @@ module bcs_codebook #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
-  input  logic                          scan_en,
+  input  logic                          memory_hold,
 
   // sweep read, one cycle ahead of the macro cycle
   input  logic                          row_read,
@@ -87,13 +87,13 @@ module bcs_codebook #(
       end
 
       bcs_sram_256x64 u_bank (
-        .clk     (clk),
-        .scan_en (scan_en),
-        .ce      (bank_enable[BANK]),
-        .we      (bank_write[BANK]),
-        .addr    (pair_address[p]),
-        .wdata   (host_data),
-        .rdata   (bank_data[BANK])
+        .clk         (clk),
+        .memory_hold (memory_hold),
+        .ce          (bank_enable[BANK]),
+        .we          (bank_write[BANK]),
+        .addr        (pair_address[p]),
+        .wdata       (host_data),
+        .rdata       (bank_data[BANK])
       );
     end
   end

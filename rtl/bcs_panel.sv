@@ -45,6 +45,10 @@ module bcs_panel (
   // Lane count, shared with the top's latency monitor
   localparam int LANES = bcs_lane_pkg::LANES;
 
+  // Memory enables held low in test mode
+  logic memory_hold;
+  assign memory_hold = scan_en | test_mode;
+
   // --------------------------------------------------------------------------
   // Input registers
   // --------------------------------------------------------------------------
@@ -144,7 +148,7 @@ module bcs_panel (
   ) u_codebook (
     .clk          (clk),
     .rst_n        (rst_n),
-    .scan_en      (scan_en),
+    .memory_hold  (memory_hold),
     .row_read     (row_read),
     .row_index    (row_index),
     .beam         (beam),
@@ -159,7 +163,7 @@ module bcs_panel (
   ) u_calstore (
     .clk            (clk),
     .rst_n          (rst_n),
-    .scan_en        (scan_en),
+    .memory_hold    (memory_hold),
     .row_read       (row_read),
     .row_index      (row_index),
     .row_set        (row_set),
@@ -301,12 +305,12 @@ module bcs_panel (
   // Scan
   // --------------------------------------------------------------------------
   // Chains are stitched at scan insertion, so the outputs are tied low here
-  // and the chain inputs and test_mode have no load yet.
+  // and the chain inputs have no load yet.
   assign scan_out = 8'd0;
 
   // verilator lint_off UNUSEDSIGNAL
   logic scan_unused;
-  assign scan_unused = ^{scan_in, test_mode};
+  assign scan_unused = ^scan_in;
   // verilator lint_on UNUSEDSIGNAL
 
 endmodule

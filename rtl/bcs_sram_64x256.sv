@@ -3,7 +3,7 @@
 // ============================================================================
 module bcs_sram_64x256 (
   input  logic         clk,
-  input  logic         scan_en,
+  input  logic         memory_hold,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -11,13 +11,14 @@ module bcs_sram_64x256 (
   output logic [255:0] rdata
 );
 
-  // Shifting loads the registers behind ce and we with scan data, so both are
-  // held low while scan_en is 1 to keep the contents through a shift.
+  // In test mode the registers behind ce and we hold scan data, so both are
+  // held low there, and the contents survive a shift and a capture under
+  // reset.
   logic macro_ce;
   logic macro_we;
 
-  assign macro_ce = ce & ~scan_en;
-  assign macro_we = we & ~scan_en;
+  assign macro_ce = ce & ~memory_hold;
+  assign macro_we = we & ~memory_hold;
 
   fakeram7_64x256 u_macro (
     .clk     (clk),

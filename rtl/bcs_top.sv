@@ -68,6 +68,10 @@ module bcs_top (
     .axi_rst_n      (axi_rst_n)
   );
 
+  // Memory enables held low in test mode
+  logic memory_hold;
+  assign memory_hold = scan_en | test_mode;
+
   // ==========================================================================
   // AXI slave and registers
   // ==========================================================================
@@ -272,23 +276,23 @@ module bcs_top (
   );
 
   bcs_sram_256x64 u_sched_bank0 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[0]),
-    .we      (bank_we[0]),
-    .addr    (bank_addr[0]),
-    .wdata   (bank_wdata),
-    .rdata   (bank_rdata[0])
+    .clk         (clk),
+    .memory_hold (memory_hold),
+    .ce          (bank_ce[0]),
+    .we          (bank_we[0]),
+    .addr        (bank_addr[0]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[0])
   );
 
   bcs_sram_256x64 u_sched_bank1 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (bank_ce[1]),
-    .we      (bank_we[1]),
-    .addr    (bank_addr[1]),
-    .wdata   (bank_wdata),
-    .rdata   (bank_rdata[1])
+    .clk         (clk),
+    .memory_hold (memory_hold),
+    .ce          (bank_ce[1]),
+    .we          (bank_we[1]),
+    .addr        (bank_addr[1]),
+    .wdata       (bank_wdata),
+    .rdata       (bank_rdata[1])
   );
 
   // ==========================================================================
@@ -334,23 +338,23 @@ module bcs_top (
   );
 
   bcs_sram_256x64 u_cal_lib_t0 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (lib_ce[0]),
-    .we      (lib_we[0]),
-    .addr    (lib_addr[0]),
-    .wdata   (lib_wdata),
-    .rdata   (lib_rdata[0])
+    .clk         (clk),
+    .memory_hold (memory_hold),
+    .ce          (lib_ce[0]),
+    .we          (lib_we[0]),
+    .addr        (lib_addr[0]),
+    .wdata       (lib_wdata),
+    .rdata       (lib_rdata[0])
   );
 
   bcs_sram_256x64 u_cal_lib_t1 (
-    .clk     (clk),
-    .scan_en (scan_en),
-    .ce      (lib_ce[1]),
-    .we      (lib_we[1]),
-    .addr    (lib_addr[1]),
-    .wdata   (lib_wdata),
-    .rdata   (lib_rdata[1])
+    .clk         (clk),
+    .memory_hold (memory_hold),
+    .ce          (lib_ce[1]),
+    .we          (lib_we[1]),
+    .addr        (lib_addr[1]),
+    .wdata       (lib_wdata),
+    .rdata       (lib_rdata[1])
   );
 
   // ==========================================================================

@@ -106,15 +106,6 @@ stage  = "layout"
 reason = "scan flops are swapped in and stitched into chains after floorplan, so the functional netlist is compared with both enables low"
 
 # ----------------------------------------------------------------------------
-# Structure
-# ----------------------------------------------------------------------------
-
-[[allow]]
-what   = "unread_input"
-names  = ["test_mode"]
-reason = "the panel has no test clocking of its own, and test_mode is a port so that the top can drive every panel alike"
-
-# ----------------------------------------------------------------------------
 # Files
 # ----------------------------------------------------------------------------
 

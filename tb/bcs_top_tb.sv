@@ -3104,8 +3104,7 @@ module bcs_top_tb;
         end
 
       // The shift outlasts the longest chain (about 2,250 flops), so that in a
-      // netlist with scan chains it ends with every flop at 0 and no memory
-      // is written when scan_en falls.
+      // netlist with scan chains every flop holds scan data when it ends.
       shift_mode_clocks(2500, beams);
       check_all_registers();
 
@@ -3173,7 +3172,7 @@ module bcs_top_tb;
 
     // The inverse of loaded words in every kind of memory: a word of each
     // beam of each panel, one row of set 0, an entry of each bank and a word
-    // of each library point. None may land while scan_en is 1.
+    // of each library point. None may land in test mode.
     task automatic shift_writes(int beams [PANELS][2]);
       int p;
       int row;
@@ -3202,10 +3201,12 @@ module bcs_top_tb;
       end
     endtask
 
-    // In shift mode clk_lane is clk and every clock gate is open, so fe_clk
-    // must be clk inverted. The bus writes the memories meanwhile. Both
-    // resets end the phase, because shifting changes every scan flop of the
-    // netlist, and the model then forgets every register.
+    // Test mode starts with a capture phase and then shifts. In shift mode
+    // clk_lane is clk and every clock gate is open, so fe_clk must be clk
+    // inverted. The bus writes the memories in both phases. Test mode ends
+    // with a capture phase under both resets, which the synchronizers' bypass
+    // applies at once, so that every scan flop of a netlist is reset before
+    // functional mode, and the model then forgets every register.
     task automatic shift_mode_clocks(int count, int beams [PANELS][2]);
       int rises [PANELS];
 
@@ -3214,8 +3215,11 @@ module bcs_top_tb;
       quiet_from = edge_now();
       quiet_to   = 64'sh7FFF_FFFF_FFFF_FFFF;
       test_mode  = 1'b1;
-      scan_en    = 1'b1;
+      scan_en    = 1'b0;
       scan_in    = 8'h00;
+      cycles(4);
+      shift_writes(beams);
+      scan_en = 1'b1;
       cycles(4);
 
       fork
@@ -3246,12 +3250,12 @@ module bcs_top_tb;
 
       // back to functional mode under both resets
       @(negedge clk);
+      scan_en = 1'b0;
       core_reset_assert();
       quiet_to = edge_now();
       axi_reset_assert();
       cycles(4);
       test_mode = 1'b0;
-      scan_en   = 1'b0;
 
       // Register state is undefined in test mode, so the resets' bounds on
       // the AXI outputs count from the return to functional mode.
