@@ -249,7 +249,7 @@ close it. They are listed in the following table.
        TT on the placed panel (65.2 ps at SS, where the kit sets no limit).
      - own check ``clock-slew-panel`` at every tree pin, in both modes and at
        every corner
-     - commit 2ac90de; run: pending the final run R3
+     - commit 2ac90de; run: pending the final run R4
    * - C2
      - Flat timing of S8 held by 0.0 ps at FF
        (``u_panel2/u_panel_in/latch_offset[1]``), so a rebuild that moved
@@ -266,7 +266,7 @@ close it. They are listed in the following table.
        flat timing.
      - flat timing (``make sta-flat``) in both modes at SS and FF; the top's
        slack check
-     - commit c44fd1f; run: pending the final run R3
+     - commit c44fd1f; run: pending the final run R4
    * - C3
      - A shift loads scan data into the registers that drive the SRAMs'
        enables, addresses and data, so all 24 macros were read and written at
@@ -274,24 +274,32 @@ close it. They are listed in the following table.
        in test mode.
      - medium
      - Each SRAM wrapper holds the macro's chip enable and write enable
-       inactive while ``scan_en`` is 1. The BCS Interface Specification,
-       section 7.3, states that a shift keeps every memory's contents and
-       that a capture cycle can write any word.
-     - ``+test=lanephase``: memories loaded, the bus writing the inverse of
-       every loaded word during a shift, and every loaded word then read
-       back through the frames
-     - commit and run: pending the final run R3
+       inactive while ``scan_en`` or ``test_mode`` is 1 (f71ed32, 955b7c7).
+       Gating on ``scan_en`` alone failed the gate-level bench of run R3:
+       the inverting chains left the registers in no reset state after the
+       shift, and the ``clk`` edges before the reset took effect wrote the
+       codebook. Test mode now ends with a capture phase under both resets,
+       which the bypassed synchronizers apply at once. The BCS Interface
+       Specification, section 7.3, gives that sequence.
+     - ``+test=lanephase``, at RTL and on both levels' netlists: memories
+       loaded, the bus writing the inverse of loaded words in a capture
+       phase and during a 2,500-cycle shift, the exit under reset, and
+       every loaded word then read back through the frames
+     - commit and run: pending the final run R4
    * - C4
      - ``bcs_latmon`` had its own LANES, which had to equal the panels'. A
        build that set LANES = 2 on the panels alone would leave the monitor
        adding two write steps instead of four, so SWEEP_LAST and SWEEP_MAX
        would read 62 for a sweep of 64 cycles.
      - medium
-     - LANES is a parameter of ``bcs_top``, passed to the four panels and to
-       the latency monitor (BCS Design Specification, section 7).
+     - LANES is one package constant, ``bcs_lane_pkg::LANES``, which the
+       panel and the latency monitor both take (BCS Design Specification,
+       section 7). It is not a parameter of ``bcs_top``, because the
+       hardened panel must be instantiated without a parameter override,
+       which the sign-off command's design check refuses.
      - one definition left in the RTL; ``+test=workload`` checks the sweep
        of 32 cycles at LANES = 4
-     - commit and run: pending the final run R3
+     - commit and run: pending the final run R4
    * - C5
      - A calibration library write waiting for a refresh pass when ``rst_n``
        falls could land or be lost, and the specification did not say which,
@@ -305,7 +313,7 @@ close it. They are listed in the following table.
      - ``+test=temperature``: ``rst_n`` at several offsets around the end
        of a pass with a library write waiting, among them first low samples
        at edges 381 and 380
-     - commit and run: pending the final run R3
+     - commit and run: pending the final run R4
    * - C6
      - The Liberty loading of each corner stood in every stage, view and
        check script, the top's three back-end stages began with the same
@@ -321,7 +329,7 @@ close it. They are listed in the following table.
        written constraints are identical before and after on the existing
        databases.
      - the final ``make signoff``, which builds every stage with them
-     - commits 2a8ab2a and c44fd1f; run: pending the final run R3
+     - commits 2a8ab2a and c44fd1f; run: pending the final run R4
    * - C7
      - Stages depended on file times. A build folder brought into a new
        checkout, where every file has a new time, redid every stage, and
@@ -333,7 +341,7 @@ close it. They are listed in the following table.
        a clean ORFS synthesis, and a changed script redoes its stage and the
        later ones.
      - the final ``make signoff``
-     - commit 8ea67e0; run: pending the final run R3
+     - commit 8ea67e0; run: pending the final run R4
    * - C8
      - The figures of the README and the BCS Integration Notes come from
        different runs (bench S6, top S8 and R2, panel P3), and no
@@ -343,7 +351,7 @@ close it. They are listed in the following table.
        the tools' own lines and its figures, which replace those of earlier
        runs in the README, the run table and the BCS Integration Notes.
      - run table and record of the final run
-     - commit and run: pending the final run R3
+     - commit and run: pending the final run R4
 
 4 Changed Limits
 ================

@@ -102,13 +102,16 @@ Open:
 
 ## RTL Freeze
 
-The RTL is frozen at commit 30fc230, the last RTL change (the lane divider
-behind its own wrapper); the panel's RTL has not changed since 44fb4c6. From
-here on an RTL change needs a reason from a report, a review or a failing
-test. At the freeze the panel's outline is 157.14 x 104.76 um (core 157.14 x
-100.44 um) at 50.5% utilization placed and 52.9% routed (runs P2 and S3), and
-the top's core is 227.34 x 450.36 um at 70.0% utilization placed, with the
-panels and SRAMs counted as macros (run T2).
+The RTL was frozen at commit 30fc230. Two changes followed, each for a reason
+from a finding or a failing run: f71ed32 holds the SRAM enables while
+`scan_en` is 1, takes the lane count of the panels and of the latency monitor
+from one package constant, and specifies the outcome of a library write cut
+off by `rst_n`; 955b7c7 holds the SRAM enables in the whole of test mode,
+because the gate-level bench of run R3 showed the codebook written on the
+clock edges after a shift. At the freeze the panel's outline is 157.14 x
+104.76 um (core 157.14 x 100.44 um) at 50.5% utilization placed and 52.9%
+routed (runs P2 and S3), and the top's core is 227.34 x 450.36 um at 70.0%
+utilization placed, with the panels and SRAMs counted as macros (run T2).
 
 ## Using the Repository
 
@@ -127,10 +130,22 @@ The test command is `make ci` (run by `.ci/run`). It runs:
 `make signoff` takes both levels from synthesis to GDS (the panel first,
 since the top is built on its routed abstract), runs `signoff run` on each
 level into build/signoff/bcs_panel and build/signoff/bcs_top, then the own
-checks and `make handoff`. Every step runs even when an earlier one fails;
-the steps and their results are listed in build/signoff/steps.txt, and the
-target fails if any step did. It takes about two and a half hours on eight
-threads (NUM_CORES, BACKEND_CORES, TOP_CORES and JOBS set the threads).
+checks, the run records (`make run-record`, into runs/records) and `make
+handoff`. The panel's sign-off and own checks run beside the top's flow.
+Every step runs even when an earlier one fails; the steps and their results
+are listed in build/signoff/steps.txt, and the target fails if any step did.
+It takes about two and a quarter hours on eight threads (NUM_CORES,
+BACKEND_CORES, TOP_CORES, JOBS and PANEL_JOBS set the threads; results repeat
+exactly at fixed thread counts).
+
+Each stage depends on content stamps in build/stamps rather than on the dates
+of the committed files. A stamp holds the checksum of one source (RTL,
+configuration, constraints, a stage script and the scripts it sources) or the
+value of one make setting, and is rewritten only when that changes. A build
+folder that comes back in a new checkout therefore redoes no stage, an edit
+redoes the stage that reads the file and every later one, and synthesis runs
+only when one of its inputs changes. The databases are compared by date among
+themselves, and an empty build folder builds everything.
 
 Other targets: `make place-panel`, `make place-top` (synthesis through
 detailed placement), `make handoff` (views from the signed-off layouts into
