@@ -11,7 +11,8 @@ set stage_out $::env(BCS_OUT)
 # A database written after extraction loses the router's patches from its
 # DEF and GDS, so the swaps are chosen in sessions of their own and applied
 # to the routed database in this one, under openroad. Each line of a list
-# holds an instance and its new master.
+# holds an instance and its new master. The timer's names carry no escapes,
+# while the database escapes the brackets of a bus bit.
 if {[info exists ::env(BCS_ECO_APPLY)]} {
   read_db $::env(BCS_IN)
   set block [ord::get_db_block]
@@ -24,6 +25,10 @@ if {[info exists ::env(BCS_ECO_APPLY)]} {
       }
       lassign $line name master
       set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        regsub -all {([][])} $name {\\\1} escaped
+        set inst [$block findInst $escaped]
+      }
       set cell [[ord::get_db] findMaster $master]
       if {$inst eq "NULL" || $cell eq "NULL"} {
         error "eco_hold: no instance $name or master $master in the database ($list)"
