@@ -26,7 +26,7 @@ foreach inst [$block getInsts] {
 # ICGx2 it gave them up to 70 ps of clock slew at TT after extraction, over
 # the kit's 60 ps, so every gate that drives registers is made an ICGx4.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set upsized 0
+set register_gates {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "ICGx2_ASAP7_75t_L"} {
     continue
@@ -39,10 +39,33 @@ foreach inst [$block getInsts] {
   }
   if {$registers > 0} {
     $inst swapMaster $gate_master
-    incr upsized
+    lappend register_gates $inst
   }
 }
-puts "cts: $upsized clock gates made ICGx4"
+puts "cts: [llength $register_gates] clock gates made ICGx4"
+
+# The placer can leave a gate 50 um from its registers, which gave them up to
+# 89 ps of clock slew at TT. Each gate goes to the centre of its registers.
+foreach inst $register_gates {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs] == 0} {
+    continue
+  }
+  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+puts "cts: [llength $register_gates] clock gates moved to the centre of their registers"
 
 # ------------------------------------------------------------------------------
 # Trees
