@@ -2,9 +2,9 @@
 .. make_signoff.rst : make signoff from clean checkouts
 .. ===========================================================================
 
-============================================
-Run Record: make signoff R1, R2 and Panel P3
-============================================
+==============================================
+Run Record: make signoff R1 to R4 and Panel P3
+==============================================
 
 1 Runs
 ======
@@ -196,3 +196,72 @@ against 60 ps). The top has not been rebuilt on this panel, and no clean
 `make signoff` of 56cf881 has been run.
 
 The routed panel of P3 is ``images/bcs_panel_routed_p3.png``.
+
+6 Run R3
+========
+
+R3 ran `make signoff` from a clean checkout of 7f89092, the first commit with
+the RTL changes after the freeze (SRAM enables held by ``scan_en``, one lane
+count, the library write under reset), the repeaters to the panel's clock
+roots, the flat hold ECO of the top and the content stamps. The panel's flow
+passed in 2,371 s and gave the same final netlist as the working build. Its
+own checks passed, among them clock slew at every tree pin (58.6 ps at TT
+against 60 ps, 60.9 ps at SS with no limit). Its sign-off failed one check:
+
+.. code-block:: text
+
+   FAIL  gatesim      19 of 20 items passed, 1327 s
+         fail final/test=lanephase: fails from seed1, seed2, seed3, ones: BENCH FAIL (64 errors),
+         after: ERROR edge 60000: panel 0 chip 0 frame at edge 59138: first wrong bit 112 (weight word 8)
+   SIGNOFF FAIL bcs_panel (not signed off): 27 passed; failed: gatesim
+
+The bench's new shift case passed at RTL and on the synthesized netlist, and
+failed on the final netlist, which holds the scan chains. The chains of SDFH
+flops invert at every stage, so a shift of zeros leaves the registers in no
+reset state, and the ``clk`` edges after ``scan_en`` fell, before the reset
+took effect, drove the codebook's enables from that state and wrote it. The
+fix (955b7c7) holds the SRAM enables in the whole of test mode, and the bench
+ends test mode with a capture phase under both resets, which the bypassed
+synchronizers apply at once. The bench also writes every kind of memory in a
+capture phase before the shift, so the new term is tested at RTL.
+
+The top's flow stopped in its ECO stage, where the session that applies the
+swap lists did not find ``g_panel[1].host_data_q[9]$_SDFFE_PN0P_``: the flat
+timer's names carry no escapes, and the database escapes a bus bit's
+brackets. The fix (00c8619) looks the escaped name up as well. The remaining
+steps of R3 failed for want of the top's layout and were stopped.
+
+7 Run R4
+========
+
+R4 ran `make signoff` from a clean checkout of 955b7c7, with the SRAM enables
+held in the whole of test mode. The fix of the ECO's name lookup (00c8619)
+was pulled into its clone while the panel was being built and before the
+top's first stage ran. No input of a stage differs between the two commits
+other than ``eco_hold.tcl``, which only the top's ECO stage reads, so R4 is
+the build of 00c8619, but not from a clean checkout of it.
+
+The panel's flow passed in 2,278 s. Its gate-level bench passed every run,
+``lanephase`` among them, so the exit from test mode under reset keeps every
+memory. Its sign-off failed one check, the clock slew at the frame buffer's
+registers:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 435 s
+         fail slew/func/TT: 88.689 ps (at most 60), u_framebuf/g_chip[2].g_word[15].word_register[2]$_DFF_P_/CLK; 134 of 3416 pins over
+   SIGNOFF FAIL bcs_panel (not signed off): 27 passed; failed: clocks
+
+The placer had left the 16 clock gates of chip 2 at about (52, 64) um, up to
+58 um from their registers, and each gate drives its 12 registers without a
+buffer. With the smaller RTL change the placement moved, and the worst pin
+went from 59.0 ps in R3 to 88.7 ps. The clock tree stage now moves every
+frame buffer gate to the centre of its registers before the tree is built
+(53d7558). On R4's placement the estimate after the tree reads 40.2 ps at the
+worst register pin and 47.6 ps at the worst tree pin, against 88.0 and 58.8
+ps without the move, and the spread of the clk arrivals falls from 41.3 to
+31.0 ps at SS.
+
+The panel's other figures in R4: setup +18.9 ps at SS, hold +1.1 ps at FF in
+both modes, static drop 0.345%, 29,981 placed cells at 52.7% utilization,
+35.3 mW.
