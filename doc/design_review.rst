@@ -245,11 +245,13 @@ close it. They are listed in the following table.
      - high
      - The clock tree stage places a repeater half way to every tree root
        that lies more than 30 um from its driver, on both ``clk`` roots and
-       on the ``clk_lane`` root. The estimate after the tree reads 49.6 ps at
-       TT on the placed panel (65.2 ps at SS, where the kit sets no limit).
+       on the ``clk_lane`` root. Run R4 then failed at the frame buffer's
+       registers (88.7 ps at TT), whose clock gates the placer had left up to
+       58 um away, so each of those gates is moved to the centre of its
+       registers before the tree is built.
      - own check ``clock-slew-panel`` at every tree pin, in both modes and at
        every corner
-     - commit 2ac90de; run: pending the final run R4
+     - commits 2ac90de and 53d7558; run R5 (42.0 ps at the worst tree pin and 43.4 ps at the worst register pin at TT, 62.1 and 63.0 ps at SS)
    * - C2
      - Flat timing of S8 held by 0.0 ps at FF
        (``u_panel2/u_panel_in/latch_offset[1]``), so a rebuild that moved
@@ -266,7 +268,7 @@ close it. They are listed in the following table.
        flat timing.
      - flat timing (``make sta-flat``) in both modes at SS and FF; the top's
        slack check
-     - commit c44fd1f; run: pending the final run R4
+     - commits c44fd1f and 00c8619; run R5 (20 of 21 endpoints raised to 3 ps; one path into panel 2 left at -0.0 ps, listed pending)
    * - C3
      - A shift loads scan data into the registers that drive the SRAMs'
        enables, addresses and data, so all 24 macros were read and written at
@@ -285,7 +287,7 @@ close it. They are listed in the following table.
        loaded, the bus writing the inverse of loaded words in a capture
        phase and during a 2,500-cycle shift, the exit under reset, and
        every loaded word then read back through the frames
-     - commit and run: pending the final run R4
+     - commits f71ed32 and 955b7c7; run R5 (gate-level ``lanephase`` passes on both levels)
    * - C4
      - ``bcs_latmon`` had its own LANES, which had to equal the panels'. A
        build that set LANES = 2 on the panels alone would leave the monitor
@@ -299,7 +301,7 @@ close it. They are listed in the following table.
        which the sign-off command's design check refuses.
      - one definition left in the RTL; ``+test=workload`` checks the sweep
        of 32 cycles at LANES = 4
-     - commit and run: pending the final run R4
+     - commit f71ed32; run R5
    * - C5
      - A calibration library write waiting for a refresh pass when ``rst_n``
        falls could land or be lost, and the specification did not say which,
@@ -313,7 +315,7 @@ close it. They are listed in the following table.
      - ``+test=temperature``: ``rst_n`` at several offsets around the end
        of a pass with a library write waiting, among them first low samples
        at edges 381 and 380
-     - commit and run: pending the final run R4
+     - commit f71ed32; run R5
    * - C6
      - The Liberty loading of each corner stood in every stage, view and
        check script, the top's three back-end stages began with the same
@@ -329,7 +331,7 @@ close it. They are listed in the following table.
        written constraints are identical before and after on the existing
        databases.
      - the final ``make signoff``, which builds every stage with them
-     - commits 2a8ab2a and c44fd1f; run: pending the final run R4
+     - commits 2a8ab2a and c44fd1f; run R5
    * - C7
      - Stages depended on file times. A build folder brought into a new
        checkout, where every file has a new time, redid every stage, and
@@ -341,7 +343,7 @@ close it. They are listed in the following table.
        a clean ORFS synthesis, and a changed script redoes its stage and the
        later ones.
      - the final ``make signoff``
-     - commit 8ea67e0; run: pending the final run R4
+     - commit 8ea67e0; run R5
    * - C8
      - The figures of the README and the BCS Integration Notes come from
        different runs (bench S6, top S8 and R2, panel P3), and no
@@ -351,7 +353,7 @@ close it. They are listed in the following table.
        the tools' own lines and its figures, which replace those of earlier
        runs in the README, the run table and the BCS Integration Notes.
      - run table and record of the final run
-     - commit and run: pending the final run R4
+     - run R5, recorded in the run table, the make signoff record and ``runs/records``
 
 4 Changed Limits
 ================

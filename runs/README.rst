@@ -242,6 +242,42 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - panel_clock_slew.rst
+   * - R3
+     - 7f89092
+     - both
+     - make signoff: panel FAIL (gatesim), top stopped in its ECO
+     - 30,483 (panel)
+     - -
+     - +31.5 (panel)
+     - 0
+     - +10.2 (panel)
+     - 0
+     - 0
+     - make_signoff.rst
+   * - R4
+     - 955b7c7, 00c8619
+     - both
+     - make signoff: panel FAIL (clock slew), stopped in the top's routing
+     - 29,981 (panel)
+     - -
+     - +18.9 (panel)
+     - 0
+     - +1.1 (panel)
+     - 0
+     - 0
+     - make_signoff.rst
+   * - R5
+     - 53d7558
+     - both
+     - make signoff: panel SIGNOFF PASS (28 passed); top clocks FAIL (60.28 ps), flat hold -0.0 ps
+     - 29,996 / 25,945
+     - -
+     - +20.9 / +31.1
+     - 0
+     - +6.3 / +3.8
+     - 0
+     - 0 (panel)
+     - make_signoff.rst
    * - CI1
      - aa85b27
      - CI

@@ -265,3 +265,53 @@ ps without the move, and the spread of the clk arrivals falls from 41.3 to
 The panel's other figures in R4: setup +18.9 ps at SS, hold +1.1 ps at FF in
 both modes, static drop 0.345%, 29,981 placed cells at 52.7% utilization,
 35.3 mW.
+
+8 Run R5
+========
+
+R5 ran `make signoff` from a clean checkout of 53d7558, with the clock gates
+moved to their registers. The steps read at the time of this record are
+given in the following table.
+
+.. list-table:: Steps of R5
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - flow-panel
+     - PASS, 2,436 s
+   * - signoff-run-panel
+     - PASS, 943 s: ``SIGNOFF PASS bcs_panel: 28 passed``
+   * - floorplan-panel, scan-flush-panel, vt-share-panel, clock-slew-panel
+     - PASS
+   * - flow-top
+     - PASS, 3,294 s
+   * - signoff-run-top
+     - clocks FAIL (below); every other check read so far passes
+   * - scan-flush-top, four-state, vt-share-top (run by hand in the clone)
+     - PASS
+   * - sta-flat (run by hand in the clone)
+     - func SS and shift SS PASS, func FF FAIL (below)
+
+The panel reads setup +20.9 ps at SS and hold +6.3 ps at FF, 0.369% static
+drop, 43.4 ps of clock slew in sign-off and 42.0 ps at the worst tree pin in
+its own check at TT (62.1 ps at SS), 29,996 placed cells at 52.8%
+utilization and 35.3 mW. The top's sign-off failed one check:
+
+.. code-block:: text
+
+   FAIL  clocks       14 of 16 items passed, 592 s
+         fail slew/func/TT: 60.276 ps (at most 60), g_panel[3].host_data_q[26]$_SDFFE_PN0P_/CLK; 1 of 2599 pins over
+
+The top's hold ECO, now driven by flat timing, found 21 endpoints under its
+3 ps margin in functional mode, the worst at -7.1 ps, and raised 20 of them
+with 18 RVT swaps. The last, into panel 2, has no top cell left to slow:
+
+.. code-block:: text
+
+   eco_hold: func 18 cells to RVT, 20 of 21 endpoints hold, worst -0.0 ps
+   FAIL sta-flat func fast: hold WNS -0.0 ps, TNS -0.0 ps
+
+Both misses stand in signoff/pending. The top's remaining sign-off checks,
+the run records and the hand-off views of R5 were still running when this
+record was written, and are not part of it.

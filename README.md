@@ -9,68 +9,71 @@ four 256x64 and one 64x256 in each panel). The memory release withdraws the
 kit set-up script removes the withdrawn views, so that any instance of the old
 shape fails the build.
 
-![bcs_top after routing, with the four panels (run S6)](runs/images/bcs_top_routed.png)
+![bcs_top after routing, with the four panels (run R5)](runs/images/bcs_top_routed_r5.png)
 
-The design is **not signed off**. `make signoff` rebuilds both levels from a
-clean checkout, runs the sign-off command on each and the project's own
-checks, and writes the hand-off views. It has run end to end from clean
-checkouts of 0c252bc (run R1) and 0c1bbcc (run R2); their step lists and
-verdicts are in [runs/make_signoff.rst](runs/make_signoff.rst). The panel
-that those runs built missed hold in shift mode by 6.0 ps on one endpoint.
-With the shift-mode budget corrected (56cf881), the panel rebuilt from the
-same placement prints `SIGNOFF PASS bcs_panel: 27 passed` (run P3). The top
-built on the routed panel of run S5 prints `SIGNOFF PASS bcs_top: 30 passed`
-(run S8), and flat timing across both levels passes on that pair of layouts,
-with no hold margin left at FF. Those layouts were not built by one
-`make signoff` run, the panel's own clock-slew check still fails, and no
-clean run of the latest commit has been made. Everything open is listed
-below and in signoff/pending.
+The design is **not signed off**. Run R5, a `make signoff` from a clean
+checkout of 53d7558, built both levels from synthesis to GDS. The panel
+prints `SIGNOFF PASS bcs_panel: 28 passed`, and its own checks pass. The top
+fails sign-off's clocks check by 0.28 ps of clock slew at TT on one register
+clock pin (60.28 ps against 60 ps), and flat timing across both levels
+misses hold at FF by less than 0.05 ps on one path into panel 2. Both stand
+in signoff/pending with their causes. R5's step list and the runs before it
+(R3 and R4, each stopped by a failure that the next commit fixed) are in
+[runs/make_signoff.rst](runs/make_signoff.rst).
 
 ## Targets and Results
 
-The table gives each target of the specification against the measured
-result, with the run and commit that made it. Runs are recorded in
-[runs/](runs/README.rst). Runs S6 to S8 are the top on the routed panel of
-run S5; runs R1 and R2 are `make signoff` from a clean checkout.
+The table gives each target of the specification against the result of run
+R5, a `make signoff` from a clean checkout of 53d7558, unless another run is
+named. Runs are recorded in [runs/](runs/README.rst), R5 in
+[runs/make_signoff.rst](runs/make_signoff.rst). The run records of
+`make run-record` (five worst paths, hold cells by cause, cells by class)
+were not generated from R5 at this commit.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +18.9 ps (R2); top +62.9 ps (R2), +40.1 ps (S8); flat +18.9 ps (R2), +21.2 ps (S8) | R2, 0c1bbcc; S8, 03b7cc5 |
-| Hold at FF, 8 ps uncertainty | met | panel -6.0 ps in shift (R1, R2), +4.7 ps in every mode with the corrected shift budget (P3); top +2.9 ps (R2), +3.6 ps (S8); flat +2.9 ps (R2), +0.0 ps (S8) | R2; P3, 56cf881; S8 |
-| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | bench workload, S6 |
-| Sweep of 128 weights | at most 64 cycles (LANES 2) | 32 cycles at LANES = 4 | bench workload, S6 |
-| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | bench workload, S6 |
-| LANES | 2 to 6, placed panel nearest 26,000 cells | 4: 26,997 placed cells | P2, ee6d391 |
-| Cells | about 118,000 (26,000 per panel, 14,000 top) | 115,786 logic cells at all levels (4 x 24,214 + 18,930) | S6 |
-| SRAMs | 24, no 256x128 | 24; the kit test stops a 256x128 instance | CI1 |
-| SLVT share | at most 32% of cells | panel 23.8% of logic cells routed (R1, make vt-share-panel), top 26.4% at placement (T2) | R1, T2 |
-| Panel utilization | 53% routed | 52.9% routed | R1 |
-| Channels between panels | at most 12 um | 10.44 um | R1 (floorplan-top) |
-| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | panel on M2 to M6, top on M2 to M7, no router or DRC violation | R1, S6 |
-| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.372% (R2); top 1.07% (R2), 1.14% (S8) | R2, S8 |
-| Clock slew | within the kit's limits | sign-off: panel 44.3 ps, top 52.9 ps (R2); own check at every tree pin: panel 81.3 ps at typical against 60 ps (R2) | R2 |
-| Power, typical, workload | not given | panel 35.2 mW, top with four panels 170.6 mW | R1, S6 |
-| Port budgets, both modes | requirements' I/O delays | early sign-off of both levels passes; full runs pass the sdc and constrained checks | CI1, S6 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +20.9 ps, top +31.1 ps, flat +20.9 ps | R5, 53d7558 |
+| Hold at FF, 8 ps uncertainty | met | panel +6.3 ps, top +3.8 ps, flat -0.0 ps (one endpoint, functional mode) | R5 |
+| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | R5 (bench) |
+| Sweep of 128 weights | at most 32 cycles | 32 cycles at LANES = 4 | R5 (bench) |
+| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | R5 (bench) |
+| Cells | about 118,000 (26,000 per panel, 14,000 top); synthesized at most 52,000 and 28,000 | 145,929 cells at all levels after routing, without taps and fill (4 x 29,996 + 25,945, the vt-share count); synthesized 25,827 and 21,638 | R5 |
+| Die area | panel at most 16,500 um2, top at most 105,000 um2 | panel 16,462 um2; top outline unchanged at 103,367 um2 (S8) | R5, S8 |
+| SRAMs | 24, no 256x128 | 24; the kit test stops a 256x128 instance | R5, CI |
+| SLVT share | at most 32% of cells | panel 24.1%, top 21.7%, all levels 23.7% of logic cells | R5 (vt-share) |
+| Panel utilization | 53% routed | 52.8% | R5 |
+| Channels between panels | at most 12 um | 10.44 um | R2 (floorplan-top; the outline is unchanged) |
+| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | panel: no router or DRC violation; top: routing and DRC not read at this commit | R5 |
+| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.369%, top within its 1.5% share (sign-off ir check passes; figure not read at this commit) | R5 |
+| Clock slew | within the kit's limits | sign-off: panel 43.4 ps, top 60.3 ps (one pin over 60 ps); own check at every panel tree pin 42.0 ps at TT (62.1 ps at SS) | R5 |
+| Power, typical, workload | not given | panel 35.3 mW; top not read at this commit | R5 |
+| Port budgets, both modes | requirements' I/O delays | sdc, constrained and slack checks of both levels | R5 |
 
 ## Closed and Open
 
-Closed at this commit:
+Closed (figures from R5 unless named):
 
 - Specification (doc/specification.rst, doc/interface.rst), design review
-  table (doc/design_review.rst), integration notes (doc/integration.rst).
-- Reference model and all RTL at full size, LANES = 4.
-- Top-level testbench: eleven runs, all passing, about 17 s together; line
-  coverage 99.9% and branch coverage 99.2% (S6); mutant checks pass in CI.
-  Survivors and uncovered lines that no port-level test can reach are listed
-  with their reasons in tb/SURVIVORS.rst.
+  with the closure findings C1 to C8 (doc/design_review.rst), integration
+  notes (doc/integration.rst).
+- Reference model and all RTL at full size, LANES = 4, with the two changes
+  after the freeze described below.
+- Top-level testbench: eleven runs, all passing at RTL and on both levels'
+  netlists, about 19 s together at RTL; line coverage 99.9% and branch
+  coverage 99.2%; mutant checks pass in CI. Survivors and uncovered lines
+  that no port-level test can reach are listed with their reasons in
+  tb/SURVIVORS.rst.
 - Kit set-up script and the test that the withdrawn shape fails the build.
 - Constraints by mode (`func`, `shift`) for both levels, with panel budgets
   derived from the top's crossing and a 50 ps clk-to-clk_lane skew budget.
-- Floorplan, macros, pins, power grid, scan (eight chains a panel, chain k
-  through the top's segment and then panels 0 to 3), clock trees, routing,
-  ECO and GDS of both levels, all from `make signoff`.
-- The top's power grid and bump sites (run G1): 1.14% static drop against
-  its 1.5% share (S6).
+- Floorplan, macros, pins, power grid with bump sites, scan (eight chains a
+  panel, chain k through the top's segment and then panels 0 to 3), clock
+  trees, routing, ECO and GDS of both levels, all from `make signoff`.
+- `bcs_panel`: `SIGNOFF PASS bcs_panel: 28 passed`, and its own checks
+  (floorplan, scan flush, SLVT share, clock slew at every tree pin) pass.
+- `bcs_top`: every sign-off check but clocks passes in R5 (setup, hold in
+  both modes, gate-level bench, equivalence, crossings, LVS, IR drop, power,
+  constraints); the power-source table and the floorplan check pass.
 - Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty (one
   session a corner), netlist, SPEF for each corner and SDC, with the kit
   set-up script and the latency figures.
@@ -78,27 +81,34 @@ Closed at this commit:
   state simulation, SLVT share, floorplan (utilization, channels), clock slew
   of the panel, the power-source table and flat timing. Each is seen failing
   on a bad input (`make test-own-cases`).
+- Stages redone by content, not by date (content stamps), and the flow
+  scripts share their corner loading, the top's preamble and the panel's
+  hold budget with the constraints.
 
 Open:
 
-- The panel built by `make signoff` at 0c252bc and 0c1bbcc missed hold at
-  FF in shift mode by 6.0 ps on one endpoint (u_latch/latch_armed to
-  u_panel_in/frame_request, clk_lane to clk), because its shift constraints
-  let clk_lane lead clk by 200 ps. The top's tree keeps that lead within
-  48 ps (S8), so the budget is now 30 ps; the panel rebuilt with it passes
-  every sign-off check (P3). The top has not been rebuilt on that panel.
-- Flat timing failed in R1 and R2 on the clk to clk_lane skew at SS (up to
-  55.8 and 53.9 ps against 50 ps). The check now removes the common path
-  pessimism at the split buffer (3f59197), and with it R2's netlists and
-  parasitics pass in every mode and corner. The top on the panel of S5
-  passes too (S8), with 0.0 ps of hold left at FF. A clean `make signoff`
-  of the latest commit has not been run.
-- The panel built by `make signoff` reads 81.3 ps of clock slew at the
-  typical corner (78.3 ps in P3) on the two tree roots that its clock port's
-  buffer drives, against the kit's 60 ps (own check clock-slew-panel). The
-  panel of run S5 read 52.7 ps; sign-off's own clocks check passes.
-- The locked planned cell counts are twice the specification's figures; the
-  item stands in signoff/pending.
+- Top clock slew (`bcs_top:clocks`): 60.28 ps at TT at
+  `g_panel[3].host_data_q[26]/CLK`, 0.28 ps over the kit's limit, on one of
+  2,599 register clock pins. The top's clock tree stage gives its leaf nets no
+  slew margin; a margin in the tree builder or a larger leaf buffer at the
+  ECO is the next step.
+- Flat hold (`sta_flat`): -0.0 ps at FF in functional mode on
+  `u_panel2/u_panel_in/host_write_data[48]`. The flat hold ECO (C2) raised 20
+  of the 21 endpoints under its 3 ps margin, from as low as -7.1 ps; this one
+  has no top cell left that a Vt swap can slow. The cause is the panel's
+  input budget, which takes the top's minimum arrival as 0 ps against the
+  panel's mean clock; a negative minimum input delay in the panel's
+  constraints, so that the panel pads its own inputs, is the fix at the
+  cause. Setup (+20.9 ps at SS) and the clk to clk_lane skew pass.
+- Run R5's own-check steps after the top's sign-off (scan flush and SLVT
+  share of the top, four-state, run records, hand-off views) were still
+  running when this commit was made; their results are not part of it.
+  Flat timing was run by hand in R5's clone on its layouts (func at SS and
+  FF and shift at SS read; shift at FF not yet read).
+- The flat check finds no common clock pin in shift mode, so there it
+  removes no common path pessimism (pessimistic).
+- No confirming `make signoff` and no `signoff run --release` of a release
+  commit: release 1.0 is not declared.
 
 ## RTL Freeze
 
