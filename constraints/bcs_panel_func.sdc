@@ -95,15 +95,22 @@ set_load 5 [get_ports scan_out*]
 # of the boundary takes
 #   input max     clock to output 100 + buffer and wire 60 + skew 30    200 ps
 #   input min     clock to output at FF 45 - skew 30, taken as            0 ps
+#                 less the margin below                                 -15 ps
 #   output max    buffer and wire 60 + setup 30 + skew 30, rounded      150 ps
 #   output hold   hold 12 + skew 30, rounded                             50 ps
-# A zero minimum input delay lets the panel close hold at its inputs whatever
+# The minimum input delay lets the panel close hold at its inputs whatever
 # the top's placement, since the top cannot add buffers inside the panel.
+# It stands 15 ps below zero: in run R5, with 0 ps here, flat timing at FF
+# (the top's netlist with the four routed panels) read hold down to -7.1 ps
+# on paths from the top's host registers into panel 2 before the top's hold
+# ECO and -0.0 ps after it, while the panel's own sign-off passed. The top
+# has no room to pad those paths beyond Vt swaps, so the panel pads them.
 set outside [at_mean_arrival clk]
+set input_hold_margin 15
 
 # Symbol command, calibration refresh, host writes and reset
 set_input_delay  {*}$outside -max 200 $spine_inputs
-set_input_delay  {*}$outside -min   0 $spine_inputs
+set_input_delay  {*}$outside -min [expr {-$input_hold_margin}] $spine_inputs
 
 # Status pulses
 set_output_delay {*}$outside -max 150 $status
@@ -131,9 +138,9 @@ set out_clk    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_
 set out_lane   [get_ports {scan_out[7]}]
 set lane_outside [at_mean_arrival clk_lane]
 set_input_delay  {*}$outside      -max 500 $chain_clk
-set_input_delay  {*}$outside      -min   0 $chain_clk
+set_input_delay  {*}$outside      -min [expr {-$input_hold_margin}] $chain_clk
 set_input_delay  {*}$lane_outside -max 500 $chain_lane
-set_input_delay  {*}$lane_outside -min   0 $chain_lane
+set_input_delay  {*}$lane_outside -min [expr {-$input_hold_margin}] $chain_lane
 set_output_delay {*}$outside      -max 500 $out_clk
 set_output_delay {*}$outside      -min -50 $out_clk
 set_output_delay {*}$lane_outside -max 500 $out_lane

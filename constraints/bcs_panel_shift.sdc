@@ -84,12 +84,14 @@ set_load 5 [get_ports scan_out*]
 # ----------------------------------------------------------------------------
 
 # The top's registers beside the panel drive and sample the spine and status
-# pins in shift too, so they keep their functional budgets.
+# pins in shift too, so they keep their functional budgets, with the same
+# 15 ps hold margin at the inputs as in functional mode.
 set outside [at_mean_arrival clk]
+set input_hold_margin 15
 
 # Symbol command, calibration refresh, host writes and reset
 set_input_delay  {*}$outside -max 200 $spine_inputs
-set_input_delay  {*}$outside -min   0 $spine_inputs
+set_input_delay  {*}$outside -min [expr {-$input_hold_margin}] $spine_inputs
 
 # Status pulses
 set_output_delay {*}$outside -max 150 $status
@@ -114,9 +116,9 @@ set out_clk    [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_
 set out_lane   [get_ports {scan_out[7]}]
 set lane_outside [at_mean_arrival clk_lane]
 set_input_delay  {*}$outside      -max 5000 $chain_clk
-set_input_delay  {*}$outside      -min    0 $chain_clk
+set_input_delay  {*}$outside      -min [expr {-$input_hold_margin}] $chain_clk
 set_input_delay  {*}$lane_outside -max 5000 $chain_lane
-set_input_delay  {*}$lane_outside -min    0 $chain_lane
+set_input_delay  {*}$lane_outside -min [expr {-$input_hold_margin}] $chain_lane
 set_output_delay {*}$outside      -max 5000 $out_clk
 set_output_delay {*}$outside      -min  -50 $out_clk
 set_output_delay {*}$lane_outside -max 5000 $out_lane

@@ -285,12 +285,12 @@ Specification, sections 11.2 and 11.4).
    ===========================================  ========  =========  ===============  ===============
    Ports                                        Clock     Direction  ``func``         ``shift``
    ===========================================  ========  =========  ===============  ===============
-   ``cmd_*``, ``cal_*``, ``host_*``, ``rst_n``  clk       input      0 to 200 ps      0 to 200 ps
+   ``cmd_*``, ``cal_*``, ``host_*``, ``rst_n``  clk       input      -15 to 200 ps    -15 to 200 ps
    ``stat_*``                                   clk       output     -50 to 150 ps    -50 to 150 ps
    ``fe_*``                                     fclk      output     -50 to 1,450 ps  -50 to 3,050 ps
-   ``scan_in[6:0]``                             clk       input      0 to 500 ps      0 to 5,000 ps
+   ``scan_in[6:0]``                             clk       input      -15 to 500 ps    -15 to 5,000 ps
    ``scan_out[6:0]``                            clk       output     -50 to 500 ps    -50 to 5,000 ps
-   ``scan_in[7]``                               clk_lane  input      0 to 500 ps      0 to 5,000 ps
+   ``scan_in[7]``                               clk_lane  input      -15 to 500 ps    -15 to 5,000 ps
    ``scan_out[7]``                              clk_lane  output     -50 to 500 ps    -50 to 5,000 ps
    ``scan_en``, ``test_mode``                   clk       input      0 to 700 ps      0 to 3,200 ps
    ===========================================  ========  =========  ===============  ===============

@@ -637,16 +637,19 @@ registers and allows the top's registers 30 ps of skew against that mean.
    ======================================== ================= ================= ===============================================
    Ports                                    Outside, max      Outside, min      Made up of
    ======================================== ================= ================= ===============================================
-   ``cmd_``, ``cal_``, ``host_``, ``rst_n`` 200 ps input      0 ps input        clock to output 100 ps, buffer and wire 60 ps, skew 30 ps
+   ``cmd_``, ``cal_``, ``host_``, ``rst_n`` 200 ps input      -15 ps input      clock to output 100 ps, buffer and wire 60 ps, skew 30 ps
    ``stat_``                                150 ps output     50 ps hold        buffer and wire 60 ps, setup 30 ps, skew 30 ps
-   ``scan_in``, ``scan_out``                500 ps            0 ps and 50 ps    half of the cycle on each side of a hop
+   ``scan_in``, ``scan_out``                500 ps            -15 ps and 50 ps  half of the cycle on each side of a hop
    ``scan_en``, ``test_mode``               700 ps input      0 ps input        the top's 500 ps at its ports and 200 ps of tree
    ======================================== ================= ================= ===============================================
 
 An input thus leaves the panel 770 ps, after setup uncertainty, from its pin
-to its first register. The minimum input delay is zero, so the panel closes
-hold at its own inputs whatever the top's placement, because the top cannot
-add hold buffers inside a hardened panel. The top's clock tree must also
+to its first register. The minimum input delay is 15 ps below zero, so the
+panel closes hold at its own inputs whatever the top's placement, because the
+top cannot add hold buffers inside a hardened panel; the 15 ps cover the gap
+between the panel's own timing and flat timing of the routed design, which
+read hold at panel 2's host inputs 7.1 ps short with a zero minimum in run
+R5. The top's clock tree must also
 absorb the panel's own insertion delay, which the panel's Liberty view gives
 at its clock pins, so that the registers on both sides of the boundary are
 clocked together. The values are set in the functional mode constraints of

@@ -241,6 +241,66 @@ clock_tree_synthesis \
   -sink_clustering_max_diameter 20 \
   -dont_use_dummy_load
 
+# The builder also hangs a few registers directly on a net that feeds leaf
+# buffers. Such a register sees the slew of that longer, heavier net: in run
+# R5, g_panel[3].host_data_q[26] sat on a net with seven BUFx8 leaf buffers
+# over 45 um and read 60.3 ps at TT against the kit's 60 ps, where the leaf
+# nets read 27 ps at most. Each such register moves to the net of the
+# nearest leaf buffer fed from the same net, one buffer later, like its
+# neighbours, before the leaves are split below.
+proc leaf_net {inst} {
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return $net
+    }
+  }
+  return ""
+}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || ![string match clknet_* [$net getName]]} {
+    continue
+  }
+  set registers {}
+  set leaf_buffers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set name [[[$iterm getInst] getMaster] getName]
+    if {[string match BUF* $name] && [leaf_net [$iterm getInst]] ne ""} {
+      lappend leaf_buffers [$iterm getInst]
+    } elseif {[regexp {^(SDF|DFF)} $name]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers] == 0 || [llength $leaf_buffers] == 0} {
+    continue
+  }
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set best ""
+    foreach buffer $leaf_buffers {
+      lassign [$buffer getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $buffer
+        set best_distance $distance
+      }
+    }
+    $iterm disconnect
+    $iterm connect [leaf_net $best]
+    puts [format "cts: %s moved from %s to %s, %.1f um away" [[$iterm getInst] getName] \
+      [$net getName] [[leaf_net $best] getName] [ord::dbu_to_microns $best_distance]]
+    incr moved
+  }
+}
+puts "cts: $moved registers moved from trunk nets to leaf nets"
+
 # The builder groups some of the registers beside the panels, which stand in
 # short runs down the spine column, into leaves that stretch over 100 um, and
 # their far pins then see up to 86 ps of slew at TT. Such a leaf is split at
@@ -308,6 +368,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 puts "cts: $splits leaves split"
+
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
