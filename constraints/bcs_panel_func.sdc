@@ -44,7 +44,7 @@ set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold   8 [all_clocks]
 
 # Skew between clk and clk_lane
-# The top drives the two clock pins from branches that split at its clk port,
+# The top drives the two clock pins from branches that split at one buffer,
 # so their skew adds to the uncertainty on paths between the two clocks.
 #   OCV, 5% late on one branch and 5% early on the other,
 #   with up to 400 ps from the split to the pins at SS        40 ps

@@ -79,7 +79,7 @@ findings are listed in the following table.
         buffers then take the panel past 30,000 placed           against the placed 26,000. The outline
         cells and the block to 130,000 or more against           follows from the first placed cell area.
         118,000, and an outline sized for it is used
-        to about 47%.
+        to about 47% (estimate).
 
    R11  The panel alone reads about 0.2% of IR drop,   medium    The 2% limit is shared as 0.5% in the panel  Static IR drop at both levels in the first
         while the top, fed at bump sites and carrying            and 1.5% in the top, and the top is fed at   full run.
@@ -148,10 +148,12 @@ findings are listed in the following table.
 Each case in the last column is a directed case of the top-level testbench,
 a timing check or a layout run. Cases of the testbench run against the
 reference model, and a case that fails stays in the testbench as a listed
-miss. The results of the runs are recorded under ``runs/``.
+miss. The results of the runs are recorded in the BCS Runs table and its run
+records. Runs are named with the word run, as in run R2, and a bare name such
+as R2 is a finding.
 
 The runs and checks that hold each case are given in the following table,
-with their state at the commit of the README's figures.
+with their state at run R5 (commit 53d7558) unless another run is named.
 
 .. list-table:: Runs and checks of each finding
    :header-rows: 1
@@ -176,8 +178,8 @@ with their state at the commit of the README's figures.
      - passes
    * - R6
      - ``+test=lanephase``; four-state simulation (``make four-state``)
-     - bench passes; four-state simulation of the RTL passes in R2, not run on
-       the final netlist
+     - bench passes. The four-state simulation of the RTL passes in runs R2
+       and R5 and was not run on the final netlist.
    * - R7
      - ``+test=registers``, ``+test=resets`` at three seeds
      - passes
@@ -185,14 +187,15 @@ with their state at the commit of the README's figures.
      - ``+test=schedule``
      - passes
    * - R9
-     - floorplan check in CI (``scripts/check_floorplan.tcl``), run P2
+     - floorplan check in CI, run P2
      - passes
    * - R10
      - run record of the panel's placement and LANES
-     - LANES = 4, 26,997 placed cells
+     - LANES = 4, 26,997 placed cells (run P2)
    * - R11
      - ``ir`` of the full sign-off run at both levels
-     - passes: panel 0.373% of 0.5% (P3), top 1.07% of 1.5% (R2)
+     - passes: panel 0.369% of 0.5% (run R5), top 1.07% of 1.5% (run R2).
+       The top's ``ir`` check passes in run R5, where its figure was not read.
    * - N1
      - ``+test=registers`` (rewrites that clear bits)
      - passes
@@ -201,10 +204,11 @@ with their state at the commit of the README's figures.
      - passes
    * - S2
      - panel functional constraints (50 ps budget); flat timing at all four
-       panels (``scripts/sta_flat.tcl``)
-     - constraints in place; flat timing passes on the layouts of S8 and of
-       R2 (the latter read with the flat script of 3f59197), after R2's own
-       step had failed at 53.9 ps
+       panels (``make sta-flat``)
+     - constraints in place; flat timing passes on the layouts of runs S8
+       and R2 (the latter read with the flat script of 3f59197), after run
+       R2's own step had failed at 53.9 ps, and the skew passes in both
+       modes in run R5
    * - S3
      - ``+test=resets`` at three seeds
      - passes
@@ -216,14 +220,14 @@ with their state at the commit of the README's figures.
      - passes
    * - S6
      - ``+test=lanephase``; four-state simulation
-     - bench passes; four-state simulation of the RTL passes in R2, not run on
-       the final netlist
+     - bench passes. The four-state simulation of the RTL passes in runs R2
+       and R5 and was not run on the final netlist.
 
 3 Closure Findings
 ==================
 
 The findings below were made while closing the design, on the layouts of
-runs R1, R2, P3 and S8 and on the repository's flow. Each has its failing
+runs R1 to R5, P3 and S8 and on the repository's flow. Each has its failing
 case, its fix, the test or run that covers it and the commit and run that
 close it. They are listed in the following table.
 
@@ -237,11 +241,11 @@ close it. They are listed in the following table.
      - Covered by
      - Closed by
    * - C1
-     - In the panel that ``make signoff`` built (R1, R2), the clock port's
+     - In the panel that ``make signoff`` built in runs R1 and R2, the clock port's
        buffer drove the wires to both roots of the ``clk`` tree, 70 and 95 um
        away and about 170 um together. The panel's own clock-slew check read
        81.3 ps at TT at ``clkbuf_regs_0_/A`` against the kit's 60 ps (78.3 ps
-       in P3), so ``make signoff`` failed.
+       in run P3), so ``make signoff`` failed.
      - high
      - The clock tree stage places a repeater half way to every tree root
        that lies more than 30 um from its driver, on both ``clk`` roots and
@@ -253,19 +257,21 @@ close it. They are listed in the following table.
        every corner
      - commits 2ac90de and 53d7558; run R5 (42.0 ps at the worst tree pin and 43.4 ps at the worst register pin at TT, 62.1 and 63.0 ps at SS)
    * - C2
-     - Flat timing of S8 held by 0.0 ps at FF
+     - Flat timing of run S8 held by 0.0 ps at FF
        (``u_panel2/u_panel_in/latch_offset[1]``), so a rebuild that moved
        that path by a picosecond would fail. The top's hold ECO worked
-       against the panel's timing view, which reads hold up to about 7 ps
-       better than flat timing of the same paths, with a 12 ps pad at the
-       panel pins to make up for it.
+       against the panel's timing view, which passed paths into panel 2 that
+       flat timing of the same layout missed by up to 3.4 ps (run S7), and a
+       12 ps pad at the panel pins made up for it.
      - high
      - The ECO chooses its Vt swaps from flat timing, on the top's netlist
        with the four routed panels' netlists and both levels' parasitics, in
        each mode, at a uniform margin of 3 ps, and the pad goes. Only the
        top's own cells can be swapped, so a path with no swappable top cell
        cannot be fixed this way, and a hold miss on it stays a failure of
-       flat timing.
+       flat timing. The panel's minimum input delay on its spine and scan
+       inputs is set to -15 ps (b8f449f), so that the panel pads its own
+       inputs.
      - flat timing (``make sta-flat``) in both modes at SS and FF; the top's
        slack check
      - commits c44fd1f and 00c8619; run R5 (20 of 21 endpoints raised to 3 ps; one path into panel 2 left at -0.0 ps, listed pending)
@@ -328,8 +334,8 @@ close it. They are listed in the following table.
        ``top_open.tcl`` opens the top for its back-end stages, the budget is
        summed from the constraint files, and the split point is found by
        walking both clocks back to the ``clk`` port. Timing reports and
-       written constraints are identical before and after on the existing
-       databases.
+       written constraints are identical before and after on the databases
+       of the working build (no run record).
      - the final ``make signoff``, which builds every stage with them
      - commits 2a8ab2a and c44fd1f; run R5
    * - C7
@@ -337,21 +343,23 @@ close it. They are listed in the following table.
        checkout, where every file has a new time, redid every stage, and
        ORFS synthesis judges its inputs by time as well.
      - low
-     - Each stage depends on content stamps of its sources and settings
-       (``build/stamps``). A build folder that comes back in a new checkout
+     - Each stage depends on content stamps of its sources and settings. A
+       build folder that comes back in a new checkout
        redoes no stage, synthesis runs only on changed inputs and then from
        a clean ORFS synthesis, and a changed script redoes its stage and the
        later ones.
      - the final ``make signoff``
      - commit 8ea67e0; run R5
    * - C8
-     - The figures of the README and the BCS Integration Notes come from
-       different runs (bench S6, top S8 and R2, panel P3), and no
+     - The figures of the repository description (Meerane BCS: Beam Command
+       Sequencer) and of the BCS Integration Notes come from different runs
+       (bench of run S6, top of runs S8 and R2, panel of run P3), and no
        ``make signoff`` of one commit has built both levels and passed.
      - medium
-     - The final ``make signoff`` is recorded under ``runs/`` with its steps,
-       the tools' own lines and its figures, which replace those of earlier
-       runs in the README, the run table and the BCS Integration Notes.
+     - The final ``make signoff`` is recorded in the BCS Runs table and its
+       run record, with its steps, the tools' own lines and its figures,
+       which replace those of earlier runs in the repository description,
+       the BCS Runs table and the BCS Integration Notes.
      - run table and record of the final run
      - run R5, recorded in the run table, the make signoff record and ``runs/records``
 
@@ -360,20 +368,20 @@ close it. They are listed in the following table.
 
 Two die area goals were added and the sweep goal was tightened while the
 design was closed. The limits are given in the following table, with the
-figures of the latest runs.
+latest figure of each and its run.
 
 .. table:: Changed limits
 
-   =========================  =================  ===================  =========================================================  ================
+   =========================  =================  ===================  =========================================================  ==================================================
    Limit                      Before             Now                  Reason                                                     Latest figure
-   =========================  =================  ===================  =========================================================  ================
-   die area of ``bcs_panel``  none               at most 16,500 um2   outline at RTL freeze, 53% utilization of the routed core  16,462 um2 (P3)
-   die area of ``bcs_top``    none               at most 105,000 um2  four panels stacked with channels of at most 12 um         103,367 um2 (R2)
-   sweep of the testbench     at most 64 cycles  at most 32 cycles    four lanes correct 128 weights in 32 core cycles           32 cycles (R2)
-   =========================  =================  ===================  =========================================================  ================
+   =========================  =================  ===================  =========================================================  ==================================================
+   die area of ``bcs_panel``  none               at most 16,500 um2   outline at RTL freeze, 53% utilization of the routed core  16,462 um2 (run R5)
+   die area of ``bcs_top``    none               at most 105,000 um2  four panels stacked with channels of at most 12 um         103,367 um2 (run R2, outline unchanged in run R5)
+   sweep of the testbench     at most 64 cycles  at most 32 cycles    four lanes correct 128 weights in 32 core cycles           32 cycles (run R5)
+   =========================  =================  ===================  =========================================================  ==================================================
 
-The locked cell settings of 52,000 for the panel and 28,000 for the top set
-the ceiling on the synthesized size, which may reach 1.5 times the setting.
-They are twice the specification's estimates of 26,000 and 14,000
-cells, because the synthesis settings move the count by about half. Run R2
-synthesized 25,811 cells in the panel and 21,642 in the top.
+The cell settings of the sign-off configurations, 52,000 for the panel and
+28,000 for the top, set the ceiling on the synthesized size, which may reach
+1.5 times the setting. They are twice the specification's estimates of 26,000
+and 14,000 cells, because the synthesis settings move the count by about
+half. Run R5 synthesized 25,827 cells in the panel and 21,638 in the top.

@@ -17,14 +17,14 @@ its structure and budgets in the BCS Design Specification. The panel's data
 are given here for a rebuild or an analysis of the top, because the top's
 views already contain the panels.
 
-Every figure names the run that made it, as listed in the run table under
-``runs/``. The views and the top's figures come from run R2, a ``make
-signoff`` from a clean checkout of commit 0c1bbcc. The panel's figures come
-from run P3 (commit 56cf881), which rebuilt the panel on the placement of R2
-from its clock tree on, with the corrected shift-mode budget. The block as a
-whole is not signed off at these runs. The kit gives the SRAMs one timing
-view, which is derated by 10% each way at every corner, so every timing
-figure below is an estimate in that respect.
+Every figure names the run that made it, as listed in the BCS Runs table. The
+views and the top's figures come from run R2, a ``make signoff`` from a clean
+checkout of commit 0c1bbcc. The panel's figures come from run P3 (commit
+56cf881), which rebuilt the panel on the placement of R2 from its clock tree
+on, with the corrected shift-mode budget. The block as a whole is not signed
+off at these runs. The kit gives the SRAMs one timing view, which is derated
+by 10% each way at every corner, so every timing figure below is an estimate
+in that respect.
 
 2 Outline and Pins
 ==================
@@ -66,14 +66,13 @@ edge of the die (run R2, from its LEF).
    east  panel 3: ``fe_data[31:24]``, ``fe_clk[3]``, ``fe_latch[3]``  10     54.0 to 54.9
    ====  ===========================================================  =====  ==============
 
-The pin placement script (``flow/scripts/top_pins.tcl``) keeps the AXI,
-clock, reset and ``scan_in`` pins in the middle third of the west edge
-(y = 151.6 to 303.1 um) and the ``tu_`` pins within 3 um of its mid-height,
-beside the walker. ``scan_out`` lies level with panel 3's chain outputs, and
-each panel's ten ``fe_`` ports lie level with that panel's own ``fe_`` pins.
-A rebuild can move pins within these regions. The timing unit should be
-placed next to the ``tu_`` pins, because its inputs have only 0.45 ns of
-input delay.
+The top's pin placement stage keeps the AXI, clock, reset and ``scan_in`` pins
+in the middle third of the west edge (y = 151.6 to 303.1 um) and the ``tu_``
+pins within 3 um of its mid-height, beside the walker. ``scan_out`` lies level
+with panel 3's chain outputs, and each panel's ten ``fe_`` ports lie level
+with that panel's own ``fe_`` pins. A rebuild can move pins within these
+regions. The timing unit should be placed next to the ``tu_`` pins, because
+its inputs have only 0.45 ns of input delay.
 
 The pins of the panel are given in the following table (run R2, whose pin
 placement P3 kept).
@@ -89,10 +88,10 @@ placement P3 kept).
    ====  ===============================================================================  =====  ============
 
 The west pins fill the gap between the codebook pairs and the east pins lie
-within 10 um of mid-height (``flow/scripts/panel_pins.tcl``). The top routes
-signals on M1 to M7, and M8 and M9 carry its power grid only. Its LEF
-obstructs M1 to M9 over the whole die, so chip signals must route around the
-block. The panel's LEF obstructs M1 to M6.
+within 10 um of mid-height (the panel's pin placement stage). The top routes
+signals on M2 to M7 and clocks on M4 to M7, and M8 and M9 carry its power grid
+only. Its LEF obstructs M1 to M9 over the whole die, so chip signals must
+route around the block. The panel's LEF obstructs M1 to M6.
 
 3 Clocks
 ========
@@ -130,11 +129,7 @@ given in the following table.
    ====== ========= ============= ===================
 
 The insertion delay of each clock pin, as the mean arrival at the registers
-of its level, is given in the following table. The top's figures come from
-the sign-off command with the driving cell of the constraints on the clock
-port (``BUFx4_ASAP7_75t_L``). The panel's come from the sessions that wrote
-its Liberty views, with no driving cell, because the top drives those pins
-from its own tree.
+of its level, is given in the following table.
 
 .. table:: Clock insertion delays in functional mode
 
@@ -147,17 +142,22 @@ from its own tree.
    ``bcs_panel`` ``clk_lane``     159.7     123.8     104.7     P3
    ============= ================ ========= ========= ========= =====
 
+The top's figures come from the sign-off command with the driving cell of the
+constraints on the clock port (``BUFx4_ASAP7_75t_L``). The panel's come from
+the sessions that wrote its Liberty views, with no driving cell, because the
+top drives those pins from its own tree.
+
 The panel's ``clk`` reaches its 3,200 registers with a spread of 36.0 ps at
 SS, and ``clk_lane`` its 216 registers with 8.8 ps (P3). The top's tree
 brings ``clk`` to the panels' pins between 343.2 and 393.8 ps at SS and
 between 200.5 and 235.1 ps at FF, early and late arrivals with OCV (R2).
 
 Each panel receives ``clk`` and ``clk_lane`` on separate pins, and paths
-between the two clocks are closed inside the panel against the skew budget
-in the following table (BCS Design Specification, section 11.3). The budget
-includes OCV on both branches, which must stay under 400 ps from their split
-at SS, and the mean arrivals of the two pins must lie within 10 ps of each
-other.
+between the two clocks are closed inside the panel against a skew budget at
+those pins. The budget includes OCV on both branches, which must stay under
+400 ps from their split at SS, and the mean arrivals of the two pins must lie
+within 10 ps of each other. The skew budget is given in the following table
+(BCS Design Specification, section 11.3).
 
 .. table:: Skew budget between clk and clk_lane at each panel's pins
 
@@ -170,10 +170,7 @@ other.
 
 The skew that flat timing reads at each panel is given in the following
 table, as the largest lead of ``clk_lane`` after ``clk`` (+) and before it
-(-), in ps. It was read on the netlists and parasitics of R2 with the flat
-timing script of 3f59197, which removes the common path pessimism up to the
-split buffer (``clk_split/Y``). R2's own flat timing step, which still
-counted the OCV of that shared path, read up to 53.9 ps and failed.
+(-), in ps.
 
 .. table:: Skew between clk and clk_lane at the panel pins (R2)
 
@@ -185,6 +182,11 @@ counted the OCV of that shared path, read up to 53.9 ps and failed.
    ``u_panel2`` +34.5 / -44.4    +26.2 / -19.2    +35.5 / -39.3    +26.0 / -16.3
    ``u_panel3`` +38.3 / -39.8    +30.5 / -14.1    +39.3 / -34.6    +30.3 / -11.3
    ============ ================ ================ ================ ================
+
+The skew was read on the netlists and parasitics of R2 with the flat timing
+script of 3f59197, which removes the common path pessimism up to the split
+buffer (``clk_split/Y``). R2's own flat timing step, which still counted the
+OCV of that shared path, read up to 53.9 ps and failed.
 
 4 Resets
 ========
@@ -225,21 +227,24 @@ second ``s_axi_aclk`` edge that samples it high, so a transfer presented at
 once completes its handshake at the third edge. Memories keep their contents
 through both resets. In test mode the reset synchronizers are bypassed, and
 while ``scan_en`` is 1 every scan flop takes its scan input, so neither reset
-acts during a shift. After test mode, ``rst_n`` must be applied before
-functional operation resumes (BCS Interface Specification, section 7.3).
+acts during a shift. Test mode must end under reset. ``scan_en`` falls, then
+``rst_n`` and ``s_axi_aresetn`` are held low for at least 4 cycles of their
+clocks while ``test_mode`` is still 1, and only then does ``test_mode`` fall.
+Software then writes every register again (BCS Interface Specification,
+section 7.3).
 
 5 Port Budgets
 ==============
 
-The budgets at the ports are the specification's, and the block is signed
-off with them. Except for the ``fe_`` outputs, they count from the clock as
-it arrives at the block's registers (at the register nearest the mean
+The budgets at the ports are the specification's, and the sign-off runs time
+the block with them. Except for the ``fe_`` outputs, they count from the clock
+as it arrives at the block's registers (at the register nearest the mean
 arrival), not from the clock pin. The chip therefore adds the insertion delay
 of section 3 when it times these ports against its own clock. The Liberty
 views give the arcs at the pins, with the insertion delay included. The
 functional budgets are given in the following table, where reset and scan
-stand for the ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` inputs
-and the ``scan_out`` outputs.
+stand for the ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in`` inputs and
+the ``scan_out`` outputs.
 
 .. table:: Port budgets of bcs_top in functional mode
 
@@ -295,13 +300,20 @@ Specification, sections 11.2 and 11.4).
    ``scan_en``, ``test_mode``                   clk       input      0 to 700 ps      0 to 3,200 ps
    ===========================================  ========  =========  ===============  ===============
 
+The minimum input delay of the spine and scan inputs stands 15 ps below zero,
+so that the panel pads its own inputs for hold, because the top cannot add
+buffers inside a panel. With a zero minimum, flat timing of run R5 read hold
+down to -7.1 ps at panel 2's host inputs before the top's hold ECO. The margin
+came with commit b8f449f, after R5, and the run that builds the panel with it
+is recorded in the BCS Runs table.
+
 6 Power
 =======
 
 The block has one supply, VDD and VSS, at 0.70 V typical. The top's power
 pins are its M9 straps and the panel's are its M6 straps. The grid layers of
-both levels are given in the following table (``flow/scripts/top_grid.tcl``
-and ``panel_grid.tcl``).
+both levels are given in the following table (the power grid stages of the
+top and the panel).
 
 .. table:: Power grid layers
 
@@ -316,15 +328,15 @@ and ``panel_grid.tcl``).
    M9       none                                        straps of 2.0 um at 10.8 um pitch, pins and bump sites
    ======== =========================================== ===========================================================
 
-The chip feeds the block at bump sites on M9. Each rail has its own array of
-5 columns by 9 rows, 45.5 um by 50.5 um apart, with the first VDD site at
-(11.4, 12.6) um and the VSS array offset by half a pitch in both directions.
-Each site feeds the M9 straps of its net under a 16 um pad at five points
-3 um apart, 315 points on each rail. The grid stage writes these points from
-the die and its straps, and the sign-off configuration reads them from
-``signoff/bcs_top.power.toml``, which ``make signoff`` compares with the
-layout (step power-sources, passed in R2). Any drop up to the bump sites
-belongs to the chip's own budget.
+The chip feeds the block at bump sites on M9. Each rail has its own array of 5
+columns by 9 rows, 45.5 um by 50.5 um apart, with the first VDD site at (11.4,
+12.6) um and the VSS array offset by half a pitch in both directions. Each
+site feeds the M9 straps of its net under a 16 um pad at five points 3 um
+apart, 315 points on each rail. The grid stage writes these points from the
+die and its straps, and the sign-off configuration reads them from the top's
+power-source table, which ``make signoff`` compares with the layout (step
+power-sources, passed in R2). Any drop up to the bump sites belongs to the
+chip's own budget.
 
 The static IR-drop limit of 2% of the supply is shared between the levels,
 because their drops add. The shares and the measured drops at the typical
@@ -339,8 +351,11 @@ activity.
    ============= ========= ===================== ========================== =====
    ``bcs_panel`` 0.5%      0.373% (2.6 mV)       35.2 mW                    P3
    ``bcs_top``   1.5%      1.07% (7.5 mV)        170.6 mW with four panels  R2
-   sum           2.0%      1.44%
+   sum           2.0%      1.44% (estimate)                                 P3, R2
    ============= ========= ===================== ========================== =====
+
+The sum adds the panel of P3 to the top of R2, which holds R2's own panel, so
+it is an estimate.
 
 The grid and bump arrangement of the top were chosen in run G1.
 
@@ -363,15 +378,15 @@ stages of both levels).
    7        ``clk_lane``                       none                      216          864
    ======== ================================== ========================= ============ ========
 
-The 16,260 scan flops are every flop of the block except the first stages of
-the two reset synchronizers. Segment 0 holds every ``s_axi_aclk`` flop of the
-top and ends at the lockup latch ``scan_lockup_0``, which is clocked by
-``s_axi_aclk`` and open while that clock is low, ahead of panel 0's ``clk``
-flops. It is the only lockup latch. The top's ``clk`` flops are shared by
-location among segments 1 to 6, and chain 7 holds each panel's ``clk_lane``
-flops with no top segment. The hops from the top to panel 0 and between
-panels stay on one clock and are timed for hold in the top's shift mode. At
-100 MHz one load of the longest chain takes 22.5 us.
+The 16,260 scan flops of R2 are every flop of the block except the first
+stages of the two reset synchronizers. Segment 0 holds every ``s_axi_aclk``
+flop of the top and ends at the lockup latch ``scan_lockup_0``, which is
+clocked by ``s_axi_aclk`` and open while that clock is low, ahead of panel 0's
+``clk`` flops. It is the only lockup latch. The top's ``clk`` flops are shared
+by location among segments 1 to 6, and chain 7 holds each panel's ``clk_lane``
+flops with no top segment. The hops from the top to panel 0 and between panels
+stay on one clock and are timed for hold in the top's shift mode. At 100 MHz
+one load of the longest chain (R2) takes 22.5 us.
 
 The two test pins select the modes in the following table.
 
@@ -384,15 +399,18 @@ The two test pins select the modes in the following table.
    1             1           shift: ``clk_lane`` is ``clk`` through the test clock multiplexer,
                              the reset synchronizers are bypassed, every clock gate is open, and
                              every SRAM's chip enable and write enable are held inactive
-   1             0           capture
+   1             0           capture: ``clk_lane`` is ``clk`` through the test clock multiplexer,
+                             the reset synchronizers are bypassed, clock gates follow their
+                             enables, and every SRAM's chip enable and write enable are held
+                             inactive
    ============= =========== =====================================================================
 
-Because the SRAM enables are held inactive while ``scan_en`` is 1, a shift
-neither reads nor writes any memory, and the memory contents survive it. A
-capture cycle and the ``clk`` edges after ``scan_en`` falls, until a reset
-has taken effect, can write any word (BCS Interface Specification,
-section 7.3). The gating is an RTL change made after R2, so the netlists of
-R2 still read and write the memories during a shift.
+Because the SRAM enables are held inactive while ``scan_en`` or
+``test_mode`` is 1, neither a shift nor a capture reads or writes any memory.
+The ``clk`` edges after ``test_mode`` falls without the reset of section 4
+can write any word (BCS Interface Specification, section 7.3). This gating
+was added to the RTL after R2 (f71ed32, 955b7c7), so the netlists in R2's
+hand-off views still read and write the memories in test mode.
 
 8 Memory Release and Kit Set-up
 ===============================
@@ -421,10 +439,13 @@ installed OpenROAD-flow-scripts::
 
    FLOW_HOME=/path/to/OpenROAD-flow-scripts/flow KIT_HOME=/path/to/kits scripts/kit_setup.sh
 
-The copy is written to ``$KIT_HOME/asap7``. Without ``KIT_HOME`` it goes to
-``build/kit/asap7`` under the folder above the script, which is the
-repository's own ``build/`` when the script is run from ``scripts/``, so
-``KIT_HOME`` should be set when the copy in the hand-off folder is run.
+The copy is written to ``$KIT_HOME/asap7``. When ``KIT_HOME`` is not set, it
+goes to ``build/kit/asap7`` under the folder above the script's own folder,
+which for ``scripts/kit_setup.sh`` is the repository. The repository's own
+build reads only ``build/kit/asap7``, so ``KIT_HOME`` must stay unset for
+``make kit`` and the flow. It must be set when the copy in the hand-off
+folder is run, because that copy would otherwise write into a ``build``
+folder beside the hand-off folder.
 ``make kit`` runs the script, and every synthesis target runs it first. A
 stamp beside the copy holds a listing of the source and of the copy, so an
 updated installation, a changed list of withdrawn shapes or a damaged copy
@@ -440,10 +461,10 @@ withdrawn shape would fail in the same way.
 9 Latency
 =========
 
-The latency figures measured by the testbench's sustained workload are given
-in the following table, against the targets of the sign-off configuration.
-They were read by the sign-off command in R2 and written to the hand-off
-folder.
+The latency figures were read by the sign-off command in R2 from the
+testbench's sustained workload and written to the hand-off folder. They are
+given in the following table, against the targets of the sign-off
+configuration.
 
 .. table:: Latency figures
 
@@ -463,22 +484,23 @@ panels and symbols. The frame of each chip starts at edge 5 to 8, depending
 on the lane divider's phase at the strobe, and its last bit leaves within 872
 ns of the strobe.
 
-The timing unit's strobe lead is inherited from the previous radio, and the
-requirements bound the latency at 14 core cycles to fit it. The figures above
-assume that lead, and the block uses 12 of the 14 cycles. The weights take
-effect at ``fe_latch``, which rises 4 x LATCH_OFFSET core cycles after the
-frame start, at edge 965 to 968 with the reset value of 240. Software sets
-LATCH_OFFSET (217 to 1023 lane cycles) so that the pulse meets the cyclic-
-prefix boundary for the strobe lead in use. Strobes must be at least 64 core
-cycles apart.
+The timing unit's strobe lead is the previous radio's, and the requirements
+give it no value of its own. They allow 14 core cycles (14 ns at 1.0 GHz) from
+the strobe at the pin to the first corrected weight to fit that lead. The
+figures above assume it and use 12 of the 14 cycles, which leaves 2 ns. The
+weights take effect at ``fe_latch``, which rises 4 x LATCH_OFFSET core cycles
+after the frame start, at edge 965 to 968 with the reset value of 240.
+Software sets LATCH_OFFSET (217 to 1023 lane cycles) so that the pulse meets
+the cyclic-prefix boundary for the strobe lead in use. Strobes must be at
+least 64 core cycles apart.
 
 10 Hand-off Views
 =================
 
 ``make handoff`` writes the views of both levels into ``build/handoff``, from
-the routed layouts and the sign-off runs of ``make signoff``. The files are
-given in the following table. The panel's views are needed only to rebuild or
-analyse the top.
+the routed layouts and the sign-off runs of ``make signoff``. The panel's
+views are needed only to rebuild or analyse the top. The files are given in
+the following table.
 
 .. table:: Hand-off views
 
@@ -492,26 +514,36 @@ analyse the top.
    netlist       ``bcs_top.v``, panels as ``bcs_panel``          ``bcs_panel.v``
    SPEF          ``6_final_SS.spef``, ``6_final_TT.spef``,       the same names
                  ``6_final_FF.spef``
-   SDC           ``bcs_top_func.sdc``, ``bcs_top_shift.sdc``     ``bcs_panel_func.sdc``, ``bcs_panel_shift.sdc``
+   SDC           ``bcs_top_func.sdc``, ``bcs_top_shift.sdc``,    ``bcs_panel_func.sdc``, ``bcs_panel_shift.sdc``
+                 ``bcs_clock_cells.tcl``
    ============  ==============================================  ==================================================
 
 The folder also holds ``kit_setup.sh`` (section 8) and ``latency.txt``, which
-lists the testbench figures of the top's sign-off report (section 9).
+lists the testbench figures of the top's sign-off report (section 9). The
+top's folder also holds ``views_slow.log``, ``views_typical.log`` and
+``views_fast.log``, the logs of its view sessions.
 
 Each Liberty view holds one corner and is written in an OpenROAD session of
 its own, because with several corners loaded the view would take the slow
-clock-to-output delay at every corner. It is written from the functional
-constraints with the clocks propagated, the sign-off parasitics of its corner
-and no driving cell on the inputs, so that its arcs carry no input slew of
-the block's own choosing. The top's session links the panel's view of the
-same corner, and the panel's views are those that the top was built on. The
-top's LEF is written in the typical session. The SPEF files are those that
-the sign-off command extracted. The kit has one set of extraction rules, so
-the three files of a level are identical. The SDC files are the ones the
-block was signed off with. They read the sign-off command's ``sdc.tcl``
-(``/opt/signoff/sdc.tcl``), and the top's read ``bcs_clock_cells.tcl`` from
-their own folder, which the hand-off folder of R2 does not hold, so the top's
-SDC files are read from ``constraints/``.
+clock-to-output delay at every corner. Every view is written with the clocks
+propagated and no driving cell on the inputs, so that its arcs carry no input
+slew of the block's own choosing. The top's views are written from its
+functional constraints with ``test_mode`` and ``scan_en`` at 0, so they model
+functional mode only, and with the sign-off parasitics of their corner. The
+top's session links the panel's view of the same corner. The panel's views
+are the ones the top was built on. They are written from the panel's
+functional constraints with the test enables free, so they also hold the scan
+arcs, and with the routed panel's own extracted parasitics. The LEF of each
+level is written in its typical session.
+
+The SPEF files are those that the sign-off command extracted. The kit has one
+set of extraction rules, so the three files of a level are identical. The SDC
+files are the constraints of the commit that wrote the folder. They read the
+sign-off command's ``sdc.tcl`` (``/opt/signoff/sdc.tcl``), and the top's read
+``bcs_clock_cells.tcl`` from their own folder. The folder written by R2
+predates that copy, so its top SDC files must be read from the constraints of
+commit 0c1bbcc. The panel SDC files of R2 have a zero minimum input delay
+(section 5).
 
 The views described here were written by run R2, at commit 0c1bbcc, where the
 hand-off step passed in 60 s. Their figures are those of R2 in the sections

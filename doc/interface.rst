@@ -2,9 +2,9 @@
 .. interface.rst : ports, registers and behaviour at the boundary
 .. ===========================================================================
 
-==============================================
-Beam Command Sequencer Interface Specification
-==============================================
+===========================
+BCS Interface Specification
+===========================
 
 The beam command sequencer (BCS) turns a per-symbol beam schedule into weight
 frames for 32 front-end chips on four antenna panels. This document gives what
@@ -25,9 +25,9 @@ up, that is floor(x + 1/2). "Saturate to N bits" clamps a signed value to
 2 Top-Level Ports
 =================
 
-The ports of ``bcs_top`` are listed in the following table. Inputs marked
-"core" are sampled on the rising edge of ``clk``, and those marked "AXI" on the
-rising edge of ``s_axi_aclk``.
+The ``s_axi_`` inputs are sampled on the rising edge of ``s_axi_aclk``, and
+the inputs marked "core" on the rising edge of ``clk``. The ports of
+``bcs_top`` are listed in the following table.
 
 .. list-table:: Ports of bcs_top
    :header-rows: 1
@@ -99,11 +99,11 @@ rising edge of ``s_axi_aclk``.
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable, 0 in functional mode
+     - scan shift enable, opens every clock gate and holds every SRAM enable inactive, 0 in functional mode
    * - ``test_mode``
      - in
      - 1
-     - test clocking and reset bypass, 0 in functional mode
+     - test clocking, reset bypass and SRAM enable hold, 0 in functional mode
    * - ``scan_in``
      - in
      - 8
@@ -122,9 +122,11 @@ only in the cycle of a strobe with ``tu_slot``. Strobes must be at least
 =============
 
 ``bcs_panel`` is the partition placed four times (``u_panel0`` to
-``u_panel3``). Every input except the clocks is synchronous to ``clk``; the top
-registers each of them next to the panel. The ports are listed in the
-following table.
+``u_panel3``). The command, refresh, host and reset inputs are synchronous to
+``clk`` and are launched by registers of the top placed next to the panel.
+``scan_en`` and ``test_mode`` come from the top's ports through a buffer
+tree. ``scan_in[7]`` and ``scan_out[7]`` are synchronous to ``clk_lane``, and
+the other scan pins to ``clk``. The ports are listed in the following table.
 
 .. list-table:: Ports of bcs_panel
    :header-rows: 1
@@ -220,11 +222,11 @@ following table.
    * - ``scan_en``
      - in
      - 1
-     - scan shift enable
+     - scan shift enable, opens every clock gate and holds every SRAM enable inactive
    * - ``test_mode``
      - in
      - 1
-     - test clocking
+     - test mode, holds every SRAM enable inactive (0 in functional mode)
    * - ``scan_in``
      - in
      - 8
@@ -340,7 +342,8 @@ of chip 4h + i for channel 16(4h+i) + k, signed. The word is stored in bank
 4.4 Schedule Entries
 --------------------
 
-A schedule entry is 64 bits, 16 bits per panel, panel p in bits 16p+15 to 16p:
+A schedule entry is 64 bits, with the 16 bits of panel p in bits 16p+15 to
+16p. The fields of one panel are given in the following table.
 
 .. list-table:: Schedule entry field of one panel
    :header-rows: 1
@@ -658,8 +661,9 @@ of its previous frame, or has sent no frame since reset. Otherwise it drops the
 sweep, sets STATUS.OVERRUN of that panel through ``stat_overrun``, and lets the
 frame in flight complete. An accepted command reads the 16 rows of its beam
 from the codebook and the active calibration set, and corrects the 128 weights
-in ceil(128 / LANES) cycles. The sweep uses the calibration set that is active
-when it starts.
+in ceil(128 / LANES) cycles, where LANES, the lane count of every panel, is
+the package constant ``bcs_lane_pkg::LANES`` and is 4. The sweep uses the
+calibration set that is active when it starts.
 
 The latency of a panel is the edge at which the last of its eight serializers
 holds its first corrected weight. At LANES = 4 it is edge 12: chips 0 to 3 are

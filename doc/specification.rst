@@ -88,12 +88,12 @@ set 0 in rows 0 to 15 and set 1 in rows 16 to 31. Its 256-bit row holds the
 corrections of all eight chips for one k and is registered beside the
 codebook row.
 
-The lanes take the entries n = 8k + c in order, LANES entries per cycle. At
-LANES = 4, lane j serves chips j and j + 4. A LANES value that does not
-divide 8 uses a window of two rows. The frame buffer is written on ``clk``
-and read by the serializers on ``clk_lane``. A frame reads weight word k of
-its chip from lane cycle 16 + 12k after the frame start, long after the
-sweep has written it, so the serializer never waits on the lanes.
+The lanes take the entries n = 8k + c in order, LANES entries per cycle
+(section 7). At LANES = 4, lane j serves chips j and j + 4. A LANES value
+that does not divide 8 uses a window of two rows. The frame buffer is written
+on ``clk`` and read by the serializers on ``clk_lane``. A frame reads weight
+word k of its chip from lane cycle 16 + 12k after the frame start, long after
+the sweep has written it, so the serializer never waits on the lanes.
 
 Each macro stands behind a wrapper (``bcs_sram_256x64``,
 ``bcs_sram_64x256``) with the project's own behavioural model, because the
@@ -109,8 +109,8 @@ delay a sweep or the walker.
 3.1 Clock Domains
 -----------------
 
-The design has the clocks in the following table. All of them come from one
-PLL and are synchronous, so no crossing between them needs a synchronizer.
+All clocks come from one PLL and are synchronous, so no crossing between
+them needs a synchronizer. The design has the clocks in the following table.
 
 .. table:: Clocks
 
@@ -170,8 +170,10 @@ The design has two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0,
 held by case analysis. In ``shift`` both are 1, every clock port runs at
 100 MHz, the multiplexer passes ``clk`` as ``clk_lane``, the reset
 synchronizers are bypassed and every clock gate is opened through its test
-enable, including the ``fe_clk`` gate. ``clk`` and ``clk_lane`` are then one
-clock, and ``clk_axi`` stays a clock of its own port.
+enable, including the ``fe_clk`` gate. ``clk_lane`` is then ``clk`` through
+the multiplexer, at the same period. It is still constrained as a clock of
+its own, so that its branch to the panels is timed and reported apart
+(section 11.3). ``clk_axi`` stays a clock of its own port.
 
 4 Resets
 ========
@@ -180,26 +182,28 @@ clock, and ``clk_axi`` stays a clock of its own port.
 ``s_axi_aresetn`` resets the AXI slave alone. Both pins are asynchronous.
 Each is synchronized in assertion and in release by two flip-flops
 (``bcs_sync``) in its own domain, and only the synchronized signal resets
-logic. Every logic flop uses a synchronous reset, because the kit's scan
-flops have no asynchronous reset, and every flop of a domain therefore
-enters and leaves reset on the same clock edge. A reset that reached the
-flops asynchronously could clear part of a transfer one edge before the rest
-and let the core perform a write that was never requested (finding S3 of the
-BCS Design Review).
+logic. Every flop that has a reset uses a synchronous one, because the kit's
+scan flops have no asynchronous reset. Every reset flop of a domain
+therefore enters and leaves reset on the same clock edge. Datapath flops,
+such as the lane pipeline and the frame buffer's word registers, have no
+reset. A reset that reached the flops asynchronously could clear part of a
+transfer one edge before the rest and let the core perform a write that was
+never requested (finding S3 of the BCS Design Review).
 
 The top sends its synchronized core reset to each panel through a register
 beside that panel, so ``rst_n`` of ``bcs_panel`` is a synchronous input. The
 panel registers it again in the lane domain to make its lane reset. The
-sequence after ``rst_n`` falls is given in the following table, in core
-cycles. The minimum low times and the behaviour of the AXI slave are in the
-BCS Interface Specification, section 7.2.
+minimum low times and the behaviour of the AXI slave are given in the BCS
+Interface Specification, section 7.2. The sequence after ``rst_n`` falls is
+given in core cycles in the following table.
 
 .. table:: Reset sequence of rst_n
 
    ======================================== ============================================================
    Time                                     Event
    ======================================== ============================================================
-   2 cycles after ``rst_n`` falls           synchronized core reset asserted, AXI slave stops accepting
+   2 cycles after ``rst_n`` falls           synchronizer output low, AXI slave stops accepting
+   4 cycles after ``rst_n`` falls           core reset and panel resets asserted
    at most 16 cycles after ``rst_n`` falls  every lane-domain output low, ``fe_clk`` gated off
    while ``rst_n`` is low                   divider running, lane domain held in reset
    2 cycles after the first high sample     synchronized release
@@ -214,9 +218,10 @@ a reset is applied.
 ======
 
 Every flop is a scan flop except the first stage of each reset
-synchronizer. Clock gates are ICG cells whose test enable is driven by
-``scan_en``. The kit's flow settings list the scan flops (SDF*) and the ICG
-cells as cells not to use, so the synthesis settings take them off that list.
+synchronizer. Synthesis never picks a scan flop or an ICG cell, because both
+stay on its list of cells not to use. The plain flops are replaced by their
+SDFH twins before placement. Clock gates are kit ICG cells, instantiated in
+the clock-cell wrappers, whose test enable is driven by ``scan_en``.
 
 A shift fills the registers that drive the SRAM pins with scan data, which
 would read and write all 24 macros at random addresses at the shift rate, and
@@ -231,16 +236,21 @@ effect wrote the codebook in the gate-level run of the testbench (run R3).
 
 Each panel has eight chains, declared in its RTL with ``scan_out`` tied low
 until insertion. The top has eight ``scan_in`` and ``scan_out`` ports. Chain
-k runs from ``scan_in[k]`` through the top's own segment and then through
-panels 0 to 3 in turn, to ``scan_out[k]``. A chain passes a lockup latch
-wherever it changes clock domain, that is between ``clk_axi`` flops and
-``clk`` flops in the top. The hops from the top to panel 0 and between panels
-are on the same clock and are checked for hold in the top's shift-mode
-timing.
+k, for k from 0 to 6, runs from ``scan_in[k]`` through its segment of the top
+and then through panels 0 to 3 in turn to ``scan_out[k]``. Chain 0 holds the
+top's ``clk_axi`` flops and passes a lockup latch before panel 0, the only
+place where a chain changes clock domain. The top's ``clk`` flops are shared
+by location among chains 1 to 6. Chain 7 holds the ``clk_lane`` flops of
+every panel and has no segment in the top. Every other hop between the top
+and panel 0, and every hop between panels, is therefore on one clock,
+``clk`` for chains 0 to 6 and ``clk_lane`` for chain 7, and is checked for
+hold in the top's shift-mode timing.
 
-The chain lengths follow from the flop counts of the first synthesis. At
-about 3,500 flops per panel and 2,500 in the top (estimate), a chain holds
-about 2,100 flops, and one load at 100 MHz takes about 21 us (estimate).
+The chain lengths are estimated from about 3,500 flops per panel and 2,500 in
+the top. The chains then average about 2,100 flops, and one load of that
+length at 100 MHz takes about 21 us. Because the chains are split by clock
+domain, their lengths differ. The chains as built are given in the BCS
+Integration Notes, section 7.
 
 6 Latency and Throughput
 ========================
@@ -313,11 +323,13 @@ value of 240 leaves about 150 ns.
 7 Size
 ======
 
-The panel's size is set by LANES. Its value is one constant of the RTL
-(package ``bcs_lane_pkg``), which every panel and the latency monitor read, so
-the two cannot differ. The estimates at LANES = 4 are given in the following
-table, as synthesized cells and as cells after placement, which adds hold
-buffers, scan and repair buffers. Every figure in it is an estimate.
+The panel's size is set by LANES, the package constant
+``bcs_lane_pkg::LANES``, which every panel and the latency monitor read, so
+the two cannot differ. It is not a parameter of ``bcs_top``, because the
+hardened panel is instantiated without a parameter override. Placement adds
+hold, scan and repair buffers to the synthesized cells. The estimates at
+LANES = 4, as synthesized cells and as cells after placement, are given in
+the following table.
 
 .. table:: Cell estimates of the panel at LANES = 4
 
@@ -358,8 +370,11 @@ each value is given in the following table.
    6       27,600            33,000
    ======= ================= ===============
 
-LANES = 4 is planned. The chosen value, with the synthesized and placed
-counts that decided it, is recorded in the run records under ``runs/``.
+LANES is 4. Run P2 measured 25,816 synthesized and 26,997 placed cells at
+that value, the nearest of the five to 26,000. The placed counts of the other
+values, taken from their synthesized counts with the growth of 1.046 measured
+in P2, lie between 20,900 and 36,700 (Run Record: bcs_panel Synthesis,
+Placement and LANES, section 2).
 
 8 Floorplan
 ===========
@@ -390,26 +405,33 @@ clock to read data and 50 ps setup and hold at every input.
 8.2 Panel
 ---------
 
-The panel is a 3:2 rectangle, wide east to west, of about 150 x 100 um
-(estimate). Its utilization, standard cells and macros over the core as
-OpenROAD reports it, is 53% at the routed stage. The outline is derived as
-shown in the following table.
+The panel is a 3:2 rectangle, wide east to west, of 157.14 x 104.76 um. Its
+utilization, standard cells and macros over the core as OpenROAD reports it,
+is 53% at the routed stage. The core area is divided as shown in the
+following table.
 
-.. table:: Panel area (estimate)
+.. table:: Panel area
 
    ========================================= ============
    Item                                      Area (um2)
    ========================================= ============
-   core, 150 x 100 um                        15,000
-   cells and macros at 53%                   7,950
+   core, 157.14 x 100.44 um                  15,783
+   cells and macros at 53%                   8,365
    macros, 4 x 702.2 + 1556.1                4,365
-   standard cells                            3,585
+   standard cells                            4,000
    ========================================= ============
 
-At 26,000 placed cells this allows 0.138 um2 per cell, about 9.4 sites of
+At 26,000 placed cells this allows 0.154 um2 per cell, about 10.5 sites of
 0.054 x 0.270 um, which suits a design with about one cell in seven a scan
-flop (estimate). The outline is fixed from the first placed cell area A as a
-core of (A + 4,365) / 0.53 um2 at 3:2.
+flop (estimate).
+
+The outline was fixed from run P1, whose clock tree and repair reached 49.9%
+of its core, about 8,290 um2 of cells and macros at routing. The core was
+therefore set to 8,290 / 0.53 um2, rounded up to 2,910 sites by 372 rows
+(157.14 x 100.44 um, 15,783 um2, run P2). The row count is 4 mod 8, so that
+the pins of the flipped north banks lie on M4 tracks. The die adds 2.16 um
+north and south for the edge rails, which gives 157.14 x 104.76 um. Run R5
+measured 52.8% utilization at the routed stage.
 
 The codebook banks form two facing pairs. Banks 0 and 2 (half 0) lie in the
 north-west corner and banks 1 and 3 (half 1) in the south-west corner, each
@@ -425,38 +447,41 @@ macro.
 
 The calibration macro lies east of the pairs at mid-height, mirrored so that
 its pins face east toward the lanes. Its row register sits in a band in
-front of its read pins, behind a keep-out of about 3 um that leaves every M4
+front of its read pins, behind a keep-out of 3 um that leaves every M4
 track free for pin access. The lanes start east of that band, and the frame
 buffers and serializers fill the east edge. Macros are flush with the core
-edge or at least 14 um from it, so that every row keeps its taps. The macro
-positions are given in the following table (estimate, lower-left corner).
+edge or at least 14 um from it, so that every row keeps its taps. The
+positions that the macro placement step requests, as lower-left corners in
+die coordinates before they are snapped to the grid, are given in the
+following table.
 
-.. table:: Macro positions in the panel (estimate)
+.. table:: Macro positions in the panel
 
    =============== ========== ============= ================ ====================
    Instance        Bank       x, y (um)     Orientation      Pins face
    =============== ========== ============= ================ ====================
-   codebook        0          0.0, 58.0     R180             east, into channel
-   codebook        2          28.72, 58.0   MX               west, into channel
-   codebook        1          0.0, 0.0      MY               east, into channel
-   codebook        3          28.72, 0.0    R0               west, into channel
-   calibration     store      50.0, 26.6    MY               east, toward lanes
+   codebook        0          0.0, 60.60    R180             east, into channel
+   codebook        2          30.72, 60.60  MX               west, into channel
+   codebook        1          0.0, 2.16     MY               east, into channel
+   codebook        3          30.72, 2.16   R0               west, into channel
+   calibration     store      59.44, 28.98  MY               east, toward lanes
    =============== ========== ============= ================ ====================
 
 The widths and heights between these objects are derived in the following
 table.
 
-.. table:: Panel channels and gaps (estimate)
+.. table:: Panel channels and gaps
 
-   ============================== ======= ================================================================
-   Space                          Size    Derivation
-   ============================== ======= ================================================================
-   channel inside each pair       12 um   2 um row halo each side, 8 um of rows holding about 2.1 um of cells per row (mux, scan flop, buffer), and 80 vertical nets on 222 M3 and 166 M5 tracks
-   gap between the pairs          16 um   100 um minus 2 x 42 um, holds the spine pins and input registers
-   pairs to calibration macro     4.6 um  backs without pins, routing only
-   calibration macro to core edge 26.6 um north and south, above the 14 um needed for taps
-   keep-out at calibration pins   3 um    pin escape for 521 pins on every M4 track
-   ============================== ======= ================================================================
+   ============================== ======== ================================================================
+   Space                          Size     Derivation
+   ============================== ======== ================================================================
+   channel inside each pair       14 um    3 um keep-out at each pin edge, 8 um of rows holding about 2.1 um of cells per row (mux, scan flop, buffer), and 80 vertical nets on their 222 M3 and 166 M5 tracks
+   gap between the pairs          16.44 um 100.44 um minus 2 x 42 um, holds the spine pins and input registers
+   pairs to calibration macro     12 um    backs without pins, 3 um keep-out each side and 6 um of rows
+   calibration macro to core edge 26.82 um north and south, above the 14 um needed for taps
+   keep-out east and west         3 um     at every macro, pin escape for the 521 pins of the calibration macro on every M4 track
+   keep-out north and south       2 um     at every macro, the same as the row cut at the taps
+   ============================== ======== ================================================================
 
 8.3 Panel Pins
 --------------
@@ -486,41 +511,43 @@ the lanes, in the order that the pin placer chooses.
 8.4 Top
 -------
 
-The top is about 235 x 470 um, twice as tall as wide (estimate). The four
-panels, all in R0, form one column on the east edge with panel 0 at the
-north. Its dimensions are derived in the following table.
+The top's die is 227.34 x 454.68 um (core 227.34 x 450.36 um), twice as tall
+as wide. The four panels, all in R0, form one column on the east edge with
+panel 0 at the north. The top's dimensions are derived in the following
+table.
 
-.. table:: Top dimensions (estimate)
+.. table:: Top dimensions
 
-   ====================================== ============ =====================================================
+   ====================================== ============ ==========================================================
    Item                                   Size         Derivation
-   ====================================== ============ =====================================================
-   panel column height                    430 um       4 x 100 um + 3 channels of 10 um
-   channel between panels                 10 um        limit 12 um, 2 um kept for snapping to the row grid
-   north and south margins                20 um        470 um minus 430 um, shared equally
+   ====================================== ============ ==========================================================
+   panel column height                    450.36 um    4 x 104.76 um + 3 channels of 10.44 um, the core's 1,668 rows
+   channel between panels                 10.44 um     core height left by four panels flush north and south, limit 12 um
+   north and south margins                0            panels flush with the core, die 2.16 um beyond it for the edge rails
    strip east of the panels               4 um         40 port buffers of the ``fe_`` outputs
    spine column west of the panels        11 um        registers beside each panel, divider, clock trees
-   west strip                             70 um        235 um minus 150, 11 and 4 um
-   ====================================== ============ =====================================================
+   west strip                             55.2 um      227.34 um minus 157.14, 11 and 4 um
+   ====================================== ============ ==========================================================
 
 The width follows from the 2:1 outline and the panel column's height, so the
 west strip is wider than its contents need. The top's area is shown in the
 following table.
 
-.. table:: Top area (estimate)
+.. table:: Top area
 
    ========================================= ============
    Item                                      Area (um2)
    ========================================= ============
-   core, 235 x 470 um                        110,450
-   four panels                               60,000
+   core, 227.34 x 450.36 um                  102,385
+   four panels, 157.14 x 104.76 um each      65,848
    four 256x64 macros                        2,809
-   top standard cells, 14,000 at 0.12 um2    1,700
-   utilization                               58%
+   top standard cells (run T2)               2,690
+   utilization at placement (run T2)         70.0%
    ========================================= ============
 
-The west strip of 32,900 um2 is used to about 14%, which leaves its tracks to
-the wide buses that run north and south to the panels (up to 336 nets in each
+The west strip of about 24,860 um2 holds the four macros and most of the
+top's cells, so at most 22% of it is used. This leaves its tracks to the wide
+buses that run north and south to the panels (up to 336 nets in each
 direction from mid-height). The schedule banks sit at mid-height on the east
 side of the strip with their pins east, between the walker and the command
 registers. The library pair sits north of them beside the refresh engine.
@@ -533,13 +560,16 @@ following table.
    ====== ======= ================================================================ ============
    Edge   Pins    Signals                                                          Edge length
    ====== ======= ================================================================ ============
-   west   154     ``s_axi_`` (122), ``tu_`` (12), ``clk``, ``rst_n``, scan (18)     470 um
-   east   40      ``fe_data`` (32), ``fe_clk`` (4), ``fe_latch`` (4)                470 um
+   west   154     ``s_axi_`` (122), ``tu_`` (12), ``clk``, ``rst_n``, scan (18)     454.68 um
+   east   40      ``fe_data`` (32), ``fe_clk`` (4), ``fe_latch`` (4)                454.68 um
    ====== ======= ================================================================ ============
 
-The AXI pins lie in the middle third of the west edge (157 um, 1.3 um per
-pin) with the ``tu_`` pins at its centre, beside the walker. Each panel's ten
-``fe_`` ports lie level with that panel's east pins.
+The AXI pins share the middle third of the west edge (151.6 um, about 1.0 um
+per pin) with ``clk``, ``rst_n``, ``scan_en``, ``test_mode`` and ``scan_in``,
+and the ``tu_`` pins lie at its centre, beside the walker. ``scan_out`` lies
+on the west edge level with panel 3's chain outputs, where the chains leave
+the panels. Each panel's ten ``fe_`` ports lie level with that panel's east
+pins.
 
 9 Power Grid and IR Drop
 ========================
@@ -547,8 +577,8 @@ pin) with the ``tu_`` pins at its centre, beside the walker. Each panel's ten
 The 2% static IR-drop limit is shared as 0.5% in the panel and 1.5% in the
 top, because the top carries the panels' current on M7 to M9 and its drop
 adds to theirs. At the typical corner (0.70 V) the shares are 3.5 mV and
-10.5 mV. The power estimates that the grid is sized for are given in the
-following table. Macro power is taken at full activity.
+10.5 mV. Macro power is taken at full activity. The power estimates that the
+grid is sized for are given in the following table.
 
 .. table:: Power for grid sizing (estimate)
 
@@ -557,7 +587,7 @@ following table. Macro power is taken at full activity.
    ================================== =========== ============================
    panel macros, 4 x 3 + 5            17          required figures
    panel logic                        3           estimate
-   panel total                        20          1.3 W/mm2 over 0.015 mm2
+   panel total                        20          1.3 W/mm2 over 0.016 mm2
    top macros, 4 x 3                  12          required figures
    top logic                          2           estimate
    block total                        94          about 134 mA at 0.70 V
@@ -578,12 +608,14 @@ rail is fed at its own bump sites about 50 um apart on M9, in 5 columns and
 9 rows, with the VSS sites offset from the VDD sites by half a pitch in both
 directions. Each site feeds the M9 straps of its net under a 16 um pad.
 
-The sign-off command's power analysis of the top's workload gives each panel
-about 35 mW, more than the estimate above, so the top carries about 171 mW.
-The panels draw about four fifths of it through M7 to M9, which sets the
-density of the M8 and M9 straps. The estimated drops before layout were about
-0.2% in the panel and about 1.05% in the top (finding R11 of the BCS Design
-Review). The measured drops are recorded under ``runs/``.
+Sign-off power analysis of the top's workload at the typical corner gives
+171 mW, of which the four panels draw 141 mW (35.2 mW each) through M7 to M9
+(run G1). This is more than the estimate above and sets the density of the
+M8 and M9 straps. Run R5 reads 35.3 mW for the panel. The estimated drops
+before layout were about 0.2% in the panel and about 1.05% in the top
+(finding R11 of the BCS Design Review). The measured drops are 0.369% in the
+panel (run R5) and 1.07% in the top (run R2), as given in the Run Record:
+make signoff R1 to R4 and Panel P3, sections 3 and 8.
 
 10 Routing Layers
 =================
@@ -595,7 +627,8 @@ The use of each layer is given in the following table.
    ======== ====================================== ============================================
    Layer    Panel                                  Top
    ======== ====================================== ============================================
-   M1, M2   signals, power rails                   signals, power rails
+   M1       cell pins, power rails                 cell pins, power rails
+   M2       signals, power rails                   signals, power rails
    M3, M4   signals, macro pins on M4              signals, macro pins on M4
    M5       signals, power straps                  signals, power straps in the west strip
    M6       signals, power straps, power pins      signals, power straps in the west strip
@@ -625,35 +658,39 @@ cell count.
 11.2 Panel Boundary
 -------------------
 
-Every panel input except the clocks comes from a register of the top placed
-within 20 um of the panel's pins and goes to an input register of the panel.
-Every ``stat_`` output leaves a panel register and goes to a register of the
-top. The part of the 1.0 ns cycle that lies outside the panel is given in the
-following table. It counts from the mean clock arrival at the panel's
-registers and allows the top's registers 30 ps of skew against that mean.
+The command, refresh, host and reset inputs come from registers of the top
+placed within 20 um of the panel's pins and go to input registers of the
+panel. Every ``stat_`` output leaves a panel register and goes to a register
+of the top. ``scan_en`` and ``test_mode`` reach the panel through the top's
+buffer tree. The scan pins of chain 7 count from ``clk_lane`` and those of
+chains 0 to 6 from ``clk``. The budgets count from the mean clock arrival at
+the panel's registers and allow the top's registers 30 ps of skew against
+that mean. The part of the 1.0 ns cycle that lies outside the panel is given
+in the following table.
 
-.. table:: Panel boundary budgets on clk
+.. table:: Panel boundary budgets
 
    ======================================== ================= ================= ===============================================
    Ports                                    Outside, max      Outside, min      Made up of
    ======================================== ================= ================= ===============================================
    ``cmd_``, ``cal_``, ``host_``, ``rst_n`` 200 ps input      -15 ps input      clock to output 100 ps, buffer and wire 60 ps, skew 30 ps
    ``stat_``                                150 ps output     50 ps hold        buffer and wire 60 ps, setup 30 ps, skew 30 ps
-   ``scan_in``, ``scan_out``                500 ps            -15 ps and 50 ps  half of the cycle on each side of a hop
+   ``scan_in``, ``scan_out``                500 ps            -15 ps and 50 ps  half of the cycle on each side of a hop, chain 7 on ``clk_lane``
    ``scan_en``, ``test_mode``               700 ps input      0 ps input        the top's 500 ps at its ports and 200 ps of tree
    ======================================== ================= ================= ===============================================
 
 An input thus leaves the panel 770 ps, after setup uncertainty, from its pin
-to its first register. The minimum input delay is 15 ps below zero, so the
-panel closes hold at its own inputs whatever the top's placement, because the
-top cannot add hold buffers inside a hardened panel; the 15 ps cover the gap
-between the panel's own timing and flat timing of the routed design, which
-read hold at panel 2's host inputs 7.1 ps short with a zero minimum in run
-R5. The top's clock tree must also
-absorb the panel's own insertion delay, which the panel's Liberty view gives
-at its clock pins, so that the registers on both sides of the boundary are
-clocked together. The values are set in the functional mode constraints of
-``bcs_panel``, section Port budgets.
+to its first register. The minimum input delay is -15 ps on the spine and
+scan inputs in both modes. The panel therefore closes hold at its own inputs
+with 15 ps to spare whatever the top's placement, because the top cannot add
+hold buffers inside a hardened panel. The margin covers the difference
+between the panel's own timing and flat timing of the routed design. In run
+R5, with a zero minimum, flat timing read hold into panel 2's host inputs
+down to -7.1 ps before the top's hold ECO and -0.0 ps after it. The top's
+clock tree must also absorb the panel's own insertion delay, which the
+panel's Liberty view gives at its clock pins, so that the registers on both
+sides of the boundary are clocked together. The values are set in the
+functional and shift mode constraints of ``bcs_panel``, section Port budgets.
 
 11.3 Skew between clk and clk_lane
 ----------------------------------
@@ -661,9 +698,12 @@ clocked together. The values are set in the functional mode constraints of
 The panel receives ``clk`` and ``clk_lane`` on separate pins, and the frame
 start and the weights cross from ``clk`` to ``clk_lane`` inside it. Any skew
 between the two pins adds directly to those crossings. In the top the two
-branches split at the ``clk`` port, and ``clk_lane`` then passes the divider
-register, a clock buffer and the test multiplexer. The budget at every panel
-is made up as shown in the following table.
+branches part at one buffer beside the divider, in the spine column at
+mid-height. ``clk_lane`` then passes the divider register, a clock buffer and
+the test multiplexer, and the ``clk`` branch to the panels passes a delay
+chain that is lengthened until the two pins of every panel are clocked
+together. The budget at every panel is made up as shown in the following
+table.
 
 .. table:: Skew budget between clk and clk_lane at the panel pins
 
@@ -719,13 +759,28 @@ has the whole 2 ns from the sampling edge to the next data change.
 11.5 Top Ports
 --------------
 
-The budgets at the top's ports are the specification's. They are set in
-the functional and shift mode constraints of ``bcs_top``, section Port
-budgets, and listed with drivers and loads in the BCS Integration Notes,
-section 5. The AXI4-Lite
-interconnect is far, so its ports take 1.0 ns of input delay and 0.9 ns of
-output delay on ``clk_axi``. The timing unit is adjacent, so the ``tu_``
-inputs take 0.45 ns on ``clk``.
+The AXI4-Lite interconnect is far, so its ports take 1.0 ns of input delay
+and 0.9 ns of output delay. The timing unit is adjacent, so the ``tu_``
+inputs take 0.45 ns. The top's port budgets are given in the following
+table.
+
+.. table:: Top port budgets
+
+   ==================================================== ============ ============ ============ ========
+   Ports                                                Clock        Functional   Shift        Minimum
+   ==================================================== ============ ============ ============ ========
+   ``s_axi_`` inputs, ``s_axi_aresetn``                 ``clk_axi``  1.0 ns       3.0 ns       0
+   ``s_axi_`` outputs                                   ``clk_axi``  0.9 ns       3.0 ns       0
+   ``tu_``                                              ``clk``      0.45 ns      3.0 ns       0
+   ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``   ``clk``      0.5 ns       3.0 ns       0
+   ``scan_out``                                         ``clk``      0.5 ns       3.0 ns       0
+   ``fe_data``, ``fe_latch``                            ``fclk0-3``  1.4 ns       3.0 ns       0
+   ==================================================== ============ ============ ============ ========
+
+The ``fe_`` budgets count back from the rising edge of the forwarded clock
+of panel p at its port. The values are set in the functional and shift mode
+constraints of ``bcs_top``, section Port budgets, and are listed with drivers
+and loads in the BCS Integration Notes, section 5.
 
 12 Risks
 ========
@@ -743,16 +798,17 @@ following table.
    2   The 128-bit codebook row and the 256-bit calibration row       Codebook rows leave north and south of the calibration macro and its row
        compete for tracks under M6                                    leaves from its east face at mid-height. The two meet only at the lanes.
    3   The 14-cycle bound spans the schedule read and both sides of   Every stage is one register and the boundary is registered on both sides.
-       the panel crossing, so wire cannot be pipelined away            Edge 12 leaves two spare, and section 6.1 names two further reserves.
+       the panel crossing, so wire cannot be pipelined away           Edge 12 leaves two spare, and section 6.1 names two further reserves.
    4   32 lanes must meet their output budgets against the forwarded  Shared budget of section 11.4, ``fe_clk`` pin between its data pins, one
-       clocks on one edge                                              port buffer per net at the top.
-   5   The panel's clock insertion delay must be balanced by the      The top's tree absorbs the panel's insertion delay, and the inputs in
-       top's tree, or crossings fail hold                              section 11.2 have a zero minimum delay.
-   6   Skew between ``clk`` and ``clk_lane`` at the panel pins         Budget of section 11.3, added to the panel's uncertainty and checked
-       breaks crossings closed inside the panel                        against the top's tree.
+       clocks on one edge                                             port buffer per net at the top.
+   5   The panel's clock insertion delay must be balanced by the      The top's tree absorbs the panel's insertion delay, and the spine and scan
+       top's tree, or crossings fail hold                             inputs in section 11.2 have a minimum input delay of -15 ps, so the panel
+                                                                      pads its own inputs for hold.
+   6   Skew between ``clk`` and ``clk_lane`` at the panel pins        Budget of section 11.3, added to the panel's uncertainty and checked
+       breaks crossings closed inside the panel                       against the top's tree.
    7   Each single-port macro is shared by a reader of fixed latency  The reader always wins and writers wait, in the order of the BCS Interface
        and writers                                                    Specification, section 10.4.
-   8   The 64x256 has a pin on every M4 track of its edge             A keep-out of about 3 um in front of the pins and the row register
+   8   The 64x256 has a pin on every M4 track of its edge             A keep-out of 3 um in front of the pins and the row register
                                                                       beyond it.
    9   The macros have a 50 ps hold time at every input               About 2,800 hold buffers per panel are counted in the placed size.
    10  An instance of the withdrawn 256x128 shape left in a netlist   The build reads only the stripped kit made by the kit set-up script, so
@@ -772,12 +828,7 @@ of cycles from a strobe to the last frame bit at the ports. The panel is
 tested where it stands, by the top's testbench. Each finding of the BCS
 Design Review names the test or run that covers it.
 
-The sign-off targets of each level are given in the following table. The
-size limits are ceilings on the synthesized cell count, set at twice the
-estimates of section 7 (26,000 placed cells a panel, 14,000 at the top),
-because synthesis settings alone move the count by about half. The planned
-sizes stay those estimates, and the README compares the placed counts with
-them. The outlines are those of the RTL freeze (section 8).
+The sign-off targets of each level are given in the following table.
 
 .. table:: Sign-off targets
 
@@ -793,11 +844,19 @@ them. The outlines are those of the RTL freeze (section 8).
    strobe to last frame bit         --               1,116 cycles
    ================================ ================ ================
 
-The panel is tested where it stands, in the top's testbench, so the latency
-targets are set on the top. The die areas follow from 53% utilization of the
-panel's routed core (16,462 um2) and from four panels stacked with channels
-of at most 12 um, about twice as tall as wide (103,367 um2).
+The size limits are ceilings on the synthesized cell count, set at twice the
+estimates of section 7 (26,000 placed cells a panel, 14,000 at the top),
+because synthesis settings alone move the count by about half. The planned
+sizes stay those estimates, and the table of targets and results in Meerane
+BCS: Beam Command Sequencer, section Targets and Results, compares the placed
+counts with them. The outlines are those of section 8.
 
-No figure in this document is a measured result. The measured figures of
-each run (cell counts, area, utilization, timing, IR drop and latency) are
-recorded under ``runs/``, and the README gives them against the targets.
+The panel is tested where it stands, in the top's testbench, so the latency
+targets are set on the top. The panel's die is 157.14 x 104.76 um
+(16,462 um2), with a core of 15,783 um2 sized for 53% routed utilization
+(section 8.2). The top's die is 227.34 x 454.68 um (103,367 um2), with the
+four panels stacked with channels of 10.44 um (section 8.4).
+
+A figure in this document that names a run was measured in that run. Every
+other figure is a design value or an estimate. The main figures of every run
+are collected in the BCS Runs table, and its run records give the rest.

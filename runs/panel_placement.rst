@@ -92,8 +92,8 @@ At P2 the worst endpoints were the lane product registers, at +2.5 ps on
 ``select_step`` fans out to about 160 multiplexer selects through roughly
 180 ps of buffering before the multiply. The codebook read (macro, bank
 multiplexer, row register) has +564 ps and the calibration read +671 ps, so
-risk 1 of the plan does not bind at placement. The backoff path into the
-rounding stage has +45.9 ps.
+risk 1 of the BCS Design Specification, section 12, does not bind at
+placement. The backoff path into the rounding stage has +45.9 ps.
 
 4 Open Points
 =============

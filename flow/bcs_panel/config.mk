@@ -15,7 +15,7 @@ BCS_SDC                = $(firstword $(wildcard $(BCS_ROOT)/constraints/bcs_pane
                            $(BCS_BUILD)/sdc/bcs_panel_func.sdc)
 export SDC_FILE        = $(BCS_SDC)
 
-# Signals route on M1 to M6; the top passes over the panel on M7 and above.
+# Signals route on M2 to M6; the top passes over the panel on M7 and above.
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER     = M6

@@ -17,7 +17,7 @@ foreach inst [$block getInsts] {
 # Registers beside each panel
 # ------------------------------------------------------------------------------
 # The registers that drive a panel's command, refresh, host and reset pins are
-# placed within 20 um of those pins, which the panel's 500 ps input budget
+# placed within 20 um of those pins, which the panel's 200 ps input budget
 # assumes. Each register is found as the one that drives its pin, and is put
 # in the row level with that pin, filling westward from the panel's keep-out.
 # They stay fixed through global placement, whose regions diverge at this
