@@ -227,7 +227,7 @@ with their state at run R5 (commit 53d7558) unless another run is named.
 ==================
 
 The findings below were made while closing the design, on the layouts of
-runs R1 to R5, P3 and S8 and on the repository's flow. Each has its failing
+runs R1 to R5, P3 and S8 and on the repository's flow, and closed in run R6. Each has its failing
 case, its fix, the test or run that covers it and the commit and run that
 close it. They are listed in the following table.
 
@@ -255,7 +255,7 @@ close it. They are listed in the following table.
        registers before the tree is built.
      - own check ``clock-slew-panel`` at every tree pin, in both modes and at
        every corner
-     - commits 2ac90de and 53d7558; run R5 (42.0 ps at the worst tree pin and 43.4 ps at the worst register pin at TT, 62.1 and 63.0 ps at SS)
+     - commits 2ac90de and 53d7558; run R5 (42.0 ps at the worst tree pin and 43.4 ps at the worst register pin at TT, 62.1 and 63.0 ps at SS), run R6 (41.8 and 43.3 ps at TT, 61.9 and 62.8 ps at SS)
    * - C2
      - Flat timing of run S8 held by 0.0 ps at FF
        (``u_panel2/u_panel_in/latch_offset[1]``), so a rebuild that moved
@@ -274,7 +274,10 @@ close it. They are listed in the following table.
        inputs.
      - flat timing (``make sta-flat``) in both modes at SS and FF; the top's
        slack check
-     - commits c44fd1f and 00c8619; run R5 (20 of 21 endpoints raised to 3 ps; one path into panel 2 left at -0.0 ps, listed pending)
+     - commits c44fd1f, 00c8619 and b8f449f; run R6 (before the ECO 4
+       endpoints under 3 ps at FF, the worst at -0.1 ps, against 21 down to
+       -7.1 ps in run R5; after three RVT swaps flat hold +3.3 ps at FF in
+       both modes)
    * - C3
      - A shift loads scan data into the registers that drive the SRAMs'
        enables, addresses and data, so all 24 macros were read and written at
@@ -361,7 +364,23 @@ close it. They are listed in the following table.
        which replace those of earlier runs in the repository description,
        the BCS Runs table and the BCS Integration Notes.
      - run table and record of the final run
-     - run R5, recorded in the run table, the make signoff record and ``runs/records``
+     - run R6, with the five worst paths, hold cells by cause and cells by
+       class of each level in its run records (Run Record Excerpt: bcs_panel
+       and Run Record Excerpt: bcs_top);
+       the confirming run is given in the BCS Runs table
+   * - C9
+     - In run R5 the top's sign-off read 60.28 ps of clock slew at TT at
+       ``g_panel[3].host_data_q[26]/CLK``, one of 2,599 register clock
+       pins, against the kit's 60 ps. The tree builder had hung that
+       register directly on a net that feeds seven BUFx8 leaf buffers over
+       45 um, where no leaf net read more than 27 ps.
+     - high
+     - After the tree is built, every register on a net that also feeds
+       leaf buffers moves to the nearest leaf buffer's net, one buffer
+       later like its neighbours, before long leaves are split (two
+       registers in run R6).
+     - the top's clocks check
+     - commit b8f449f; run R6 (worst register clock pin 25.0 ps at TT)
 
 4 Changed Limits
 ================

@@ -430,7 +430,7 @@ of its core, about 8,290 um2 of cells and macros at routing. The core was
 therefore set to 8,290 / 0.53 um2, rounded up to 2,910 sites by 372 rows
 (157.14 x 100.44 um, 15,783 um2, run P2). The row count is 4 mod 8, so that
 the pins of the flipped north banks lie on M4 tracks. The die adds 2.16 um
-north and south for the edge rails, which gives 157.14 x 104.76 um. Run R5
+north and south for the edge rails, which gives 157.14 x 104.76 um. Run R6
 measured 52.8% utilization at the routed stage.
 
 The codebook banks form two facing pairs. Banks 0 and 2 (half 0) lie in the
@@ -611,11 +611,12 @@ directions. Each site feeds the M9 straps of its net under a 16 um pad.
 Sign-off power analysis of the top's workload at the typical corner gives
 171 mW, of which the four panels draw 141 mW (35.2 mW each) through M7 to M9
 (run G1). This is more than the estimate above and sets the density of the
-M8 and M9 straps. Run R5 reads 35.3 mW for the panel. The estimated drops
+M8 and M9 straps. Run R6 reads 35.3 mW for the panel and 170.8 mW for the
+top with its four panels. The estimated drops
 before layout were about 0.2% in the panel and about 1.05% in the top
-(finding R11 of the BCS Design Review). The measured drops are 0.369% in the
-panel (run R5) and 1.07% in the top (run R2), as given in the Run Record:
-make signoff R1 to R4 and Panel P3, sections 3 and 8.
+(finding R11 of the BCS Design Review). The measured drops are 0.370% in the
+panel and 1.093% in the top (run R6), as given in the Run Record: make
+signoff and Panel P3, section 9.
 
 10 Routing Layers
 =================

@@ -278,6 +278,30 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0 (panel)
      - make_signoff.rst
+   * - R6
+     - b8f449f
+     - both
+     - make signoff: panel SIGNOFF PASS (28 passed); top every check but clocks, failed on its stale pending row; flat timing passes
+     - 30,047 / 26,172
+     - -
+     - +23.4 / +45.3
+     - 0
+     - +2.9 / +9.9
+     - 0
+     - 0
+     - make_signoff.rst
+   * - CI4
+     - b8f449f
+     - CI
+     - new-user clone, make ci
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
    * - CI1
      - aa85b27
      - CI
@@ -315,6 +339,10 @@ hold at FF. A dash marks a figure that the stage does not give.
      - -
      - this table
 
+CI4 was a second clone of b8f449f used as a new user would, from the
+repository description alone: ``make ci`` with an empty HOME and only the
+machine's tool paths set passed in 862 s.
+
 CI2 and CI3 ran ``.ci/run`` in fresh clones of 4274dbc and e0345fc with an
 empty HOME in 12 and 10 minutes, and every step passed.
 
@@ -325,5 +353,6 @@ and the floorplan check, each gate on its bad input, and the early sign-off
 of both levels. The lock check had nothing to compare there, since the clone
 had no locked files beside it.
 
-The placement pictures of runs P2 and T2 are ``images/bcs_panel_placed.png``
+The routed pictures of run R6 are ``images/bcs_panel_routed_r6.png`` and
+``images/bcs_top_routed_r6.png``. The placement pictures of runs P2 and T2 are ``images/bcs_panel_placed.png``
 and ``images/bcs_top_placed.png``.

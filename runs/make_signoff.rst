@@ -2,9 +2,9 @@
 .. make_signoff.rst : make signoff from clean checkouts
 .. ===========================================================================
 
-==============================================
-Run Record: make signoff R1 to R4 and Panel P3
-==============================================
+=====================================
+Run Record: make signoff and Panel P3
+=====================================
 
 1 Runs
 ======
@@ -315,3 +315,113 @@ with 18 RVT swaps. The last, into panel 2, has no top cell left to slow:
 Both misses stand in signoff/pending. The top's remaining sign-off checks,
 the run records and the hand-off views of R5 were still running when this
 record was written, and are not part of it.
+
+9 Run R6
+========
+
+R6 ran `make signoff` from a clean checkout of b8f449f, on the default
+thread counts. That commit fixes the two misses of R5 at their causes. The
+panel's minimum input delay on its spine and scan inputs went from 0 to
+-15 ps in both modes, so that the panel pads its own inputs for hold instead
+of leaving the top to do it with Vt swaps. The top's clock tree stage moves
+every register that the tree builder hung on a net feeding leaf buffers to
+the nearest leaf net. In R5 one such register read 60.28 ps at TT, and in R6
+that stage moved two:
+
+.. code-block:: text
+
+   cts: g_panel\[3\].host_data_q\[26\]$_SDFFE_PN0P_ moved from clknet_4_5_0_clk to clknet_leaf_192_clk, 2.8 um away
+   cts: g_panel\[3\].stat_first_q$_SDFF_PN0_ moved from clknet_4_4_0_clk to clknet_leaf_189_clk, 32.3 um away
+   cts: 2 registers moved from trunk nets to leaf nets
+
+The steps of R6 are given in the following table.
+
+.. list-table:: Steps of R6
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - flow-panel
+     - PASS, 1,907 s
+   * - signoff-run-panel
+     - PASS, 865 s: ``SIGNOFF PASS bcs_panel: 28 passed``
+   * - floorplan-panel, scan-flush-panel, vt-share-panel, clock-slew-panel
+     - PASS
+   * - flow-top
+     - PASS, 2,943 s
+   * - signoff-run-top
+     - FAIL, 1,422 s: every check passes but clocks, which fails on its
+       stale pending row (below)
+   * - power-sources, floorplan-top, scan-flush-top, four-state,
+       vt-share-top, sta-flat
+     - PASS
+   * - run-record, handoff
+     - written (runs/records; the hand-off folder)
+
+The top's sign-off printed:
+
+.. code-block:: text
+
+   FAIL  clocks       16 of 17 items passed, 445 s
+         fail pending/*: nothing fails under the pending row bcs_top:clocks: remove the row
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL bcs_top (not signed off): 28 passed; failed: clocks; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The top's worst register clock pin reads 25.0 ps at TT (60.28 ps in R5).
+With the panels padding their inputs, the top's flat hold ECO found 4
+endpoints under its 3 ps margin at FF, the worst at -0.1 ps, against 21 down
+to -7.1 ps in R5, and raised all four with three RVT swaps:
+
+.. code-block:: text
+
+   eco_hold: func 4 endpoints under 3 ps of hold at FF, worst -0.1 ps
+   eco_hold: func 3 cells to RVT, 4 of 4 endpoints hold, worst 3.3 ps
+   eco_hold: shift 0 endpoints under 3 ps of hold at FF, worst 3.3 ps
+
+The figures before and after the two fixes are given in the following table.
+
+.. list-table:: R5 against R6
+   :header-rows: 1
+
+   * - Figure
+     - R5 (53d7558)
+     - R6 (b8f449f)
+   * - top clock slew at register pins, TT (sign-off)
+     - 60.28 ps, fail
+     - 25.0 ps
+   * - flat hold at FF, func, before the top's ECO
+     - -7.1 ps, 21 endpoints under 3 ps
+     - -0.1 ps, 4 endpoints under 3 ps
+   * - flat hold at FF, func and shift, final
+     - -0.0 ps, fail
+     - +3.3 ps
+   * - flat setup at SS, func
+     - +20.9 ps
+     - +23.4 ps
+   * - panel setup at SS / hold at FF (sign-off)
+     - +20.9 / +6.3 ps
+     - +23.4 / +2.9 ps
+   * - top setup at SS / hold at FF (sign-off)
+     - +31.1 / +3.8 ps
+     - +45.3 / +9.9 ps
+   * - panel cells after routing
+     - 29,996
+     - 30,047
+   * - top cells after routing
+     - 25,945
+     - 26,172
+   * - static drop, panel / top
+     - 0.369% / not read
+     - 0.370% / 1.093%
+   * - power at TT, panel / top
+     - 35.3 mW / not read
+     - 35.3 / 170.8 mW
+
+The panel's hold at FF fell from +6.3 to +2.9 ps. Its worst path is inside
+the panel and passes; the 15 ps margin at the inputs added 54 cells at the
+panel's clock tree repair. Flat timing passed in both modes at SS and FF,
+with the clk to clk_lane skew at every panel within its budget, and its
+worst paths are in the run records.
+
+The same commit's `make ci` was run from a second clone as a new user would,
+with an empty HOME, and passed in 862 s (CI4 in the BCS Runs table).

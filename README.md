@@ -9,106 +9,103 @@ four 256x64 and one 64x256 in each panel). The memory release withdraws the
 kit set-up script removes the withdrawn views, so that any instance of the old
 shape fails the build.
 
-![bcs_top after routing, with the four panels (run R5)](runs/images/bcs_top_routed_r5.png)
+![bcs_top after routing, with the four panels (run R6)](runs/images/bcs_top_routed_r6.png)
 
-The design is **not signed off**. Run R5, a `make signoff` from a clean
-checkout of 53d7558, built both levels from synthesis to GDS. The panel
-prints `SIGNOFF PASS bcs_panel: 28 passed`, and its own checks pass. The top
-fails sign-off's clocks check by 0.28 ps of clock slew at TT on one register
-clock pin (60.28 ps against 60 ps), and flat timing across both levels
-misses hold at FF by less than 0.05 ps on one path into panel 2. Both stand
-in signoff/pending with their causes. R5's step list and the runs before it
-(R3 and R4, each stopped by a failure that the next commit fixed) are in
-[runs/make_signoff.rst](runs/make_signoff.rst).
+Run R6, a `make signoff` from a clean checkout of b8f449f, built both levels
+from synthesis to GDS. The panel prints `SIGNOFF PASS bcs_panel: 28 passed`.
+The top passed every check and failed only `clocks`, on its pending row for
+the clock slew of run R5, which nothing failed under any more; that row and
+the flat-timing row were removed in 660adc7. Every own check of R6 passes,
+flat timing among them. Run R7, a `make signoff` from a clean checkout of
+660adc7, is the release run (section Release 1.0). R6's step list and the
+runs before it are in [runs/make_signoff.rst](runs/make_signoff.rst).
 
 ## Targets and Results
 
 The table gives each target of the specification against the result of run
-R5, a `make signoff` from a clean checkout of 53d7558, unless another run is
-named. Runs are recorded in [runs/](runs/README.rst), R5 in
-[runs/make_signoff.rst](runs/make_signoff.rst). The run records of
-`make run-record` (five worst paths, hold cells by cause, cells by class)
-were not generated from R5 at this commit.
+R6, a `make signoff` from a clean checkout of b8f449f, unless another run is
+named. Runs are recorded in [runs/](runs/README.rst), R6 in
+[runs/make_signoff.rst](runs/make_signoff.rst), and its generated run records
+(five worst paths per mode, hold cells by cause, cells by stage, flat timing)
+in [runs/records/](runs/records/).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +20.9 ps, top +31.1 ps, flat +20.9 ps | R5, 53d7558 |
-| Hold at FF, 8 ps uncertainty | met | panel +6.3 ps, top +3.8 ps, flat -0.0 ps (one endpoint, functional mode) | R5 |
-| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | R5 (bench) |
-| Sweep of 128 weights | at most 32 cycles | 32 cycles at LANES = 4 | R5 (bench) |
-| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | R5 (bench) |
-| Cells | about 118,000 (26,000 per panel, 14,000 top); synthesized at most 52,000 and 28,000 | 145,929 cells at all levels after routing, without taps and fill (4 x 29,996 + 25,945, the vt-share count); synthesized 25,827 and 21,638 | R5 |
-| Die area | panel at most 16,500 um2, top at most 105,000 um2 | panel 16,462 um2; top outline unchanged at 103,367 um2 (S8) | R5, S8 |
-| SRAMs | 24, no 256x128 | 24; the kit test stops a 256x128 instance | R5, CI |
-| SLVT share | at most 32% of cells | panel 24.1%, top 21.7%, all levels 23.7% of logic cells | R5 (vt-share) |
-| Panel utilization | 53% routed | 52.8% | R5 |
-| Channels between panels | at most 12 um | 10.44 um | R2 (floorplan-top; the outline is unchanged) |
-| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | panel: no router or DRC violation; top: routing and DRC not read at this commit | R5 |
-| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.369%, top within its 1.5% share (sign-off ir check passes; figure not read at this commit) | R5 |
-| Clock slew | within the kit's limits | sign-off: panel 43.4 ps, top 60.3 ps (one pin over 60 ps); own check at every panel tree pin 42.0 ps at TT (62.1 ps at SS) | R5 |
-| Power, typical, workload | not given | panel 35.3 mW; top not read at this commit | R5 |
-| Port budgets, both modes | requirements' I/O delays | sdc, constrained and slack checks of both levels | R5 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +23.4 ps, top +45.3 ps, flat +23.4 ps | R6, b8f449f |
+| Hold at FF, 8 ps uncertainty | met | panel +2.9 ps, top +9.9 ps, flat +3.3 ps, in both modes | R6 |
+| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | R6 (bench) |
+| Sweep of 128 weights | at most 32 cycles | 32 cycles at LANES = 4 | R6 (bench) |
+| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | R6 (bench) |
+| Cells | about 118,000 (26,000 per panel, 14,000 top); synthesized at most 52,000 and 28,000 | 115,859 logic cells at all levels (sign-off's count); 146,360 cells after routing without taps and fill (4 x 30,047 + 26,172); synthesized 25,827 and 21,630 | R6 |
+| Die area | panel at most 16,500 um2, top at most 105,000 um2 | panel 16,462 um2, top 103,367 um2 | R6 |
+| SRAMs | 24, no 256x128 | 24; the kit test stops a 256x128 instance | R6, CI |
+| SLVT share | at most 32% of cells | panel 24.0%, top 21.5%, all levels 23.6% of logic cells | R6 (vt-share) |
+| Panel utilization | 53% routed | 52.8% | R6 |
+| Channels between panels | at most 12 um | 10.44 um | R6 (floorplan-top) |
+| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | no router or DRC violation at either level | R6 |
+| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.370%, top 1.093% | R6 |
+| Clock slew | within the kit's limits | sign-off: panel 43.3 ps, top 25.0 ps; own check at every panel tree pin 41.8 ps at TT (61.9 ps at SS) | R6 |
+| Power, typical, workload | not given | panel 35.3 mW; top 170.8 mW with the four panels | R6 |
+| Port budgets, both modes | requirements' I/O delays | sdc, constrained and slack checks of both levels | R6 |
 
 ## Closed and Open
 
-Closed (figures from R5 unless named):
+Closed (figures from R6 unless named):
 
 - Specification (doc/specification.rst, doc/interface.rst), design review
-  with the closure findings C1 to C8 (doc/design_review.rst), integration
-  notes (doc/integration.rst).
+  with the closure findings C1 to C9 (doc/design_review.rst), integration
+  notes (doc/integration.rst), read once more against the final design.
 - Reference model and all RTL at full size, LANES = 4, with the two changes
   after the freeze described below.
 - Top-level testbench: eleven runs, all passing at RTL and on both levels'
-  netlists, about 19 s together at RTL; line coverage 99.9% and branch
-  coverage 99.2%; mutant checks pass in CI. Survivors and uncovered lines
-  that no port-level test can reach are listed with their reasons in
-  tb/SURVIVORS.rst.
+  netlists; line coverage 99.9% and branch coverage 99.2%; mutant checks
+  pass. Survivors and uncovered lines that no port-level test can reach are
+  listed with their reasons in tb/SURVIVORS.rst.
 - Kit set-up script and the test that the withdrawn shape fails the build.
 - Constraints by mode (`func`, `shift`) for both levels, with panel budgets
-  derived from the top's crossing and a 50 ps clk-to-clk_lane skew budget.
+  derived from the top's crossing, a 15 ps hold margin at the panel's inputs
+  and a 50 ps clk-to-clk_lane skew budget.
 - Floorplan, macros, pins, power grid with bump sites, scan (eight chains a
-  panel, chain k through the top's segment and then panels 0 to 3), clock
-  trees, routing, ECO and GDS of both levels, all from `make signoff`.
-- `bcs_panel`: `SIGNOFF PASS bcs_panel: 28 passed`, and its own checks
-  (floorplan, scan flush, SLVT share, clock slew at every tree pin) pass.
-- `bcs_top`: every sign-off check but clocks passes in R5 (setup, hold in
-  both modes, gate-level bench, equivalence, crossings, LVS, IR drop, power,
-  constraints); the power-source table and the floorplan check pass.
+  panel; chains 0 to 6 through the top's segment and then panels 0 to 3,
+  chain 7 on clk_lane), clock trees, routing, ECO and GDS of both levels, all
+  from `make signoff`.
+- `bcs_panel`: `SIGNOFF PASS bcs_panel: 28 passed`.
+- `bcs_top`: every sign-off check passes on R6's layout (setup, hold in both
+  modes, gate-level bench, equivalence, crossings, LVS, DRC, routing, IR
+  drop, power, constraints, levels, goals, record); clocks failed only on
+  the stale pending row, removed in 660adc7.
+- Own checks run by `make signoff`, all passing in R6: scan flush of the
+  final netlists, four-state simulation, SLVT share, floorplan (utilization,
+  channels), clock slew of the panel, the power-source table and flat timing
+  of both levels in both modes at SS and FF. Each is seen failing on a bad
+  input (`make test-own-cases`).
+- Run records of R6 (`make run-record`): the five worst setup and hold paths
+  of each level, mode and corner from sign-off's reports, hold cells by
+  cause, cells by stage and flat timing, in runs/records.
 - Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty (one
-  session a corner), netlist, SPEF for each corner and SDC, with the kit
-  set-up script and the latency figures.
-- Own checks run by `make signoff`: scan flush of the final netlists, four-
-  state simulation, SLVT share, floorplan (utilization, channels), clock slew
-  of the panel, the power-source table and flat timing. Each is seen failing
-  on a bad input (`make test-own-cases`).
+  session a corner), netlist, SPEF for each corner and SDC, with the clock
+  cell file, the kit set-up script and the latency figures.
 - Stages redone by content, not by date (content stamps), and the flow
   scripts share their corner loading, the top's preamble and the panel's
   hold budget with the constraints.
+- A second clone, used as a new user would from this file alone, ran
+  `make ci` with an empty HOME and passed (862 s, at b8f449f).
 
 Open:
 
-- Top clock slew (`bcs_top:clocks`): 60.28 ps at TT at
-  `g_panel[3].host_data_q[26]/CLK`, 0.28 ps over the kit's limit, on one of
-  2,599 register clock pins. The top's clock tree stage gives its leaf nets no
-  slew margin; a margin in the tree builder or a larger leaf buffer at the
-  ECO is the next step.
-- Flat hold (`sta_flat`): -0.0 ps at FF in functional mode on
-  `u_panel2/u_panel_in/host_write_data[48]`. The flat hold ECO (C2) raised 20
-  of the 21 endpoints under its 3 ps margin, from as low as -7.1 ps; this one
-  has no top cell left that a Vt swap can slow. The cause is the panel's
-  input budget, which takes the top's minimum arrival as 0 ps against the
-  panel's mean clock; a negative minimum input delay in the panel's
-  constraints, so that the panel pads its own inputs, is the fix at the
-  cause. Setup (+20.9 ps at SS) and the clk to clk_lane skew pass.
-- Run R5's own-check steps after the top's sign-off (scan flush and SLVT
-  share of the top, four-state, run records, hand-off views) were still
-  running when this commit was made; their results are not part of it.
-  Flat timing was run by hand in R5's clone on its layouts (func at SS and
-  FF and shift at SS read; shift at FF not yet read).
+- signoff/pending is empty. The release run R7 and `signoff run --release`
+  of both levels are recorded in the section Release 1.0.
+- The panel's hold at FF passes with +2.9 ps (R6), thinner than the top's.
+- The top's clock trunk nets read up to 149 ps of slew at TT at the inputs
+  of tree buffers in R6: the root net of the panels' clk tree, whose two
+  branches of about 115 um stay under the 150 um at which the tree stage
+  adds a repeater, and the builder's level nets, whose buffers stand up to
+  90 um from their sinks (131 ps). Sign-off limits register and macro clock
+  pins only, where the top reads 25.0 ps, and the flat clk to clk_lane skew
+  passes; repeaters on those nets would cut the slew and the clock's
+  sensitivity to variation, and were not tried.
 - The flat check finds no common clock pin in shift mode, so there it
   removes no common path pessimism (pessimistic).
-- No confirming `make signoff` and no `signoff run --release` of a release
-  commit: release 1.0 is not declared.
 
 ## RTL Freeze
 
