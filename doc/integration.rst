@@ -18,13 +18,15 @@ are given here for a rebuild or an analysis of the top, because the top's
 views already contain the panels.
 
 Every figure names the run that made it, as listed in the BCS Runs table. The
-views and the top's figures come from run R2, a ``make signoff`` from a clean
-checkout of commit 0c1bbcc. The panel's figures come from run P3 (commit
-56cf881), which rebuilt the panel on the placement of R2 from its clock tree
-on, with the corrected shift-mode budget. The block as a whole is not signed
-off at these runs. The kit gives the SRAMs one timing view, which is derated
-by 10% each way at every corner, so every timing figure below is an estimate
-in that respect.
+views and the figures of both levels come from run R6, a ``make signoff`` from
+a clean checkout of commit b8f449f. In R6 the panel passed sign-off. The top
+passed every check of the sign-off command but ``clocks``, which failed only
+because a pending row for that check no longer had anything failing under it.
+That row was removed afterwards. The project's scripted checks (floorplan,
+scan flush, SLVT share, clock slew, four-state simulation and flat timing)
+passed at both levels. The release run is given in the BCS Runs table. The kit
+gives the SRAMs one timing view, which is derated by 10% each way at every
+corner, so every timing figure below is an estimate in that respect.
 
 2 Outline and Pins
 ==================
@@ -36,8 +38,8 @@ The outlines of both levels are given in the following table.
    ============= ================= ================= ============= ============= =====
    Level         Die (um)          Core (um)         Die area      Goal          Run
    ============= ================= ================= ============= ============= =====
-   ``bcs_top``   227.34 x 454.68   227.34 x 450.36   103,367 um2   105,000 um2   R2
-   ``bcs_panel`` 157.14 x 104.76   157.14 x 100.44   16,462 um2    16,500 um2    P3
+   ``bcs_top``   227.34 x 454.68   227.34 x 450.36   103,367 um2   105,000 um2   R6
+   ``bcs_panel`` 157.14 x 104.76   157.14 x 100.44   16,462 um2    16,500 um2    R6
    ============= ================= ================= ============= ============= =====
 
 The four panels stand in R0 in one column at x = 66.20 um, with ``u_panel0``
@@ -48,7 +50,7 @@ strip.
 
 Every signal pin of both levels is on M4, on the west or east edge. The pins
 of the top are given in the following table, with y measured from the south
-edge of the die (run R2, from its LEF).
+edge of the die (run R6, from its LEF).
 
 .. table:: Pins of bcs_top
 
@@ -74,8 +76,8 @@ with that panel's own ``fe_`` pins. A rebuild can move pins within these
 regions. The timing unit should be placed next to the ``tu_`` pins, because
 its inputs have only 0.45 ns of input delay.
 
-The pins of the panel are given in the following table (run R2, whose pin
-placement P3 kept).
+The pins of the panel are given in the following table (run R6, from its
+LEF).
 
 .. table:: Pins of bcs_panel
 
@@ -136,10 +138,10 @@ of its level, is given in the following table.
    ============= ================ ========= ========= ========= =====
    Level         Pin              SS (ps)   TT (ps)   FF (ps)   Run
    ============= ================ ========= ========= ========= =====
-   ``bcs_top``   ``clk``          498.0     382.9     317.6     R2
-   ``bcs_top``   ``s_axi_aclk``   526.8     405.6     337.9     R2
-   ``bcs_panel`` ``clk``          157.7     126.3     110.0     P3
-   ``bcs_panel`` ``clk_lane``     159.7     123.8     104.7     P3
+   ``bcs_top``   ``clk``          482.9     372.9     311.0     R6
+   ``bcs_top``   ``s_axi_aclk``   505.8     389.4     324.4     R6
+   ``bcs_panel`` ``clk``          162.0     127.5     109.3     R6
+   ``bcs_panel`` ``clk_lane``     177.3     137.6     116.2     R6
    ============= ================ ========= ========= ========= =====
 
 The top's figures come from the sign-off command with the driving cell of the
@@ -147,10 +149,11 @@ constraints on the clock port (``BUFx4_ASAP7_75t_L``). The panel's come from
 the sessions that wrote its Liberty views, with no driving cell, because the
 top drives those pins from its own tree.
 
-The panel's ``clk`` reaches its 3,200 registers with a spread of 36.0 ps at
-SS, and ``clk_lane`` its 216 registers with 8.8 ps (P3). The top's tree
-brings ``clk`` to the panels' pins between 343.2 and 393.8 ps at SS and
-between 200.5 and 235.1 ps at FF, early and late arrivals with OCV (R2).
+The panel's ``clk`` reaches its 3,200 registers with a spread of 27.2 ps at
+SS, and ``clk_lane`` its 216 registers with 36.2 ps (R6). The top's tree
+brings ``clk`` to the panels' pins between 348.7 and 398.5 ps at SS and
+between 214.1 and 252.6 ps at FF, early and late arrivals with OCV (R6, flat
+timing).
 
 Each panel receives ``clk`` and ``clk_lane`` on separate pins, and paths
 between the two clocks are closed inside the panel against a skew budget at
@@ -172,21 +175,23 @@ The skew that flat timing reads at each panel is given in the following
 table, as the largest lead of ``clk_lane`` after ``clk`` (+) and before it
 (-), in ps.
 
-.. table:: Skew between clk and clk_lane at the panel pins (R2)
+.. table:: Skew between clk and clk_lane at the panel pins (R6)
 
    ============ ================ ================ ================ ================
    Panel        func, SS         func, FF         shift, SS        shift, FF
    ============ ================ ================ ================ ================
-   ``u_panel0`` +42.7 / -36.2    +21.1 / -24.0    +43.7 / -31.1    +20.8 / -21.2
-   ``u_panel1`` +45.0 / -34.3    +23.2 / -22.4    +46.0 / -29.2    +22.9 / -19.5
-   ``u_panel2`` +34.5 / -44.4    +26.2 / -19.2    +35.5 / -39.3    +26.0 / -16.3
-   ``u_panel3`` +38.3 / -39.8    +30.5 / -14.1    +39.3 / -34.6    +30.3 / -11.3
+   ``u_panel0`` +37.9 / -41.2    +22.7 / -23.4    +41.8 / -50.5    +24.7 / -30.2
+   ``u_panel1`` +36.3 / -42.9    +21.5 / -24.7    +40.2 / -52.2    +23.6 / -31.4
+   ``u_panel2`` +36.9 / -41.6    +15.1 / -31.3    +40.8 / -50.9    +17.1 / -38.0
+   ``u_panel3`` +35.1 / -43.7    +13.7 / -33.1    +38.9 / -53.1    +15.8 / -39.8
    ============ ================ ================ ================ ================
 
-The skew was read on the netlists and parasitics of R2 with the flat timing
-script of 3f59197, which removes the common path pessimism up to the split
-buffer (``clk_split/Y``). R2's own flat timing step, which still counted the
-OCV of that shared path, read up to 53.9 ps and failed.
+The skew was read by the flat timing step of R6 on the routed netlists and
+parasitics of both levels, and every panel is within the budget in both modes
+at both corners. In functional mode the step removes the common path
+pessimism up to the split buffer (``clk_split/Y``), 8.9 ps at SS and 6.1 ps
+at FF. In shift mode it finds no clock pin common to the two clocks and
+removes nothing.
 
 4 Resets
 ========
@@ -304,8 +309,8 @@ The minimum input delay of the spine and scan inputs stands 15 ps below zero,
 so that the panel pads its own inputs for hold, because the top cannot add
 buffers inside a panel. With a zero minimum, flat timing of run R5 read hold
 down to -7.1 ps at panel 2's host inputs before the top's hold ECO. The margin
-came with commit b8f449f, after R5, and the run that builds the panel with it
-is recorded in the BCS Runs table.
+came with commit b8f449f, after R5. With it, flat timing of R6 reads a worst
+hold slack of +3.3 ps, at FF in both modes.
 
 6 Power
 =======
@@ -335,7 +340,7 @@ site feeds the M9 straps of its net under a 16 um pad at five points 3 um
 apart, 315 points on each rail. The grid stage writes these points from the
 die and its straps, and the sign-off configuration reads them from the top's
 power-source table, which ``make signoff`` compares with the layout (step
-power-sources, passed in R2). Any drop up to the bump sites belongs to the
+power-sources, passed in R6). Any drop up to the bump sites belongs to the
 chip's own budget.
 
 The static IR-drop limit of 2% of the supply is shared between the levels,
@@ -349,13 +354,14 @@ activity.
    ============= ========= ===================== ========================== =====
    Level         Share     Worst drop            Power                      Run
    ============= ========= ===================== ========================== =====
-   ``bcs_panel`` 0.5%      0.373% (2.6 mV)       35.2 mW                    P3
-   ``bcs_top``   1.5%      1.07% (7.5 mV)        170.6 mW with four panels  R2
-   sum           2.0%      1.44% (estimate)                                 P3, R2
+   ``bcs_panel`` 0.5%      0.370% (2.6 mV)       35.3 mW                    R6
+   ``bcs_top``   1.5%      1.09% (7.7 mV)        170.8 mW with four panels  R6
+   sum           2.0%      1.46%                                            R6
    ============= ========= ===================== ========================== =====
 
-The sum adds the panel of P3 to the top of R2, which holds R2's own panel, so
-it is an estimate.
+The sum adds the worst drop of each level, both on VSS. The two lie at
+different places (the top's at a clock buffer west of the panels), so the sum
+is conservative.
 
 The grid and bump arrangement of the top were chosen in run G1.
 
@@ -364,7 +370,7 @@ The grid and bump arrangement of the top were chosen in run G1.
 
 The block has eight scan chains. Chain k runs from ``scan_in[k]`` through the
 top's own segment k and then through panels 0 to 3 in turn, to
-``scan_out[k]``. The chains are given in the following table (run R2, scan
+``scan_out[k]``. The chains are given in the following table (run R6, scan
 stages of both levels).
 
 .. table:: Scan chains
@@ -378,7 +384,7 @@ stages of both levels).
    7        ``clk_lane``                       none                      216          864
    ======== ================================== ========================= ============ ========
 
-The 16,260 scan flops of R2 are every flop of the block except the first
+The 16,260 scan flops of R6 are every flop of the block except the first
 stages of the two reset synchronizers. Segment 0 holds every ``s_axi_aclk``
 flop of the top and ends at the lockup latch ``scan_lockup_0``, which is
 clocked by ``s_axi_aclk`` and open while that clock is low, ahead of panel 0's
@@ -386,7 +392,7 @@ clocked by ``s_axi_aclk`` and open while that clock is low, ahead of panel 0's
 by location among segments 1 to 6, and chain 7 holds each panel's ``clk_lane``
 flops with no top segment. The hops from the top to panel 0 and between panels
 stay on one clock and are timed for hold in the top's shift mode. At 100 MHz
-one load of the longest chain (R2) takes 22.5 us.
+one load of the longest chain (R6) takes 22.5 us.
 
 The two test pins select the modes in the following table.
 
@@ -408,9 +414,7 @@ The two test pins select the modes in the following table.
 Because the SRAM enables are held inactive while ``scan_en`` or
 ``test_mode`` is 1, neither a shift nor a capture reads or writes any memory.
 The ``clk`` edges after ``test_mode`` falls without the reset of section 4
-can write any word (BCS Interface Specification, section 7.3). This gating
-was added to the RTL after R2 (f71ed32, 955b7c7), so the netlists in R2's
-hand-off views still read and write the memories in test mode.
+can write any word (BCS Interface Specification, section 7.3).
 
 8 Memory Release and Kit Set-up
 ===============================
@@ -461,7 +465,7 @@ withdrawn shape would fail in the same way.
 9 Latency
 =========
 
-The latency figures were read by the sign-off command in R2 from the
+The latency figures were read by the sign-off command in R6 from the
 testbench's sustained workload and written to the hand-off folder. They are
 given in the following table, against the targets of the sign-off
 configuration.
@@ -471,9 +475,9 @@ configuration.
    ================================================== ============ =============== =====
    Figure                                             Limit        Measured        Run
    ================================================== ============ =============== =====
-   strobe to first corrected weight, each panel       14 cycles    12 cycles       R2
-   sweep of 128 weights                               32 cycles    32 cycles       R2
-   strobe to last frame bit at the ports              1,116 cycles 871 cycles      R2
+   strobe to first corrected weight, each panel       14 cycles    12 cycles       R6
+   sweep of 128 weights                               32 cycles    32 cycles       R6
+   strobe to last frame bit at the ports              1,116 cycles 871 cycles      R6
    ================================================== ============ =============== =====
 
 The latency is counted from the cycle in which ``tu_strobe`` is high at the
@@ -540,11 +544,8 @@ The SPEF files are those that the sign-off command extracted. The kit has one
 set of extraction rules, so the three files of a level are identical. The SDC
 files are the constraints of the commit that wrote the folder. They read the
 sign-off command's ``sdc.tcl`` (``/opt/signoff/sdc.tcl``), and the top's read
-``bcs_clock_cells.tcl`` from their own folder. The folder written by R2
-predates that copy, so its top SDC files must be read from the constraints of
-commit 0c1bbcc. The panel SDC files of R2 have a zero minimum input delay
-(section 5).
+``bcs_clock_cells.tcl`` from their own folder.
 
-The views described here were written by run R2, at commit 0c1bbcc, where the
-hand-off step passed in 60 s. Their figures are those of R2 in the sections
-above, and the panel's views are those of R2, not of P3.
+The views described here were written by run R6, at commit b8f449f, where the
+hand-off step passed in 111 s. Their figures are those of R6 in the sections
+above.
