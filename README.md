@@ -95,7 +95,9 @@ Open:
 
 - signoff/pending is empty. The release run R7 and `signoff run --release`
   of both levels are recorded in the section Release 1.0.
-- The panel's hold at FF passes with +2.9 ps (R6), thinner than the top's.
+- The panel's hold at FF passes with +2.9 ps (R6), on paths from its
+  `host_data` inputs, whose budget already holds the 15 ps margin; flat
+  timing reads those paths at +3.3 ps or more.
 - The top's clock trunk nets read up to 149 ps of slew at TT at the inputs
   of tree buffers in R6: the root net of the panels' clk tree, whose two
   branches of about 115 um stay under the 150 um at which the tree stage
