@@ -364,10 +364,11 @@ close it. They are listed in the following table.
        which replace those of earlier runs in the repository description,
        the BCS Runs table and the BCS Integration Notes.
      - run table and record of the final run
-     - run R6, with the five worst paths, hold cells by cause and cells by
-       class of each level in its run records (Run Record Excerpt: bcs_panel
-       and Run Record Excerpt: bcs_top);
-       the confirming run is given in the BCS Runs table
+     - run R6 (b8f449f) and the release run R7 (660adc7), which gave the
+       same layouts and printed SIGNOFF PASS at both levels; the five worst
+       paths, hold cells by cause and cells by class of each level are in
+       R7's run records (Run Record Excerpt: bcs_panel and Run Record
+       Excerpt: bcs_top)
    * - C9
      - In run R5 the top's sign-off read 60.28 ps of clock slew at TT at
        ``g_panel[3].host_data_q[26]/CLK``, one of 2,599 register clock

@@ -24,7 +24,9 @@ passed every check of the sign-off command but ``clocks``, which failed only
 because a pending row for that check no longer had anything failing under it.
 That row was removed afterwards. The project's scripted checks (floorplan,
 scan flush, SLVT share, clock slew, four-state simulation and flat timing)
-passed at both levels. The release run is given in the BCS Runs table. The kit
+passed at both levels. Run R7, the release run from a clean checkout of
+commit 660adc7, built the same netlists and layouts and printed SIGNOFF PASS
+at both levels (BCS Runs table). The kit
 gives the SRAMs one timing view, which is derated by 10% each way at every
 corner, so every timing figure below is an estimate in that respect.
 

@@ -290,6 +290,30 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - make_signoff.rst
+   * - R7
+     - 660adc7
+     - both
+     - release run, make signoff: SIGNOFF PASS bcs_panel (29 passed) and bcs_top (30 passed), every own check passes; netlists and DEF equal to R6's
+     - 30,047 / 26,172
+     - -
+     - +23.4 / +45.3
+     - 0
+     - +2.9 / +9.9
+     - 0
+     - 0
+     - make_signoff.rst
+   * - CI5
+     - c3fab0a
+     - CI
+     - bcs_panel global placement, both levels early
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
    * - CI4
      - b8f449f
      - CI
@@ -339,6 +363,9 @@ hold at FF. A dash marks a figure that the stage does not give.
      - -
      - this table
 
+CI5 ran ``.ci/run`` in a fresh clone of c3fab0a with an empty HOME in 786 s,
+and every step passed.
+
 CI4 was a second clone of b8f449f used as a new user would, from the
 repository description alone: ``make ci`` with an empty HOME and only the
 machine's tool paths set passed in 862 s.
@@ -353,6 +380,6 @@ and the floorplan check, each gate on its bad input, and the early sign-off
 of both levels. The lock check had nothing to compare there, since the clone
 had no locked files beside it.
 
-The routed pictures of run R6 are ``images/bcs_panel_routed_r6.png`` and
-``images/bcs_top_routed_r6.png``. The placement pictures of runs P2 and T2 are ``images/bcs_panel_placed.png``
+The routed pictures of the release run R7, whose layouts are R6's, are
+``images/bcs_panel_routed_r7.png`` and ``images/bcs_top_routed_r7.png``. The placement pictures of runs P2 and T2 are ``images/bcs_panel_placed.png``
 and ``images/bcs_top_placed.png``.

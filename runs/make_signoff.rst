@@ -425,3 +425,56 @@ worst paths are in the run records.
 
 The same commit's `make ci` was run from a second clone as a new user would,
 with an empty HOME, and passed in 862 s (CI4 in the BCS Runs table).
+
+10 Release Run R7 and Release Check
+===================================
+
+R7 ran `make signoff` from a clean checkout of 660adc7, the release commit,
+on the default thread counts. That commit differs from R6's only in
+signoff/pending, which it empties, and in documents, so no build input
+changed. R7's final netlists and DEF files of both levels have the same
+checksums as R6's, and the panel's sign-off figures are R6's to the last
+digit (only the simulator's run time differs). The steps of R7 are given in
+the following table.
+
+.. list-table:: Steps of R7
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - flow-panel
+     - PASS, 2,375 s
+   * - signoff-run-panel
+     - PASS, 891 s: ``SIGNOFF PASS bcs_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - floorplan-panel, scan-flush-panel, vt-share-panel, clock-slew-panel
+     - PASS
+   * - flow-top
+     - PASS, 3,028 s
+   * - signoff-run-top
+     - PASS, 1,468 s: ``SIGNOFF PASS bcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+   * - power-sources, floorplan-top, scan-flush-top, four-state,
+       vt-share-top, sta-flat
+     - PASS
+   * - run-record, handoff
+     - PASS (runs/records; the hand-off folder)
+
+R7 ran in a checkout beside the locked limits, so its lock check compared
+them (2 of 2 files) and passed at both levels, which R6's clone could not
+do. The whole run took 2 hours 19 minutes, beside the release check below.
+The run records committed in runs/records are R7's.
+
+The release check ran `signoff run --release` on both levels in a checkout
+of 660adc7 beside the locked limits, so that the lock check compared them,
+with R6's build folder, whose layouts R7 reproduced:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   SIGNOFF PASS bcs_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+`.ci/run` passed from a fresh clone of c3fab0a with an empty HOME in 786 s
+(CI5 in the BCS Runs table).

@@ -9,25 +9,26 @@ four 256x64 and one 64x256 in each panel). The memory release withdraws the
 kit set-up script removes the withdrawn views, so that any instance of the old
 shape fails the build.
 
-![bcs_top after routing, with the four panels (run R6)](runs/images/bcs_top_routed_r6.png)
+![bcs_top after routing, with the four panels (release run R7)](runs/images/bcs_top_routed_r7.png)
 
-Run R6, a `make signoff` from a clean checkout of b8f449f, built both levels
-from synthesis to GDS. The panel prints `SIGNOFF PASS bcs_panel: 28 passed`.
-The top passed every check and failed only `clocks`, on its pending row for
-the clock slew of run R5, which nothing failed under any more; that row and
-the flat-timing row were removed in 660adc7. Every own check of R6 passes,
-flat timing among them. Run R7, a `make signoff` from a clean checkout of
-660adc7, is the release run (section Release 1.0). R6's step list and the
-runs before it are in [runs/make_signoff.rst](runs/make_signoff.rst).
+The design is signed off at release 1.0 (commit 660adc7). Run R7, a `make
+signoff` from a clean checkout of that commit, built both levels from
+synthesis to GDS and printed `SIGNOFF PASS bcs_panel: 29 passed` and
+`SIGNOFF PASS bcs_top: 30 passed`, with the locked limits compared, and every
+own check passed, flat timing of both levels among them. Its layouts are
+those of run R6 (b8f449f), whose figures the table below gives, and
+`signoff run --release` passes on both levels. The runs are recorded in
+[runs/make_signoff.rst](runs/make_signoff.rst).
 
 ## Targets and Results
 
 The table gives each target of the specification against the result of run
 R6, a `make signoff` from a clean checkout of b8f449f, unless another run is
-named. Runs are recorded in [runs/](runs/README.rst), R6 in
-[runs/make_signoff.rst](runs/make_signoff.rst), and its generated run records
-(five worst paths per mode, hold cells by cause, cells by stage, flat timing)
-in [runs/records/](runs/records/).
+named. R7, the release run of 660adc7, gave every sign-off figure of R6
+again. Runs are recorded in [runs/](runs/README.rst), R6 and R7 in
+[runs/make_signoff.rst](runs/make_signoff.rst), and R7's generated run
+records (five worst paths per mode, hold cells by cause, cells by stage,
+flat timing) in [runs/records/](runs/records/).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -69,17 +70,19 @@ Closed (figures from R6 unless named):
   panel; chains 0 to 6 through the top's segment and then panels 0 to 3,
   chain 7 on clk_lane), clock trees, routing, ECO and GDS of both levels, all
   from `make signoff`.
-- `bcs_panel`: `SIGNOFF PASS bcs_panel: 28 passed`.
-- `bcs_top`: every sign-off check passes on R6's layout (setup, hold in both
-  modes, gate-level bench, equivalence, crossings, LVS, DRC, routing, IR
-  drop, power, constraints, levels, goals, record); clocks failed only on
-  the stale pending row, removed in 660adc7.
-- Own checks run by `make signoff`, all passing in R6: scan flush of the
+- `bcs_panel`: `SIGNOFF PASS bcs_panel: 29 passed` in R7 (28 in R6, where
+  the clone had no locked limits beside it to compare).
+- `bcs_top`: `SIGNOFF PASS bcs_top: 30 passed` in R7 (setup, hold in both
+  modes, clocks, gate-level bench, equivalence, crossings, LVS, DRC,
+  routing, IR drop, power, constraints, levels, goals, record). In R6 the
+  same layout failed only clocks, on the stale pending row that 660adc7
+  removed.
+- Own checks run by `make signoff`, all passing in R6 and R7: scan flush of the
   final netlists, four-state simulation, SLVT share, floorplan (utilization,
   channels), clock slew of the panel, the power-source table and flat timing
   of both levels in both modes at SS and FF. Each is seen failing on a bad
   input (`make test-own-cases`).
-- Run records of R6 (`make run-record`): the five worst setup and hold paths
+- Run records of R7 (`make run-record`): the five worst setup and hold paths
   of each level, mode and corner from sign-off's reports, hold cells by
   cause, cells by stage and flat timing, in runs/records.
 - Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty (one
@@ -93,8 +96,7 @@ Closed (figures from R6 unless named):
 
 Open:
 
-- signoff/pending is empty. The release run R7 and `signoff run --release`
-  of both levels are recorded in the section Release 1.0.
+- signoff/pending is empty, and no sign-off check is open.
 - The panel's hold at FF passes with +2.9 ps (R6), on paths from its
   `host_data` inputs, whose budget already holds the 15 ps margin; flat
   timing reads those paths at +3.3 ps or more.
@@ -108,6 +110,35 @@ Open:
   sensitivity to variation, and were not tried.
 - The flat check finds no common clock pin in shift mode, so there it
   removes no common path pessimism (pessimistic).
+
+## Release 1.0
+
+Release 1.0 is commit 660adc7. It contains the RTL of both levels, the
+reference model and testbench, the constraints of both modes, the flow that
+builds both levels from synthesis to GDS, the sign-off configurations, the
+kit set-up script for the stripped memory release, and the documents
+(BCS Design Specification, BCS Interface Specification, BCS Integration
+Notes, BCS Design Review). The hand-off views are built, not committed:
+`make signoff` ends with `make handoff`, which writes into build/handoff each
+level's GDS, LEF abstract, Liberty at SS, TT and FF (one session a corner),
+final netlist, SPEF at each corner and SDC of each mode, with the clock cell
+file, the kit set-up script and the latency figures. The BCS Integration
+Notes describe them with R6's figures.
+
+The release checks are given in the following table.
+
+| Check | Run | Result |
+|---|---|---|
+| `make signoff` from a clean checkout of 660adc7 | R7 | `SIGNOFF PASS bcs_panel: 29 passed`, `SIGNOFF PASS bcs_top: 30 passed`, every own check passes; netlists and DEF equal to R6's |
+| `signoff run --release`, `bcs_panel`, at 660adc7 with the locked limits compared, on R6's layout (built from b8f449f, whose build inputs 660adc7 leaves unchanged) | R6 | `SIGNOFF PASS bcs_panel: 29 passed` |
+| `signoff run --release`, `bcs_top`, the same | R6 | `SIGNOFF PASS bcs_top: 30 passed` |
+| `.ci/run` from a fresh clone with an empty HOME | CI5 (c3fab0a) | passed in 786 s |
+| `make ci` from a second clone used as a new user would | CI4 (b8f449f) | passed in 862 s |
+
+Closed in this release: both levels sign off (`SIGNOFF PASS` at both levels
+with `--release`), every own check passes, signoff/pending is empty, and the
+targets table gives R6's figures. Open: the points listed under Open in the
+section Closed and Open, none of which is a sign-off check.
 
 ## RTL Freeze
 
