@@ -104,9 +104,9 @@ Open:
   of tree buffers in R6: the root net of the panels' clk tree, whose two
   branches of about 115 um stay under the 150 um at which the tree stage
   adds a repeater, and the builder's level nets, whose buffers stand up to
-  90 um from their sinks (131 ps). Sign-off limits register and macro clock
-  pins only, where the top reads 25.0 ps, and the flat clk to clk_lane skew
-  passes; repeaters on those nets would cut the slew and the clock's
+  90 um from their sinks (131 ps). Sign-off's clock slew check reads the
+  register clock pins (2,599 in the top), where the top reads 25.0 ps, and
+  the flat clk to clk_lane skew passes; repeaters on those nets would cut the slew and the clock's
   sensitivity to variation, and were not tried.
 - The flat check finds no common clock pin in shift mode, so there it
   removes no common path pessimism (pessimistic).
