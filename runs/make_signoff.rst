@@ -417,9 +417,10 @@ The figures before and after the two fixes are given in the following table.
      - 35.3 mW / not read
      - 35.3 / 170.8 mW
 
-The panel's hold at FF fell from +6.3 to +2.9 ps. Its worst path is inside
-the panel and passes; the 15 ps margin at the inputs added 54 cells at the
-panel's clock tree repair. Flat timing passed in both modes at SS and FF,
+The panel's hold at FF fell from +6.3 to +2.9 ps. Its worst paths now start
+at its ``host_data`` inputs, whose budget holds the 15 ps margin, so the
+panel's own figure no longer shows that margin; the margin added 54 cells at
+the panel's clock tree repair. Flat timing passed in both modes at SS and FF,
 with the clk to clk_lane skew at every panel within its budget, and its
 worst paths are in the run records.
 
