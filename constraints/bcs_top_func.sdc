@@ -5,6 +5,11 @@
 source [file join [file dirname [info script]] bcs_clock_cells.tcl]
 source /opt/signoff/sdc.tcl
 
+# Hand-off timing views of the top are written with BCS_TIMING_VIEW set. The
+# view then leaves out the port drivers, whose delay write_timing_model would
+# count into every arc.
+set timing_view [info exists ::env(BCS_TIMING_VIEW)]
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -63,10 +68,12 @@ set unit_inputs  [get_ports tu_*]
 set other_inputs [get_ports {rst_n scan_en test_mode scan_in*}]
 set scan_outputs [get_ports scan_out*]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk s_axi_aclk}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $axi_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $unit_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $other_inputs
+if {!$timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk s_axi_aclk}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $axi_inputs
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $unit_inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $other_inputs
+}
 
 set_load 10 $axi_outputs
 set_load 20 [get_ports fe_*]

@@ -5,6 +5,11 @@
 source [file join [file dirname [info script]] bcs_clock_cells.tcl]
 source /opt/signoff/sdc.tcl
 
+# Hand-off timing views of the top are written with BCS_TIMING_VIEW set. The
+# view then leaves out the port drivers, whose delay write_timing_model would
+# count into every arc.
+set timing_view [info exists ::env(BCS_TIMING_VIEW)]
+
 # ----------------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------------
@@ -57,9 +62,11 @@ set axi_outputs  [get_ports -filter "direction == output" s_axi_*]
 set core_inputs  [get_ports {rst_n tu_* scan_en test_mode scan_in*}]
 set scan_outputs [get_ports scan_out*]
 
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk s_axi_aclk}]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $axi_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $core_inputs
+if {!$timing_view} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {clk s_axi_aclk}]
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $axi_inputs
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $core_inputs
+}
 
 set_load 10 $axi_outputs
 set_load 20 [get_ports fe_*]

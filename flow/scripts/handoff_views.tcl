@@ -22,14 +22,16 @@ if {[info exists ::env(BCS_PANEL_VIEWS)]} {
 # ------------------------------------------------------------------------------
 # Design, constraints and parasitics
 # ------------------------------------------------------------------------------
-# Port drivers are taken off, because the model would count their delay into
-# every arc.
+# With BCS_TIMING_VIEW set, the constraints leave out the port drivers,
+# because the model would count their delay into every arc. A set_drive
+# after read_sdc would not serve: the timer keeps a driving cell once set.
+# With the drivers in, the top's fast view of run R7 read the clock tree
+# path 9.4 ps longer, and its values moved by up to 10.1 ps.
 read_db $::env(BCS_IN)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set ::env(BCS_TIMING_VIEW) 1
 read_sdc $::env(BCS_SDC)
-set_drive 0 [all_inputs]
 read_spef $::env(BCS_SPEF)
 set_propagated_clock [all_clocks]
 
