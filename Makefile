@@ -85,7 +85,7 @@ ROUTED_VIEWS   := $(FLOW_BUILD)/bcs_panel/abstract
 SIGNOFF_FIRST  := flow-panel
 SIGNOFF_TOP    := flow-top
 SIGNOFF_PANEL  := signoff-run-panel floorplan-panel scan-flush-panel vt-share-panel clock-slew-panel
-SIGNOFF_LAST   := signoff-run-top power-sources floorplan-top scan-flush-top four-state vt-share-top \
+SIGNOFF_LAST   := signoff-run-top power-sources floorplan-top scan-flush-top four-state vt-share-top clock-slew-top \
                   sta-flat run-record handoff
 SIGNOFF_STEPS  := $(SIGNOFF_FIRST) $(SIGNOFF_TOP) $(SIGNOFF_PANEL) $(SIGNOFF_LAST)
 PANEL_JOBS     ?= 6
@@ -94,7 +94,7 @@ PANEL_JOBS     ?= 6
 
 signoff_steps = for step in $(1); do \
 	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory OWN_PANEL_SPEF=$(PANEL)/6_final.spef $(2) $$step; then result=PASS; else result=FAIL; fi; \
+	  if $(MAKE) --no-print-directory OWN_PANEL_SPEF=$(PANEL)/6_final.spef OWN_TOP_SPEF=$(TOP)/6_final.spef $(2) $$step; then result=PASS; else result=FAIL; fi; \
 	  printf "%-18s %s %6d s\n" $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_BUILD)/steps.txt; \
 	done
 

@@ -3,7 +3,8 @@
 # ==============================================================================
 # openroad -exit -no_init scripts/check_clock_slew.tcl, one mode and one corner
 # a session, with BCS_DB, BCS_SDC, BCS_MODE and BCS_CORNER (slow, typical or
-# fast) in the environment; BCS_SPEF names extracted parasitics if there are.
+# fast) in the environment; BCS_SPEF names extracted parasitics if there are,
+# and BCS_PANEL_VIEWS the folder of the panel's timing views for the top.
 
 set kit_limit_ps 60.0
 set kit_limit_corner typical
@@ -37,6 +38,14 @@ source $kit/liberty_suppressions.tcl
 source [file join [file dirname [info script]] .. flow scripts corner_libs.tcl]
 if {[catch {read_corner_libs $kit $corner} message]} {
   stop $message
+}
+
+if {[info exists ::env(BCS_PANEL_VIEWS)] && $::env(BCS_PANEL_VIEWS) ne ""} {
+  set view [file join $::env(BCS_PANEL_VIEWS) bcs_panel_$corner.lib]
+  if {![file exists $view]} {
+    stop "no file $view"
+  }
+  read_liberty $view
 }
 
 read_db $::env(BCS_DB)

@@ -11,7 +11,7 @@ OWN_SCRIPTS := $(OWN_ROOT)/scripts
 OWN_OPENROAD = openroad -exit -no_init
 
 .PHONY: own-checks scan-flush-panel scan-flush-top four-state vt-share-panel vt-share-top \
-        clock-slew-panel sta-flat sta-flat-dry test-own-cases
+        clock-slew-panel clock-slew-top sta-flat sta-flat-dry test-own-cases
 
 # ------------------------------------------------------------------------------
 # Databases
@@ -28,10 +28,12 @@ OWN_TOP_DB     ?= $(call own_latest,$(OWN_TOP),$(OWN_STAGES))
 # Clock slew needs a built tree: the first database after it that is current.
 OWN_CTS_STAGES  = 4_2_cts_repair 5_1_grt 5_2_route 6_final
 OWN_PANEL_CTS_DB ?= $(call own_latest,$(OWN_PANEL),$(OWN_CTS_STAGES))
+OWN_TOP_CTS_DB   ?= $(call own_latest,$(OWN_TOP),$(OWN_CTS_STAGES))
 
 own_need = @[ -n "$(1)" ] && [ -f "$(1)" ] || { echo "FAIL $@: no $(2) database in $(3)"; exit 1; }
 
-own-checks: scan-flush-panel scan-flush-top four-state vt-share-panel vt-share-top clock-slew-panel sta-flat
+own-checks: scan-flush-panel scan-flush-top four-state vt-share-panel vt-share-top clock-slew-panel \
+            clock-slew-top sta-flat
 
 # ------------------------------------------------------------------------------
 # Scan flush
@@ -81,10 +83,13 @@ vt-share-top:
 # ------------------------------------------------------------------------------
 # Clock slew
 # ------------------------------------------------------------------------------
-# One session a mode and corner; OWN_PANEL_SPEF may name extracted parasitics.
-OWN_MODES      = func shift
-OWN_CORNERS    = slow typical fast
+# One session a mode and corner; OWN_PANEL_SPEF and OWN_TOP_SPEF may name
+# extracted parasitics. The top reads the routed panel's timing views.
+OWN_MODES       = func shift
+OWN_CORNERS     = slow typical fast
 OWN_PANEL_SPEF ?=
+OWN_TOP_SPEF   ?=
+OWN_TOP_VIEWS  ?= $(OWN_PANEL)/abstract
 
 clock-slew-panel:
 	$(call own_need,$(OWN_PANEL_CTS_DB),clock tree,$(OWN_PANEL))
@@ -100,6 +105,21 @@ clock-slew-panel:
 	  grep -E "^FAIL" $$log | head -5; \
 	done; done; \
 	[ $$status -eq 0 ] && echo "PASS clock-slew-panel" || { echo "FAIL clock-slew-panel (logs in $(OWN_OUT)/clock_slew)"; exit 1; }
+
+clock-slew-top:
+	$(call own_need,$(OWN_TOP_CTS_DB),clock tree,$(OWN_TOP))
+	@mkdir -p $(OWN_OUT)/clock_slew_top
+	@echo "clock-slew-top: $(OWN_TOP_CTS_DB)"
+	@status=0; \
+	for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
+	  log=$(OWN_OUT)/clock_slew_top/$${mode}_$${corner}.log; \
+	  PLATFORM_DIR=$(OWN_KIT) BCS_DB=$(OWN_TOP_CTS_DB) BCS_SDC=$(OWN_ROOT)/constraints/bcs_top_$$mode.sdc \
+	  BCS_MODE=$$mode BCS_CORNER=$$corner BCS_SPEF="$(OWN_TOP_SPEF)" BCS_PANEL_VIEWS=$(OWN_TOP_VIEWS) \
+	    timeout 1800 $(OWN_OPENROAD) $(OWN_SCRIPTS)/check_clock_slew.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(clock-slew|ERROR|Error)" $$log || { echo "FAIL clock-slew $$mode $$corner: no result in $$log"; status=1; }; \
+	  grep -E "^FAIL" $$log | head -5; \
+	done; done; \
+	[ $$status -eq 0 ] && echo "PASS clock-slew-top" || { echo "FAIL clock-slew-top (logs in $(OWN_OUT)/clock_slew_top)"; exit 1; }
 
 # ------------------------------------------------------------------------------
 # Flat timing

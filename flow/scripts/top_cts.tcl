@@ -369,7 +369,6 @@ for {set pass 0} {$pass < 4} {incr pass} {
 }
 puts "cts: $splits leaves split"
 
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -421,6 +420,166 @@ foreach sram $srams {
 }
 
 # ------------------------------------------------------------------------------
+# Long and heavy tree nets
+# ------------------------------------------------------------------------------
+# The builder's tree stands its level buffers at the branch points of an
+# H-tree drawn over the whole logic column, 66 um wide and 454 um tall, and
+# not at their loads. In run R6 one level buffer drove twelve leaf buffers
+# 100 um to its north, another drove 25 leaf buffers, and their inputs read
+# up to 149 ps of slew at TT against the kit's 60 ps, at the register pins
+# 25 ps. Two repairs follow, on every net of the clk and clk_axi trees that
+# drives buffers, until neither finds work: a net that drives more than
+# twelve buffer inputs, as many as a leaf drives registers, is halved across
+# its longer side, each half driven by a copy of the driver at the half's
+# centre; and inputs more than 50 um from their driver get repeaters, as
+# many as keep every wire under 50 um, towards each group of them.
+set tree_fanout 12
+set tree_reach  50.0
+
+proc pin_xy {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
+
+# Every net of the trees behind the given nets, the nets themselves first
+proc tree_nets {root_nets} {
+  set nets {}
+  set pending $root_nets
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set output [[$iterm getInst] findITerm Y]
+        if {[$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+set fanout_splits 0
+proc split_fanout {net} {
+  set block [ord::get_db_block]
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        return 0
+      }
+      lappend sinks [list $iterm {*}[pin_xy $iterm]]
+    }
+  }
+  if {$driver eq "" || [llength $sinks] <= $::tree_fanout} {
+    return 0
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >= [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
+  set sinks [lsort -real -index $axis $sinks]
+  set half [expr {[llength $sinks] / 2}]
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_fanout_$::fanout_splits]
+  set copy_net [odb::dbNet_create $block [$net getName]_fanout_$::fanout_splits]
+  incr ::fanout_splits
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] inst [list $driver $copy] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+  }
+  foreach sink [lrange $sinks $half end] {
+    [lindex $sink 0] disconnect
+    [lindex $sink 0] connect $copy_net
+  }
+  puts "cts: [$net getName] halved, [llength $sinks] buffer inputs"
+  return 1
+}
+
+# Inputs beyond the reach are grouped by their main direction from the
+# driver. Each group gets evenly spaced repeaters, the last one reach short
+# of the group's centre, or one buffer at the centre of a group that lies
+# within reach but spreads beyond it.
+set repeaters 0
+proc repeat_net {net} {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend sinks [list $iterm {*}[pin_xy $iterm]]
+    }
+  }
+  if {$driver eq ""} {
+    return 0
+  }
+  lassign [pin_xy $driver] driver_x driver_y
+  set groups {}
+  foreach sink $sinks {
+    lassign $sink iterm x y
+    set dx [expr {$x - $driver_x}]
+    set dy [expr {$y - $driver_y}]
+    if {abs($dx) + abs($dy) <= $::tree_reach} {
+      continue
+    }
+    if {abs($dx) > abs($dy)} {
+      dict lappend groups [expr {$dx > 0 ? "east" : "west"}] $sink
+    } else {
+      dict lappend groups [expr {$dy > 0 ? "north" : "south"}] $sink
+    }
+  }
+  set added 0
+  dict for {side group} $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 2}]] / [llength $group]}]
+    set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set segments [expr {int(ceil($distance / $::tree_reach))}]
+    set count [expr {max(1, $segments - 1)}]
+    set step [expr {$segments >= 2 ? 1.0 / $segments : 1.0}]
+    set input $net
+    for {set k 1} {$k <= $count} {incr k} {
+      set input [buffer_at clk_repeater_$::repeaters BUFx12f_ASAP7_75t_SL $input         [expr {$driver_x + ($x - $driver_x) * $k * $step}] [expr {$driver_y + ($y - $driver_y) * $k * $step}]]
+      incr ::repeaters
+      incr added
+    }
+    foreach sink $group {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $input
+    }
+    puts [format "cts: %d repeaters from %s to %d inputs %.1f um %s" $count [$net getName] [llength $group] $distance $side]
+  }
+  return $added
+}
+
+set tree_roots [list $clk_net [[$block findBTerm s_axi_aclk] getNet]]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set found 0
+  foreach net [tree_nets $tree_roots] {
+    incr found [split_fanout $net]
+  }
+  foreach net [tree_nets $tree_roots] {
+    # The ports' own nets are left to the root buffers below.
+    if {[llength [$net getBTerms]] == 0} {
+      incr found [repeat_net $net]
+    }
+  }
+  puts "cts: tree repair pass $pass, $found changes"
+  if {$found == 0} {
+    break
+  }
+}
+puts "cts: $fanout_splits nets halved, $repeaters repeaters"
+
+# ------------------------------------------------------------------------------
 # Split point
 # ------------------------------------------------------------------------------
 # clk and clk_lane part at one buffer beside the divider, in the spine column
@@ -433,12 +592,26 @@ set split_y [ord::dbu_to_microns $y]
 set split_net [buffer_at clk_split BUFx12f_ASAP7_75t_SL $clk_net $spine_x $split_y]
 [$divider findITerm CLK] connect $split_net
 
+# The clk pin on the west edge lies about 150 um from the split point. Driven
+# from the port, that wire read 99 ps of slew at TT in run R6. A root buffer
+# stands at the pin, with repeaters towards the split point.
+set pin_box [lindex [[lindex [[$block findBTerm clk] getBPins] 0] getBoxes] 0]
+set pin_x [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set pin_y [ord::dbu_to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
+set split_input [[driver_inst $split_net] findITerm A]
+$split_input disconnect
+set root_net [buffer_at clk_root BUFx12f_ASAP7_75t_SL $clk_net [expr {$pin_x + 1.0}] $pin_y]
+$split_input connect $root_net
+repeat_net $root_net
+
 # ------------------------------------------------------------------------------
 # Panel trees
 # ------------------------------------------------------------------------------
 # Each tree is a binary tree down the spine column with one node at the mean
 # height of the pins below it and a repeater halfway along any branch over
-# 150 um, so that every path to a pin has the same cells and wire lengths.
+# 50 um, so that every path to a pin has the same cells and wire lengths.
+# With 150 um, as up to run R7, the root drove two branches of 115 um, and
+# the inputs at their ends read 149 ps of slew at TT.
 # The two trees run side by side and differ only in their last buffer, sized
 # for the pin: clk loads 22 fF and clk_lane under 1 fF.
 proc tree_node {name input pins x size leaf} {
@@ -462,7 +635,7 @@ proc tree_node {name input pins x size leaf} {
     }
     set child_y [expr {[tcl::mathop::+ {*}$part_ys] / [llength $part_ys]}]
     set branch $net
-    if {abs($child_y - $y) > 150.0} {
+    if {abs($child_y - $y) > 50.0} {
       set branch [buffer_at ${name}_${side}r $size $net $x [expr {($y + $child_y) / 2}]]
     }
     tree_node ${name}_$side $branch $part $x $size $leaf
@@ -541,9 +714,13 @@ puts [format "cts: test clock on %s at %.1f ps, divided clock at %.1f ps" [$tap 
 
 # The register tree root moves behind the split point before the fine match,
 # because its input loads the split net.
+# It is the one input on the port's net besides the root buffer.
 set register_root ""
 foreach iterm [$clk_net getITerms] {
-  if {[$iterm isInputSignal] && [$iterm getInst] ne [driver_inst $split_net]} {
+  if {[$iterm isInputSignal] && [[$iterm getInst] getName] ne "clk_root"} {
+    if {$register_root ne ""} {
+      error "top_cts: more than one register tree root on clk"
+    }
     set register_root [$iterm getInst]
   }
 }

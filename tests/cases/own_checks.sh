@@ -116,6 +116,12 @@ PLATFORM_DIR="$KIT" BCS_DB="$PANEL_CTS_DB" BCS_SDC="$CASES/no_such.sdc" BCS_MODE
   openroad -exit -no_init "$SCRIPTS/check_clock_slew.tcl" > "$log" 2>&1
 expect_failure clock_slew_missing $? "$log" "^ERROR clock-slew: no file .*no_such.sdc"
 
+# The top without the panel's timing views
+log="$WORK/clock_slew_no_views.log"
+PLATFORM_DIR="$KIT" BCS_DB="$TOP_DB" BCS_SDC="$ROOT/constraints/bcs_top_func.sdc" BCS_MODE=func BCS_CORNER=typical \
+  BCS_PANEL_VIEWS="$WORK" openroad -exit -no_init "$SCRIPTS/check_clock_slew.tcl" > "$log" 2>&1
+expect_failure clock_slew_no_views $? "$log" "^ERROR clock-slew: no file .*bcs_panel_typical.lib"
+
 # ------------------------------------------------------------------------------
 # Flat timing
 # ------------------------------------------------------------------------------
