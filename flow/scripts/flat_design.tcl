@@ -98,6 +98,11 @@ proc check_flat_annotation {} {
 # the two walks share is that buffer's output. The OCV of the path up to it is
 # common to both clocks and is returned with the pin's name. A walk that meets
 # a cell with more than one clock input, or no shared pin, removes nothing.
+# The lane clock's source cell is the divider's clock buffer in functional
+# mode and the test clock multiplexer in shift mode, where test_mode selects
+# the input from the clk chain: the walk goes on from its one input, or from
+# the one input that carries a clock. Up to run R8 the walk stopped at the
+# multiplexer, and shift mode removed no common path pessimism.
 proc clock_walk {pin} {
   set walk {}
   while {[llength $walk] < 500} {
@@ -146,9 +151,17 @@ proc clock_split_pessimism {} {
   set lane_source [get_property [get_clocks clk_lane] sources]
   set lane_cell [get_cells -of_objects $lane_source]
   set lane_inputs [get_pins -of_objects $lane_cell -filter "direction == input"]
+  set clocked {}
+  foreach input $lane_inputs {
+    if {[llength [get_property $input clocks]] > 0} {
+      lappend clocked $input
+    }
+  }
   set lane_walk [list [get_full_name $lane_source]]
   if {[llength $lane_inputs] == 1} {
     set lane_walk [concat $lane_walk [clock_walk [lindex $lane_inputs 0]]]
+  } elseif {[llength $clocked] == 1} {
+    set lane_walk [concat $lane_walk [clock_walk [lindex $clocked 0]]]
   }
   set split ""
   foreach name [lreverse $panel_walk] {
