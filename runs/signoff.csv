@@ -19,15 +19,15 @@ bcs_top,bench_cycles,97611
 bcs_top,bench_frame_cycles,871
 bcs_top,bench_latency_cycles,12
 bcs_top,bench_sweep_cycles,32
-bcs_top,cell_area_um2,3201.52
+bcs_top,cell_area_um2,3208.04
 bcs_top,core_area_um2,102385
 bcs_top,die_area_um2,103367
 bcs_top,excepted_endpoints,0
 bcs_top,exceptions,4
-bcs_top,hold_slack_ns,0.002879
+bcs_top,hold_slack_ns,0.016706
 bcs_top,period_ns,1
-bcs_top,power_mw,170.607
-bcs_top,setup_slack_ns,0.062879
-bcs_top,synth_cells,21642
-bcs_top,timed_endpoints,12372
-bcs_top,wire_length_um,195531
+bcs_top,power_mw,170.844
+bcs_top,setup_slack_ns,0.030095
+bcs_top,synth_cells,21630
+bcs_top,timed_endpoints,12364
+bcs_top,wire_length_um,196147
