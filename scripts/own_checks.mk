@@ -91,35 +91,29 @@ OWN_PANEL_SPEF ?=
 OWN_TOP_SPEF   ?=
 OWN_TOP_VIEWS  ?= $(OWN_PANEL)/abstract
 
-clock-slew-panel:
-	$(call own_need,$(OWN_PANEL_CTS_DB),clock tree,$(OWN_PANEL))
-	@mkdir -p $(OWN_OUT)/clock_slew
-	@echo "clock-slew-panel: $(OWN_PANEL_CTS_DB)"
+# level, database, parasitics, output folder and more environment
+define own_clock_slew
+	@mkdir -p $(4)
+	@echo "$@: $(2)"
 	@status=0; \
 	for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
-	  log=$(OWN_OUT)/clock_slew/$${mode}_$${corner}.log; \
-	  PLATFORM_DIR=$(OWN_KIT) BCS_DB=$(OWN_PANEL_CTS_DB) BCS_SDC=$(OWN_ROOT)/constraints/bcs_panel_$$mode.sdc \
-	  BCS_MODE=$$mode BCS_CORNER=$$corner BCS_SPEF="$(OWN_PANEL_SPEF)" \
+	  log=$(4)/$${mode}_$${corner}.log; \
+	  PLATFORM_DIR=$(OWN_KIT) BCS_DB=$(2) BCS_SDC=$(OWN_ROOT)/constraints/$(1)_$$mode.sdc \
+	  BCS_MODE=$$mode BCS_CORNER=$$corner BCS_SPEF="$(3)" $(5) \
 	    timeout 1800 $(OWN_OPENROAD) $(OWN_SCRIPTS)/check_clock_slew.tcl > $$log 2>&1 || status=1; \
 	  grep -E "^(clock-slew|ERROR|Error)" $$log || { echo "FAIL clock-slew $$mode $$corner: no result in $$log"; status=1; }; \
 	  grep -E "^FAIL" $$log | head -5; \
 	done; done; \
-	[ $$status -eq 0 ] && echo "PASS clock-slew-panel" || { echo "FAIL clock-slew-panel (logs in $(OWN_OUT)/clock_slew)"; exit 1; }
+	[ $$status -eq 0 ] && echo "PASS $@" || { echo "FAIL $@ (logs in $(4))"; exit 1; }
+endef
+
+clock-slew-panel:
+	$(call own_need,$(OWN_PANEL_CTS_DB),clock tree,$(OWN_PANEL))
+	$(call own_clock_slew,bcs_panel,$(OWN_PANEL_CTS_DB),$(OWN_PANEL_SPEF),$(OWN_OUT)/clock_slew)
 
 clock-slew-top:
 	$(call own_need,$(OWN_TOP_CTS_DB),clock tree,$(OWN_TOP))
-	@mkdir -p $(OWN_OUT)/clock_slew_top
-	@echo "clock-slew-top: $(OWN_TOP_CTS_DB)"
-	@status=0; \
-	for mode in $(OWN_MODES); do for corner in $(OWN_CORNERS); do \
-	  log=$(OWN_OUT)/clock_slew_top/$${mode}_$${corner}.log; \
-	  PLATFORM_DIR=$(OWN_KIT) BCS_DB=$(OWN_TOP_CTS_DB) BCS_SDC=$(OWN_ROOT)/constraints/bcs_top_$$mode.sdc \
-	  BCS_MODE=$$mode BCS_CORNER=$$corner BCS_SPEF="$(OWN_TOP_SPEF)" BCS_PANEL_VIEWS=$(OWN_TOP_VIEWS) \
-	    timeout 1800 $(OWN_OPENROAD) $(OWN_SCRIPTS)/check_clock_slew.tcl > $$log 2>&1 || status=1; \
-	  grep -E "^(clock-slew|ERROR|Error)" $$log || { echo "FAIL clock-slew $$mode $$corner: no result in $$log"; status=1; }; \
-	  grep -E "^FAIL" $$log | head -5; \
-	done; done; \
-	[ $$status -eq 0 ] && echo "PASS clock-slew-top" || { echo "FAIL clock-slew-top (logs in $(OWN_OUT)/clock_slew_top)"; exit 1; }
+	$(call own_clock_slew,bcs_top,$(OWN_TOP_CTS_DB),$(OWN_TOP_SPEF),$(OWN_OUT)/clock_slew_top,BCS_PANEL_VIEWS=$(OWN_TOP_VIEWS))
 
 # ------------------------------------------------------------------------------
 # Flat timing
