@@ -14,7 +14,7 @@ began, by working concrete cases through it and recomputing its budgets. Each
 fault below is shown by a failing case. Findings R1 to R11 and the note N1 on
 the SRAM models come from the first check, and S1 to S6 from the second. Every
 fix is now part of the BCS Interface Specification or the BCS Design
-Specification. The findings C1 to C8 made while closing the design are in
+Specification. The findings C1 to C11 made while closing the design are in
 section 3, and the limits changed then in section 4. A finding is rated high
 where the design would fail its function or sign-off, medium where a
 particular sequence gives a wrong result or a figure that cannot be trusted,
@@ -227,9 +227,10 @@ with their state at run R5 (commit 53d7558) unless another run is named.
 ==================
 
 The findings below were made while closing the design, on the layouts of
-runs R1 to R5, P3 and S8 and on the repository's flow, and closed in run R6. Each has its failing
-case, its fix, the test or run that covers it and the commit and run that
-close it. They are listed in the following table.
+runs R1 to R5, P3 and S8 and on the repository's flow, and closed in run R6,
+except C10 and C11, which were made on the layouts of the release run R7 and
+closed in run R8. Each has its failing case, its fix, the test or run that
+covers it and the commit and run that close it. They are listed in the following table.
 
 .. list-table:: Closure findings
    :header-rows: 1
@@ -382,6 +383,33 @@ close it. They are listed in the following table.
        registers in run R6).
      - the top's clocks check
      - commit b8f449f; run R6 (worst register clock pin 25.0 ps at TT)
+   * - C10
+     - The top's clock tree pins read up to 149.4 ps of slew at TT in runs
+       R6 and R7 (73 tree pins over the kit's 60 ps), while the register
+       pins read 25.0 ps. The panels' clk tree root drove two branches of
+       115 um with no repeater, the builder's level buffers stood at H-tree
+       branch points up to 100 um from their loads or drove up to 25 leaf
+       buffers, and the ``clk`` pin drove 150 um of wire to the split point.
+     - medium
+     - The top's clock tree stage halves every tree net with more than
+       twelve buffer inputs, puts repeaters every 50 um on longer nets and
+       on every panel tree branch over 50 um, and stands a root buffer at
+       the ``clk`` pin (BCS Runs, make signoff record, section 11).
+     - own check ``clock-slew-top`` at every clock network pin of the routed
+       top, in both modes at every corner; it fails on R7's layout
+     - commit 09e156a; run R8 (worst tree pin 48.6 ps at TT, 54.5 ps at SS)
+   * - C11
+     - The top's hand-off timing views of runs R6 and R7 counted the
+       constraints' port driver into their arcs: ``set_drive 0`` after the
+       constraints does not remove a driving cell. The fast view's clock
+       tree path read 49.7 ps against 40.3 ps without the driver, and its
+       values moved by up to 10.1 ps.
+     - medium
+     - The top's constraints leave out the port drivers when a timing view
+       is written, as the panel's already did.
+     - the fast view written from R7's top with and without the drivers,
+       compared value by value
+     - commit 0330ed5; run R8 (hand-off views)
 
 4 Changed Limits
 ================

@@ -18,15 +18,13 @@ are given here for a rebuild or an analysis of the top, because the top's
 views already contain the panels.
 
 Every figure names the run that made it, as listed in the BCS Runs table. The
-views and the figures of both levels come from run R6, a ``make signoff`` from
-a clean checkout of commit b8f449f. In R6 the panel passed sign-off. The top
-passed every check of the sign-off command but ``clocks``, which failed only
-because a pending row for that check no longer had anything failing under it.
-That row was removed afterwards. The project's scripted checks (floorplan,
-scan flush, SLVT share, clock slew, four-state simulation and flat timing)
-passed at both levels. Run R7, the release run from a clean checkout of
-commit 660adc7, built the same netlists and layouts and printed SIGNOFF PASS
-at both levels (BCS Runs table). The kit
+views and the figures of both levels come from run R9, the release run of
+release 1.1, a ``make signoff`` from a clean checkout of commit a812f53. R9
+printed SIGNOFF PASS at both levels, and the project's scripted checks
+(floorplan, scan flush, SLVT share, clock slew at every clock tree pin of
+both levels, four-state simulation and flat timing) passed. Its netlists and
+layouts are those of run R8 (commit 09e156a), and its panel is that of
+release 1.0 (runs R6 and R7), whose figures it repeats (BCS Runs table). The kit
 gives the SRAMs one timing view, which is derated by 10% each way at every
 corner, so every timing figure below is an estimate in that respect.
 
@@ -40,8 +38,8 @@ The outlines of both levels are given in the following table.
    ============= ================= ================= ============= ============= =====
    Level         Die (um)          Core (um)         Die area      Goal          Run
    ============= ================= ================= ============= ============= =====
-   ``bcs_top``   227.34 x 454.68   227.34 x 450.36   103,367 um2   105,000 um2   R6
-   ``bcs_panel`` 157.14 x 104.76   157.14 x 100.44   16,462 um2    16,500 um2    R6
+   ``bcs_top``   227.34 x 454.68   227.34 x 450.36   103,367 um2   105,000 um2   R9
+   ``bcs_panel`` 157.14 x 104.76   157.14 x 100.44   16,462 um2    16,500 um2    R9
    ============= ================= ================= ============= ============= =====
 
 The four panels stand in R0 in one column at x = 66.20 um, with ``u_panel0``
@@ -52,7 +50,7 @@ strip.
 
 Every signal pin of both levels is on M4, on the west or east edge. The pins
 of the top are given in the following table, with y measured from the south
-edge of the die (run R6, from its LEF).
+edge of the die (run R9, from its LEF).
 
 .. table:: Pins of bcs_top
 
@@ -78,7 +76,7 @@ with that panel's own ``fe_`` pins. A rebuild can move pins within these
 regions. The timing unit should be placed next to the ``tu_`` pins, because
 its inputs have only 0.45 ns of input delay.
 
-The pins of the panel are given in the following table (run R6, from its
+The pins of the panel are given in the following table (run R9, from its
 LEF).
 
 .. table:: Pins of bcs_panel
@@ -140,10 +138,10 @@ of its level, is given in the following table.
    ============= ================ ========= ========= ========= =====
    Level         Pin              SS (ps)   TT (ps)   FF (ps)   Run
    ============= ================ ========= ========= ========= =====
-   ``bcs_top``   ``clk``          482.9     372.9     311.0     R6
-   ``bcs_top``   ``s_axi_aclk``   505.8     389.4     324.4     R6
-   ``bcs_panel`` ``clk``          162.0     127.5     109.3     R6
-   ``bcs_panel`` ``clk_lane``     177.3     137.6     116.2     R6
+   ``bcs_top``   ``clk``          512.7     393.1     324.7     R9
+   ``bcs_top``   ``s_axi_aclk``   526.3     405.1     337.5     R9
+   ``bcs_panel`` ``clk``          162.0     127.5     109.3     R9
+   ``bcs_panel`` ``clk_lane``     177.3     137.6     116.2     R9
    ============= ================ ========= ========= ========= =====
 
 The top's figures come from the sign-off command with the driving cell of the
@@ -152,10 +150,12 @@ the sessions that wrote its Liberty views, with no driving cell, because the
 top drives those pins from its own tree.
 
 The panel's ``clk`` reaches its 3,200 registers with a spread of 27.2 ps at
-SS, and ``clk_lane`` its 216 registers with 36.2 ps (R6). The top's tree
-brings ``clk`` to the panels' pins between 348.7 and 398.5 ps at SS and
-between 214.1 and 252.6 ps at FF, early and late arrivals with OCV (R6, flat
-timing).
+SS, and ``clk_lane`` its 216 registers with 36.2 ps (R9). The top's tree
+brings ``clk`` to the panels' pins between 357.4 and 417.2 ps at SS and
+between 220.9 and 255.3 ps at FF, early and late arrivals with OCV (R9, flat
+timing). Every pin of the top's clock network reads at most 48.6 ps of slew
+at TT and 54.5 ps at SS, against the kit's 60 ps at TT (R9, own check
+``clock-slew-top``).
 
 Each panel receives ``clk`` and ``clk_lane`` on separate pins, and paths
 between the two clocks are closed inside the panel against a skew budget at
@@ -177,23 +177,26 @@ The skew that flat timing reads at each panel is given in the following
 table, as the largest lead of ``clk_lane`` after ``clk`` (+) and before it
 (-), in ps.
 
-.. table:: Skew between clk and clk_lane at the panel pins (R6)
+.. table:: Skew between clk and clk_lane at the panel pins (R9)
 
    ============ ================ ================ ================ ================
    Panel        func, SS         func, FF         shift, SS        shift, FF
    ============ ================ ================ ================ ================
-   ``u_panel0`` +37.9 / -41.2    +22.7 / -23.4    +41.8 / -50.5    +24.7 / -30.2
-   ``u_panel1`` +36.3 / -42.9    +21.5 / -24.7    +40.2 / -52.2    +23.6 / -31.4
-   ``u_panel2`` +36.9 / -41.6    +15.1 / -31.3    +40.8 / -50.9    +17.1 / -38.0
-   ``u_panel3`` +35.1 / -43.7    +13.7 / -33.1    +38.9 / -53.1    +15.8 / -39.8
+   ``u_panel0`` +42.4 / -39.4    +27.2 / -19.9    +25.9 / -23.4    +17.4 / -12.2
+   ``u_panel1`` +42.8 / -39.3    +27.4 / -19.8    +26.2 / -23.4    +17.6 / -12.1
+   ``u_panel2`` +38.0 / -41.5    +20.2 / -25.8    +21.5 / -25.5    +10.4 / -18.1
+   ``u_panel3`` +40.0 / -42.1    +19.5 / -27.7    +23.5 / -26.2    +9.7 / -19.9
    ============ ================ ================ ================ ================
 
-The skew was read by the flat timing step of R6 on the routed netlists and
+The skew was read by the flat timing step of R9 on the routed netlists and
 parasitics of both levels, and every panel is within the budget in both modes
-at both corners. In functional mode the step removes the common path
-pessimism up to the split buffer (``clk_split/Y``), 8.9 ps at SS and 6.1 ps
-at FF. In shift mode it finds no clock pin common to the two clocks and
-removes nothing.
+at both corners. The step removes the common path pessimism up to the last
+pin the two clocks share: in functional mode the split buffer's output
+(``clk_split/Y``), 11.9 ps at SS and 7.8 ps at FF, and in shift mode the
+output of the delay chain buffer that feeds the test clock multiplexer
+(``clk_panel_chain_22790/Y``), 26.1 ps at SS and 15.0 ps at FF. The mean
+arrivals of ``clk`` and ``clk_lane`` at each panel lie within 5.1 ps of each
+other in both modes at both corners.
 
 4 Resets
 ========
@@ -311,8 +314,8 @@ The minimum input delay of the spine and scan inputs stands 15 ps below zero,
 so that the panel pads its own inputs for hold, because the top cannot add
 buffers inside a panel. With a zero minimum, flat timing of run R5 read hold
 down to -7.1 ps at panel 2's host inputs before the top's hold ECO. The margin
-came with commit b8f449f, after R5. With it, flat timing of R6 reads a worst
-hold slack of +3.3 ps, at FF in both modes.
+came with commit b8f449f, after R5. With it, flat timing of R9 reads a worst
+hold slack of +12.3 ps, at FF in both modes.
 
 6 Power
 =======
@@ -342,7 +345,7 @@ site feeds the M9 straps of its net under a 16 um pad at five points 3 um
 apart, 315 points on each rail. The grid stage writes these points from the
 die and its straps, and the sign-off configuration reads them from the top's
 power-source table, which ``make signoff`` compares with the layout (step
-power-sources, passed in R6). Any drop up to the bump sites belongs to the
+power-sources, passed in R9). Any drop up to the bump sites belongs to the
 chip's own budget.
 
 The static IR-drop limit of 2% of the supply is shared between the levels,
@@ -356,14 +359,16 @@ activity.
    ============= ========= ===================== ========================== =====
    Level         Share     Worst drop            Power                      Run
    ============= ========= ===================== ========================== =====
-   ``bcs_panel`` 0.5%      0.370% (2.6 mV)       35.3 mW                    R6
-   ``bcs_top``   1.5%      1.09% (7.7 mV)        170.8 mW with four panels  R6
-   sum           2.0%      1.46%                                            R6
+   ``bcs_panel`` 0.5%      0.370% (2.6 mV)       35.3 mW                    R9
+   ``bcs_top``   1.5%      1.02% (7.1 mV)        170.8 mW with four panels  R9
+   sum           2.0%      1.39%                                            R9
    ============= ========= ===================== ========================== =====
 
-The sum adds the worst drop of each level, both on VSS. The two lie at
-different places (the top's at a clock buffer west of the panels), so the sum
-is conservative.
+The sum adds the worst drop of each level, both on VSS (the sign-off
+command's VSS reports of R9). The two lie at different places, the panel's
+at a leaf clock buffer near its south-west corner (20.2, 64.3 um) and the
+top's at a clock tree buffer in the spine column west of the panels (64.6,
+292.7 um), so the sum is conservative.
 
 The grid and bump arrangement of the top were chosen in run G1.
 
@@ -372,7 +377,7 @@ The grid and bump arrangement of the top were chosen in run G1.
 
 The block has eight scan chains. Chain k runs from ``scan_in[k]`` through the
 top's own segment k and then through panels 0 to 3 in turn, to
-``scan_out[k]``. The chains are given in the following table (run R6, scan
+``scan_out[k]``. The chains are given in the following table (run R9, scan
 stages of both levels).
 
 .. table:: Scan chains
@@ -386,7 +391,7 @@ stages of both levels).
    7        ``clk_lane``                       none                      216          864
    ======== ================================== ========================= ============ ========
 
-The 16,260 scan flops of R6 are every flop of the block except the first
+The 16,260 scan flops of R9 are every flop of the block except the first
 stages of the two reset synchronizers. Segment 0 holds every ``s_axi_aclk``
 flop of the top and ends at the lockup latch ``scan_lockup_0``, which is
 clocked by ``s_axi_aclk`` and open while that clock is low, ahead of panel 0's
@@ -394,7 +399,7 @@ clocked by ``s_axi_aclk`` and open while that clock is low, ahead of panel 0's
 by location among segments 1 to 6, and chain 7 holds each panel's ``clk_lane``
 flops with no top segment. The hops from the top to panel 0 and between panels
 stay on one clock and are timed for hold in the top's shift mode. At 100 MHz
-one load of the longest chain (R6) takes 22.5 us.
+one load of the longest chain (R9) takes 22.5 us.
 
 The two test pins select the modes in the following table.
 
@@ -467,7 +472,7 @@ withdrawn shape would fail in the same way.
 9 Latency
 =========
 
-The latency figures were read by the sign-off command in R6 from the
+The latency figures were read by the sign-off command in R9 from the
 testbench's sustained workload and written to the hand-off folder. They are
 given in the following table, against the targets of the sign-off
 configuration.
@@ -477,9 +482,9 @@ configuration.
    ================================================== ============ =============== =====
    Figure                                             Limit        Measured        Run
    ================================================== ============ =============== =====
-   strobe to first corrected weight, each panel       14 cycles    12 cycles       R6
-   sweep of 128 weights                               32 cycles    32 cycles       R6
-   strobe to last frame bit at the ports              1,116 cycles 871 cycles      R6
+   strobe to first corrected weight, each panel       14 cycles    12 cycles       R9
+   sweep of 128 weights                               32 cycles    32 cycles       R9
+   strobe to last frame bit at the ports              1,116 cycles 871 cycles      R9
    ================================================== ============ =============== =====
 
 The latency is counted from the cycle in which ``tu_strobe`` is high at the
@@ -548,6 +553,10 @@ files are the constraints of the commit that wrote the folder. They read the
 sign-off command's ``sdc.tcl`` (``/opt/signoff/sdc.tcl``), and the top's read
 ``bcs_clock_cells.tcl`` from their own folder.
 
-The views described here were written by run R6, at commit b8f449f, where the
-hand-off step passed in 111 s. Their figures are those of R6 in the sections
-above.
+The views described here were written by run R9, at commit a812f53, where the
+hand-off step passed in 67 s. Their figures are those of R9 in the sections
+above. The top's views of release 1.0 (runs R6 and R7) kept the
+constraints' port drivers, which the timer does not drop for a later
+``set_drive 0``: the fast view's clock tree path at ``clk`` read 49.7 ps
+against 40.3 ps without them, and its values differ by up to 10.1 ps (BCS
+Design Review, finding C11). Views of release 1.0 should be replaced.

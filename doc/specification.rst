@@ -814,6 +814,10 @@ following table.
    9   The macros have a 50 ps hold time at every input               About 2,800 hold buffers per panel are counted in the placed size.
    10  An instance of the withdrawn 256x128 shape left in a netlist   The build reads only the stripped kit made by the kit set-up script, so
                                                                       such an instance fails the build.
+   11  The top's logic column is 66 um wide and 454 um tall, so the   The top's clock tree stage halves tree nets with more than twelve buffer
+       tree builder's level buffers stand far from their loads and    inputs, puts repeaters every 50 um on longer nets and panel tree branches,
+       long clock nets exceed the kit's slew                          and stands a root buffer at the ``clk`` pin. An own check reads the slew
+                                                                      at every clock tree pin (BCS Design Review, finding C10).
    === ============================================================== ==========================================================================
 
 13 Verification and Results

@@ -479,3 +479,198 @@ with R6's build folder, whose layouts R7 reproduced:
 
 `.ci/run` passed from a fresh clone of c3fab0a with an empty HOME in 786 s
 (CI5 in the BCS Runs table).
+
+11 Top Clock Tree Slew and the Top's Timing Views
+=================================================
+
+Two findings on R7's layouts led to the commits 0330ed5 and 09e156a.
+
+The top's timing views kept the driving cells of its constraints. The
+hand-off step removed them with ``set_drive 0`` after reading the
+constraints, but the timer keeps a driving cell once one is set. A fast
+view written from R7's top with the ``set_driving_cell`` lines taken out of
+a copy of the constraints differs from the one that R7 wrote in 1,096 values:
+the clock tree path of ``clk`` reads 40.3 ps against 49.7 ps, and the values
+move by -6.6 to +10.1 ps. The top's constraints now leave the drivers out when
+``BCS_TIMING_VIEW`` is set, as the panel's already did (0330ed5).
+
+The top's clock network reads more slew at its tree pins than its register
+pins show. ``check_clock_slew.tcl`` with the panel's routed views, on R7's
+routed top and sign-off parasitics, gave:
+
+.. code-block:: text
+
+   clock-slew func   typical  tree 149.4 ps at clk_panel_tree_s/A (648 pins), sinks  44.7 ps at u_cal_lib_t0/u_macro/clk (2611 pins); kit 60.0 ps, SDC sets no clock path limit; parasitics SPEF 6_final.spef
+   FAIL clock-slew func typical: 73 pins over their limit
+   FAIL clock-slew func typical: 149.4 ps at clk_panel_tree_s/A, driven by clk_panel_tree/Y, over 60.0 ps (kit)
+   FAIL clock-slew func typical: 131.2 ps at clkbuf_leaf_107_clk/A, driven by clkbuf_4_15_0_clk/Y, over 60.0 ps (kit)
+   clock-slew func   slow     tree 155.0 ps at clk_panel_tree_s/A (648 pins), sinks  52.5 ps at u_cal_lib_t0/u_macro/clk (2611 pins); no kit limit, SDC sets no clock path limit; parasitics SPEF 6_final.spef
+
+Three causes stand behind the 73 pins. The root of the panels' clk tree
+drives two branches of 115 um, under the 150 um at which the tree stage put
+a repeater (149.4 ps, and 104 to 107 ps on the clk_lane tree and the other
+branch). The builder's level buffers stand at the branch points of an H-tree
+drawn over the logic column, 66 um wide and 454 um tall, not at their loads:
+``clkbuf_4_15_0_clk`` at (37, 302) drives twelve leaf buffers around
+(60, 402) and an SRAM's buffer (131.2 ps), and ``clkbuf_4_8_0_clk`` drives 25
+leaf buffers (69 ps once the long nets had repeaters). And the ``clk`` pin on
+the west edge drives about 150 um of wire to the split point from the
+constraints' BUFx4 (99.3 ps).
+
+The clock tree stage was run again from R7's placed top, in a scratch folder
+outside the repository, with its slew read at TT from placement estimates
+(R7's own tree there: 149.8 ps, 87 pins over). Options of the builder changed
+nothing at the level nets: ``configure_cts_characterization -max_slew 40``,
+``-sink_clustering_levels 2`` and ``-distance_between_buffers 40`` left
+149.8, 149.8 and 157.8 ps. Repeaters every 50 um alone left 20 pins over, on
+the net with 25 loads (68.9 ps); repeaters every 70 um left 60 pins over
+(93.2 ps). Halving every tree net with more than twelve buffer inputs, each
+half driven by a copy of the driver at its centre, then repeaters every
+50 um, a root buffer at the ``clk`` pin with repeaters to the split point,
+and a repeater on every panel tree branch over 50 um, met the kit's 60 ps
+at every tree pin: 39.5 ps at TT and 56.2 ps at SS, the worst at the
+clk_lane tree's root input, with 60 um repeaters 56.1 ps at TT. Timing
+repair on that tree left setup at +38.3 ps and hold at +9.1 ps (R7's stage:
++23.5 and +8.7 ps) with 22,090 cells (22,169). The panels' pins are clocked
+15.6 ps later at SS than with R7's tree (381.8 against 366.2 ps at the tree
+stage's estimate), and the mean register arrival 22.2 ps later (540.2
+against 518.0 ps).
+
+The own check ``clock-slew-top`` now runs that script on the routed top in
+both modes at every corner, and ``make signoff`` fails where a tree pin of
+the top is over the kit's 60 ps at TT. On R7's layout it fails as above.
+
+12 Run R8
+=========
+
+R8 ran ``make signoff`` from a clean checkout of 09e156a beside the locked
+limits, on the default thread counts. The panel's inputs are those of R7, and
+its final netlist and DEF have R7's checksums. The top was built again from
+synthesis, because its constraints changed (0330ed5), and its clock tree
+stage built the new trees of section 11. The steps of R8 are given in the
+following table.
+
+.. list-table:: Steps of R8
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - flow-panel
+     - PASS, 1,842 s
+   * - signoff-run-panel
+     - PASS, 871 s: ``SIGNOFF PASS bcs_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - floorplan-panel, scan-flush-panel, vt-share-panel, clock-slew-panel
+     - PASS
+   * - flow-top
+     - PASS, 2,932 s
+   * - signoff-run-top
+     - FAIL, 1,440 s: ``SIGNOFF FAIL bcs_top (not signed off): 29 passed; failed: record``
+   * - power-sources, floorplan-top, scan-flush-top, four-state,
+       vt-share-top, clock-slew-top
+     - PASS
+   * - sta-flat
+     - FAIL in shift mode at SS, at panels 0 and 1
+   * - run-record, handoff
+     - PASS
+
+The record check compares the run's main figures with runs/signoff.csv:
+
+.. code-block:: text
+
+   FAIL  record       17 of 18 items passed, 0 s
+           fail setup_slack_ns: 0.030095, recorded as 0.062879 (within 0.02)
+
+Every other check of the top passed, among them setup at +30.1 ps (R7:
++45.3), hold at +16.7 ps (R7: +9.9), IR drop 1.019% (1.093%), the clock
+slew at register and SRAM pins 24.1 ps (25.0) and 25,948 routed cells
+(26,172). The worst setup path lies inside ``u_calinterp``, from
+``fraction[1]`` to ``g_field[0].part_low[16]``. Its launch clock passes the
+new repeater ``clk_repeater_2`` on its way to ``clkbuf_4_10_0_clk`` and
+arrives 555.5 ps after the edge at SS, and its capture clock, through the
+sibling ``clkbuf_4_9_0_clk`` without a repeater, at 471.1 ps with the early
+derate; less 52.7 ps of common path pessimism, that is 31.7 ps of skew. The
+repeaters of section 11 are not balanced across branches, and this path
+carries the cost.
+
+The flat timing step failed in shift mode at SS:
+
+.. code-block:: text
+
+   sta-flat shift slow: no common clock pin, no common path pessimism removed
+     u_panel0 clk   364.6 to   414.9  clk_lane   365.3 to   416.6  clk_lane later by up to   52.0, earlier by up to   49.5, mean    1.2 ps
+     u_panel1 clk   365.9 to   416.2  clk_lane   366.8 to   418.2  clk_lane later by up to   52.3, earlier by up to   49.4, mean    1.4 ps
+   FAIL sta-flat shift slow: u_panel0: clk_lane up to 52.0 ps after clk, budget 50 ps
+   FAIL sta-flat shift slow: u_panel1: clk_lane up to 52.3 ps after clk, budget 50 ps
+
+In shift mode the lane clock is ``clk`` through the test clock multiplexer,
+and the step's walk back from that clock's source stopped at the multiplexer,
+which has two inputs, so it removed no common path pessimism, as the open
+list of release 1.0 said. The skew budget of the BCS Design Specification,
+section 11.3, counts OCV on the branches from the split only. The clock's
+new root buffer and repeaters lengthen the common path, and with it the
+pessimism the step left in; the mean offset also moved from -4.4 to +1.2 ps
+at panel 0. Commit b2468a0 lets the walk go on through the multiplexer's one
+input that carries a clock, the output of the delay chain buffer that feeds
+it. The same step on R8's layout then removes 26.1 ps at SS and 15.0 ps at FF
+in shift mode, reads clk_lane at most 26.2 ps after and 26.2 ps before clk,
+and passes; the functional figures are unchanged. The step's bad input (a
+1000 ps source latency on clk_lane at every panel, ``make test-own-cases``)
+still fails it.
+
+The figures of the top were then recorded by ``signoff run
+signoff/bcs_top.toml --record`` in R8's checkout on R8's layout, which
+printed ``SIGNOFF PASS bcs_top: 29 passed; not applicable: frozen, antenna,
+rebuilt, faults, record``, and committed as a812f53.
+
+13 Release Run R9 and Release Check
+===================================
+
+R9 ran ``make signoff`` from a clean checkout of a812f53, the commit of
+release 1.1, beside the locked limits and on the default thread counts.
+a812f53 differs from R8's commit in the flat timing step (b2468a0) and in
+runs/signoff.csv, so no flow input changed. R9's final netlists and DEF
+files of both levels have R8's checksums, and its sign-off figures are R8's
+to the last digit at both levels (only the simulator's run time differs),
+as are its flat timing and clock slew figures. The steps of R9 are given in
+the following table.
+
+.. list-table:: Steps of R9
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - flow-panel
+     - PASS, 1,788 s
+   * - signoff-run-panel
+     - PASS, 826 s: ``SIGNOFF PASS bcs_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``
+   * - floorplan-panel, scan-flush-panel, vt-share-panel, clock-slew-panel
+     - PASS
+   * - flow-top
+     - PASS, 2,857 s
+   * - signoff-run-top
+     - PASS, 1,728 s: ``SIGNOFF PASS bcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults``
+   * - power-sources, floorplan-top, scan-flush-top, four-state,
+       vt-share-top, clock-slew-top, sta-flat
+     - PASS
+   * - run-record, handoff
+     - PASS, 196 s and 67 s (runs/records; the hand-off folder)
+
+The whole run took about 2 hours 15 minutes. The run records committed in
+runs/records are R9's; the panel's is unchanged from R7's.
+
+The release check ran ``signoff run --release`` on both levels in R9's
+checkout, on R9's build folder, each into a folder of its own, started once
+R9's two sign-off steps had ended and beside its remaining own checks:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bcs_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``.ci/run`` passed from a fresh clone of a812f53 with an empty HOME in 743 s
+(CI6 in the BCS Runs table).

@@ -9,52 +9,55 @@ four 256x64 and one 64x256 in each panel). The memory release withdraws the
 kit set-up script removes the withdrawn views, so that any instance of the old
 shape fails the build.
 
-![bcs_top after routing, with the four panels (release run R7)](runs/images/bcs_top_routed_r7.png)
+![bcs_top after routing, with the four panels (release run R9)](runs/images/bcs_top_routed_r9.png)
 
-The design is signed off at release 1.0 (commit 660adc7). Run R7, a `make
+The design is signed off at release 1.1 (commit a812f53). Run R9, a `make
 signoff` from a clean checkout of that commit, built both levels from
 synthesis to GDS and printed `SIGNOFF PASS bcs_panel: 29 passed` and
 `SIGNOFF PASS bcs_top: 30 passed`, with the locked limits compared, and every
-own check passed, flat timing of both levels among them. Its layouts are
-those of run R6 (b8f449f), whose figures the table below gives, and
-`signoff run --release` passes on both levels. The runs are recorded in
-[runs/make_signoff.rst](runs/make_signoff.rst).
+own check passed, flat timing of both levels and the clock slew at every tree
+pin of both levels among them. Its layouts are those of run R8 (09e156a), and
+`signoff run --release` passes on both levels. Release 1.1 replaces release
+1.0 (660adc7, run R7), whose top had clock tree pins at up to 149 ps of slew
+at TT and whose hand-off timing views of the top counted the constraints'
+port drivers into every arc (findings C10 and C11 of doc/design_review.rst).
+The runs are recorded in [runs/make_signoff.rst](runs/make_signoff.rst).
 
 ## Targets and Results
 
 The table gives each target of the specification against the result of run
-R6, a `make signoff` from a clean checkout of b8f449f, unless another run is
-named. R7, the release run of 660adc7, gave every sign-off figure of R6
-again. Runs are recorded in [runs/](runs/README.rst), R6 and R7 in
-[runs/make_signoff.rst](runs/make_signoff.rst), and R7's generated run
+R9, a `make signoff` from a clean checkout of a812f53, unless another run is
+named. R9 gave every sign-off figure of R8 again. Runs are recorded in
+[runs/](runs/README.rst), R8 and R9 in
+[runs/make_signoff.rst](runs/make_signoff.rst), and R9's generated run
 records (five worst paths per mode, hold cells by cause, cells by stage,
 flat timing) in [runs/records/](runs/records/).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +23.4 ps, top +45.3 ps, flat +23.4 ps | R6, b8f449f |
-| Hold at FF, 8 ps uncertainty | met | panel +2.9 ps, top +9.9 ps, flat +3.3 ps, in both modes | R6 |
-| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | R6 (bench) |
-| Sweep of 128 weights | at most 32 cycles | 32 cycles at LANES = 4 | R6 (bench) |
-| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | R6 (bench) |
-| Cells | about 118,000 (26,000 per panel, 14,000 top); synthesized at most 52,000 and 28,000 | 115,859 logic cells at all levels (sign-off's count); 146,360 cells after routing without taps and fill (4 x 30,047 + 26,172); synthesized 25,827 and 21,630 | R6 |
-| Die area | panel at most 16,500 um2, top at most 105,000 um2 | panel 16,462 um2, top 103,367 um2 | R6 |
-| SRAMs | 24, no 256x128 | 24; the kit test stops a 256x128 instance | R6, CI |
-| SLVT share | at most 32% of cells | panel 24.0%, top 21.5%, all levels 23.6% of logic cells | R6 (vt-share) |
-| Panel utilization | 53% routed | 52.8% | R6 |
-| Channels between panels | at most 12 um | 10.44 um | R6 (floorplan-top) |
-| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | no router or DRC violation at either level | R6 |
-| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.370%, top 1.093% | R6 |
-| Clock slew | within the kit's limits | sign-off: panel 43.3 ps, top 25.0 ps; own check at every panel tree pin 41.8 ps at TT (61.9 ps at SS) | R6 |
-| Power, typical, workload | not given | panel 35.3 mW; top 170.8 mW with the four panels | R6 |
-| Port budgets, both modes | requirements' I/O delays | sdc, constrained and slack checks of both levels | R6 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +23.4 ps, top +30.1 ps, flat +23.4 ps | R9, a812f53 |
+| Hold at FF, 8 ps uncertainty | met | panel +2.9 ps, top +16.7 ps, flat +12.3 ps, in both modes | R9 |
+| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | R9 (bench) |
+| Sweep of 128 weights | at most 32 cycles | 32 cycles at LANES = 4 | R9 (bench) |
+| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | R9 (bench) |
+| Cells | about 118,000 (26,000 per panel, 14,000 top); synthesized at most 52,000 and 28,000 | 115,859 logic cells at all levels (sign-off's count); 146,136 cells after routing without taps and fill (4 x 30,047 + 25,948); synthesized 25,827 and 21,630 | R9 |
+| Die area | panel at most 16,500 um2, top at most 105,000 um2 | panel 16,462 um2, top 103,367 um2 | R9 |
+| SRAMs | 24, no 256x128 | 24; the kit test stops a 256x128 instance | R9, CI |
+| SLVT share | at most 32% of cells | panel 24.0%, top 21.9%, all levels 23.7% of logic cells | R9 (vt-share) |
+| Panel utilization | 53% routed | 52.8% | R9 |
+| Channels between panels | at most 12 um | 10.44 um | R9 (floorplan-top) |
+| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | no router or DRC violation at either level | R9 |
+| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.370%, top 1.019% | R9 |
+| Clock slew | within the kit's limits | sign-off, at register and SRAM pins: panel 43.3 ps, top 24.1 ps; own checks at every clock tree pin at TT: panel 41.8 ps, top 48.6 ps (61.9 and 54.5 ps at SS) | R9 |
+| Power, typical, workload | not given | panel 35.3 mW; top 170.8 mW with the four panels | R9 |
+| Port budgets, both modes | requirements' I/O delays | sdc, constrained and slack checks of both levels | R9 |
 
 ## Closed and Open
 
-Closed (figures from R6 unless named):
+Closed (figures from R9 unless named):
 
 - Specification (doc/specification.rst, doc/interface.rst), design review
-  with the closure findings C1 to C9 (doc/design_review.rst), integration
+  with the closure findings C1 to C11 (doc/design_review.rst), integration
   notes (doc/integration.rst), read once more against the final design.
 - Reference model and all RTL at full size, LANES = 4, with the two changes
   after the freeze described below.
@@ -70,24 +73,32 @@ Closed (figures from R6 unless named):
   panel; chains 0 to 6 through the top's segment and then panels 0 to 3,
   chain 7 on clk_lane), clock trees, routing, ECO and GDS of both levels, all
   from `make signoff`.
-- `bcs_panel`: `SIGNOFF PASS bcs_panel: 29 passed` in R7 (28 in R6, where
-  the clone had no locked limits beside it to compare).
-- `bcs_top`: `SIGNOFF PASS bcs_top: 30 passed` in R7 (setup, hold in both
+- The top's clock trees meet the kit's 60 ps at every tree pin at TT (48.6
+  ps; 149.4 ps in R7): tree nets with more than twelve buffer inputs are
+  halved, long nets get repeaters every 50 um, the panel trees repeat every
+  branch over 50 um, and a root buffer stands at the `clk` pin (09e156a).
+- `bcs_panel`: `SIGNOFF PASS bcs_panel: 29 passed` in R9.
+- `bcs_top`: `SIGNOFF PASS bcs_top: 30 passed` in R9 (setup, hold in both
   modes, clocks, gate-level bench, equivalence, crossings, LVS, DRC,
-  routing, IR drop, power, constraints, levels, goals, record). In R6 the
-  same layout failed only clocks, on the stale pending row that 660adc7
-  removed.
-- Own checks run by `make signoff`, all passing in R6 and R7: scan flush of the
+  routing, IR drop, power, constraints, levels, goals, record). In R8 the
+  same layout failed sign-off's record check, on the setup figure recorded
+  from an earlier layout, which a812f53 records again, and the own flat
+  timing check in shift mode at SS, which then removed no common clock path
+  pessimism in shift mode and read clk_lane up to 52.3 ps after clk at
+  panel 1 against the 50 ps budget (26.2 ps with it removed, b2468a0).
+- Own checks run by `make signoff`, all passing in R9: scan flush of the
   final netlists, four-state simulation, SLVT share, floorplan (utilization,
-  channels), clock slew of the panel, the power-source table and flat timing
-  of both levels in both modes at SS and FF. Each is seen failing on a bad
-  input (`make test-own-cases`).
-- Run records of R7 (`make run-record`): the five worst setup and hold paths
+  channels), clock slew at every clock tree pin of each level, the
+  power-source table and flat timing of both levels in both modes at SS and
+  FF, with the common clock path pessimism removed in both modes (b2468a0).
+  Each is seen failing on a bad input (`make test-own-cases`).
+- Run records of R9 (`make run-record`): the five worst setup and hold paths
   of each level, mode and corner from sign-off's reports, hold cells by
   cause, cells by stage and flat timing, in runs/records.
 - Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty (one
-  session a corner), netlist, SPEF for each corner and SDC, with the clock
-  cell file, the kit set-up script and the latency figures.
+  session a corner, without the constraints' port drivers), netlist, SPEF for
+  each corner and SDC, with the clock cell file, the kit set-up script and
+  the latency figures.
 - Stages redone by content, not by date (content stamps), and the flow
   scripts share their corner loading, the top's preamble and the panel's
   hold budget with the constraints.
@@ -97,23 +108,19 @@ Closed (figures from R6 unless named):
 Open:
 
 - signoff/pending is empty, and no sign-off check is open.
-- The panel's hold at FF passes with +2.9 ps (R6), on paths from its
+- The panel's hold at FF passes with +2.9 ps (R9), on paths from its
   `host_data` inputs, whose budget already holds the 15 ps margin; flat
-  timing reads those paths at +3.3 ps or more.
-- The top's clock trunk nets read up to 149 ps of slew at TT at the inputs
-  of tree buffers in R6: the root net of the panels' clk tree, whose two
-  branches of about 115 um stay under the 150 um at which the tree stage
-  adds a repeater, and the builder's level nets, whose buffers stand up to
-  90 um from their sinks (131 ps). Sign-off's clock slew check reads the
-  register clock pins (2,599 in the top), where the top reads 25.0 ps, and
-  the flat clk to clk_lane skew passes; repeaters on those nets would cut the slew and the clock's
-  sensitivity to variation, and were not tried.
-- The flat check finds no common clock pin in shift mode, so there it
-  removes no common path pessimism (pessimistic).
+  timing reads hold at +12.3 ps or more.
+- The top's setup margin fell from +45.3 ps (R7) to +30.1 ps (R8). Its
+  worst path, inside `u_calinterp`, is launched through one of the new
+  repeaters (`clk_repeater_2`) and captured on a sibling branch without one:
+  at SS the launch clock arrives 555.5 ps and the capture clock 471.1 ps
+  after the edge, 31.7 ps of skew once 52.7 ps of common path pessimism is
+  removed. The repeaters are not balanced across branches.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 660adc7. It contains the RTL of both levels, the
+Release 1.1 is commit a812f53. It contains the RTL of both levels, the
 reference model and testbench, the constraints of both modes, the flow that
 builds both levels from synthesis to GDS, the sign-off configurations, the
 kit set-up script for the stripped memory release, and the documents
@@ -123,21 +130,29 @@ Notes, BCS Design Review). The hand-off views are built, not committed:
 level's GDS, LEF abstract, Liberty at SS, TT and FF (one session a corner),
 final netlist, SPEF at each corner and SDC of each mode, with the clock cell
 file, the kit set-up script and the latency figures. The BCS Integration
-Notes describe them with R6's figures.
+Notes describe them with R9's figures.
+
+Release 1.1 differs from release 1.0 (660adc7) in the top's clock tree
+stage (09e156a), in the top's constraints, which leave out the port drivers
+when a timing view is written (0330ed5), in the flat timing check, which
+removes the common clock path pessimism in shift mode too (b2468a0), in the
+new own check of the top's clock tree pins, and in the top's recorded
+figures (a812f53). The panel is unchanged: its netlist and DEF equal
+release 1.0's.
 
 The release checks are given in the following table.
 
 | Check | Run | Result |
 |---|---|---|
-| `make signoff` from a clean checkout of 660adc7 | R7 | `SIGNOFF PASS bcs_panel: 29 passed`, `SIGNOFF PASS bcs_top: 30 passed`, every own check passes; netlists and DEF equal to R6's |
-| `signoff run --release`, `bcs_panel`, at 660adc7 with the locked limits compared, on R6's layout (built from b8f449f, whose build inputs 660adc7 leaves unchanged) | R6 | `SIGNOFF PASS bcs_panel: 29 passed` |
-| `signoff run --release`, `bcs_top`, the same | R6 | `SIGNOFF PASS bcs_top: 30 passed` |
-| `.ci/run` from a fresh clone with an empty HOME | CI5 (c3fab0a) | passed in 786 s |
+| `make signoff` from a clean checkout of a812f53 | R9 | `SIGNOFF PASS bcs_panel: 29 passed`, `SIGNOFF PASS bcs_top: 30 passed`, every own check passes; netlists and DEF equal to R8's |
+| `signoff run --release`, `bcs_panel`, at a812f53 with the locked limits compared | R9 | `SIGNOFF PASS bcs_panel: 29 passed` |
+| `signoff run --release`, `bcs_top`, the same | R9 | `SIGNOFF PASS bcs_top: 30 passed` |
+| `.ci/run` from a fresh clone with an empty HOME | CI6 (a812f53) | passed in 743 s |
 | `make ci` from a second clone used as a new user would | CI4 (b8f449f) | passed in 862 s |
 
 Closed in this release: both levels sign off (`SIGNOFF PASS` at both levels
 with `--release`), every own check passes, signoff/pending is empty, and the
-targets table gives R6's figures. Open: the points listed under Open in the
+targets table gives R9's figures. Open: the points listed under Open in the
 section Closed and Open, none of which is a sign-off check.
 
 ## RTL Freeze
