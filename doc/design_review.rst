@@ -230,7 +230,8 @@ The findings below were made while closing the design, on the layouts of
 runs R1 to R5, P3 and S8 and on the repository's flow, and closed in run R6,
 except C10 and C11, which were made on the layouts of the release run R7 and
 closed in run R8. Each has its failing case, its fix, the test or run that
-covers it and the commit and run that close it. They are listed in the following table.
+covers it and the commit and run that close it. They are listed in the
+following table.
 
 .. list-table:: Closure findings
    :header-rows: 1
