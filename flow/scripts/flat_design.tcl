@@ -93,16 +93,9 @@ proc check_flat_annotation {} {
   }
 }
 
-# Both clocks reach the panels from one buffer. Walking back from panel 0's
-# clk pin and from the lane clock's source to the clk port, the last pin that
-# the two walks share is that buffer's output. The OCV of the path up to it is
-# common to both clocks and is returned with the pin's name. A walk that meets
-# a cell with more than one clock input, or no shared pin, removes nothing.
-# The lane clock's source cell is the divider's clock buffer in functional
-# mode and the test clock multiplexer in shift mode, where test_mode selects
-# the input from the clk chain: the walk goes on from its one input, or from
-# the one input that carries a clock. Up to run R8 the walk stopped at the
-# multiplexer, and shift mode removed no common path pessimism.
+# The names of the driver pins met walking back from a pin towards its
+# clock's port, nearest first. The walk ends where a net has no driver or
+# several, and gives nothing back where a cell has several clock inputs.
 proc clock_walk {pin} {
   set walk {}
   while {[llength $walk] < 500} {
@@ -146,6 +139,16 @@ proc clock_walk {pin} {
   return {}
 }
 
+# Both clocks reach the panels from one buffer. Walking back from panel 0's
+# clk pin and from the lane clock's source to the clk port, the last pin that
+# the two walks share is that buffer's output. The OCV of the path up to it is
+# common to both clocks and is returned with the pin's name. A walk that meets
+# a cell with more than one clock input, or no shared pin, removes nothing.
+# The lane clock's source cell is the divider's clock buffer in functional
+# mode and the test clock multiplexer in shift mode, where test_mode selects
+# the input from the clk chain: the walk goes on from its one input, or from
+# the one input that carries a clock. Up to run R8 the walk stopped at the
+# multiplexer, and shift mode removed no common path pessimism.
 proc clock_split_pessimism {} {
   set panel_walk [clock_walk [get_pins u_panel0/clk]]
   set lane_source [get_property [get_clocks clk_lane] sources]

@@ -301,13 +301,45 @@ foreach net [$block getNets] {
 }
 puts "cts: $moved registers moved from trunk nets to leaf nets"
 
+# The driver of a clock net gets a copy fed from the same net, named with the
+# given suffix. The sinks from the cut on, sorted along one axis, move to the
+# copy's new net, and the driver and its copy stand at the centres of their
+# parts.
+proc copy_and_split {net driver sinks cut suffix} {
+  set block [ord::get_db_block]
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_$suffix]
+  set copy_net [odb::dbNet_create $block [$net getName]_$suffix]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach part [list [lrange $sinks 0 [expr {$cut - 1}]] [lrange $sinks $cut end]] inst [list $driver $copy] {
+    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+  }
+  foreach sink [lrange $sinks $cut end] {
+    set iterm [lindex $sink 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+}
+
+# Sinks, each a list of iterm, x and y, sorted along the longer side of their
+# box; the index of that coordinate in a sink comes first.
+proc long_axis_sort {sinks} {
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >= [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
+  return [list $axis [lsort -real -index $axis $sinks]]
+}
+
 # The builder groups some of the registers beside the panels, which stand in
 # short runs down the spine column, into leaves that stretch over 100 um, and
 # their far pins then see up to 86 ps of slew at TT. Such a leaf is split at
 # the widest gap between its pins, the far part moving to a copy of the leaf
 # buffer fed from the same net, until no leaf spans more than 50 um.
 proc split_leaf {net} {
-  set block [ord::get_db_block]
   set driver ""
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -324,8 +356,7 @@ proc split_leaf {net} {
   if {$driver eq "" || [llength $sinks] < 2 || $span <= 50.0} {
     return 0
   }
-  set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >= [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
-  set sinks [lsort -real -index $axis $sinks]
+  lassign [long_axis_sort $sinks] axis sinks
   set cut 1
   set widest -1.0
   for {set k 1} {$k < [llength $sinks]} {incr k} {
@@ -335,22 +366,7 @@ proc split_leaf {net} {
       set cut $k
     }
   }
-  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split_$::splits]
-  set copy_net [odb::dbNet_create $block [$net getName]_split_$::splits]
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach part [list [lrange $sinks 0 [expr {$cut - 1}]] [lrange $sinks $cut end]] inst [list $driver $copy] {
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-  }
-  foreach sink [lrange $sinks $cut end] {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
+  copy_and_split $net $driver $sinks $cut split_$::splits
   return 1
 }
 
@@ -463,7 +479,6 @@ proc tree_nets {root_nets} {
 
 set fanout_splits 0
 proc split_fanout {net} {
-  set block [ord::get_db_block]
   set driver ""
   set sinks {}
   foreach iterm [$net getITerms] {
@@ -479,27 +494,9 @@ proc split_fanout {net} {
   if {$driver eq "" || [llength $sinks] <= $::tree_fanout} {
     return 0
   }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] >= [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] ? 2 : 1}]
-  set sinks [lsort -real -index $axis $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_fanout_$::fanout_splits]
-  set copy_net [odb::dbNet_create $block [$net getName]_fanout_$::fanout_splits]
+  lassign [long_axis_sort $sinks] axis sinks
+  copy_and_split $net $driver $sinks [expr {[llength $sinks] / 2}] fanout_$::fanout_splits
   incr ::fanout_splits
-  $copy_net setSigType CLOCK
-  [$copy findITerm A] connect [[$driver findITerm A] getNet]
-  [$copy findITerm Y] connect $copy_net
-  foreach part [list [lrange $sinks 0 [expr {$half - 1}]] [lrange $sinks $half end]] inst [list $driver $copy] {
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 1}]] / [llength $part]}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $part {lindex $sink 2}]] / [llength $part]}]
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-  }
-  foreach sink [lrange $sinks $half end] {
-    [lindex $sink 0] disconnect
-    [lindex $sink 0] connect $copy_net
-  }
   puts "cts: [$net getName] halved, [llength $sinks] buffer inputs"
   return 1
 }
@@ -547,7 +544,8 @@ proc repeat_net {net} {
     set step [expr {$segments >= 2 ? 1.0 / $segments : 1.0}]
     set input $net
     for {set k 1} {$k <= $count} {incr k} {
-      set input [buffer_at clk_repeater_$::repeaters BUFx12f_ASAP7_75t_SL $input         [expr {$driver_x + ($x - $driver_x) * $k * $step}] [expr {$driver_y + ($y - $driver_y) * $k * $step}]]
+      set input [buffer_at clk_repeater_$::repeaters BUFx12f_ASAP7_75t_SL $input \
+        [expr {$driver_x + ($x - $driver_x) * $k * $step}] [expr {$driver_y + ($y - $driver_y) * $k * $step}]]
       incr ::repeaters
       incr added
     }
