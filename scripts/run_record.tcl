@@ -693,6 +693,7 @@ if {$level eq "bcs_top"} {
 }
 foreach cause $causes {
   set cause_count($cause) 0
+  set scan_count($cause) 0
 }
 foreach mode {func shift} {
   foreach entry [read_result ${level}_${mode}_holds {source hold holds cone}] {
@@ -746,6 +747,9 @@ foreach name [array names worst_hold] {
     stop "hold cell $name has its worst path at a panel pin but is not in the logic of any panel pin"
   }
   incr cause_count($cause)
+  if {[string match */SI $end]} {
+    incr scan_count($cause)
+  }
   if {$cause ne "none"} {
     set pair "$launch to $capture"
     dict incr pairs($cause) $pair
@@ -754,7 +758,7 @@ foreach name [array names worst_hold] {
     }
   }
 }
-set hold_rows [list [list Cause Cells "Clocks (cells)" "Worst slack (ps)" "Its path"]]
+set hold_rows [list [list Cause Cells "On scan inputs" "Clocks (cells)" "Worst slack (ps)" "Its path"]]
 foreach cause $causes {
   set clocks {}
   if {[info exists pairs($cause)]} {
@@ -770,7 +774,7 @@ foreach cause $causes {
     set slack -
     set example -
   }
-  lappend hold_rows [list [dict get $cause_names $cause] [grouped $cause_count($cause)] \
+  lappend hold_rows [list [dict get $cause_names $cause] [grouped $cause_count($cause)] [grouped $scan_count($cause)] \
     [expr {[llength $clocks] ? [join $clocks ", "] : "-"}] $slack $example]
 }
 set hold_count [array size worst_hold]
@@ -803,9 +807,10 @@ if {$level eq "bcs_top"} {
 append text "\nThese sessions read the constraints outside sign-off, and in mode shift\n"
 append text "their slacks are known to differ from sign-off's (the forwarded clock's\n"
 append text "latency among them). The slacks below rank the paths and are not sign-off's\n"
-append text "figures.\n"
+append text "figures. A cell is counted on scan inputs where that path ends at a scan\n"
+append text "flop's SI pin.\n"
 append text "The following table gives the [grouped $hold_count] hold cells by cause.\n\n"
-append text "[table {14 8 26 10 42} $hold_rows]\n"
+append text "[table {14 8 8 24 10 36} $hold_rows]\n"
 
 # Cell count of each stage
 set entries [read_result ${level}_cells {stage count hold_master missing}]
