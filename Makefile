@@ -26,6 +26,8 @@ help:
 	@echo "make signoff      both levels from synthesis to GDS, the sign-off command on"
 	@echo "                  each, the own checks and the hand-off views"
 	@echo "make handoff      hand-off views of both levels from the signed-off layouts"
+	@echo "make layer-rc     layer capacitance of the global-route estimate, fitted to"
+	@echo "                  the extraction of both routed levels"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -141,6 +143,31 @@ floorplan-panel:
 
 floorplan-top:
 	$(call CHECK_FLOORPLAN,bcs_top,$(TOP)/3_3_place.odb)
+
+# ----------------------------------------------------------------------------
+# Layer capacitance
+# ----------------------------------------------------------------------------
+# The global-route estimate's layer capacitance, fitted to the extraction of
+# both routed levels, is written to flow/scripts/layer_rc.tcl, which is
+# committed. The target is run by hand on a routed build and is no step of
+# make signoff.
+LAYER_RC        := build/layer_rc
+LAYER_RC_SOURCE ?= a build of commit $(shell git rev-parse --short HEAD)
+
+.PHONY: layer-rc
+
+layer-rc:
+	mkdir -p $(LAYER_RC)
+	PLATFORM_DIR=$(KIT) BCS_IN=$(PANEL)/5_2_route.odb BCS_SPEF=$(PANEL)/5_2_route.spef \
+	BCS_SIGNAL_LAYERS=M2-M6 BCS_CLOCK_LAYERS=M4-M6 BCS_OUT=$(LAYER_RC)/bcs_panel.csv \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/net_rc.tcl > $(LAYER_RC)/bcs_panel.log 2>&1 \
+	  || { tail -20 $(LAYER_RC)/bcs_panel.log; exit 1; }
+	PLATFORM_DIR=$(KIT) BCS_IN=$(TOP)/5_2_route.odb BCS_SPEF=$(TOP)/reports/5_3_eco.spef \
+	BCS_SIGNAL_LAYERS=M2-M7 BCS_CLOCK_LAYERS=M4-M7 BCS_OUT=$(LAYER_RC)/bcs_top.csv BCS_PANEL_VIEWS=$(ROUTED_VIEWS) \
+	  openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/net_rc.tcl > $(LAYER_RC)/bcs_top.log 2>&1 \
+	  || { tail -20 $(LAYER_RC)/bcs_top.log; exit 1; }
+	python3 scripts/fit_layer_rc.py flow/scripts/layer_rc.tcl "$(LAYER_RC_SOURCE)" $(KIT)/setRC.tcl \
+	  $(LAYER_RC)/bcs_panel.csv $(LAYER_RC)/bcs_top.csv
 
 # ----------------------------------------------------------------------------
 # Hand-off views
