@@ -177,13 +177,15 @@ layer-rc:
 # Liberty views are written one corner a session; the SPEF files are those
 # that sign-off extracted.
 HANDOFF        := build/handoff
+HANDOFF_WORK   := build/handoff_sdc
+
+.PHONY: handoff-sdc
 
 handoff:
 	rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/bcs_panel $(HANDOFF)/bcs_top
 	cp $(PANEL)/6_final.gds $(PANEL)/6_final.v $(HANDOFF)/bcs_panel/
 	cp $(ROUTED_VIEWS)/bcs_panel.lef $(ROUTED_VIEWS)/bcs_panel_*.lib $(HANDOFF)/bcs_panel/
-	cp constraints/bcs_panel_*.sdc $(HANDOFF)/bcs_panel/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v constraints/bcs_top_*.sdc constraints/bcs_clock_cells.tcl $(HANDOFF)/bcs_top/
+	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(HANDOFF)/bcs_top/
 	for level in bcs_panel bcs_top; do \
 	  for corner in SS TT FF; do \
 	    cp $(SIGNOFF_BUILD)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/6_final_$$corner.spef || exit 1; \
@@ -199,6 +201,7 @@ handoff:
 	    openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/handoff_views.tcl \
 	    > $(HANDOFF)/bcs_top/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/bcs_top/views_$$corner.log; exit 1; }; \
 	done
+	$(MAKE) --no-print-directory handoff-sdc
 	cp scripts/kit_setup.sh $(HANDOFF)/
 	python3 -c 'import json,sys; r=json.load(open(sys.argv[1])); f=r.get("figures",{}); \
 	  names=[n for n in sorted(f) if n.startswith("bench_")]; \
@@ -206,3 +209,28 @@ handoff:
 	  [print(n, f[n]) for n in names]' $(SIGNOFF_BUILD)/bcs_top/report.json > $(HANDOFF)/latency.txt
 	cat $(HANDOFF)/latency.txt
 	ls -l $(HANDOFF)/*
+
+# Stand-alone constraints of each level and mode, written by the timer from the
+# hand-off netlist and parasitics, first at SS and then at FF, where the
+# minimum delays are moved to count from the FF mean clock arrival. Each file
+# is then timed against its source at SS and FF.
+handoff-sdc:
+	@rm -rf $(HANDOFF_WORK); mkdir -p $(HANDOFF_WORK)
+	@for level in bcs_panel bcs_top; do for mode in func shift; do \
+	  views=""; [ $$level = bcs_top ] && views=$(HANDOFF)/bcs_panel; \
+	  for corner in slow fast; do \
+	    spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
+	    log=$(HANDOFF_WORK)/$${level}_$${mode}_$$corner.log; \
+	    if [ $$corner = slow ]; then out=$(HANDOFF_WORK)/$${level}_$$mode.sdc; setup=""; \
+	    else out=$(HANDOFF)/$$level/$${level}_$$mode.sdc; setup=$(HANDOFF_WORK)/$${level}_$$mode.sdc; fi; \
+	    rm -f $$out; \
+	    env PLATFORM_DIR=$(KIT) BCS_LEVEL=$$level BCS_CORNER=$$corner BCS_NETLIST=$(HANDOFF)/$$level/$$level.v \
+	    BCS_SPEF=$(HANDOFF)/$$level/6_final_$$spef.spef BCS_SDC=constraints/$${level}_$$mode.sdc BCS_OUT=$$out \
+	    $${views:+BCS_PANEL_VIEWS=$$views} $${setup:+BCS_SETUP_CORNER=slow BCS_SETUP_SDC=$$setup} \
+	      sta -threads $(NUM_CORES) -no_init -no_splash -exit flow/scripts/handoff_sdc.tcl > $$log 2>&1 \
+	      && [ -f $$out ] || { tail -20 $$log; echo "FAIL handoff-sdc: $$out not written"; exit 1; }; \
+	    grep -E "^handoff-sdc: [a-z_]+ reference" $$log; \
+	  done; \
+	done; done
+	BCS_HANDOFF=$(abspath $(HANDOFF)) PLATFORM_DIR=$(abspath $(KIT)) BCS_CHECK_OUT=$(abspath $(HANDOFF_WORK))/check \
+	  scripts/check_handoff_sdc.sh

@@ -1,0 +1,88 @@
+#!/usr/bin/env bash
+# ==============================================================================
+# check_handoff_sdc.sh : hand-off constraints against their sources
+# ==============================================================================
+set -uo pipefail
+
+ROOT="$(cd "$(dirname "$0")/.." && pwd)"
+HANDOFF="${BCS_HANDOFF:-$ROOT/build/handoff}"
+KIT="${PLATFORM_DIR:-$ROOT/build/kit/asap7}"
+WORK="${BCS_CHECK_OUT:-$ROOT/build/handoff_sdc/check}"
+LEVELS="${BCS_CHECK_LEVELS:-bcs_panel bcs_top}"
+MODES="${BCS_CHECK_MODES:-func shift}"
+SESSION="$ROOT/scripts/check_handoff_sdc.tcl"
+
+# Both timers print slack to 0.0001 ps, and the hand-off file holds its values
+# to 0.0001 ps, so an exact copy reads within 0.001 ps. A budget moved by
+# 0.1 ps or more is a real change.
+TOLERANCE=0.1
+
+mkdir -p "$WORK"
+status=0
+
+# level, mode, role, corner, constraint file
+session() {
+  local level="$1" mode="$2" role="$3" corner="$4" sdc="$5"
+  local spef lib="" log="$WORK/${level}_${mode}_${role}_${corner}.log"
+  spef="$HANDOFF/$level/6_final_$(case $corner in slow) echo SS;; fast) echo FF;; esac).spef"
+  [ "$level" = bcs_top ] && lib="$HANDOFF/bcs_panel/bcs_panel_$corner.lib"
+  env PLATFORM_DIR="$KIT" BCS_LEVEL="$level" BCS_CORNER="$corner" BCS_ROLE="$role" BCS_SDC="$sdc" \
+  BCS_NETLIST="$HANDOFF/$level/$level.v" BCS_SPEF="$spef" ${lib:+BCS_PANEL_LIB="$lib"} \
+    timeout 3600 sta -threads 2 -no_init -no_splash -exit "$SESSION" > "$log" 2>&1
+}
+
+# log, figure (setup or hold); prints the figure or nothing
+figure() {
+  sed -n -E "s/^check-handoff-sdc: .* setup (-?[0-9.]+) hold (-?[0-9.]+)$/\1 \2/p" "$1" 2>/dev/null |
+    awk -v which="$2" 'NR == 1 { print (which == "setup" ? $1 : $2) }'
+}
+
+for level in $LEVELS; do
+  for mode in $MODES; do
+    source_sdc="$ROOT/constraints/${level}_${mode}.sdc"
+    handoff_sdc="${BCS_CHECK_SDC:-$HANDOFF/$level/${level}_${mode}.sdc}"
+    missing=""
+    for file in "$source_sdc" "$handoff_sdc" "$HANDOFF/$level/$level.v" "$HANDOFF/$level/6_final_SS.spef" \
+                "$HANDOFF/$level/6_final_FF.spef"; do
+      [ -f "$file" ] || missing="$missing $file"
+    done
+    if [ "$level" = bcs_top ]; then
+      for file in "$HANDOFF/bcs_panel/bcs_panel_slow.lib" "$HANDOFF/bcs_panel/bcs_panel_fast.lib"; do
+        [ -f "$file" ] || missing="$missing $file"
+      done
+    fi
+    if [ -n "$missing" ]; then
+      echo "FAIL handoff-sdc $level $mode: no file$missing"
+      status=1
+      continue
+    fi
+
+    # Two sessions at a time, setup at SS and hold at FF
+    for corner in slow fast; do
+      session "$level" "$mode" source "$corner" "$source_sdc" &
+      session "$level" "$mode" handoff "$corner" "$handoff_sdc" &
+      wait
+    done
+    source_setup=$(figure "$WORK/${level}_${mode}_source_slow.log" setup)
+    handoff_setup=$(figure "$WORK/${level}_${mode}_handoff_slow.log" setup)
+    source_hold=$(figure "$WORK/${level}_${mode}_source_fast.log" hold)
+    handoff_hold=$(figure "$WORK/${level}_${mode}_handoff_fast.log" hold)
+
+    if [ -z "$source_setup" ] || [ -z "$handoff_setup" ] || [ -z "$source_hold" ] || [ -z "$handoff_hold" ]; then
+      echo "FAIL handoff-sdc $level $mode: a session gave no figures (logs in $WORK)"
+      for log in "$WORK/${level}_${mode}"_*.log; do
+        grep -h -E "^(ERROR|Error|Warning|line [0-9]+:)" "$log" | head -6 | sed "s|^|  $(basename "$log"): |"
+      done
+      status=1
+      continue
+    fi
+
+    verdict=$(awk -v a="$source_setup" -v b="$handoff_setup" -v c="$source_hold" -v d="$handoff_hold" -v t="$TOLERANCE" \
+      'function abs(x) { return x < 0 ? -x : x } BEGIN { print (abs(a - b) <= t && abs(c - d) <= t) ? "PASS" : "FAIL" }')
+    printf "%s handoff-sdc %-9s %-5s setup at SS %9.4f source %9.4f hand-off, hold at FF %9.4f source %9.4f hand-off (ps, tolerance %s)\n" \
+      "$verdict" "$level" "$mode" "$source_setup" "$handoff_setup" "$source_hold" "$handoff_hold" "$TOLERANCE"
+    [ "$verdict" = PASS ] || status=1
+  done
+done
+
+exit $status
