@@ -71,7 +71,7 @@ for level in $LEVELS; do
     if [ -z "$source_setup" ] || [ -z "$handoff_setup" ] || [ -z "$source_hold" ] || [ -z "$handoff_hold" ]; then
       echo "FAIL handoff-sdc $level $mode: a session gave no figures (logs in $WORK)"
       for log in "$WORK/${level}_${mode}"_*.log; do
-        grep -h -E "^(ERROR|Error|Warning|line [0-9]+:)" "$log" | head -6 | sed "s|^|  $(basename "$log"): |"
+        grep -h -E "^(ERROR|Error|sdc:|line [0-9]+:)" "$log" | head -6 | sed "s|^|  $(basename "$log"): |"
       done
       status=1
       continue

@@ -111,6 +111,9 @@ if {$failed} {
   stop "reading $sdc: $message"
 }
 set complaints [regexp -all -inline -line {^(?:Warning|Error).*$} $messages]
+foreach complaint [lrange $complaints 0 4] {
+  puts "sdc: $complaint"
+}
 if {[llength $complaints] > 0} {
   stop "[llength $complaints] warnings or errors while reading $sdc"
 }

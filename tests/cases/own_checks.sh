@@ -164,4 +164,44 @@ sed '0,/\["M9", [0-9.]*, /s//["M9", 1.000, /' "$ROOT/signoff/bcs_top.power.toml"
 make -C "$ROOT" --no-print-directory power-sources POWER_TABLE="$WORK/power_moved.toml" > "$log" 2>&1
 expect_failure power_sources $? "$log" "^FAIL power-sources: signoff/bcs_top.power.toml differs from .* in 2 lines"
 
+# ------------------------------------------------------------------------------
+# Hand-off constraints
+# ------------------------------------------------------------------------------
+# The panel's functional file from make handoff, with the sources' helper left
+# in, with a port name that the netlist lacks, with the minimum budget of the
+# spine inputs lowered from -15 to -35 ps, and missing
+HANDOFF="${OWN_HANDOFF:-$ROOT/build/handoff}"
+handoff_sdc="$HANDOFF/bcs_panel/bcs_panel_func.sdc"
+handoff_check() {
+  local name="$1" sdc="$2"
+  env BCS_HANDOFF="$HANDOFF" PLATFORM_DIR="$KIT" BCS_CHECK_OUT="$WORK/$name" BCS_CHECK_LEVELS=bcs_panel \
+    BCS_CHECK_MODES=func BCS_CHECK_SDC="$sdc" "$SCRIPTS/check_handoff_sdc.sh" > "$WORK/$name.log" 2>&1
+}
+if [ ! -f "$handoff_sdc" ]; then
+  echo "FAIL handoff_sdc: no $handoff_sdc: run make handoff first"
+  status=1
+else
+  sed '/^current_design/i source /opt/signoff/sdc.tcl' "$handoff_sdc" > "$WORK/handoff_source.sdc"
+  handoff_check handoff_source "$WORK/handoff_source.sdc"
+  expect_failure handoff_source $? "$WORK/handoff_source.log" \
+    "^FAIL handoff-sdc bcs_panel func: a session gave no figures" \
+    "handoff_(slow|fast).log: line [0-9]+: source /opt/signoff/sdc.tcl" \
+    "ERROR check-handoff-sdc: 1 lines of .*handoff_source.sdc are not standard SDC"
+
+  sed 's/get_ports {stat_first}/get_ports {stat_begin}/' "$handoff_sdc" > "$WORK/handoff_unmatched.sdc"
+  handoff_check handoff_unmatched "$WORK/handoff_unmatched.sdc"
+  expect_failure handoff_unmatched $? "$WORK/handoff_unmatched.log" \
+    "handoff_(slow|fast).log: sdc: Warning.*stat_begin" \
+    "ERROR check-handoff-sdc: [0-9]+ warnings or errors while reading .*handoff_unmatched.sdc"
+
+  perl -pe 's/^set_input_delay (\S+)(?= .* -min .*get_ports \{(rst_n|cmd_|cal_|host_))/sprintf("set_input_delay %.4f", $1 - 20)/e' \
+    "$handoff_sdc" > "$WORK/handoff_budget.sdc"
+  handoff_check handoff_budget "$WORK/handoff_budget.sdc"
+  expect_failure handoff_budget $? "$WORK/handoff_budget.log" \
+    "^FAIL handoff-sdc bcs_panel +func +setup at SS +(-?[0-9.]+) source +\1 hand-off, hold at FF +-?[0-9.]+ source +-?[0-9.]+ hand-off"
+
+  handoff_check handoff_missing "$WORK/no_such.sdc"
+  expect_failure handoff_missing $? "$WORK/handoff_missing.log" "^FAIL handoff-sdc bcs_panel func: no file .*no_such.sdc"
+fi
+
 exit $status
