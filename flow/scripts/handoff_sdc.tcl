@@ -47,7 +47,7 @@ if {abs([sta::unit_scale time] - 1e-12) > 1e-15 || abs([sta::unit_scale capacita
 # ------------------------------------------------------------------------------
 # The file is written by sta from the netlist, the timer and files that its
 # check reads, because openroad on the database can pick another register as
-# nearest the mean (it did on one panel layout, with hold 0.07 ps apart).
+# nearest the mean, as it did on one panel layout.
 # The parasitics are read ahead of the constraints, so that the register is
 # found on the extracted wires. The flow's switches for timing views and free
 # test enables are cleared, since the hand-off holds the constraints as

@@ -97,8 +97,9 @@ Closed (figures from R9 unless named):
   cause, cells by stage and flat timing, in runs/records.
 - Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty (one
   session a corner, without the constraints' port drivers), netlist, SPEF for
-  each corner and SDC, with the clock cell file, the kit set-up script and
-  the latency figures.
+  each corner and SDC, with the kit set-up script and the latency figures.
+  The SDC of each mode is written by the timer from the final netlist, in
+  standard commands only, and is timed against its source at SS and FF.
 - Stages redone by content, not by date (content stamps), and the flow
   scripts share their corner loading, the top's preamble and the panel's
   hold budget with the constraints.
