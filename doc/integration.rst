@@ -525,8 +525,7 @@ the following table.
    netlist       ``bcs_top.v``, panels as ``bcs_panel``          ``bcs_panel.v``
    SPEF          ``6_final_SS.spef``, ``6_final_TT.spef``,       the same names
                  ``6_final_FF.spef``
-   SDC           ``bcs_top_func.sdc``, ``bcs_top_shift.sdc``,    ``bcs_panel_func.sdc``, ``bcs_panel_shift.sdc``
-                 ``bcs_clock_cells.tcl``
+   SDC           ``bcs_top_func.sdc``, ``bcs_top_shift.sdc``     ``bcs_panel_func.sdc``, ``bcs_panel_shift.sdc``
    ============  ==============================================  ==================================================
 
 The folder also holds ``kit_setup.sh`` (section 8) and ``latency.txt``, which
@@ -549,9 +548,7 @@ level is written in its typical session.
 
 The SPEF files are those that the sign-off command extracted. The kit has one
 set of extraction rules, so the three files of a level are identical. The SDC
-files are the constraints of the commit that wrote the folder. They read the
-sign-off command's ``sdc.tcl`` (``/opt/signoff/sdc.tcl``), and the top's read
-``bcs_clock_cells.tcl`` from their own folder.
+files are written from the final netlists, as described in section 10.1.
 
 The views described here were written by run R9, at commit a812f53, where the
 hand-off step passed in 67 s. Their figures are those of R9 in the sections
@@ -560,3 +557,96 @@ constraints' port drivers, which the timer does not drop for a later
 ``set_drive 0``: the fast view's clock tree path at ``clk`` read 49.7 ps
 against 40.3 ps without them, and its values differ by up to 10.1 ps (BCS
 Design Review, finding C11). Views of release 1.0 should be replaced.
+
+10.1 Hand-off Constraints
+-------------------------
+
+The SDC files of the hand-off are written by the timer, not copied from the
+constraint sources. The sources read the sign-off command's ``sdc.tcl``, and
+the top's also read the procedures of ``bcs_clock_cells.tcl`` and switches of
+the flow, none of which the chip's tools have. For each level and mode, ``make
+handoff`` opens an OpenSTA (``sta``) session on the level's hand-off netlist,
+the kit's Liberty of one corner, for the top the panel's view of that corner
+as a black box, and the sign-off parasitics of that corner. The session marks
+the clock tree as built, reads the source constraints, propagates the clocks
+and writes the constraints back with ``write_sdc``
+(``flow/scripts/handoff_sdc.tcl``). The written file holds standard SDC
+commands only. Clock and generated clock sources are pin names (the top's
+``clk_lane`` is defined on ``u_clkgen/u_lane_buf/u_cell/Y`` in ``func`` and
+on ``u_clkgen/u_lane_mux/u_cell/Y`` in ``shift``), every budget is a number
+in ps, and every clock carries ``set_propagated_clock``, which the sources
+leave to the flow. The file states its units (``set_units -time ps
+-capacitance fF``), because ``write_sdc`` writes the library's units without
+naming them. Case analysis, clock uncertainty, derates, drivers and loads
+are kept as the sources set them. The folders of runs up to R9 hold copies of
+the sources instead.
+
+Except for the ``fe_`` outputs, the port budgets count from the mean clock
+arrival at the level's registers (BCS Design Specification, section 11.2),
+which the sources take from the layout as they are read. The written file
+gives each such budget with ``-reference_pin`` on the clock pin of the
+register nearest that mean, so that a timer adds that register's insertion
+delay at the corner it times. The register nearest the mean differs between
+corners, and a port can hold only one reference pin for its minimum and
+maximum delay. The file therefore keeps the pins found at SS, where setup
+is signed off, so that the maximum delays are exact there. Each minimum
+delay is moved by the shift of its clock, the early arrival at FF of the
+register nearest the FF mean less that of the pin kept. The shift is added
+to minimum input delays and subtracted from minimum output delays, so that
+hold at FF also counts from the FF mean. Each file lists its pins and shifts
+in its header. Hold at SS and setup at FF then count from a register off the
+mean, by up to 1.6 ps in the build below.
+
+The written files are given in the following table.
+
+.. table:: Hand-off constraints
+
+   ===================================  =========  ======  ===================================
+   File                                 Level      Mode    Source
+   ===================================  =========  ======  ===================================
+   ``bcs_top/bcs_top_func.sdc``         bcs_top    func    ``constraints/bcs_top_func.sdc``
+   ``bcs_top/bcs_top_shift.sdc``        bcs_top    shift   ``constraints/bcs_top_shift.sdc``
+   ``bcs_panel/bcs_panel_func.sdc``     bcs_panel  func    ``constraints/bcs_panel_func.sdc``
+   ``bcs_panel/bcs_panel_shift.sdc``    bcs_panel  shift   ``constraints/bcs_panel_shift.sdc``
+   ===================================  =========  ======  ===================================
+
+``make handoff`` then checks every file (``scripts/check_handoff_sdc.sh``).
+Each file is read in a fresh ``sta`` session on the hand-off netlist,
+Liberty and SPEF, and the check fails on a command that is not SDC, a Tcl
+variable or procedure, and any warning or error while the file is read, such
+as a name that matches nothing. The worst setup slack at SS and the worst
+hold slack at FF are compared with the same figures of the source
+constraints, read in the same kind of session with the tree marked as built
+and the clocks propagated. They must agree within 0.1 ps. Both files give
+their values to 0.0001 ps, so an exact copy agrees to 0.001 ps, and a budget
+moved by 0.1 ps or more is a change. The check prints one PASS or FAIL line
+per level and mode and fails ``make handoff``. Because it compares the worst
+slacks only, a change on a port away from the worst paths would pass. The
+own cases (``make test-own-cases``) show it failing on the panel's file with
+the ``sdc.tcl`` line left in, with a port name that the netlist lacks, with
+the spine inputs' minimum budget moved from -15 to -35 ps, and with no file.
+The logs of the sessions, the files written at SS and the logs of the check
+are kept in ``build/handoff_sdc``.
+
+The files were first written and checked on the layouts of a build of commit
+b99641d, with the flow's extracted parasitics (``6_final.spef``) at every
+corner, because that build ran no sign-off. The figures of the check are
+given in the following table, in ps.
+
+.. table:: Hand-off constraint check, build of commit b99641d
+
+   =========  ======  ===========  ===========  ==========  ==========  ==============================
+   Level      Mode    Setup at SS  Setup at SS  Hold at FF  Hold at FF  Shift
+                      source       hand-off     source      hand-off
+   =========  ======  ===========  ===========  ==========  ==========  ==============================
+   bcs_panel  func    +23.4105     +23.4105     +2.9009     +2.9009     clk +1.6156, clk_lane -0.6556
+   bcs_panel  shift   +1475.6958   +1475.6958   +5.6571     +5.6571     clk +0.4586, clk_lane -0.6556
+   bcs_top    func    +30.0955     +30.0955     +16.7058    +16.7058    clk +1.0143, clk_axi -0.3154
+   bcs_top    shift   +1533.6812   +1533.6812   +16.7058    +16.7058    clk +1.0143, clk_axi -0.3154
+   =========  ======  ===========  ===========  ==========  ==========  ==============================
+
+On the same build the slack at every port of both levels, and at every panel
+pin of the top, was also compared once in both modes. Setup at SS and hold at
+FF agreed everywhere to 0.0001 ps. Hold at SS differed by up to 1.62 ps
+(panel) and 1.01 ps (top), and setup at FF by up to 0.92 ps (panel) and
+1.25 ps (top).
