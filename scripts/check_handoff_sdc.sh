@@ -12,9 +12,9 @@ LEVELS="${BCS_CHECK_LEVELS:-bcs_panel bcs_top}"
 MODES="${BCS_CHECK_MODES:-func shift}"
 SESSION="$ROOT/scripts/check_handoff_sdc.tcl"
 
-# Both timers print slack to 0.0001 ps, and the hand-off file holds its values
-# to 0.0001 ps, so an exact copy reads within 0.001 ps. A budget moved by
-# 0.1 ps or more is a real change.
+# The sessions print slack to 0.0001 ps and the hand-off file holds its values
+# to 0.0001 ps, so an exact copy agrees within 0.001 ps, while a budget moved
+# by 0.1 ps or more is a real change.
 TOLERANCE=0.1
 
 mkdir -p "$WORK"
