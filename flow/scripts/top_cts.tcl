@@ -122,7 +122,8 @@ proc panel_mean {pin clock} {
 }
 
 # Arrival of clk and clk_lane at every panel's pins, the branches from the
-# split point, and the mean register arrivals against the panels' registers
+# split point, the mean register arrivals against the panels' registers, and
+# the earliest and latest register of each register tree
 proc clock_figures {report_file} {
   set report [open $report_file w]
   set split [arrival clk_split/Y clk]
@@ -141,6 +142,23 @@ proc clock_figures {report_file} {
     $::corner [register_mean clk] [register_mean clk_axi] [expr {$pins + $::panel_insertion}] $pins $::panel_insertion]
   puts "cts: $line"
   puts $report $line
+
+  # The divider register hangs on the split point by design and is left out.
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  foreach clock {clk clk_axi} {
+    set times {}
+    dict for {pin corners} [dict get $latencies $clock] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]] && [[$iterm getNet] getName] ne "clk_split_net"} {
+        lappend times [expr {1e12 * [lindex $corners 1]}]
+      }
+    }
+    set line [format "%-5s registers %-7s from %6.1f to %6.1f ps, spread %5.1f ps" $::corner $clock \
+      [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+    puts "cts: $line"
+    puts $report $line
+  }
   close $report
 }
 
