@@ -762,6 +762,158 @@ estimate_parasitics -placement
 puts "cts: $best first in the chain"
 
 # ------------------------------------------------------------------------------
+# Leaf balance
+# ------------------------------------------------------------------------------
+# The repeaters stand on some branches and not on their siblings, so the
+# registers behind one or two of them were clocked about 23 and 40 ps after
+# the others at SS. Early subtrees get pad buffers at their input, as high in
+# the tree as the early part reaches, until every subtree lies within
+# pad_least of the latest leaf. The leaf buffers are then sized about the
+# mean leaf.
+set pad_cells  {BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set leaf_cells {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
+set pad_least  9.0
+
+# Leaf arrivals in ps, the mean over the registers on each net
+proc leaf_arrivals {clock} {
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      dict lappend times [[$iterm getNet] getName] [expr {1e12 * [lindex $corners 1]}]
+    }
+  }
+  return [dict map {net values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
+}
+
+# Latest leaf arrival behind every net of a tree
+proc latest_arrivals {clock root_net} {
+  set leaves [leaf_arrivals $clock]
+  set latest {}
+  foreach net [lreverse [tree_nets [list $root_net]]] {
+    set times {}
+    if {[dict exists $leaves [$net getName]]} {
+      lappend times [dict get $leaves [$net getName]]
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set child [[[$iterm getInst] findITerm Y] getNet]
+        if {$child ne "NULL" && [dict exists $latest [$child getName]]} {
+          lappend times [dict get $latest [$child getName]]
+        }
+      }
+    }
+    if {[llength $times]} {
+      dict set latest [$net getName] [tcl::mathfunc::max {*}$times]
+    }
+  }
+  return $latest
+}
+
+# Buffers whose subtree is early, the highest on each branch
+proc early_buffers {net target latest} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set child [[[$iterm getInst] findITerm Y] getNet]
+    if {$child eq "NULL" || ![dict exists $latest [$child getName]]} {
+      continue
+    }
+    if {$target - [dict get $latest [$child getName]] >= $::pad_least} {
+      lappend found [$iterm getInst]
+    } else {
+      lappend found {*}[early_buffers $child $target $latest]
+    }
+  }
+  return $found
+}
+
+# Each cell is tried on all the given buffers at once, and every buffer keeps
+# the one that brings its arrival nearest the target without passing it, if
+# one does. A subtree hardly sees the cells tried in the others. Buffers come
+# as pairs of instance and the net whose arrival counts.
+proc size_for_arrival {buffers cells target arrival_command} {
+  set tried {}
+  foreach cell $cells {
+    foreach pair $buffers {
+      replace_cell [lindex $pair 0] $cell
+    }
+    estimate_parasitics -placement
+    set times [uplevel #0 $arrival_command]
+    foreach pair $buffers {
+      dict set tried [lindex $pair 0] $cell [dict get $times [lindex $pair 1]]
+    }
+  }
+  foreach pair $buffers {
+    set best ""
+    dict for {cell time} [dict get $tried [lindex $pair 0]] {
+      set over [expr {max($time - $target, 0.0)}]
+      if {$best eq "" || $over < $best_over || ($over == $best_over && abs($time - $target) < abs($best_time - $target))} {
+        set best $cell
+        set best_over $over
+        set best_time $time
+      }
+    }
+    replace_cell [lindex $pair 0] $best
+  }
+  estimate_parasitics -placement
+}
+
+set axi_net [[$block findBTerm s_axi_aclk] getNet]
+foreach iterm [$axi_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    set axi_root [$iterm getInst]
+  }
+}
+
+set pads 0
+foreach clock {clk clk_axi} root [list $register_root $axi_root] {
+  set root_net [[$root findITerm Y] getNet]
+  set target [dict get [latest_arrivals $clock $root_net] [$root_net getName]]
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set latest [latest_arrivals $clock $root_net]
+    set early [early_buffers $root_net $target $latest]
+    puts [format "cts: %s latest leaf %.1f ps, %d subtrees %.0f ps early or more" \
+      $clock [dict get $latest [$root_net getName]] [llength $early] $pad_least]
+    if {[llength $early] == 0} {
+      break
+    }
+    set new {}
+    foreach buffer $early {
+      lassign [$buffer getLocation] x y
+      set pad [insert_buffer \
+        -load_pins   [get_pins [$buffer getName]/A] \
+        -buffer_cell [lindex $pad_cells 0] \
+        -location    [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name clk_pad_$pads \
+        -net_name    clk_pad_net_$pads]
+      lappend new [list [get_full_name $pad] [[[$buffer findITerm Y] getNet] getName]]
+      incr pads
+    }
+    size_for_arrival $new $pad_cells $target [list latest_arrivals $clock $root_net]
+  }
+
+  set leaves [leaf_arrivals $clock]
+  set buffers {}
+  set times {}
+  foreach net [lrange [tree_nets [list $root_net]] 1 end] {
+    if {[dict exists $leaves [$net getName]]} {
+      lappend buffers [list [[driver_inst $net] getName] [$net getName]]
+      lappend times [dict get $leaves [$net getName]]
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  size_for_arrival $buffers $leaf_cells $mean [list leaf_arrivals $clock]
+  set leaves [leaf_arrivals $clock]
+  set times [lmap pair $buffers {dict get $leaves [lindex $pair 1]}]
+  puts [format "cts: %s leaves from %.1f to %.1f ps after sizing %d leaf buffers about %.1f ps" $clock \
+    [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [llength $buffers] $mean]
+}
+puts "cts: $pads pad buffers"
+
+# ------------------------------------------------------------------------------
 # Register tree delay
 # ------------------------------------------------------------------------------
 # The register tree is delayed until its mean arrival matches that of the
@@ -811,12 +963,6 @@ delay_root [$register_root getName] BUFx4_ASAP7_75t_L clk_register \
 
 # clk_axi has its own port with edges aligned to clk, so its registers are
 # delayed to the same mean.
-set axi_net [[$block findBTerm s_axi_aclk] getNet]
-foreach iterm [$axi_net getITerms] {
-  if {[$iterm isInputSignal]} {
-    set axi_root [$iterm getInst]
-  }
-}
 delay_root [$axi_root getName] BUFx4_ASAP7_75t_SL clk_axi_register \
   {expr {[register_mean clk] - [register_mean clk_axi]}}
 
