@@ -42,9 +42,9 @@ stage_figures before_repair
 # ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
-# Setup keeps 10 ps for routing. Hold keeps 10 ps at every corner, because
-# flat timing across the top has read hold inside a block 4 to 6 ps worse
-# than the block alone, and the top cannot add buffers inside the panel.
+# Setup keeps 10 ps for routing. Hold gets 4 ps on placement estimates, and
+# the rest of its margin at global route, where the estimate is closer to
+# extraction.
 # The kit's delay cells (HB*), which the platform bars with every *xp* cell,
 # are freed for hold: the lane to core paths need up to 190 ps at FF, which
 # plain buffers gave only at the cost of the setup slack that the repair
@@ -52,7 +52,7 @@ stage_figures before_repair
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+repair_timing -hold -hold_margin 4 -max_buffer_percent 30
 
 detailed_placement
 optimize_mirroring

@@ -38,12 +38,20 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
-# Extraction took up to 12 ps of hold from the serializer paths against this
-# estimate, so hold is repaired here with 18 ps, to keep about 6 ps after it.
+# Setup is repaired on the kit's layer figures, which read it about 20 ps
+# worse than extraction does after routing. Hold is repaired on the layer
+# capacitance fitted to extraction: on the kit's figures, extraction read the
+# hold of one path in a hundred more than 12 ps worse than the estimate, on
+# the fitted ones 9 ps. The fitted figures alone read setup some 25 ps better
+# than extraction on wire-heavy paths, since they hold no via and pin access
+# resistance, so setup keeps the kit's. Hold gets 8 ps here, and the ECO stage
+# repairs the few paths that extraction still reads short.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
+source [file join [file dirname [info script]] layer_rc.tcl]
+estimate_parasitics -global_routing
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -hold -hold_margin 18 -max_buffer_percent 30
+repair_timing -hold -hold_margin 8 -max_buffer_percent 30
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
