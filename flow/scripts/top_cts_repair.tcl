@@ -29,9 +29,12 @@ unset_case_analysis [get_ports test_mode]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 
-# Setup keeps 10 ps for routing and hold 10 ps at every corner.
+# Setup keeps 10 ps for routing. Hold gets 4 ps on placement estimates and
+# the rest of its margin at global route. The kit's delay cells are freed for
+# hold, as in the panel.
 repair_timing -setup -setup_margin 10 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 4 -max_buffer_percent 20
 
 detailed_placement
 optimize_mirroring

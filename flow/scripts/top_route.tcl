@@ -41,22 +41,41 @@ set figures [list "global route   [grt_figures global_route]"]
 # Repair on routed parasitics
 # ------------------------------------------------------------------------------
 # Extraction after detailed routing read slews up to half as much again as
-# the global route's estimate on two-pin nets of 120 to 160 um, and hold up
-# to 26 ps worse, so such nets get repeaters here and hold keeps a margin of
-# that size.
+# the global route's estimate on two-pin nets of 120 to 160 um, so such nets
+# get repeaters here.
 repair_design -slew_margin 30 -cap_margin 20 -max_wire_length 100
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_design.rpt
 
+# Setup is repaired on the kit's layer figures and hold on the capacitance
+# fitted to extraction, as in the panel's route stage. On the kit's figures
+# extraction read the hold of one path in a hundred 14 ps worse than the
+# estimate, on the fitted ones 11.5 ps, and no path more than 16 ps. The top
+# adds no buffers after routing, so hold keeps 12 ps here, and the Vt swaps
+# of the hold ECO take up the rest.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
-repair_timing -hold -hold_margin 30 -max_buffer_percent 20
+source [file join [file dirname [info script]] layer_rc.tcl]
+estimate_parasitics -global_routing
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin 12 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_congestion_timing.rpt
-
 estimate_parasitics -global_routing
+
+# Legalizing the new cells can move a repaired path's cells far enough for
+# it to miss hold again; with the lower margin such a path is repaired once
+# more.
+if {[sta::worst_slack_scene fast min] < 0.0} {
+  repair_timing -hold -hold_margin 12 -max_buffer_percent 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $reports/5_1_congestion_hold.rpt
+  estimate_parasitics -global_routing
+}
+
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_checks -path_delay max -scenes slow -group_path_count 5 -format end
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end
