@@ -3,31 +3,31 @@ bcs_panel,bench_cycles,97611
 bcs_panel,bench_frame_cycles,871
 bcs_panel,bench_latency_cycles,12
 bcs_panel,bench_sweep_cycles,32
-bcs_panel,cell_area_um2,3921.55
+bcs_panel,cell_area_um2,3700.13
 bcs_panel,core_area_um2,15783.1
 bcs_panel,die_area_um2,16462
 bcs_panel,excepted_endpoints,0
 bcs_panel,exceptions,4
-bcs_panel,hold_slack_ns,0.00722
+bcs_panel,hold_slack_ns,0.000157
 bcs_panel,period_ns,1
-bcs_panel,power_mw,35.2204
-bcs_panel,setup_slack_ns,0.019788
-bcs_panel,synth_cells,25811
-bcs_panel,timed_endpoints,14954
-bcs_panel,wire_length_um,146443
+bcs_panel,power_mw,35.2677
+bcs_panel,setup_slack_ns,0.018582
+bcs_panel,synth_cells,25827
+bcs_panel,timed_endpoints,14944
+bcs_panel,wire_length_um,146217
 bcs_top,bench_cycles,97611
 bcs_top,bench_frame_cycles,871
 bcs_top,bench_latency_cycles,12
 bcs_top,bench_sweep_cycles,32
-bcs_top,cell_area_um2,3208.04
+bcs_top,cell_area_um2,2942.7
 bcs_top,core_area_um2,102385
 bcs_top,die_area_um2,103367
 bcs_top,excepted_endpoints,0
 bcs_top,exceptions,4
-bcs_top,hold_slack_ns,0.016706
+bcs_top,hold_slack_ns,0.003294
 bcs_top,period_ns,1
-bcs_top,power_mw,170.844
-bcs_top,setup_slack_ns,0.030095
+bcs_top,power_mw,170.704
+bcs_top,setup_slack_ns,0.050532
 bcs_top,synth_cells,21630
 bcs_top,timed_endpoints,12364
-bcs_top,wire_length_um,196147
+bcs_top,wire_length_um,186760
