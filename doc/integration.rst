@@ -18,13 +18,14 @@ are given here for a rebuild or an analysis of the top, because the top's
 views already contain the panels.
 
 Every figure names the run that made it, as listed in the BCS Runs table. The
-views and the figures of both levels come from run R9, the release run of
-release 1.1, a ``make signoff`` from a clean checkout of commit a812f53. R9
-printed SIGNOFF PASS at both levels, and the project's scripted checks
-(floorplan, scan flush, SLVT share, clock slew at every clock tree pin of
-both levels, four-state simulation and flat timing) passed. Its netlists and
-layouts are those of run R8 (commit 09e156a), and its panel is that of
-release 1.0 (runs R6 and R7), whose figures it repeats (BCS Runs table). The kit
+views and the figures of both levels come from run R11, a ``make signoff``
+from a clean checkout of commit bfeb0f9, whose layouts release 1.2 signs
+off. R11's sign-off passed every check but record, which compared its
+figures with those recorded from release 1.1, and the project's scripted
+checks (floorplan, scan flush, SLVT share, clock slew at every clock tree
+pin of both levels, four-state simulation, flat timing and the hand-off
+constraint check) passed. Figures marked R9 come from release 1.1's run and
+are unchanged where R11 repeats them (outline, pins, chains, latency). The kit
 gives the SRAMs one timing view, which is derated by 10% each way at every
 corner, so every timing figure below is an estimate in that respect.
 
@@ -47,6 +48,11 @@ at the north (y = 347.76 um), then ``u_panel1`` (232.56 um), ``u_panel2``
 (117.36 um) and ``u_panel3`` (2.16 um), and channels of 10.44 um between
 them. The top's four ``fakeram_256x64`` stand at x = 38.48 um in the west
 strip.
+
+After routing the panel holds 28,117 cells without taps and fill, 1,301 of
+them hold cells (``HB4xp67_ASAP7_75t_R``), and the top 22,035 cells, 943 of
+them hold cells, at 51.5% and 70.2% utilization (R11; 3,232 and 4,946 hold
+cells in R9).
 
 Every signal pin of both levels is on M4, on the west or east edge. The pins
 of the top are given in the following table, with y measured from the south
@@ -138,10 +144,10 @@ of its level, is given in the following table.
    ============= ================ ========= ========= ========= =====
    Level         Pin              SS (ps)   TT (ps)   FF (ps)   Run
    ============= ================ ========= ========= ========= =====
-   ``bcs_top``   ``clk``          512.7     393.1     324.7     R9
-   ``bcs_top``   ``s_axi_aclk``   526.3     405.1     337.5     R9
-   ``bcs_panel`` ``clk``          162.0     127.5     109.3     R9
-   ``bcs_panel`` ``clk_lane``     177.3     137.6     116.2     R9
+   ``bcs_top``   ``clk``          522.3     400.9     331.6     R11
+   ``bcs_top``   ``s_axi_aclk``   526.4     404.9     337.0     R11
+   ``bcs_panel`` ``clk``          161.8     127.3     109.2     R11
+   ``bcs_panel`` ``clk_lane``     176.5     137.2     115.9     R11
    ============= ================ ========= ========= ========= =====
 
 The top's figures come from the sign-off command with the driving cell of the
@@ -149,13 +155,15 @@ constraints on the clock port (``BUFx4_ASAP7_75t_L``). The panel's come from
 the sessions that wrote its Liberty views, with no driving cell, because the
 top drives those pins from its own tree.
 
-The panel's ``clk`` reaches its 3,200 registers with a spread of 27.2 ps at
-SS, and ``clk_lane`` its 216 registers with 36.2 ps (R9). The top's tree
-brings ``clk`` to the panels' pins between 357.4 and 417.2 ps at SS and
-between 220.9 and 255.3 ps at FF, early and late arrivals with OCV (R9, flat
-timing). Every pin of the top's clock network reads at most 48.6 ps of slew
-at TT and 54.5 ps at SS, against the kit's 60 ps at TT (R9, own check
-``clock-slew-top``).
+The panel's ``clk`` reaches its 3,200 registers with a spread of 31.6 ps at
+SS, and ``clk_lane`` its 216 registers with 37.1 ps (R11). The top's own
+``clk`` registers arrive between 509.2 and 539.6 ps at SS (R11, the tree
+stage's figures on the routed top), 28.5 ps on average ahead of the panels'
+registers. The top's tree brings ``clk`` to the panels' pins between 363.2
+and 415.7 ps at SS and between 220.7 and 253.7 ps at FF, early and late
+arrivals with OCV (R11, flat timing). Every pin of the top's clock network
+reads at most 46.5 ps of slew at TT and 52.6 ps at SS, against the kit's
+60 ps at TT (R11, own check ``clock-slew-top``).
 
 Each panel receives ``clk`` and ``clk_lane`` on separate pins, and paths
 between the two clocks are closed inside the panel against a skew budget at
@@ -177,26 +185,29 @@ The skew that flat timing reads at each panel is given in the following
 table, as the largest lead of ``clk_lane`` after ``clk`` (+) and before it
 (-), in ps.
 
-.. table:: Skew between clk and clk_lane at the panel pins (R9)
+.. table:: Skew between clk and clk_lane at the panel pins (R11)
 
    ============ ================ ================ ================ ================
    Panel        func, SS         func, FF         shift, SS        shift, FF
    ============ ================ ================ ================ ================
-   ``u_panel0`` +42.4 / -39.4    +27.2 / -19.9    +25.9 / -23.4    +17.4 / -12.2
-   ``u_panel1`` +42.8 / -39.3    +27.4 / -19.8    +26.2 / -23.4    +17.6 / -12.1
-   ``u_panel2`` +38.0 / -41.5    +20.2 / -25.8    +21.5 / -25.5    +10.4 / -18.1
-   ``u_panel3`` +40.0 / -42.1    +19.5 / -27.7    +23.5 / -26.2    +9.7 / -19.9
+   ``u_panel0`` +41.1 / -41.0    +28.7 / -18.7    +14.2 / -33.3    +13.4 / -15.4
+   ``u_panel1`` +43.2 / -39.6    +30.9 / -17.1    +16.3 / -31.8    +15.6 / -13.7
+   ``u_panel2`` +40.2 / -42.0    +20.9 / -26.3    +13.2 / -34.2    +5.6 / -22.9
+   ``u_panel3`` +39.7 / -42.0    +20.8 / -26.1    +12.8 / -34.2    +5.5 / -22.7
    ============ ================ ================ ================ ================
 
-The skew was read by the flat timing step of R9 on the routed netlists and
+The skew was read by the flat timing step of R11 on the routed netlists and
 parasitics of both levels, and every panel is within the budget in both modes
 at both corners. The step removes the common path pessimism up to the last
 pin the two clocks share: in functional mode the split buffer's output
 (``clk_split/Y``), 11.9 ps at SS and 7.8 ps at FF, and in shift mode the
 output of the delay chain buffer that feeds the test clock multiplexer
-(``clk_panel_chain_22790/Y``), 26.1 ps at SS and 15.0 ps at FF. The mean
-arrivals of ``clk`` and ``clk_lane`` at each panel lie within 5.1 ps of each
-other in both modes at both corners.
+(``clk_panel_chain_22790/Y``), 26.2 ps at SS and 15.0 ps at FF. In
+functional mode the mean arrivals of ``clk`` and ``clk_lane`` at each panel
+lie within 1.8 ps of each other at SS and 6.9 ps at FF, so about 41 ps of
+the reading at SS is OCV on the two branches from their split, which are 301
+to 307 ps long at SS. In shift mode ``clk_lane`` arrives up to 10.7 ps
+earlier on average at SS, inside the 80 ps that the shift budget allows it.
 
 4 Resets
 ========
@@ -314,8 +325,9 @@ The minimum input delay of the spine and scan inputs stands 15 ps below zero,
 so that the panel pads its own inputs for hold, because the top cannot add
 buffers inside a panel. With a zero minimum, flat timing of run R5 read hold
 down to -7.1 ps at panel 2's host inputs before the top's hold ECO. The margin
-came with commit b8f449f, after R5. With it, flat timing of R9 reads a worst
-hold slack of +12.3 ps, at FF in both modes.
+came with commit b8f449f, after R5. With it, flat timing of R11 reads a worst
+hold slack of +3.3 ps, at FF in both modes (+12.3 ps in R9, before the hold
+margins of release 1.2).
 
 6 Power
 =======
@@ -345,7 +357,7 @@ site feeds the M9 straps of its net under a 16 um pad at five points 3 um
 apart, 315 points on each rail. The grid stage writes these points from the
 die and its straps, and the sign-off configuration reads them from the top's
 power-source table, which ``make signoff`` compares with the layout (step
-power-sources, passed in R9). Any drop up to the bump sites belongs to the
+power-sources, passed in R11). Any drop up to the bump sites belongs to the
 chip's own budget.
 
 The static IR-drop limit of 2% of the supply is shared between the levels,
@@ -359,16 +371,16 @@ activity.
    ============= ========= ===================== ========================== =====
    Level         Share     Worst drop            Power                      Run
    ============= ========= ===================== ========================== =====
-   ``bcs_panel`` 0.5%      0.370% (2.6 mV)       35.3 mW                    R9
-   ``bcs_top``   1.5%      1.02% (7.1 mV)        170.8 mW with four panels  R9
-   sum           2.0%      1.39%                                            R9
+   ``bcs_panel`` 0.5%      0.374% (2.6 mV)       35.3 mW                    R11
+   ``bcs_top``   1.5%      1.20% (8.4 mV)        170.7 mW with four panels  R11
+   sum           2.0%      1.57%                                            R11
    ============= ========= ===================== ========================== =====
 
-The sum adds the worst drop of each level, both on VSS (the sign-off
-command's VSS reports of R9). The two lie at different places, the panel's
-at a leaf clock buffer near its south-west corner (20.2, 64.3 um) and the
-top's at a clock tree buffer in the spine column west of the panels (64.6,
-292.7 um), so the sum is conservative.
+The sum adds the worst drop of each level. In R9 both lay on VSS at
+different places, the panel's at a leaf clock buffer near its south-west
+corner (20.2, 64.3 um) and the top's at a clock tree buffer in the spine
+column west of the panels (64.6, 292.7 um), so the sum is conservative. The
+locations of R11's drops were not read.
 
 The grid and bump arrangement of the top were chosen in run G1.
 
@@ -550,9 +562,9 @@ The SPEF files are those that the sign-off command extracted. The kit has one
 set of extraction rules, so the three files of a level are identical. The SDC
 files are written from the final netlists, as described in section 10.1.
 
-The views described here were written by run R9, at commit a812f53, where the
-hand-off step passed in 67 s. Their figures are those of R9 in the sections
-above. The top's views of release 1.0 (runs R6 and R7) kept the
+The views described here were written by run R11, at commit bfeb0f9, where
+the hand-off step, with the constraint check, passed in 426 s. Their figures
+are those of R11 in the sections above. The top's views of release 1.0 (runs R6 and R7) kept the
 constraints' port drivers, which the timer does not drop for a later
 ``set_drive 0``: the fast view's clock tree path at ``clk`` read 49.7 ps
 against 40.3 ps without them, and its values differ by up to 10.1 ps (BCS
@@ -645,8 +657,23 @@ given in the following table, in ps.
    bcs_top    shift   +1533.6812   +1533.6812   +16.7058    +16.7058    clk +1.0143, clk_axi -0.3154
    =========  ======  ===========  ===========  ==========  ==========  ==============================
 
-On the same build the slack at every port of both levels, and at every panel
-pin of the top, was also compared once in both modes. Setup at SS and hold at
+In R11 the check compared the files written from the sign-off command's
+SPEF files, as given in the following table, in ps.
+
+.. table:: Hand-off constraint check, run R11
+
+   =========  ======  ===========  ===========  ==========  ==========  ===============================
+   Level      Mode    Setup at SS  Setup at SS  Hold at FF  Hold at FF  Shift
+                      source       hand-off     source      hand-off
+   =========  ======  ===========  ===========  ==========  ==========  ===============================
+   bcs_panel  func    +18.5816     +18.5816     +0.1572     +0.1572     clk -0.8650, clk_lane -0.6232
+   bcs_panel  shift   +1474.0373   +1474.0373   +5.2174     +5.2174     clk -1.0331, clk_lane -0.6232
+   bcs_top    func    +50.5321     +50.5321     +3.2939     +3.2939     clk -0.6031, clk_axi -0.5300
+   bcs_top    shift   +1532.1933   +1532.1933   +3.2939     +3.2939     clk -0.6031, clk_axi -0.5300
+   =========  ======  ===========  ===========  ==========  ==========  ===============================
+
+On the build of b99641d the slack at every port of both levels, and at every
+panel pin of the top, was also compared once in both modes. Setup at SS and hold at
 FF agreed everywhere to 0.0001 ps. Hold at SS differed by up to 1.62 ps
 (panel) and 1.01 ps (top), and setup at FF by up to 0.92 ps (panel) and
 1.25 ps (top).

@@ -326,6 +326,66 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - make_signoff.rst
+   * - R10
+     - b99641d
+     - both
+     - flow-panel and flow-top only, the base of the hold and clock tree trials; netlists equal to R9's
+     - 30,047 / 25,948
+     - -
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - hold_recovery.rst
+   * - pA, pB
+     - e1b4ea8 with trial margins
+     - bcs_panel
+     - repair, route and ECO from R10's tree, hold on fitted layer capacitance (4/8 and 0/6 ps)
+     - 28,107 / 28,001
+     - -
+     - -2.7 / +8.1
+     - -
+     - +7.9 / +6.6
+     - 0
+     - -
+     - hold_recovery.rst
+   * - tv
+     - bfeb0f9
+     - bcs_top
+     - tree, repair and global route from R10's placed top
+     - -
+     - -
+     - +51.6 (estimate)
+     - 0
+     - +11.8 (estimate)
+     - 0
+     - -
+     - hold_recovery.rst
+   * - R11
+     - bfeb0f9
+     - both
+     - make signoff: every own check passes; sign-off fails only record on both levels (and the top's levels with the panel's verdict); then --record on both levels (c6af73c) and signoff run --release at c6af73c: SIGNOFF PASS bcs_panel (29 passed) and bcs_top (30 passed)
+     - 28,117 / 22,035
+     - 3,700 / 15,783; 2,943 / 102,385
+     - +18.6 / +50.5
+     - 0
+     - +0.2 / +3.3
+     - 0
+     - 0
+     - hold_recovery.rst
+   * - CI7
+     - bfeb0f9
+     - CI
+     - bcs_panel global placement, both levels early
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
    * - CI6
      - a812f53
      - CI
@@ -399,6 +459,9 @@ hold at FF. A dash marks a figure that the stage does not give.
      - -
      - this table
 
+CI7 and CI8 ran ``.ci/run`` in fresh clones of bfeb0f9 and c6af73c with an
+empty HOME in 877 s and 823 s, and every step passed.
+
 CI6 ran ``.ci/run`` in a fresh clone of a812f53 with an empty HOME in 743 s,
 and every step passed.
 
@@ -418,6 +481,10 @@ panel, the kit test, the panel's flow through global placement with its gates
 and the floorplan check, each gate on its bad input, and the early sign-off
 of both levels. The lock check had nothing to compare there, since the clone
 had no locked files beside it.
+
+The routed pictures of run R11, whose layouts release 1.2 signs off, are
+``images/bcs_panel_routed_r11.png`` and ``images/bcs_top_routed_r11.png``,
+reduced in the same way as R9's.
 
 The routed pictures of the release run R9, whose layouts are R8's, are
 ``images/bcs_panel_routed_r9.png`` and ``images/bcs_top_routed_r9.png``,

@@ -167,9 +167,9 @@ expect_failure power_sources $? "$log" "^FAIL power-sources: signoff/bcs_top.pow
 # ------------------------------------------------------------------------------
 # Hand-off constraints
 # ------------------------------------------------------------------------------
-# The panel's functional file from make handoff, with the sources' helper left
-# in, with a port name that the netlist lacks, with the minimum budget of the
-# spine inputs lowered from -15 to -35 ps, and missing
+# The panel's functional file from make handoff, with the sources' sdc.tcl
+# line left in, with a port name that the netlist lacks, with the minimum
+# budget of the spine inputs lowered from -15 to -35 ps, and missing
 HANDOFF="${OWN_HANDOFF:-$ROOT/build/handoff}"
 handoff_sdc="$HANDOFF/bcs_panel/bcs_panel_func.sdc"
 handoff_check() {

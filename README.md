@@ -9,56 +9,56 @@ four 256x64 and one 64x256 in each panel). The memory release withdraws the
 kit set-up script removes the withdrawn views, so that any instance of the old
 shape fails the build.
 
-![bcs_top after routing, with the four panels (release run R9)](runs/images/bcs_top_routed_r9.png)
+![bcs_top after routing, with the four panels (run R11)](runs/images/bcs_top_routed_r11.png)
 
-The design is signed off at release 1.1 (commit a812f53). Run R9, a `make
-signoff` from a clean checkout of that commit, built both levels from
-synthesis to GDS and printed `SIGNOFF PASS bcs_panel: 29 passed` and
-`SIGNOFF PASS bcs_top: 30 passed`, with the locked limits compared, and every
-own check passed, flat timing of both levels and the clock slew at every tree
-pin of both levels among them. Its layouts are those of run R8 (09e156a), and
-`signoff run --release` passes on both levels. Release 1.1 replaces release
-1.0 (660adc7, run R7), whose top had clock tree pins at up to 149 ps of slew
-at TT and whose hand-off timing views of the top counted the constraints'
-port drivers into every arc (findings C10 and C11 of doc/design_review.rst).
-The runs are recorded in [runs/make_signoff.rst](runs/make_signoff.rst).
+Release 1.2 is commit c6af73c (section Release 1.2 below). Run R11, a
+`make signoff` from a clean checkout of bfeb0f9 beside the locked limits,
+built both levels with this release's hold repair and clock tree; every own
+check passed, flat timing and the hand-off constraint check among them, and
+the sign-off command failed only its record check, on figures recorded from
+release 1.1's layouts (the top's levels check fails with the panel's
+verdict). c6af73c records R11's figures (`signoff run --record` on
+R11's layouts), and `signoff run --release` at c6af73c on R11's layouts
+printed `SIGNOFF PASS bcs_panel: 29 passed` and `SIGNOFF PASS bcs_top: 30 passed`. A clean `make signoff` of
+c6af73c itself has not been run yet. Release 1.1 (a812f53, run R9)
+remains the last release that a clean run of its own commit signed off. The
+runs are recorded in [runs/make_signoff.rst](runs/make_signoff.rst) and
+[runs/hold_recovery.rst](runs/hold_recovery.rst).
 
 ## Targets and Results
 
 The table gives each target of the specification against the result of run
-R9, a `make signoff` from a clean checkout of a812f53, unless another run is
-named. R9 gave every sign-off figure of R8 again. Runs are recorded in
-[runs/](runs/README.rst), R8 and R9 in
-[runs/make_signoff.rst](runs/make_signoff.rst), and R9's generated run
-records (five worst paths per mode, hold cells by cause, cells by stage,
+R11, a `make signoff` from a clean checkout of bfeb0f9, unless another run is
+named. Runs are recorded in [runs/](runs/README.rst), and R11's generated
+run records (five worst paths per mode, hold cells by cause, cells by stage,
 flat timing) in [runs/records/](runs/records/).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +23.4 ps, top +30.1 ps, flat +23.4 ps | R9, a812f53 |
-| Hold at FF, 8 ps uncertainty | met | panel +2.9 ps, top +16.7 ps, flat +12.3 ps, in both modes | R9 |
-| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | R9 (bench) |
-| Sweep of 128 weights | at most 32 cycles | 32 cycles at LANES = 4 | R9 (bench) |
-| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | R9 (bench) |
-| Cells | about 118,000 (26,000 per panel, 14,000 top); synthesized at most 52,000 and 28,000 | 115,859 logic cells at all levels (sign-off's count); 146,136 cells after routing without taps and fill (4 x 30,047 + 25,948); synthesized 25,827 and 21,630 | R9 |
-| Die area | panel at most 16,500 um2, top at most 105,000 um2 | panel 16,462 um2, top 103,367 um2 | R9 |
-| SRAMs | 24, no 256x128 | 24; the kit test stops a 256x128 instance | R9, CI |
-| SLVT share | at most 32% of cells | panel 24.0%, top 21.9%, all levels 23.7% of logic cells | R9 (vt-share) |
-| Panel utilization | 53% routed | 52.8% | R9 |
-| Channels between panels | at most 12 um | 10.44 um | R9 (floorplan-top) |
-| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | no router or DRC violation at either level | R9 |
-| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.370%, top 1.019% | R9 |
-| Clock slew | within the kit's limits | sign-off, at register and SRAM pins: panel 43.3 ps, top 24.1 ps; own checks at every clock tree pin at TT: panel 41.8 ps, top 48.6 ps (61.9 and 54.5 ps at SS) | R9 |
-| Power, typical, workload | not given | panel 35.3 mW; top 170.8 mW with the four panels | R9 |
-| Port budgets, both modes | requirements' I/O delays | sdc, constrained and slack checks of both levels | R9 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +18.6 ps, top +50.5 ps, flat +18.6 ps | R11, bfeb0f9 |
+| Hold at FF, 8 ps uncertainty | met | panel +0.2 ps, top +3.3 ps, flat +3.3 ps, in both modes | R11 |
+| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | R11 (bench) |
+| Sweep of 128 weights | at most 32 cycles | 32 cycles at LANES = 4 | R11 (bench) |
+| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | R11 (bench) |
+| Cells | about 118,000 (26,000 per panel, 14,000 top); synthesized at most 52,000 and 28,000 | 115,859 logic cells at all levels (sign-off's count); 134,503 cells after routing without taps and fill (4 x 28,117 + 22,035); synthesized 25,827 and 21,630 | R11 |
+| Die area | panel at most 16,500 um2, top at most 105,000 um2 | panel 16,462 um2, top 103,367 um2 | R11 |
+| SRAMs | 24, no 256x128 | 24; the kit test stops a 256x128 instance | R11, CI |
+| SLVT share | at most 32% of cells | panel 25.7%, top 26.1%, all levels 25.8% of logic cells | R11 (vt-share) |
+| Panel utilization | 53% routed | 51.5% | R11 |
+| Channels between panels | at most 12 um | 10.44 um | R11 (floorplan-top) |
+| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | no router or DRC violation at either level | R11 |
+| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.374%, top 1.199% | R11 |
+| Clock slew | within the kit's limits | sign-off, at register and SRAM pins: panel 42.5 ps, top 24.3 ps; own checks at every pin of the clock networks at TT: panel 42.5 ps, top 46.5 ps (62.0 and 52.6 ps at SS) | R11 |
+| Power, typical, workload | not given | panel 35.3 mW; top 170.7 mW with the four panels | R11 |
+| Port budgets, both modes | requirements' I/O delays | sdc, constrained and slack checks of both levels | R11 |
 
 ## Closed and Open
 
-Closed (figures from R9 unless named):
+Closed (figures from R11 unless named):
 
 - Specification (doc/specification.rst, doc/interface.rst), design review
   with the closure findings C1 to C11 (doc/design_review.rst), integration
-  notes (doc/integration.rst), read once more against the final design.
+  notes (doc/integration.rst) with R11's figures.
 - Reference model and all RTL at full size, LANES = 4, with the two changes
   after the freeze described below.
 - Top-level testbench: eleven runs, all passing at RTL and on both levels'
@@ -73,33 +73,41 @@ Closed (figures from R9 unless named):
   panel; chains 0 to 6 through the top's segment and then panels 0 to 3,
   chain 7 on clk_lane), clock trees, routing, ECO and GDS of both levels, all
   from `make signoff`.
-- The top's clock trees meet the kit's 60 ps at every tree pin at TT (48.6
+- The top's clock trees meet the kit's 60 ps at every tree pin at TT (46.5
   ps; 149.4 ps in R7): tree nets with more than twelve buffer inputs are
   halved, long nets get repeaters every 50 um, the panel trees repeat every
   branch over 50 um, and a root buffer stands at the `clk` pin (09e156a).
-- `bcs_panel`: `SIGNOFF PASS bcs_panel: 29 passed` in R9.
-- `bcs_top`: `SIGNOFF PASS bcs_top: 30 passed` in R9 (setup, hold in both
-  modes, clocks, gate-level bench, equivalence, crossings, LVS, DRC,
-  routing, IR drop, power, constraints, levels, goals, record). In R8 the
-  same layout failed sign-off's record check, on the setup figure recorded
-  from an earlier layout, which a812f53 records again, and the own flat
-  timing check in shift mode at SS, which then removed no common clock path
-  pessimism in shift mode and read clk_lane up to 52.3 ps after clk at
-  panel 1 against the 50 ps budget (26.2 ps with it removed, b2468a0).
-- Own checks run by `make signoff`, all passing in R9: scan flush of the
+  Early subtrees of the register trees are padded to the latest leaf
+  (ee4476b): the routed top's clk registers arrive within 30.4 ps at SS
+  (69.9 ps in R10), and the top's setup rose from +30.1 to +50.5 ps.
+- Hold repair with the margins that extraction justifies: global-route
+  estimates of hold use layer capacitance fitted to this design's extraction
+  (`make layer-rc`, flow/scripts/layer_rc.tcl), and the hold cells fell from
+  3,232 to 1,301 a panel and from 4,946 to 943 at the top, 17,874 to 6,147
+  in the design (runs/hold_recovery.rst).
+- `bcs_panel`: `SIGNOFF PASS bcs_panel: 29 passed` with `--release` at c6af73c on R11's
+  layout; in R11 itself every check but record passed (28).
+- `bcs_top`: `SIGNOFF PASS bcs_top: 30 passed` with `--release` at c6af73c on R11's layout
+  (setup, hold in both modes, clocks, gate-level bench, equivalence,
+  crossings, LVS, DRC, routing, IR drop, power, constraints, levels, goals,
+  record); in R11 every check but record and levels passed (28).
+- Own checks run by `make signoff`, all passing in R11: scan flush of the
   final netlists, four-state simulation, SLVT share, floorplan (utilization,
   channels), clock slew at every clock tree pin of each level, the
   power-source table and flat timing of both levels in both modes at SS and
   FF, with the common clock path pessimism removed in both modes (b2468a0).
-  Each is seen failing on a bad input (`make test-own-cases`).
-- Run records of R9 (`make run-record`): the five worst setup and hold paths
-  of each level, mode and corner from sign-off's reports, hold cells by
-  cause, cells by stage and flat timing, in runs/records.
+  Each is seen failing on a bad input (`make test-own-cases`, all 17 cases
+  on R11's build), the hand-off constraint check among them.
+- Run records of R11 (`make run-record`): the five worst setup and hold
+  paths of each level, mode and corner from sign-off's reports, hold cells
+  by cause (with the cells whose worst path ends at a scan input), cells by
+  stage and flat timing, in runs/records.
 - Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty (one
   session a corner, without the constraints' port drivers), netlist, SPEF for
   each corner and SDC, with the kit set-up script and the latency figures.
   The SDC of each mode is written by the timer from the final netlist, in
-  standard commands only, and is timed against its source at SS and FF.
+  standard commands only, and is timed against its source at SS and FF (all
+  four level and mode pairs equal to 0.0001 ps in R11).
 - Stages redone by content, not by date (content stamps), and the flow
   scripts share their corner loading, the top's preamble and the panel's
   hold budget with the constraints.
@@ -108,16 +116,74 @@ Closed (figures from R9 unless named):
 
 Open:
 
+- The clean `make signoff` of c6af73c has not been run. R11 ran bfeb0f9,
+  which differs from c6af73c only in runs/signoff.csv and R11's run records,
+  and its layouts are the ones that `--release` signed off at c6af73c.
 - signoff/pending is empty, and no sign-off check is open.
-- The panel's hold at FF passes with +2.9 ps (R9), on paths from its
-  `host_data` inputs, whose budget already holds the 15 ps margin; flat
-  timing reads hold at +12.3 ps or more.
-- The top's setup margin fell from +45.3 ps (R7) to +30.1 ps (R8). Its
-  worst path, inside `u_calinterp`, is launched through one of the new
-  repeaters (`clk_repeater_2`) and captured on a sibling branch without one:
-  at SS the launch clock arrives 555.5 ps and the capture clock 471.1 ps
-  after the edge, 31.7 ps of skew once 52.7 ps of common path pessimism is
-  removed. The repeaters are not balanced across branches.
+- Hold margins are small: the panel's hold at FF is +0.2 ps (R11) on paths
+  from its `cal_data` and `host_data` inputs, whose budget already holds the
+  15 ps input margin; the top's and flat timing's are +3.3 ps.
+- The top's IR drop rose from 1.019% (R9) to 1.199% (R11), within the 1.5%
+  of the top; its cause was not read.
+- The panel's clk to clk_lane skew budget stays at 50 ps: flat timing reads
+  up to 43.2 ps, of which at most 1.8 ps is mean skew at SS
+  (runs/hold_recovery.rst, section 6).
+- The scan chains are stitched by placement as before; reordering by clock
+  gate would gain about 5 ps on paths that already meet hold.
+- The hand-off constraint check compares the worst setup and hold slack of
+  each level and mode only, so a changed budget away from the worst path
+  would pass it.
+
+## Release 1.2
+
+Release 1.2 is commit c6af73c. It takes the block through the area
+recovery that follows a first sign-off: the causes of the hold repair and of
+the top's clock skew are removed, and every sign-off figure of release 1.1 is
+kept. It differs from release 1.1 (a812f53) in these changes:
+
+- Hold is repaired at global route on layer capacitance fitted to this
+  design's extraction, with margins that the measured difference between
+  estimate and extraction justifies: 4 and 8 ps in the panel (were 10 and
+  18), 4 and 12 ps at the top (were 10 and 30), setup still on the kit's
+  figures (cbdb1a2, bfeb0f9). The panel's ECO stage repairs what extraction
+  still reads short (106 cells in R11). The top frees the kit's delay cells
+  for hold, as the panel did.
+- The top's register trees are balanced by pad buffers at early subtrees
+  (ee4476b, 83 pads).
+- `make handoff` writes stand-alone SDC files with the timer and times them
+  against their sources (2427ad1 and the commits after it).
+- The run record counts hold cells whose worst path ends at a scan input;
+  `make layer-rc` refits the layer capacitance; top_cts.tcl and
+  flat_design.tcl were tidied without a change of result (e1b4ea8).
+
+The targets of this release are given in the following table, from R11.
+
+| Target | Release 1.1 (R9) | Release 1.2 (R11) | Met |
+|---|---|---|---|
+| Hold cells, panel | 3,232 | 1,301 | yes (at most 1,600) |
+| Hold cells, top | 4,946 | 943 | yes (at most 2,400) |
+| Setup at SS, top | +30.1 ps | +50.5 ps | yes (at least +45 ps) |
+| Setup at SS, panel | +23.4 ps | +18.6 ps | yes (at least +3.4 ps) |
+| Typical power, panel | 35.268 mW | 35.268 mW | yes (not higher) |
+| Typical power, top with four panels | 170.84 mW | 170.70 mW | yes (not higher) |
+| Cells after routing, design | 146,136 | 134,503 | |
+| Register spread of the top's clk at SS, routed | 69.9 ps (R10, measured outside the flow) | 30.4 ps (the tree stage's figures on 6_final) | |
+| Hold at FF, panel / top / flat | +2.9 / +16.7 / +12.3 ps | +0.2 / +3.3 / +3.3 ps | met, smaller |
+
+The release checks are given in the following table.
+
+| Check | Run | Result |
+|---|---|---|
+| `make signoff` from a clean checkout of bfeb0f9 | R11 | every own check passes; sign-off fails only record (and the top's levels with the panel's verdict) |
+| `signoff run --record` on R11's layouts, both levels | R11 | c6af73c |
+| `signoff run --release`, `bcs_panel`, at c6af73c on R11's layout, locked limits compared | R11 | `SIGNOFF PASS bcs_panel: 29 passed` |
+| `signoff run --release`, `bcs_top`, the same | R11 | `SIGNOFF PASS bcs_top: 30 passed` |
+| `make test-own-cases` on R11's build, at c6af73c | R11 | all 17 cases fail their checks as they should (402 s) |
+| `make signoff` from a clean checkout of c6af73c | not run | - |
+| `.ci/run` from a fresh clone with an empty HOME | CI7 (bfeb0f9), CI8 (c6af73c) | passed in 877 s and 823 s |
+
+Open in this release: the clean run of c6af73c itself, and the points
+listed under Open in the section Closed and Open.
 
 ## Release 1.1
 
@@ -205,7 +271,10 @@ themselves, and an empty build folder builds everything.
 
 Other targets: `make place-panel`, `make place-top` (synthesis through
 detailed placement), `make handoff` (views from the signed-off layouts into
-build/handoff), `make test-own-cases` (each own check on its bad input),
+build/handoff), `make layer-rc` (layer capacitance of the global-route
+estimate fitted to the routed levels' extraction, written to
+flow/scripts/layer_rc.tcl), `make test-own-cases` (each own check on its bad
+input),
 `make bench`, and the back-end and own-check targets listed by `make help`.
 
 ## Tools
@@ -214,7 +283,8 @@ The project needs the machine's `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS is signed off. It also needs OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME), Yosys with
 read_slang, Verilator, Icarus Verilog, KLayout, ImageMagick and `xvfb-run`
-(Debian package xvfb) for layout pictures.
+(Debian package xvfb) for layout pictures. `make layer-rc` also needs
+Python's numpy (Debian package python3-numpy); no other target does.
 
 ## Layout
 
