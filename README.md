@@ -19,10 +19,11 @@ the sign-off command failed only its record check, on figures recorded from
 release 1.1's layouts (the top's levels check fails with the panel's
 verdict). c6af73c records R11's figures (`signoff run --record` on
 R11's layouts), and `signoff run --release` at c6af73c on R11's layouts
-printed `SIGNOFF PASS bcs_panel: 29 passed` and `SIGNOFF PASS bcs_top: 30 passed`. A clean `make signoff` of
-c6af73c itself has not been run yet. Release 1.1 (a812f53, run R9)
-remains the last release that a clean run of its own commit signed off. The
-runs are recorded in [runs/make_signoff.rst](runs/make_signoff.rst) and
+printed `SIGNOFF PASS bcs_panel: 29 passed` and `SIGNOFF PASS bcs_top: 30
+passed`. A clean `make signoff` of c6af73c itself has not been run yet.
+Release 1.1 (a812f53, run R9) remains the last release that a clean run of
+its own commit signed off. The runs are recorded in
+[runs/make_signoff.rst](runs/make_signoff.rst) and
 [runs/hold_recovery.rst](runs/hold_recovery.rst).
 
 ## Targets and Results
@@ -85,12 +86,13 @@ Closed (figures from R11 unless named):
   (`make layer-rc`, flow/scripts/layer_rc.tcl), and the hold cells fell from
   3,232 to 1,301 a panel and from 4,946 to 943 at the top, 17,874 to 6,147
   in the design (runs/hold_recovery.rst).
-- `bcs_panel`: `SIGNOFF PASS bcs_panel: 29 passed` with `--release` at c6af73c on R11's
-  layout; in R11 itself every check but record passed (28).
-- `bcs_top`: `SIGNOFF PASS bcs_top: 30 passed` with `--release` at c6af73c on R11's layout
-  (setup, hold in both modes, clocks, gate-level bench, equivalence,
-  crossings, LVS, DRC, routing, IR drop, power, constraints, levels, goals,
-  record); in R11 every check but record and levels passed (28).
+- `bcs_panel`: `SIGNOFF PASS bcs_panel: 29 passed` with `--release` at
+  c6af73c on R11's layout; in R11 itself every check but record passed (28).
+- `bcs_top`: `SIGNOFF PASS bcs_top: 30 passed` with `--release` at c6af73c
+  on R11's layout (setup, hold in both modes, clocks, gate-level bench,
+  equivalence, crossings, LVS, DRC, routing, IR drop, power, constraints,
+  levels, goals, record); in R11 every check but record and levels passed
+  (28).
 - Own checks run by `make signoff`, all passing in R11: scan flush of the
   final netlists, four-state simulation, SLVT share, floorplan (utilization,
   channels), clock slew at every clock tree pin of each level, the
