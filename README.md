@@ -140,8 +140,8 @@ Open:
 
 Release 1.2 is commit c6af73c. It takes the block through the area
 recovery that follows a first sign-off: the causes of the hold repair and of
-the top's clock skew are removed, and every sign-off figure of release 1.1 is
-kept. It differs from release 1.1 (a812f53) in these changes:
+the top's clock skew are removed, and every sign-off limit that release 1.1
+met stays met. It differs from release 1.1 (a812f53) in these changes:
 
 - Hold is repaired at global route on layer capacitance fitted to this
   design's extraction, with margins that the measured difference between
