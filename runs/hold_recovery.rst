@@ -126,10 +126,13 @@ not given. The fit writes the kit's resistance with each layer since.
 The fitted figures read setup too well. Trial pA repaired both setup and
 hold on them: the estimate at global route read +30.4 ps and repaired
 nothing, and extraction read +3.0 ps on a path whose AO21x2 drives 28.8 fF
-at 166 ps of slew. The layer figures hold no via and pin access resistance,
-which such a wire-heavy net feels most. Setup is therefore still repaired on
-the kit's figures, which read it about 20 ps worse than extraction, and only
-hold on the fitted ones.
+at 166 ps of slew. The cause was not isolated: the resistance of estimated
+nets could not be compared, since the timer's resistance sum read zero for
+every estimated net in the session that compared them, and the kit's layer
+resistance times the global route's lengths, without vias, came to 1.83
+Mohm on R10's two-pin signal nets against 2.39 Mohm extracted. Setup is
+therefore still repaired on the kit's figures, which read it about 20 ps
+worse than extraction, and only hold on the fitted ones.
 
 3 Trials
 ========

@@ -43,9 +43,9 @@ global_route -end_incremental -congestion_report_file $reports/5_1_congestion_de
 # capacitance fitted to extraction: on the kit's figures, extraction read the
 # hold of one path in a hundred more than 12 ps worse than the estimate, on
 # the fitted ones 9 ps. The fitted figures alone read setup some 25 ps better
-# than extraction on wire-heavy paths, since they hold no via and pin access
-# resistance, so setup keeps the kit's. Hold gets 8 ps here, and the ECO stage
-# repairs the few paths that extraction still reads short.
+# than extraction on a wire-heavy path, for a reason not yet found, so setup
+# keeps the kit's. Hold gets 8 ps here, and the ECO stage repairs the few
+# paths that extraction still reads short.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10
 source [file join [file dirname [info script]] layer_rc.tcl]
