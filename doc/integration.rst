@@ -379,8 +379,10 @@ activity.
 The sum adds the worst drop of each level. In R9 both lay on VSS at
 different places, the panel's at a leaf clock buffer near its south-west
 corner (20.2, 64.3 um) and the top's at a clock tree buffer in the spine
-column west of the panels (64.6, 292.7 um), so the sum is conservative. The
-locations of R11's drops were not read.
+column west of the panels (64.6, 292.7 um), so the sum is conservative. In
+R11 the top's worst drop lies at the same buffer, ``clk_panel_tree_nr``,
+with the leaf buffer ``clkbuf_leaf_128_clk`` now beside it (the sign-off
+command's VSS report); the panel's location was not read again.
 
 The grid and bump arrangement of the top were chosen in run G1.
 

@@ -126,7 +126,9 @@ Open:
   from its `cal_data` and `host_data` inputs, whose budget already holds the
   15 ps input margin; the top's and flat timing's are +3.3 ps.
 - The top's IR drop rose from 1.019% (R9) to 1.199% (R11), within the 1.5%
-  of the top; its cause was not read.
+  of the top. The worst point is R9's, on VSS at the panel tree's buffer
+  `clk_panel_tree_nr` (64.6, 292.7 um), which now has the leaf buffer
+  `clkbuf_leaf_128_clk` beside it; the cells were not moved apart.
 - The panel's clk to clk_lane skew budget stays at 50 ps: flat timing reads
   up to 43.2 ps, of which at most 1.8 ps is mean skew at SS
   (runs/hold_recovery.rst, section 6).
