@@ -169,7 +169,8 @@ expect_failure power_sources $? "$log" "^FAIL power-sources: signoff/bcs_top.pow
 # ------------------------------------------------------------------------------
 # The panel's functional file from make handoff, with the sources' sdc.tcl
 # line left in, with a port name that the netlist lacks, with the minimum
-# budget of the spine inputs lowered from -15 to -35 ps, and missing
+# budget of the spine inputs lowered from -15 to -35 ps, with the maximum
+# budget of stat_last raised from 150 to 170 ps, and missing
 HANDOFF="${OWN_HANDOFF:-$ROOT/build/handoff}"
 handoff_sdc="$HANDOFF/bcs_panel/bcs_panel_func.sdc"
 handoff_check() {
@@ -199,6 +200,15 @@ else
   handoff_check handoff_budget "$WORK/handoff_budget.sdc"
   expect_failure handoff_budget $? "$WORK/handoff_budget.log" \
     "^FAIL handoff-sdc bcs_panel +func +setup at SS +(-?[0-9.]+) source +\1 hand-off, hold at FF +-?[0-9.]+ source +-?[0-9.]+ hand-off"
+
+  # The worst setup path ends at a lane register, so only the endpoint
+  # comparison sees this one.
+  perl -pe 's/^set_output_delay \K150\.0000(?= .* -max .*get_ports \{stat_last\})/170.0000/' \
+    "$handoff_sdc" > "$WORK/handoff_endpoint.sdc"
+  handoff_check handoff_endpoint "$WORK/handoff_endpoint.sdc"
+  expect_failure handoff_endpoint $? "$WORK/handoff_endpoint.log" \
+    "^FAIL handoff-sdc bcs_panel +func +setup at SS +(-?[0-9.]+) source +\1 hand-off, hold at FF +(-?[0-9.]+) source +\2 hand-off, [0-9]+ setup and [0-9]+ hold endpoints, largest difference (19\.99|20\.00)" \
+    "^  setup: stat_last -?[0-9.]+ source -?[0-9.]+ hand-off, difference (19\.99|20\.00)"
 
   handoff_check handoff_missing "$WORK/no_such.sdc"
   expect_failure handoff_missing $? "$WORK/handoff_missing.log" "^FAIL handoff-sdc bcs_panel func: no file .*no_such.sdc"
