@@ -628,19 +628,27 @@ The written files are given in the following table.
 Each file is read in a fresh ``sta`` session on the hand-off netlist,
 Liberty and SPEF, and the check fails on a command that is not SDC, a Tcl
 variable or procedure, and any warning or error while the file is read, such
-as a name that matches nothing. The worst setup slack at SS and the worst
-hold slack at FF are compared with the same figures of the source
+as a name that matches nothing. The setup slack at SS and the hold slack at
+FF of every timing endpoint are compared with those of the source
 constraints, read in the same kind of session with the tree marked as built
-and the clocks propagated. They must agree within 0.1 ps. Both files give
-their values to 0.0001 ps, so an exact copy agrees to 0.001 ps, and a budget
-moved by 0.1 ps or more is a change. The check prints one PASS or FAIL line
-per level and mode and fails ``make handoff``. Because it compares the worst
-slacks only, a change on a port away from the worst paths would pass. The
-own cases (``make test-own-cases``) show it failing on the panel's file with
-the ``sdc.tcl`` line left in, with a port name that the netlist lacks, with
-the spine inputs' minimum budget moved from -15 to -35 ps, and with no file.
-The logs of the sessions, the files written at SS and the logs of the check
-are kept in ``build/handoff_sdc``.
+and the clocks propagated. Each session lists every endpoint that has a
+check (register data and scan inputs, clock gate enables, macro and, at the
+top, panel inputs, and outputs) with its slack to 0.0001 ps, and the list
+must hold the design's worst slack. Both lists must name the same
+endpoints, and each slack must agree within 0.1 ps.
+Both files give their values to 0.0001 ps, so an exact copy agrees to
+0.001 ps, and a budget moved by 0.1 ps or more is a change. A missing, empty
+or unreadable list fails the check. The check prints one PASS or FAIL line
+per level and mode, with the worst slacks, the number of endpoints compared
+and the largest difference, names the worst differing endpoints on a FAIL,
+and fails ``make handoff``. The own cases (``make test-own-cases``) show it
+failing on the panel's file with the ``sdc.tcl`` line left in, with a port
+name that the netlist lacks, with the spine inputs' minimum budget moved from
+-15 to -35 ps, with the maximum budget of ``stat_last`` moved from 150 to
+170 ps, and with no file. The ``stat_last`` change leaves the worst slacks as
+they were, since the worst setup path ends at a lane register. The logs of
+the sessions, their endpoint lists, the files written at SS and the logs of
+the check are kept in ``build/handoff_sdc``.
 
 The files were first written and checked on the layouts of a build of commit
 b99641d, with the flow's extracted parasitics (``6_final.spef``) at every
@@ -660,7 +668,10 @@ given in the following table, in ps.
    =========  ======  ===========  ===========  ==========  ==========  ==============================
 
 In R11 the check compared the files written from the sign-off command's
-SPEF files, as given in the following table, in ps.
+SPEF files, as given in the following table, in ps. The check of every
+endpoint was run later on R11's hand-off folder. It compared 7,477 endpoints
+of the panel in ``func``, 4,334 in ``shift``, and 6,186 and 6,178 of the top,
+and found no difference above 0.0001 ps.
 
 .. table:: Hand-off constraint check, run R11
 
