@@ -566,11 +566,15 @@ files are written from the final netlists, as described in section 10.1.
 
 The views described here were written by run R11, at commit bfeb0f9, where
 the hand-off step, with the constraint check, passed in 426 s. Their figures
-are those of R11 in the sections above. The top's views of release 1.0 (runs R6 and R7) kept the
-constraints' port drivers, which the timer does not drop for a later
-``set_drive 0``: the fast view's clock tree path at ``clk`` read 49.7 ps
-against 40.3 ps without them, and its values differ by up to 10.1 ps (BCS
-Design Review, finding C11). Views of release 1.0 should be replaced.
+are those of R11 in the sections above. Run R12, the clean ``make signoff``
+of the release commit c6af73c, wrote them again in 386 s. Every file equals
+R11's, apart from the date stamps of the SPEF and GDS files. KLayout's
+layout comparison found the GDS files of both levels identical. The top's
+views of release 1.0 (runs R6 and R7) kept the constraints' port drivers,
+which the timer does not drop for a later ``set_drive 0``: the fast view's
+clock tree path at ``clk`` read 49.7 ps against 40.3 ps without them, and
+its values differ by up to 10.1 ps (BCS Design Review, finding C11). Views
+of release 1.0 should be replaced.
 
 10.1 Hand-off Constraints
 -------------------------

@@ -374,6 +374,18 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - hold_recovery.rst
+   * - R12
+     - c6af73c
+     - both
+     - make signoff from a clean checkout: SIGNOFF PASS bcs_panel (29 passed) and bcs_top (30 passed), every own check passes; netlists and DEF equal to R11's; then signoff run --release at c6af73c on both levels: SIGNOFF PASS (29, 30)
+     - 28,117 / 22,035
+     - 3,700 / 15,783; 2,943 / 102,385
+     - +18.6 / +50.5
+     - 0
+     - +0.2 / +3.3
+     - 0
+     - 0
+     - hold_recovery.rst
    * - CI7
      - bfeb0f9
      - CI
@@ -482,9 +494,10 @@ and the floorplan check, each gate on its bad input, and the early sign-off
 of both levels. The lock check had nothing to compare there, since the clone
 had no locked files beside it.
 
-The routed pictures of run R11, whose layouts release 1.2 signs off, are
-``images/bcs_panel_routed_r11.png`` and ``images/bcs_top_routed_r11.png``,
-reduced in the same way as R9's.
+The routed pictures of run R11 are ``images/bcs_panel_routed_r11.png`` and
+``images/bcs_top_routed_r11.png``, reduced in the same way as R9's. The
+flow's pictures of the release run R12 (``6_final.png`` of each level) are
+byte for byte those of R11, so the same files show release 1.2.
 
 The routed pictures of the release run R9, whose layouts are R8's, are
 ``images/bcs_panel_routed_r9.png`` and ``images/bcs_top_routed_r9.png``,

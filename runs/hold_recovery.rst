@@ -244,9 +244,59 @@ check:
    SIGNOFF PASS bcs_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS bcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
-A clean ``make signoff`` of c6af73c was not run. The figures of
-both levels are compared in the following tables (R9 from its sign-off
-reports and run records, R11 from its own).
+Run R12 was a ``make signoff`` of c6af73c from a clean checkout beside the
+locked limits, on the same machine, in 2 h 9 min. It rebuilt R11's netlists
+and DEF files of both levels exactly (equal checksums), and the routed
+pictures are byte for byte R11's. The GDS files differ in their date stamps,
+and KLayout's layout comparison found them identical. Every step passed, and the sign-off
+command signed off both levels with the record check passing:
+
+.. code-block:: text
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bcs_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS bcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The steps of R12 are given below, as build/signoff/steps.txt lists them.
+
+.. code-block:: text
+
+   flow-panel         PASS   2323 s
+   signoff-run-panel  PASS    866 s
+   floorplan-panel    PASS      3 s
+   scan-flush-panel   PASS     34 s
+   vt-share-panel     PASS      5 s
+   clock-slew-panel   PASS    117 s
+   flow-top           PASS   2146 s
+   signoff-run-top    PASS   1530 s
+   power-sources      PASS      0 s
+   floorplan-top      PASS      3 s
+   scan-flush-top     PASS    720 s
+   four-state         PASS      1 s
+   vt-share-top       PASS     14 s
+   clock-slew-top     PASS    156 s
+   sta-flat           PASS    299 s
+   run-record         PASS    140 s
+   handoff            PASS    386 s
+
+The figures of R12's sign-off reports equal R11's. Read from both reports,
+they differ only in file paths, the bench's simulation time, the input
+checksums of the GDS and database files, and the verdicts. The output of
+R12's own checks equals R11's apart from paths and run times, and R12's run
+records differ from R11's only in the sign-off verdict that they quote.
+``signoff run --release`` then ran at c6af73c on R12's layouts, each level
+into a folder of its own, the top's levels check reading R12's panel run:
+
+.. code-block:: text
+
+   SIGNOFF PASS bcs_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS bcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The figures of both levels are compared in the following tables (R9 from
+its sign-off reports and run records, R11 from its own, which R12
+repeats).
 
 .. list-table:: bcs_panel, release 1.1 (R9) and 1.2 (R11)
    :header-rows: 1

@@ -9,53 +9,52 @@ four 256x64 and one 64x256 in each panel). The memory release withdraws the
 kit set-up script removes the withdrawn views, so that any instance of the old
 shape fails the build.
 
-![bcs_top after routing, with the four panels (run R11)](runs/images/bcs_top_routed_r11.png)
+![bcs_top after routing, with the four panels (runs R11 and R12, whose pictures are identical)](runs/images/bcs_top_routed_r11.png)
 
-Release 1.2 is commit c6af73c (section Release 1.2 below). Run R11, a
-`make signoff` from a clean checkout of bfeb0f9 beside the locked limits,
-built both levels with this release's hold repair and clock tree; every own
-check passed, flat timing and the hand-off constraint check among them, and
-the sign-off command failed only its record check, on figures recorded from
-release 1.1's layouts (the top's levels check fails with the panel's
-verdict). c6af73c records R11's figures (`signoff run --record` on
-R11's layouts), and `signoff run --release` at c6af73c on R11's layouts
+Release 1.2 is commit c6af73c (section Release 1.2 below). Run R12, a
+`make signoff` from a clean checkout of c6af73c beside the locked limits,
 printed `SIGNOFF PASS bcs_panel: 29 passed` and `SIGNOFF PASS bcs_top: 30
-passed`. A clean `make signoff` of c6af73c itself has not been run yet.
-Release 1.1 (a812f53, run R9) remains the last release that a clean run of
-its own commit signed off. The runs are recorded in
+passed`, and every own check passed, flat timing and the hand-off constraint
+check among them. `signoff run --release` at c6af73c on R12's layouts
+passed on both levels. R12's netlists and DEF of both levels equal those of
+run R11 (bfeb0f9), from which c6af73c records its figures. Release 1.1
+(a812f53, run R9) is the release before it. The runs are recorded in
 [runs/make_signoff.rst](runs/make_signoff.rst) and
 [runs/hold_recovery.rst](runs/hold_recovery.rst).
 
 ## Targets and Results
 
 The table gives each target of the specification against the result of run
-R11, a `make signoff` from a clean checkout of bfeb0f9, unless another run is
-named. Runs are recorded in [runs/](runs/README.rst), and R11's generated
-run records (five worst paths per mode, hold cells by cause, cells by stage,
-flat timing) in [runs/records/](runs/records/).
+R12, a `make signoff` from a clean checkout of c6af73c, unless another run is
+named. R12 rebuilt R11's netlists and DEF exactly, and the figures of its
+sign-off reports and the output of its own checks equal R11's (compared
+apart from paths, run times and the record verdicts). Runs are recorded in
+[runs/](runs/README.rst), and R12's generated run records (five worst paths
+per mode, hold cells by cause, cells by stage, flat timing) in
+[runs/records/](runs/records/).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +18.6 ps, top +50.5 ps, flat +18.6 ps | R11, bfeb0f9 |
-| Hold at FF, 8 ps uncertainty | met | panel +0.2 ps, top +3.3 ps, flat +3.3 ps, in both modes | R11 |
-| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | R11 (bench) |
-| Sweep of 128 weights | at most 32 cycles | 32 cycles at LANES = 4 | R11 (bench) |
-| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | R11 (bench) |
-| Cells | about 118,000 (26,000 per panel, 14,000 top); synthesized at most 52,000 and 28,000 | 115,859 logic cells at all levels (sign-off's count); 134,503 cells after routing without taps and fill (4 x 28,117 + 22,035); synthesized 25,827 and 21,630 | R11 |
-| Die area | panel at most 16,500 um2, top at most 105,000 um2 | panel 16,462 um2, top 103,367 um2 | R11 |
-| SRAMs | 24, no 256x128 | 24; the kit test stops a 256x128 instance | R11, CI |
-| SLVT share | at most 32% of cells | panel 25.7%, top 26.1%, all levels 25.8% of logic cells | R11 (vt-share) |
-| Panel utilization | 53% routed | 51.5% | R11 |
-| Channels between panels | at most 12 um | 10.44 um | R11 (floorplan-top) |
-| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | no router or DRC violation at either level | R11 |
-| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.374%, top 1.199% | R11 |
-| Clock slew | within the kit's limits | sign-off, at register and SRAM pins: panel 42.5 ps, top 24.3 ps; own checks at every pin of the clock networks at TT: panel 42.5 ps, top 46.5 ps (62.0 and 52.6 ps at SS) | R11 |
-| Power, typical, workload | not given | panel 35.3 mW; top 170.7 mW with the four panels | R11 |
-| Port budgets, both modes | requirements' I/O delays | sdc, constrained and slack checks of both levels | R11 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +18.6 ps, top +50.5 ps, flat +18.6 ps | R12, c6af73c |
+| Hold at FF, 8 ps uncertainty | met | panel +0.2 ps, top +3.3 ps, flat +3.3 ps, in both modes | R12 |
+| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | R12 (bench) |
+| Sweep of 128 weights | at most 32 cycles | 32 cycles at LANES = 4 | R12 (bench) |
+| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | R12 (bench) |
+| Cells | about 118,000 (26,000 per panel, 14,000 top); synthesized at most 52,000 and 28,000 | 115,859 logic cells at all levels (sign-off's count); 134,503 cells after routing without taps and fill (4 x 28,117 + 22,035); synthesized 25,827 and 21,630 | R12 |
+| Die area | panel at most 16,500 um2, top at most 105,000 um2 | panel 16,462 um2, top 103,367 um2 | R12 |
+| SRAMs | 24, no 256x128 | 24; the kit test stops a 256x128 instance | R12, CI |
+| SLVT share | at most 32% of cells | panel 25.7%, top 26.1%, all levels 25.8% of logic cells | R12 (vt-share) |
+| Panel utilization | 53% routed | 51.5% | R12 |
+| Channels between panels | at most 12 um | 10.44 um | R12 (floorplan-top) |
+| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | no router or DRC violation at either level | R12 |
+| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.374%, top 1.199% | R12 |
+| Clock slew | within the kit's limits | sign-off, at register and SRAM pins: panel 42.5 ps, top 24.3 ps; own checks at every pin of the clock networks at TT: panel 42.5 ps, top 46.5 ps (62.0 and 52.6 ps at SS) | R12 |
+| Power, typical, workload | not given | panel 35.3 mW; top 170.7 mW with the four panels | R12 |
+| Port budgets, both modes | requirements' I/O delays | sdc, constrained and slack checks of both levels | R12 |
 
 ## Closed and Open
 
-Closed (figures from R11 unless named):
+Closed (figures from R12 unless named; they equal R11's):
 
 - Specification (doc/specification.rst, doc/interface.rst), design review
   with the closure findings C1 to C11 (doc/design_review.rst), integration
@@ -86,21 +85,21 @@ Closed (figures from R11 unless named):
   (`make layer-rc`, flow/scripts/layer_rc.tcl), and the hold cells fell from
   3,232 to 1,301 a panel and from 4,946 to 943 at the top, 17,874 to 6,147
   in the design (runs/hold_recovery.rst).
-- `bcs_panel`: `SIGNOFF PASS bcs_panel: 29 passed` with `--release` at
-  c6af73c on R11's layout; in R11 itself every check but record passed (28).
-- `bcs_top`: `SIGNOFF PASS bcs_top: 30 passed` with `--release` at c6af73c
-  on R11's layout (setup, hold in both modes, clocks, gate-level bench,
-  equivalence, crossings, LVS, DRC, routing, IR drop, power, constraints,
-  levels, goals, record); in R11 every check but record and levels passed
-  (28).
-- Own checks run by `make signoff`, all passing in R11: scan flush of the
+- `bcs_panel`: `SIGNOFF PASS bcs_panel: 29 passed` in R12, the clean
+  `make signoff` of c6af73c, and again with `--release` at c6af73c on R12's
+  layout.
+- `bcs_top`: `SIGNOFF PASS bcs_top: 30 passed` in R12 and again with
+  `--release` at c6af73c on R12's layout (setup, hold in both modes, clocks,
+  gate-level bench, equivalence, crossings, LVS, DRC, routing, IR drop,
+  power, constraints, levels, goals, record).
+- Own checks run by `make signoff`, all passing in R12: scan flush of the
   final netlists, four-state simulation, SLVT share, floorplan (utilization,
   channels), clock slew at every clock tree pin of each level, the
   power-source table and flat timing of both levels in both modes at SS and
   FF, with the common clock path pessimism removed in both modes (b2468a0).
-  Each is seen failing on a bad input (`make test-own-cases`, all 17 cases
-  on R11's build), the hand-off constraint check among them.
-- Run records of R11 (`make run-record`): the five worst setup and hold
+  Each is seen failing on a bad input (`make test-own-cases`, all 18 cases at
+  bf5f815 on R12's build), the hand-off constraint check among them.
+- Run records of R12 (`make run-record`): the five worst setup and hold
   paths of each level, mode and corner from sign-off's reports, hold cells
   by cause (with the cells whose worst path ends at a scan input), cells by
   stage and flat timing, in runs/records.
@@ -108,8 +107,12 @@ Closed (figures from R11 unless named):
   session a corner, without the constraints' port drivers), netlist, SPEF for
   each corner and SDC, with the kit set-up script and the latency figures.
   The SDC of each mode is written by the timer from the final netlist, in
-  standard commands only, and is timed against its source at SS and FF (all
-  four level and mode pairs equal to 0.0001 ps in R11).
+  standard commands only, and is timed against its source at SS and FF. In
+  R12 all four level and mode pairs gave worst slacks equal to 0.0001 ps.
+  Since d4ce3bf (after the release) the check compares the slack of every
+  timing endpoint, not only the worst. On R12's hand-off folder it compared
+  7,477 and 4,334 endpoints of the panel (func, shift) and 6,186 and 6,178
+  of the top, and found no difference above 0.0001 ps.
 - Stages redone by content, not by date (content stamps), and the flow
   scripts share their corner loading, the top's preamble and the panel's
   hold budget with the constraints.
@@ -118,15 +121,12 @@ Closed (figures from R11 unless named):
 
 Open:
 
-- The clean `make signoff` of c6af73c has not been run. R11 ran bfeb0f9,
-  which differs from c6af73c only in runs/signoff.csv and R11's run records,
-  and its layouts are the ones that `--release` signed off at c6af73c.
 - signoff/pending is empty, and no sign-off check is open.
-- Hold margins are small: the panel's hold at FF is +0.2 ps (R11) on paths
+- Hold margins are small: the panel's hold at FF is +0.2 ps (R12) on paths
   from its `cal_data` and `host_data` inputs, whose budget already holds the
   15 ps input margin; the top's and flat timing's are +3.3 ps.
-- The top's IR drop rose from 1.019% (R9) to 1.199% (R11), within the 1.5%
-  of the top. The worst point is R9's, on VSS at the panel tree's buffer
+- The top's IR drop rose from 1.019% (R9) to 1.199% (R11, R12), within the
+  1.5% of the top. The worst point is R9's, on VSS at the panel tree's buffer
   `clk_panel_tree_nr` (64.6, 292.7 um), which now has the leaf buffer
   `clkbuf_leaf_128_clk` beside it; the cells were not moved apart.
 - The panel's clk to clk_lane skew budget stays at 50 ps: flat timing reads
@@ -134,9 +134,6 @@ Open:
   (runs/hold_recovery.rst, section 6).
 - The scan chains are stitched by placement as before; reordering by clock
   gate would gain about 5 ps on paths that already meet hold.
-- The hand-off constraint check compares the worst setup and hold slack of
-  each level and mode only, so a changed budget away from the worst path
-  would pass it.
 
 ## Release 1.2
 
@@ -160,9 +157,10 @@ met stays met. It differs from release 1.1 (a812f53) in these changes:
   `make layer-rc` refits the layer capacitance; top_cts.tcl and
   flat_design.tcl were tidied without a change of result (e1b4ea8).
 
-The targets of this release are given in the following table, from R11.
+The targets of this release are given in the following table, from R12,
+whose figures equal R11's.
 
-| Target | Release 1.1 (R9) | Release 1.2 (R11) | Met |
+| Target | Release 1.1 (R9) | Release 1.2 (R12) | Met |
 |---|---|---|---|
 | Hold cells, panel | 3,232 | 1,301 | yes (at most 1,600) |
 | Hold cells, top | 4,946 | 943 | yes (at most 2,400) |
@@ -183,11 +181,14 @@ The release checks are given in the following table.
 | `signoff run --release`, `bcs_panel`, at c6af73c on R11's layout, locked limits compared | R11 | `SIGNOFF PASS bcs_panel: 29 passed` |
 | `signoff run --release`, `bcs_top`, the same | R11 | `SIGNOFF PASS bcs_top: 30 passed` |
 | `make test-own-cases` on R11's build, at c6af73c | R11 | all 17 cases fail their checks as they should (402 s) |
-| `make signoff` from a clean checkout of c6af73c | not run | - |
+| `make signoff` from a clean checkout of c6af73c | R12 | `SIGNOFF PASS bcs_panel: 29 passed`, `SIGNOFF PASS bcs_top: 30 passed`, every own check passes; netlists and DEF equal to R11's |
+| `signoff run --release`, both levels, at c6af73c on R12's layouts | R12 | `SIGNOFF PASS bcs_panel: 29 passed`, `SIGNOFF PASS bcs_top: 30 passed` (the top's levels check read R12's panel run) |
+| `make handoff-sdc` at bf5f815 (every endpoint compared) on R12's hand-off views | R12 | all four level and mode pairs pass, largest difference 0.0001 ps (313 s) |
+| `make test-own-cases` at bf5f815 on R12's build | R12 | all 18 cases fail their checks as they should (422 s) |
 | `.ci/run` from a fresh clone with an empty HOME | CI7 (bfeb0f9), CI8 (c6af73c) | passed in 877 s and 823 s |
 
-Open in this release: the clean run of c6af73c itself, and the points
-listed under Open in the section Closed and Open.
+Open in this release: the points listed under Open in the section Closed
+and Open.
 
 ## Release 1.1
 
