@@ -294,6 +294,15 @@ into a folder of its own, the top's levels check reading R12's panel run:
    SIGNOFF PASS bcs_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS bcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
+At bf5f815, which compares every endpoint in the hand-off constraint check,
+``make handoff-sdc`` on R12's hand-off views passed all four level and mode
+pairs (largest difference 0.0001 ps, 313 s) and wrote SDC files equal to
+R12's. ``make test-own-cases`` then saw all 18 own cases fail their checks
+as they should (422 s). It first stopped, because the flat timing cases read
+the panel's placed views, which ``make signoff`` does not write. They were
+written by ``make abstract-panel-early``, which test-own-cases now names as
+a prerequisite.
+
 The figures of both levels are compared in the following tables (R9 from
 its sign-off reports and run records, R11 from its own, which R12
 repeats).

@@ -170,7 +170,9 @@ sta-flat-dry:
 # ------------------------------------------------------------------------------
 # Deliberate bad inputs
 # ------------------------------------------------------------------------------
-test-own-cases:
+# The flat timing cases read the panel's placed views, which make signoff
+# does not write.
+test-own-cases: abstract-panel-early
 	$(OWN_ROOT)/tests/cases/own_checks.sh
 
 # ------------------------------------------------------------------------------
