@@ -386,6 +386,18 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - hold_recovery.rst
+   * - CI9
+     - 479f33a
+     - CI
+     - bcs_panel global placement, both levels early
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
    * - CI7
      - bfeb0f9
      - CI
@@ -470,6 +482,9 @@ hold at FF. A dash marks a figure that the stage does not give.
      - -
      - -
      - this table
+
+CI9 ran ``.ci/run`` in a fresh clone of 479f33a, the head after release
+1.2's clean run R12, with an empty HOME in 762 s, and every step passed.
 
 CI7 and CI8 ran ``.ci/run`` in fresh clones of bfeb0f9 and c6af73c with an
 empty HOME in 877 s and 823 s, and every step passed.

@@ -185,7 +185,7 @@ The release checks are given in the following table.
 | `signoff run --release`, both levels, at c6af73c on R12's layouts | R12 | `SIGNOFF PASS bcs_panel: 29 passed`, `SIGNOFF PASS bcs_top: 30 passed` (the top's levels check read R12's panel run) |
 | `make handoff-sdc` at bf5f815 (every endpoint compared) on R12's hand-off views | R12 | all four level and mode pairs pass, largest difference 0.0001 ps (313 s) |
 | `make test-own-cases` at bf5f815 on R12's build | R12 | all 18 cases fail their checks as they should (422 s) |
-| `.ci/run` from a fresh clone with an empty HOME | CI7 (bfeb0f9), CI8 (c6af73c) | passed in 877 s and 823 s |
+| `.ci/run` from a fresh clone with an empty HOME | CI7 (bfeb0f9), CI8 (c6af73c), CI9 (479f33a) | passed in 877 s, 823 s and 762 s |
 
 Open in this release: the points listed under Open in the section Closed
 and Open.
