@@ -11,6 +11,7 @@ include flow/flow.mk
 -include flow/backend.mk
 -include flow/backend_top.mk
 -include scripts/own_checks.mk
+-include flow/eco.mk
 
 .DEFAULT_GOAL := help
 
