@@ -61,3 +61,102 @@ synth-panel-eco: kit
 
 synth-top-eco: kit
 	$(MAKE) -f $(ECO_ROOT)/flow/flow.mk -f $(ECO_ROOT)/flow/eco.mk $(ECO_TOP)/1_2_yosys.v
+
+# ------------------------------------------------------------------------------
+# Gate change
+# ------------------------------------------------------------------------------
+# Changed outputs of the panel's modules, the released cells that feed only
+# them, and the patched cones that replace them.
+ECO_KIT    := $(ECO_ROOT)/build/kit/asap7
+ECO_PANEL_FROZEN := $(ECO_ROOT)/build/flow/bcs_panel
+
+$(ECO_PANEL)/eco_gates.tcl: $(ECO_PANEL_FROZEN)/1_2_yosys.v $(ECO_PANEL)/1_2_yosys.v \
+                            $(call source_stamp,$(ECO_ROOT)/flow/scripts/eco_gates.py)
+	python3 $(ECO_ROOT)/flow/scripts/eco_gates.py --released $(ECO_PANEL_FROZEN)/1_2_yosys.v \
+	  --patched $(ECO_PANEL)/1_2_yosys.v --liberty $(ECO_KIT)/lib/NLDM \
+	  --tcl $@ --report $(ECO_PANEL)/eco_gates.txt
+
+# ------------------------------------------------------------------------------
+# ECO on the routed panel
+# ------------------------------------------------------------------------------
+# The released panel's final database and parasitics are the start. The stage
+# writes 6_final.odb, .def, .v and .spef; the GDS is streamed from the DEF
+# with the technology file of the released panel's final stage.
+ECO_OPENROAD  = openroad -exit -no_init -threads $(BACKEND_CORES)
+ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
+
+$(ECO_PANEL)/6_final.odb: $(ECO_PANEL_FROZEN)/6_final.odb $(ECO_PANEL)/eco_gates.tcl \
+                          $(call script_stamp,eco_panel.tcl) $(BACKEND_DEPS)
+	mkdir -p $(ECO_PANEL)/logs $(ECO_PANEL)/reports
+	PLATFORM_DIR=$(ECO_KIT) BCS_TEST_FREE=1 BCS_IN=$(ECO_PANEL_FROZEN)/6_final.odb BCS_OUT=$@ \
+	BCS_SDC=$(BACKEND_SDC) BCS_SPEF=$(ECO_PANEL_FROZEN)/6_final.spef BCS_ECO_GATES=$(ECO_PANEL)/eco_gates.tcl \
+	BCS_DONT_USE="$(ECO_DONT_USE)" BCS_REPORT=$(ECO_PANEL)/reports/6_eco.txt \
+	  /usr/bin/time -f "stage time %e s, peak memory %M kB" \
+	  $(ECO_OPENROAD) $(ECO_ROOT)/flow/scripts/eco_panel.tcl > $(ECO_PANEL)/logs/6_eco.log 2>&1 \
+	  || { tail -40 $(ECO_PANEL)/logs/6_eco.log; exit 1; }
+	@grep -E "^eco|^stage time" $(ECO_PANEL)/logs/6_eco.log | tail -40
+
+$(ECO_PANEL)/6_final.gds: $(ECO_PANEL)/6_final.odb
+	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=bcs_panel -rd in_def=$(ECO_PANEL)/6_final.def \
+	  -rd in_files="$(foreach vt,L R SL,$(ECO_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file= \
+	  -rd out_file=$@ -rd tech_file=$(ECO_PANEL_FROZEN)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_PANEL)/logs/6_eco_gds.log 2>&1 \
+	  || { tail -20 $(ECO_PANEL)/logs/6_eco_gds.log; exit 1; }
+
+$(ECO_PANEL)/6_final.png: $(ECO_PANEL)/6_final.gds $(call script_stamp,panel_picture.py)
+	klayout -zz -rd gds=$< -rd layers=$(ECO_KIT)/KLayout/asap7.lyp \
+	  -rd picture=$@ -rd width=1800 -r $(ECO_ROOT)/flow/scripts/panel_picture.py
+
+# ------------------------------------------------------------------------------
+# Abstract views of the ECO panel
+# ------------------------------------------------------------------------------
+# One session per corner, as for the released panel.
+ECO_ABSTRACT = $(ECO_PANEL)/abstract
+
+$(ECO_ABSTRACT)/bcs_panel_%.lib: $(ECO_PANEL)/6_final.odb $(call script_stamp,panel_abstract.tcl)
+	mkdir -p $(ECO_ABSTRACT) $(ECO_PANEL)/logs
+	PLATFORM_DIR=$(ECO_KIT) BCS_TEST_FREE=1 BCS_CORNER=$* BCS_IN=$< BCS_OUT=$(ECO_ABSTRACT) \
+	BCS_SDC=$(BACKEND_SDC) BCS_SPEF=$(ECO_PANEL)/6_final.spef \
+	  $(ECO_OPENROAD) $(ECO_ROOT)/flow/scripts/panel_abstract.tcl > $(ECO_PANEL)/logs/7_abstract_$*.log 2>&1 \
+	  || { tail -40 $(ECO_PANEL)/logs/7_abstract_$*.log; exit 1; }
+	@grep "^abstract" $(ECO_PANEL)/logs/7_abstract_$*.log
+
+$(ECO_ABSTRACT)/bcs_panel.lef: $(ECO_ABSTRACT)/bcs_panel_typical.lib
+
+# ------------------------------------------------------------------------------
+# Top on the ECO panel
+# ------------------------------------------------------------------------------
+# The top keeps its released database, netlist and parasitics, which is only
+# sound while the ECO panel's LEF equals the released one: the recipe stops
+# otherwise. Its GDS takes the ECO panel in place of the released one.
+ECO_TOP_FROZEN := $(ECO_ROOT)/build/flow/bcs_top
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP_FROZEN)/6_final.odb $(ECO_TOP_FROZEN)/6_final.gds $(ECO_PANEL)/6_final.gds \
+                        $(ECO_ABSTRACT)/bcs_panel.lef $(call source_stamp,$(ECO_ROOT)/flow/scripts/eco_top_gds.py)
+	mkdir -p $(ECO_TOP)/logs
+	cmp $(ECO_ABSTRACT)/bcs_panel.lef $(ECO_PANEL_FROZEN)/abstract/bcs_panel.lef \
+	  || { echo "FAIL eco-top: the ECO panel's LEF differs from the released panel's"; exit 1; }
+	cp -p $(ECO_TOP_FROZEN)/6_final.odb $(ECO_TOP_FROZEN)/6_final.def $(ECO_TOP_FROZEN)/6_final.v \
+	  $(ECO_TOP_FROZEN)/6_final.spef $(ECO_TOP)/
+	klayout -zz -rd top_gds=$(ECO_TOP_FROZEN)/6_final.gds -rd panel_gds=$(ECO_PANEL)/6_final.gds -rd out_gds=$@ \
+	  -r $(ECO_ROOT)/flow/scripts/eco_top_gds.py > $(ECO_TOP)/logs/6_eco_gds.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/logs/6_eco_gds.log; exit 1; }
+	cat $(ECO_TOP)/logs/6_eco_gds.log
+
+$(ECO_TOP)/6_final.png: $(ECO_TOP)/6_final.gds $(call script_stamp,panel_picture.py)
+	klayout -zz -rd gds=$< -rd layers=$(ECO_KIT)/KLayout/asap7.lyp \
+	  -rd picture=$@ -rd width=1800 -r $(ECO_ROOT)/flow/scripts/panel_picture.py
+
+# ------------------------------------------------------------------------------
+# Targets
+# ------------------------------------------------------------------------------
+.PHONY: eco-panel eco-top
+
+eco-panel: synth-panel-eco
+	$(MAKE) --no-print-directory $(ECO_PANEL)/6_final.gds $(ECO_PANEL)/6_final.png \
+	  $(foreach corner,slow typical fast,$(ECO_ABSTRACT)/bcs_panel_$(corner).lib) $(ECO_ABSTRACT)/bcs_panel.lef
+
+# The released top's stages are judged with the routed panel's views, as
+# make signoff builds them; with the placed views they would be built again.
+eco-top: eco-panel synth-top-eco
+	$(MAKE) --no-print-directory PANEL_VIEWS=$(ECO_PANEL_FROZEN)/abstract $(ECO_TOP)/6_final.gds
