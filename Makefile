@@ -36,10 +36,13 @@ help:
 ci: ci-function ci-kit ci-gates ci-early
 
 # Lock, design description, bench, coverage and mutants of the top. The panel
-# is tested where it stands, in the top's bench.
+# is tested where it stands, in the top's bench. Then the ECO patch is applied
+# to a copy and the panel's bench runs on the patched RTL.
 ci-function:
 	$(SIGNOFF) run signoff/bcs_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(CI_OUT)/bcs_top
 	$(SIGNOFF) run signoff/bcs_panel.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/bcs_panel
+	$(MAKE) eco-src
+	$(SIGNOFF) run signoff/bcs_panel_eco.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/bcs_panel_eco
 
 # The stripped kit refuses the withdrawn 256x128 shape
 ci-kit: test-withdrawn
