@@ -15,13 +15,15 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := help
 
-.PHONY: help ci ci-function ci-kit ci-gates ci-early ci-early-panel ci-early-top bench
+.PHONY: help ci ci-function ci-kit ci-gates ci-early ci-early-panel ci-early-top bench eco-bench-frozen
 
 help:
 	@echo "make ci           continuous integration: sign-off function checks, flow of"
 	@echo "                  bcs_panel through global placement with its gates, early"
 	@echo "                  sign-off of both levels"
 	@echo "make bench        testbench runs under the sign-off command"
+	@echo "make eco-bench-frozen"
+	@echo "                  the ECO's testbench on the frozen RTL, which must fail"
 	@echo "make place-panel  bcs_panel from synthesis through detailed placement"
 	@echo "make place-top    bcs_top from synthesis through detailed placement"
 	@echo "make signoff      both levels from synthesis to GDS, the sign-off command on"
@@ -75,6 +77,33 @@ ci-early-top: synth-top
 # ----------------------------------------------------------------------------
 bench:
 	$(SIGNOFF) run signoff/bcs_top.toml --only design,bench -j $(JOBS) --out build/signoff_bench
+
+# ----------------------------------------------------------------------------
+# ECO testbench on the frozen RTL
+# ----------------------------------------------------------------------------
+# The patched testbench with the release 1.2 lanes, which still give -32. The
+# target passes only when the sign-off command fails the saturation run on its
+# check of the code -32.
+ECO_FROZEN_OUT := build/signoff_eco_frozen
+
+eco-bench-frozen: eco-src
+	@rm -rf $(ECO_FROZEN_OUT) $(ECO_FROZEN_OUT).log
+	@status=0; \
+	$(SIGNOFF) run signoff/bcs_panel_eco.toml -D design_file=designs/bcs_panel_eco_frozen.json --only bench \
+	  -j $(JOBS) --out $(ECO_FROZEN_OUT) > $(ECO_FROZEN_OUT).log 2>&1 || status=$$?; \
+	cat $(ECO_FROZEN_OUT).log; \
+	log="$(ECO_FROZEN_OUT)/bench/run.test=saturation.log"; \
+	if [ $$status -ne 1 ]; then \
+	  echo "FAIL eco-bench-frozen: signoff exit status $$status, expected 1 from a failing bench"; exit 1; \
+	fi; \
+	python3 -c 'import json,sys; bench=json.load(open(sys.argv[1]))["checks"].get("bench",{}); \
+	  items={item["name"]: item["status"] for item in bench.get("items",[])}; \
+	  sys.exit(0 if bench.get("status")=="fail" and items.get("run/test=saturation")=="fail" else 1)' \
+	  $(ECO_FROZEN_OUT)/report.json \
+	  || { echo "FAIL eco-bench-frozen: the saturation run was not failed by the bench"; exit 1; }; \
+	grep -q "weight fields hold 6'b100000 (-32)" "$$log" \
+	  || { echo "FAIL eco-bench-frozen: $$log has no failure of the -32 check"; exit 1; }; \
+	echo "PASS eco-bench-frozen: $$(grep -m1 "weight fields hold 6'b100000" "$$log")"
 
 # ----------------------------------------------------------------------------
 # Sign-off

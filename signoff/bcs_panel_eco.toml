@@ -4,10 +4,15 @@
 
 include = "signoff/bcs_panel.limits.toml"
 name    = "bcs_panel-eco"
-design  = "designs/bcs_panel_eco.json"
+design  = "$design_file"
 
 # Both clock pins are fed from the top's clk, clk_lane through its divide by 4
 related_clocks = [["clk", "clk_lane"]]
+
+# make eco-bench-frozen runs the patched bench on the frozen RTL with
+# -D design_file=designs/bcs_panel_eco_frozen.json
+[vars]
+design_file = "designs/bcs_panel_eco.json"
 
 # ----------------------------------------------------------------------------
 # Port budgets
