@@ -19,8 +19,9 @@ Cycle numbers count core clock (``clk``) cycles. Cycle 0 of a symbol is the core
 cycle in which ``tu_strobe`` is high at the input of ``bcs_top``, and edge n is
 the rising edge of ``clk`` that ends cycle n-1. All multi-bit fields are two's
 complement where called signed and unsigned otherwise. "Round" means round half
-up, that is floor(x + 1/2). "Saturate to N bits" clamps a signed value to
-[-2^(N-1), 2^(N-1)-1].
+up, that is floor(x + 1/2). "Saturate to N bits" clamps a signed value to the
+symmetric range [-(2^(N-1)-1), 2^(N-1)-1], so the code -2^(N-1) is never
+produced. For the 6-bit weights of the design the range is [-31, +31].
 
 2 Top-Level Ports
 =================
@@ -683,7 +684,16 @@ Q1.7) and the correction g = gI + j gQ (12-bit signed, Q2.10), and forms
    yI = saturate6(floor((pI + 2^(11+b)) / 2^(12+b)))
 
 and yQ likewise, with backoff b from 0 to 15. The result is 6-bit signed
-(Q1.5). The weight word of the frame is ``{yI[5:0], yQ[5:0]}``.
+(Q1.5), and yI and yQ each lie in [-31, +31]. A rounded value of exactly -32,
+and every value below it, gives -31 (6'h21), so no weight field is ever
+6'b100000. Releases up to 1.2 clamp to -32 (6'h20) instead. Because the range
+is symmetric, every weight word has a negation that can be represented, as a
+180 degree turn of a beam or a conjugate needs, and a saturated weight keeps
+the symmetry of its quadrant. For example, a weight saturated in the second
+quadrant is (-31, +31) at 135 degrees, where release 1.2 gave (-32, +31) at
+135.9 degrees.
+
+The weight word of the frame is ``{yI[5:0], yQ[5:0]}``.
 
 10.3 Frame
 ----------
