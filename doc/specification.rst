@@ -20,12 +20,13 @@ At every symbol strobe the top reads the symbol's schedule entry and sends
 each panel a beam index and a gain backoff. The panel reads the beam's 128
 weights from its codebook and the matching corrections from the active
 calibration set. Its lanes multiply each weight by its correction, shift by
-the backoff, round and saturate to 6-bit I and Q, and write the result into
-the frame buffer of its chip. Eight serializers then send one 216-bit frame
-each on the lane clock, and a latch pulse at the cyclic-prefix boundary makes
-the chips apply the new weights. Once per slot the top interpolates the
-calibration library at the die temperature and rewrites the shadow
-calibration set of every panel, which becomes active at the next symbol 0.
+the backoff, round and saturate I and Q to 6 bits in the symmetric range
+[-31, +31], and write the result into the frame buffer of its chip. Eight
+serializers then send one 216-bit frame each on the lane clock, and a latch
+pulse at the cyclic-prefix boundary makes the chips apply the new weights.
+Once per slot the top interpolates the calibration library at the die
+temperature and rewrites the shadow calibration set of every panel, which
+becomes active at the next symbol 0.
 The AXI4-Lite slave writes every memory and register.
 
 What is seen at the ports and in the register map is defined in the BCS
@@ -90,10 +91,13 @@ codebook row.
 
 The lanes take the entries n = 8k + c in order, LANES entries per cycle
 (section 7). At LANES = 4, lane j serves chips j and j + 4. A LANES value
-that does not divide 8 uses a window of two rows. The frame buffer is written
-on ``clk`` and read by the serializers on ``clk_lane``. A frame reads weight
-word k of its chip from lane cycle 16 + 12k after the frame start, long after
-the sweep has written it, so the serializer never waits on the lanes.
+that does not divide 8 uses a window of two rows. Each lane saturates I and Q
+to the symmetric range [-31, +31] of the BCS Interface Specification,
+section 10.2, where releases up to 1.2 clamp to -32 (6'h20). The frame
+buffer is written on ``clk`` and read by the serializers on ``clk_lane``. A
+frame reads weight word k of its chip from lane cycle 16 + 12k after the
+frame start, long after the sweep has written it, so the serializer never
+waits on the lanes.
 
 Each macro stands behind a wrapper (``bcs_sram_256x64``,
 ``bcs_sram_64x256``) with the project's own behavioural model, because the
