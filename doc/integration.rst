@@ -28,6 +28,8 @@ constraint check) passed. Figures marked R9 come from release 1.1's run and
 are unchanged where R11 repeats them (outline, pins, chains, latency). The kit
 gives the SRAMs one timing view, which is derated by 10% each way at every
 corner, so every timing figure below is an estimate in that respect.
+Release 1.3, a functional ECO on the routed database of release 1.2, is
+described in section 11.
 
 2 Outline and Pins
 ==================
@@ -694,3 +696,39 @@ panel pin of the top, was also compared once in both modes. Setup at SS and hold
 FF agreed everywhere to 0.0001 ps. Hold at SS differed by up to 1.62 ps
 (panel) and 1.01 ps (top), and setup at FF by up to 0.92 ps (panel) and
 1.25 ps (top).
+
+11 Release 1.3
+==============
+
+Release 1.3 is a functional ECO on the routed database of release 1.2. It
+changes only the saturation in the lanes of ``bcs_panel``, which now clamp I
+and Q to the symmetric range [-31, +31] (BCS Interface Specification, section
+10.2). At the pins the change is seen only in the weight words of the frames
+on ``fe_data``. A weight field that release 1.2 sent as -32 (6'b100000), for a
+rounded value of -32 or below, is sent as -31 (6'b100001), and no weight field
+is ever 6'b100000. Every other weight field is sent as before. The CRC-8
+follows the same rule over the frame as sent, so a frame that holds a changed
+field also carries a different CRC byte. A model or a set of expected frames
+made for release 1.2 must take the new saturation before it is compared with
+release 1.3.
+
+The items that release 1.3 keeps from release 1.2 are given in the following
+table.
+
+.. table:: Items unchanged in release 1.3
+
+   ============================= ==============================================================
+   Item                          Given in
+   ============================= ==============================================================
+   ports and pins, pin order     section 2, and BCS Interface Specification, sections 2 and 3
+   outline and LEF abstract      section 2
+   frame format and CRC-8 rule   BCS Interface Specification, section 10.3
+   latency                       section 9
+   register map                  BCS Interface Specification, sections 4 to 6
+   ============================= ==============================================================
+
+The timing views of the panel are written again from the ECO database.
+Whether they equal those of release 1.2 is stated in the run record of the
+release 1.3 ECO, listed in the BCS Runs table. The timing figures of release
+1.3 are given in that run record only, and every figure in sections 1 to 10
+of these notes is that of release 1.2.
