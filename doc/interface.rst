@@ -690,8 +690,7 @@ and every value below it, gives -31 (6'h21), so no weight field is ever
 is symmetric, every weight word has a negation that can be represented, as a
 180 degree turn of a beam or a conjugate needs, and a saturated weight keeps
 the symmetry of its quadrant. For example, a weight saturated in the second
-quadrant is (-31, +31) at 135 degrees, where release 1.2 gave (-32, +31) at
-135.9 degrees.
+quadrant is (-31, +31) at 135 degrees, not (-32, +31) at 135.9 degrees.
 
 The weight word of the frame is ``{yI[5:0], yQ[5:0]}``.
 
