@@ -42,19 +42,30 @@ eco_synth_inputs = $(ECO_SRC)/applied $(call source_stamp,$(sort $(wildcard $(EC
                      $(ECO_ROOT)/flow/common.mk $(ECO_ROOT)/flow/$(1)/config.mk $(ECO_ROOT)/flow/$(1)_eco/config.mk \
                      $(call level_sdc,$(1)) $(SYNTH_SDC_$(1))) $(call setting_stamp,DONT_USE) $(KIT_STAMP)
 
+# A netlist equal to the one before keeps its date, so that a change of the
+# testbench alone does not make the ECO again.
 define eco_synth
 	mkdir -p $(2)
 	$(ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/$(1)_eco/config.mk WORK_HOME=$(2)/orfs clean_synth
 	$(ORFS) DESIGN_CONFIG=$(ECO_ROOT)/flow/$(1)_eco/config.mk WORK_HOME=$(2)/orfs \
 	  $(2)/orfs/results/asap7/$(1)/base/1_2_yosys.v
-	cp -p $(2)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(2)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(2)/
+	cmp -s $(2)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(2)/1_2_yosys.v \
+	  || cp -p $(2)/orfs/results/asap7/$(1)/base/1_2_yosys.v $(2)/1_2_yosys.v
+	cp -p $(2)/orfs/reports/asap7/$(1)/base/synth_stat.txt $(2)/
+	touch $(2)/synth.done
 endef
 
-$(ECO_PANEL)/1_2_yosys.v: $(call eco_synth_inputs,bcs_panel)
+$(ECO_PANEL)/synth.done: $(call eco_synth_inputs,bcs_panel)
 	$(call eco_synth,bcs_panel,$(ECO_PANEL))
 
-$(ECO_TOP)/1_2_yosys.v: $(call eco_synth_inputs,bcs_top)
+$(ECO_TOP)/synth.done: $(call eco_synth_inputs,bcs_top)
 	$(call eco_synth,bcs_top,$(ECO_TOP))
+
+$(ECO_PANEL)/1_2_yosys.v: $(ECO_PANEL)/synth.done
+	@test -f $@
+
+$(ECO_TOP)/1_2_yosys.v: $(ECO_TOP)/synth.done
+	@test -f $@
 
 synth-panel-eco: kit
 	$(MAKE) -f $(ECO_ROOT)/flow/flow.mk -f $(ECO_ROOT)/flow/eco.mk $(ECO_PANEL)/1_2_yosys.v

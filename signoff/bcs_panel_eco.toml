@@ -127,17 +127,44 @@ gds   = "build/flow/bcs_panel_eco/6_final.gds"
 [frozen]
 start  = "build/flow/bcs_panel/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-except = []
+except = ["g_lane[0].u_lane._5953_",
+          "g_lane[0].u_lane._5954_",
+          "g_lane[0].u_lane._5955_",
+          "g_lane[0].u_lane._5973_",
+          "g_lane[0].u_lane._5974_",
+          "g_lane[0].u_lane._5975_",
+          "g_lane[1].u_lane._5953_",
+          "g_lane[1].u_lane._5954_",
+          "g_lane[1].u_lane._5955_",
+          "g_lane[1].u_lane._5973_",
+          "g_lane[1].u_lane._5974_",
+          "g_lane[1].u_lane._5975_",
+          "g_lane[2].u_lane._5953_",
+          "g_lane[2].u_lane._5954_",
+          "g_lane[2].u_lane._5955_",
+          "g_lane[2].u_lane._5973_",
+          "g_lane[2].u_lane._5974_",
+          "g_lane[2].u_lane._5975_",
+          "g_lane[3].u_lane._5953_",
+          "g_lane[3].u_lane._5954_",
+          "g_lane[3].u_lane._5955_",
+          "g_lane[3].u_lane._5973_",
+          "g_lane[3].u_lane._5974_",
+          "g_lane[3].u_lane._5975_"]
 reason = "release 1.3 changes only the saturation of the lanes, so the new lane gates are placed and routed in the routed release 1.2 panel; its ports, pin shapes and order, outline, clock tree and the places of the cells that stay are kept, and the cells that the ECO removes are listed in except"
 
-# Bounds on the change; they are set from the cell counts of the ECO script
+# Bounds on the change. The patched synthesis differs from the released one
+# in the cones of result[0] and result[6] of each lane: 3 released cells out
+# and 9 patched cells in for each, so 24 and 72 in the panel's four lanes.
+# signoff counts no fill cells, so the fill that the new cells displace adds
+# nothing here.
 [[goal]]
 figure = "cells_added"
-max    = 100
+max    = 72
 
 [[goal]]
 figure = "cells_removed"
-max    = 60
+max    = 24
 
 [[goal]]
 figure = "cells_moved"
