@@ -91,8 +91,7 @@ $(ECO_PANEL)/eco_gates.tcl: $(ECO_PANEL_FROZEN)/1_2_yosys.v $(ECO_PANEL)/1_2_yos
 # ECO on the routed panel
 # ------------------------------------------------------------------------------
 # The released panel's final database and parasitics are the start. The stage
-# writes 6_final.odb, .def, .v and .spef; the GDS is streamed from the DEF
-# with the technology file of the released panel's final stage.
+# writes 6_final.odb, .def, .v, .gds and .spef.
 ECO_OPENROAD  = openroad -exit -no_init -threads $(BACKEND_CORES)
 ECO_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4_ASAP7_75t_*
 
@@ -107,12 +106,8 @@ $(ECO_PANEL)/6_final.odb: $(ECO_PANEL_FROZEN)/6_final.odb $(ECO_PANEL)/eco_gates
 	  || { tail -40 $(ECO_PANEL)/logs/6_eco.log; exit 1; }
 	@grep -E "^eco|^stage time" $(ECO_PANEL)/logs/6_eco.log | tail -40
 
-$(ECO_PANEL)/6_final.gds: $(ECO_PANEL)/6_final.odb
-	GDS_ALLOW_EMPTY="fakeram.*" klayout -zz -rd design_name=bcs_panel -rd in_def=$(ECO_PANEL)/6_final.def \
-	  -rd in_files="$(foreach vt,L R SL,$(ECO_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)" -rd seal_file= \
-	  -rd out_file=$@ -rd tech_file=$(ECO_PANEL_FROZEN)/klayout.lyt -rd layer_map= \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(ECO_PANEL)/logs/6_eco_gds.log 2>&1 \
-	  || { tail -20 $(ECO_PANEL)/logs/6_eco_gds.log; exit 1; }
+$(ECO_PANEL)/6_final.gds $(ECO_PANEL)/6_final.spef: $(ECO_PANEL)/6_final.odb
+	@test -f $@
 
 $(ECO_PANEL)/6_final.png: $(ECO_PANEL)/6_final.gds $(call script_stamp,panel_picture.py)
 	klayout -zz -rd gds=$< -rd layers=$(ECO_KIT)/KLayout/asap7.lyp \

@@ -411,6 +411,43 @@ write_db $stage_out
 write_def $final.def
 write_verilog $final.v
 
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+# As in the released panel's final stage: the technology file lies beside the
+# DEF and names its LEFs by absolute path, or the stream loses its vias.
+set folder [file dirname $stage_out]
+set lefs [list $kit/lef/asap7_tech_1x_201209.lef]
+foreach vt {L R SL} {
+  lappend lefs $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x64 fakeram7_64x256} {
+  lappend lefs $kit/lef/$macro.lef
+}
+set channel [open $kit/KLayout/asap7.lyt]
+set technology [read $channel]
+close $channel
+regsub {<lef-files>[^<]*</lef-files>} $technology \
+  [join [lmap lef $lefs {string cat <lef-files> $lef </lef-files>}] ""] technology
+set channel [open $folder/klayout.lyt w]
+puts -nonewline $channel $technology
+close $channel
+
+set cell_gds {}
+foreach vt {L R SL} {
+  lappend cell_gds $kit/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set ::env(GDS_ALLOW_EMPTY) {fakeram.*}
+exec klayout -zz \
+  -rd design_name=[$block getName] \
+  -rd in_def=$final.def \
+  -rd in_files=[join $cell_gds] \
+  -rd seal_file= \
+  -rd out_file=$final.gds \
+  -rd tech_file=$folder/klayout.lyt \
+  -rd layer_map= \
+  -r $::env(FLOW_HOME)/util/def2stream.py >@ stdout 2>@ stderr
+
 define_process_corner -ext_model_index 0 $kit/rcx_patterns.rules
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $final.spef
