@@ -36,7 +36,8 @@ set grid    [$tech getManufacturingGrid]
 # ------------------------------------------------------------------------------
 # Targets
 # ------------------------------------------------------------------------------
-# Utilization is judged at placement, below the routed target of 53%.
+# Utilization is judged at placement, below the routed target of 53%. Fill
+# cells are left out, so that a final database is judged as placed.
 if {$level eq "bcs_panel"} {
   set aspect          1.5
   set util_range      {45.0 53.0}
@@ -62,12 +63,16 @@ check {abs($die_ratio - $aspect) <= 0.02 * $aspect} \
 
 set area_cells  0.0
 set area_macros 0.0
+set area_fill   0.0
 set macros {}
 set cells {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
-  if {[$master isBlock]} {
+  if {[$master isFiller]} {
+    set area_fill [expr {$area_fill + $area}]
+    lappend cells $inst
+  } elseif {[$master isBlock]} {
     set area_macros [expr {$area_macros + $area}]
     lappend macros $inst
   } else {
@@ -81,6 +86,9 @@ set utilization [expr {100.0 * ($area_cells + $area_macros) / $core_area}]
 lassign $util_range util_min util_max
 check {$utilization >= $util_min && $utilization <= $util_max} \
   [format "utilization: %.1f%%, expected %.0f to %.0f%% at placement" $utilization $util_min $util_max]
+if {$area_fill > 0.0} {
+  puts [format "check_floorplan: utilization %.1f%% without %.1f um2 of fill" $utilization $area_fill]
+}
 
 # ------------------------------------------------------------------------------
 # Macros
