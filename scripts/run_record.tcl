@@ -6,6 +6,9 @@
 #   sta:      holds LEVEL MODE, flat MODE CORNER, write LEVEL FILE
 #   openroad: cells LEVEL
 # BCS_SIGNOFF_DIR and BCS_FLOW_DIR default to build/signoff and build/flow.
+# BCS_SIGNOFF_PANEL, BCS_SIGNOFF_TOP and BCS_PANEL_VIEWS default to the
+# levels' folders in them. BCS_ECO_PANEL and BCS_ECO_TOP name the ECO levels'
+# folders, whose final database is counted after the frozen stages.
 
 proc stop {message} {
   puts "ERROR run-record: $message"
@@ -25,6 +28,28 @@ set signoff [expr {[info exists ::env(BCS_SIGNOFF_DIR)] ? $::env(BCS_SIGNOFF_DIR
 set flow    [expr {[info exists ::env(BCS_FLOW_DIR)] ? $::env(BCS_FLOW_DIR) : "$root/build/flow"}]
 set step    [lindex $job 0]
 set spef_corner {slow SS typical TT fast FF}
+
+proc setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set runs [dict create \
+  bcs_panel [setting BCS_SIGNOFF_PANEL $signoff/bcs_panel] \
+  bcs_top   [setting BCS_SIGNOFF_TOP $signoff/bcs_top]]
+set panel_views [setting BCS_PANEL_VIEWS $flow/bcs_panel/abstract]
+set eco_levels [dict create \
+  bcs_panel [setting BCS_ECO_PANEL ""] \
+  bcs_top   [setting BCS_ECO_TOP ""]]
+
+# A path as the record shows it, from the checkout's root
+proc shown {path} {
+  if {[string first $::root/ $path] == 0} {
+    return [string range $path [string length $::root/] end]
+  }
+  return $path
+}
 
 proc need_file {file} {
   if {![file isfile $file]} {
@@ -214,14 +239,14 @@ if {$step in {holds flat}} {
   source $root/flow/scripts/flat_design.tcl
   set suffix [dict get $spef_corner $corner]
   set sdc [need_file $root/constraints/${level}_$mode.sdc]
-  set top_netlist [need_file $signoff/$level/layout/final.v]
-  set top_spef [need_file $signoff/$level/parasitics/$suffix.spef]
+  set top_netlist [need_file [dict get $runs $level]/layout/final.v]
+  set top_spef [need_file [dict get $runs $level]/parasitics/$suffix.spef]
   open_result $name
 
   # Netlist, libraries and parasitics
   if {$step eq "flat"} {
-    set panel_netlist [need_file $signoff/bcs_panel/layout/final.v]
-    set panel_spef [need_file $signoff/bcs_panel/parasitics/$suffix.spef]
+    set panel_netlist [need_file [dict get $runs bcs_panel]/layout/final.v]
+    set panel_spef [need_file [dict get $runs bcs_panel]/parasitics/$suffix.spef]
     if {[catch {read_flat_design $kit $corner $top_netlist $panel_netlist $top_spef $panel_spef} message]} {
       stop $message
     }
@@ -232,7 +257,7 @@ if {$step in {holds flat}} {
     }
     set sources [list $top_netlist $top_spef $sdc]
     if {$level eq "bcs_top"} {
-      set view [need_file $flow/bcs_panel/abstract/bcs_panel_$corner.lib]
+      set view [need_file $panel_views/bcs_panel_$corner.lib]
       read_liberty $view
       lappend sources $view
     }
@@ -306,7 +331,8 @@ if {$step in {holds flat}} {
 # Classes go by master and instance name, the first that matches: physical
 # only, macros, hold repair, the top's scan delay on the lane divider, repair
 # buffers and port buffers, cells that drive a clock net, and the rest, which
-# must already be in the placed database.
+# must already be in the placed database. On the ECO's final database (stage
+# eco_final), logic cells that the placed database lacks are the ECO's own.
 set stages {3_3_place 4_1_cts 4_2_cts_repair 5_1_grt 5_2_route 5_3_eco 6_final}
 set classes {logic hold scan_delay clock repeater physical macro}
 
@@ -346,12 +372,17 @@ if {$step eq "cells"} {
   if {$level ni {bcs_panel bcs_top}} {
     stop "bad job $job"
   }
+  set eco [dict get $eco_levels $level]
+  if {$eco ne ""} {
+    lappend stages eco_final
+    lappend classes eco
+  }
   open_result ${level}_cells
   set previous 0
   foreach stage $stages {
-    set file $flow/$level/$stage.odb
+    set file [expr {$stage eq "eco_final" ? "$eco/6_final.odb" : "$flow/$level/$stage.odb"}]
     if {![file isfile $file]} {
-      if {$stage in {3_3_place 6_final}} {
+      if {$stage in {3_3_place 6_final eco_final}} {
         stop "no file $file"
       }
       emit missing $stage
@@ -373,6 +404,9 @@ if {$step eq "cells"} {
     set new {}
     foreach inst [[[$db getChip] getBlock] getInsts] {
       set class [cell_class $inst]
+      if {$class eq "logic" && $stage eq "eco_final" && ![info exists placed_logic([$inst getName])]} {
+        set class eco
+      }
       incr count($class)
       if {$class eq "hold"} {
         dict incr masters [[$inst getMaster] getName]
@@ -457,7 +491,10 @@ proc grouped {number} {
 }
 
 # Sign-off report
-set report_file [need_file $signoff/$level/report.json]
+set run [dict get $runs $level]
+set eco [dict get $eco_levels $level]
+set final_stage [expr {$eco eq "" ? "6_final" : "eco_final"}]
+set report_file [need_file $run/report.json]
 set channel [open $report_file]
 if {[catch {json::json2dict [read $channel]} report]} {
   stop "unparsed $report_file"
@@ -484,14 +521,18 @@ append text ".. [file tail $record] : generated timing and cell record of $level
 append text ".. [string repeat = 75]\n"
 append text ".. Written by scripts/run_record.tcl (make run-record). Edits are lost\n"
 append text ".. when it runs again.\n\n"
-set title "Run Record Excerpt: $level"
+set title "Run Record Excerpt: [dict get $report name]"
 append text "[string repeat = [string length $title]]\n$title\n[string repeat = [string length $title]]\n\n"
 
 append text "1 Source Run\n============\n\n"
 append text "The figures below were generated by scripts/run_record.tcl from the sign-off\n"
-append text "run in build/signoff/$level (folder $run_folder), whose report gives the verdict\n"
+append text "run in [shown $run] (folder $run_folder), whose report gives the verdict\n"
 append text "[dict get $report verdict] for [dict get $report name] with its checks at $status_text (report version\n"
-append text "[dict get $report version]), and from the stage databases in build/flow/$level.\n\n"
+append text "[dict get $report version]), and from the stage databases in [shown $flow/$level]"
+if {$eco ne ""} {
+  append text "\nand the ECO's final database [shown $eco/6_final.odb]"
+}
+append text ".\n\n"
 
 # Path report of sign-off: report_checks -format full_clock_expanded in ns,
 # five paths a path group. Every line must be of a known kind, and every path
@@ -637,7 +678,7 @@ set path_text ""
 set section 1
 foreach mode {func shift} {
   foreach {check side kit_corner} {setup max SS hold min FF} {
-    set file $signoff/$level/timing/$mode/$kit_corner/$check.rpt
+    set file $run/timing/$mode/$kit_corner/$check.rpt
     set paths [report_paths $file $side]
     set key ${check}_slack_${mode}_${kit_corner}_ns
     if {![dict exists $figures $key]} {
@@ -667,7 +708,7 @@ foreach mode {func shift} {
 
 append text "2 Timing\n========\n\n"
 append text "The paths below are read from sign-off's own path reports in\n"
-append text "build/signoff/$level/timing/MODE/CORNER (setup.rpt and hold.rpt, five paths\n"
+append text "[shown $run]/timing/MODE/CORNER (setup.rpt and hold.rpt, five paths\n"
 append text "of each path group), so they are the paths that sign-off timed. Setup is\n"
 append text "taken at SS and hold at FF, and the paths of all groups are ranked by slack.\n"
 append text "The start point is the launching register's clock pin or the input port,\n"
@@ -786,7 +827,7 @@ append text "either mode, from an sta session per mode that reads the final netl
 append text "FF.spef and the mode's constraints"
 if {$level eq "bcs_top"} {
   append text ", with the panel timed by its FF view\n"
-  append text "(build/flow/bcs_panel/abstract/bcs_panel_fast.lib)"
+  append text "([shown $panel_views]/bcs_panel_fast.lib)"
 }
 append text ". Its cause is the first of\n"
 append text "the following that the path meets: an end point on an SRAM input pin,"
@@ -825,29 +866,34 @@ foreach entry $entries {
       set cells([lindex $entry 1],[lindex $entry 2]) [lindex $entry 3]
     }
     hold_master {
-      if {[lindex $entry 1] eq "6_final"} {
+      if {[lindex $entry 1] eq $final_stage} {
         lappend hold_masters "[literal [lindex $entry 2]] [grouped [lindex $entry 3]]"
       }
     }
   }
 }
-if {[lindex $stage_list 0] ne "3_3_place" || [lindex $stage_list end] ne "6_final"} {
+if {[lindex $stage_list 0] ne "3_3_place" || [lindex $stage_list end] ne $final_stage} {
   stop "the cell count lacks the placed or the final database"
 }
 set cell_classes {logic "Logic (synthesis, scan, ties)" hold "Hold cells (hold repair)" scan_delay "Scan delay at the lane divider"
   clock "Clock tree" repeater "Repeaters and port buffers"}
+if {$eco ne ""} {
+  lappend cell_classes eco "ECO logic (not in the placed database)"
+}
 foreach stage $stage_list {
   set total($stage) 0
   foreach {class label} $cell_classes {
     incr total($stage) $cells($stage,$class)
   }
 }
-set final_total $total(6_final)
+set final_total $total($final_stage)
+set final_file [expr {$eco eq "" ? "6_final.odb" : "[shown $eco]/6_final.odb"}]
+set final_name [expr {$eco eq "" ? "6_final" : "the ECO's final database"}]
 if {![dict exists $figures placed_cells] || [dict get $figures placed_cells] != $final_total} {
-  stop "6_final.odb holds $final_total cells, sign-off's report [expr {[dict exists $figures placed_cells] ? [dict get $figures placed_cells] : "none"}], so the database is not the one that was signed off"
+  stop "$final_file holds $final_total cells, sign-off's report [expr {[dict exists $figures placed_cells] ? [dict get $figures placed_cells] : "none"}], so the database is not the one that was signed off"
 }
-if {$cells(6_final,hold) != $hold_count} {
-  stop "6_final.odb holds $cells(6_final,hold) hold cells and the final netlist $hold_count"
+if {$cells($final_stage,hold) != $hold_count} {
+  stop "$final_file holds $cells($final_stage,hold) hold cells and the final netlist $hold_count"
 }
 
 set header [list Class]
@@ -863,11 +909,11 @@ foreach {class label} [concat $cell_classes {total "Cells" physical "Taps and fi
     lappend row [grouped [expr {$class eq "total" ? $total($stage) : $cells($stage,$class)}]]
   }
   set first [expr {$class eq "total" ? $total(3_3_place) : $cells(3_3_place,$class)}]
-  set last [expr {$class eq "total" ? $total(6_final) : $cells(6_final,$class)}]
+  set last [expr {$class eq "total" ? $total($final_stage) : $cells($final_stage,$class)}]
   set difference [expr {$last - $first}]
   lappend row [expr {$difference > 0 ? "+[grouped $difference]" : [grouped $difference]}]
   lappend count_rows $row
-  if {$class in {hold scan_delay clock repeater logic} && $difference != 0} {
+  if {$class in {hold scan_delay clock repeater logic eco} && $difference != 0} {
     lappend growth [list $difference [string tolower $label]]
   }
 }
@@ -876,20 +922,29 @@ set growth_text [join [lmap item $growth {
   format "%s %s%s" [lindex $item 1] [expr {[lindex $item 0] > 0 ? "+" : ""}] [grouped [lindex $item 0]]}] ", "]
 
 append text "4 Cells by Stage\n================\n\n"
-append text "Cells are counted on each stage database in build/flow/$level by master and\n"
+append text "Cells are counted on each stage database in [shown $flow/$level]"
+if {$eco ne ""} {
+  append text ",\nthen on the ECO's final database (stage eco_final),"
+}
+append text " by master and\n"
 append text "instance name, in this order: taps and fill (TAPCELL, FILLER, DECAP, end\n"
 append text "caps), macros, hold cells (hold repair), the lane divider's scan delay\n"
 append text "buffers (divider_scan), repeaters and port buffers (input, output, place,\n"
 append text "wire, load_slew, rebuffer, clone, split and port_buffer), the clock tree\n"
 append text "(CTS names and every other cell that drives a clock net, clock gates among\n"
 append text "them), and logic. Every logic cell of a later stage is also in the placed\n"
-append text "database. The cell total leaves out taps, fill and macros, as sign-off's\n"
-append text "placed count does, and is [grouped $final_total] on 6_final as in its report.\n"
+if {$eco ne ""} {
+  append text "database, except the cells that the ECO added, which are counted as ECO\n"
+  append text "logic. The cell total leaves out taps, fill and macros, as sign-off's\n"
+} else {
+  append text "database. The cell total leaves out taps, fill and macros, as sign-off's\n"
+}
+append text "placed count does, and is [grouped $final_total] on $final_name as in its report.\n"
 append text "The following table gives the count of each class.\n\n"
 append text "[table [join [concat 24 [lrepeat [llength $stage_list] 9] 8]] $count_rows]\n"
 append text "From placement to the final database the level grows from\n"
 append text "[grouped $total(3_3_place)] to [grouped $final_total] cells, and the change is made of $growth_text.\n"
-append text "The hold cells of 6_final are [expr {[llength $hold_masters] ? [join $hold_masters ", "] : "none"}].\n\n"
+append text "The hold cells of $final_name are [expr {[llength $hold_masters] ? [join $hold_masters ", "] : "none"}].\n\n"
 
 # Flat timing of the top
 if {$level eq "bcs_top" && [info exists ::env(BCS_RECORD_FLAT)] && $::env(BCS_RECORD_FLAT)} {
