@@ -125,25 +125,91 @@ signoff-run-panel:
 signoff-run-top:
 	$(SIGNOFF) run signoff/bcs_top.toml -j $(JOBS) --out $(SIGNOFF_BUILD)/bcs_top
 
-# The power sources of the top's configuration must be those that its grid
-# stage wrote from the layout.
-POWER_TABLE ?= $(FLOW_BUILD)/bcs_top/2_5_grid_power.toml
+# ----------------------------------------------------------------------------
+# ECO design
+# ----------------------------------------------------------------------------
+# The ECO stages are made on the frozen levels. Each step fails unless every
+# file of its ECO level is there, with the layout files no older than the
+# frozen level's final database. PANEL_VIEWS is passed as flow-top passes it,
+# because a make run with another value would redo the frozen top from its
+# floorplan.
+PANEL_ECO       := $(FLOW_BUILD)/bcs_panel_eco
+TOP_ECO         := $(FLOW_BUILD)/bcs_top_eco
+ECO_VIEWS       := $(PANEL_ECO)/abstract
+PANEL_ECO_FILES := $(addprefix $(PANEL_ECO)/,6_final.odb 6_final.def 6_final.v 6_final.gds 6_final.spef 6_final.png) \
+                   $(addprefix $(ECO_VIEWS)/,bcs_panel.lef bcs_panel_slow.lib bcs_panel_typical.lib bcs_panel_fast.lib)
+TOP_ECO_FILES   := $(addprefix $(TOP_ECO)/,6_final.odb 6_final.def 6_final.v 6_final.gds 6_final.spef)
 
-power-sources:
-	@[ -f $(POWER_TABLE) ] || { echo "FAIL power-sources: no $(POWER_TABLE)"; exit 1; }
+.PHONY: flow-panel-eco flow-top-eco signoff-run-panel-eco signoff-run-top-eco power-sources-eco floorplan-panel-eco \
+        floorplan-top-eco
+
+# synthesized netlist, layout files, frozen final database
+define eco_outputs
+	@status=0; \
+	for file in $(1) $(2); do \
+	  [ -f $$file ] || { echo "FAIL $@: no $$file"; status=1; }; \
+	done; \
+	for file in $(2); do \
+	  [ ! -f $$file ] || [ ! $$file -ot $(3) ] || { echo "FAIL $@: $$file is older than $(3)"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS $@: $(words $(1) $(2)) files"
+endef
+
+flow-panel-eco:
+	$(MAKE) --no-print-directory PANEL_VIEWS=$(ROUTED_VIEWS) eco-panel
+	$(call eco_outputs,$(PANEL_ECO)/1_2_yosys.v,$(PANEL_ECO_FILES),$(PANEL)/6_final.odb)
+
+flow-top-eco:
+	$(MAKE) --no-print-directory PANEL_VIEWS=$(ROUTED_VIEWS) eco-top
+	$(call eco_outputs,$(TOP_ECO)/1_2_yosys.v,$(TOP_ECO_FILES),$(TOP)/6_final.odb)
+
+# The ECO top's levels check reads the ECO panel's run.
+signoff-run-panel-eco:
+	$(SIGNOFF) run signoff/bcs_panel_eco.toml -j $(JOBS) --out $(SIGNOFF_BUILD)/bcs_panel-eco
+
+signoff-run-top-eco:
+	$(SIGNOFF) run signoff/bcs_top_eco.toml -j $(JOBS) --out $(SIGNOFF_BUILD)/bcs_top-eco
+
+# ----------------------------------------------------------------------------
+# Power sources and floorplan
+# ----------------------------------------------------------------------------
+# The power sources that a top configuration includes must be those that the
+# top's grid stage wrote from the layout. The ECO leaves the top's grid as it
+# is, so both configurations are held to the same table.
+POWER_TABLE   ?= $(FLOW_BUILD)/bcs_top/2_5_grid_power.toml
+POWER_SOURCES ?= signoff/bcs_top.power.toml
+POWER_CONFIG  ?= signoff/bcs_top.toml
+
+power-sources-eco: POWER_CONFIG = signoff/bcs_top_eco.toml
+
+power-sources power-sources-eco:
+	@for file in $(POWER_TABLE) $(POWER_CONFIG) $(POWER_SOURCES); do \
+	  [ -f $$file ] || { echo "FAIL $@: no $$file"; exit 1; }; \
+	done
+	@grep -Eq '^include *=.*"$(POWER_SOURCES)"' $(POWER_CONFIG) || { echo "FAIL $@: $(POWER_CONFIG) does not include $(POWER_SOURCES)"; exit 1; }
 	@mkdir -p $(SIGNOFF_BUILD)
-	@if diff <(grep -v "^#" signoff/bcs_top.power.toml) <(grep -v "^#" $(POWER_TABLE)) > $(SIGNOFF_BUILD)/power_sources.diff; then \
-	  echo "PASS power-sources: signoff/bcs_top.power.toml matches $(POWER_TABLE)"; \
+	@if diff <(grep -v "^#" $(POWER_SOURCES)) <(grep -v "^#" $(POWER_TABLE)) > $(SIGNOFF_BUILD)/$(subst -,_,$@).diff; then \
+	  echo "PASS $@: $(POWER_SOURCES) matches $(POWER_TABLE)"; \
 	else \
-	  echo "FAIL power-sources: signoff/bcs_top.power.toml differs from $(POWER_TABLE) in $$(grep -c '^[<>]' $(SIGNOFF_BUILD)/power_sources.diff) lines"; exit 1; \
+	  echo "FAIL $@: $(POWER_SOURCES) differs from $(POWER_TABLE) in $$(grep -c '^[<>]' $(SIGNOFF_BUILD)/$(subst -,_,$@).diff) lines"; exit 1; \
 	fi
 
-# Outline, utilization, macros, channels and layers of each placed level
-floorplan-panel:
-	$(call CHECK_FLOORPLAN,bcs_panel,$(PANEL)/3_3_place.odb)
+# Outline, utilization, macros, channels, layers and scan chains of each
+# placed level, and of each ECO level on its final database, whose fill the
+# check leaves out
+FLOORPLAN_PANEL_DB ?= $(PANEL)/3_3_place.odb
+FLOORPLAN_TOP_DB   ?= $(TOP)/3_3_place.odb
 
-floorplan-top:
-	$(call CHECK_FLOORPLAN,bcs_top,$(TOP)/3_3_place.odb)
+floorplan-panel-eco: FLOORPLAN_PANEL_DB = $(PANEL_ECO)/6_final.odb
+floorplan-top-eco:   FLOORPLAN_TOP_DB   = $(TOP_ECO)/6_final.odb
+
+floorplan-panel floorplan-panel-eco:
+	@[ -f $(FLOORPLAN_PANEL_DB) ] || { echo "FAIL $@: no $(FLOORPLAN_PANEL_DB)"; exit 1; }
+	$(call CHECK_FLOORPLAN,bcs_panel,$(FLOORPLAN_PANEL_DB))
+
+floorplan-top floorplan-top-eco:
+	@[ -f $(FLOORPLAN_TOP_DB) ] || { echo "FAIL $@: no $(FLOORPLAN_TOP_DB)"; exit 1; }
+	$(call CHECK_FLOORPLAN,bcs_top,$(FLOORPLAN_TOP_DB))
 
 # ----------------------------------------------------------------------------
 # Layer capacitance
