@@ -26,7 +26,7 @@ help:
 	@echo "make place-top    bcs_top from synthesis through detailed placement"
 	@echo "make signoff      both levels from synthesis to GDS, the sign-off command on"
 	@echo "                  each, the own checks and the hand-off views"
-	@echo "make handoff      hand-off views of both levels from the signed-off layouts"
+	@echo "make handoff      hand-off views of the ECO design from its signed-off layouts"
 	@echo "make layer-rc     layer capacitance of the global-route estimate, fitted to"
 	@echo "                  the extraction of both routed levels"
 
@@ -240,31 +240,39 @@ layer-rc:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Each level's GDS, LEF, netlist, constraints, and Liberty and SPEF for each
-# corner, with the kit set-up script and the bench's latency figures. The
-# Liberty views are written one corner a session; the SPEF files are those
-# that sign-off extracted.
+# corner, with the kit set-up script and the bench's latency figures, from
+# the ECO design and its sign-off runs. The Liberty views are written one
+# corner a session; the SPEF files are those that sign-off extracted.
+# The frozen levels' views are written with HANDOFF_PANEL, HANDOFF_TOP,
+# HANDOFF_VIEWS and HANDOFF_RUNS set to their folders.
 HANDOFF        := build/handoff
 HANDOFF_WORK   := build/handoff_sdc
+HANDOFF_PANEL  ?= $(PANEL_ECO)
+HANDOFF_TOP    ?= $(TOP_ECO)
+HANDOFF_VIEWS  ?= $(ECO_VIEWS)
+HANDOFF_RUNS   ?= $(SIGNOFF_BUILD)/bcs_panel-eco $(SIGNOFF_BUILD)/bcs_top-eco
+HANDOFF_LIBS    = $(foreach corner,slow typical fast,$(HANDOFF_VIEWS)/bcs_panel_$(corner).lib)
 
 .PHONY: handoff-sdc
 
 handoff:
 	rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/bcs_panel $(HANDOFF)/bcs_top
-	cp $(PANEL)/6_final.gds $(PANEL)/6_final.v $(HANDOFF)/bcs_panel/
-	cp $(ROUTED_VIEWS)/bcs_panel.lef $(ROUTED_VIEWS)/bcs_panel_*.lib $(HANDOFF)/bcs_panel/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(HANDOFF)/bcs_top/
+	cp $(HANDOFF_PANEL)/6_final.gds $(HANDOFF_PANEL)/6_final.v $(HANDOFF)/bcs_panel/
+	cp $(HANDOFF_VIEWS)/bcs_panel.lef $(HANDOFF_LIBS) $(HANDOFF)/bcs_panel/
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP)/6_final.v $(HANDOFF)/bcs_top/
 	for level in bcs_panel bcs_top; do \
+	  run=$$(case $$level in bcs_panel) echo $(word 1,$(HANDOFF_RUNS));; *) echo $(word 2,$(HANDOFF_RUNS));; esac); \
 	  for corner in SS TT FF; do \
-	    cp $(SIGNOFF_BUILD)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/6_final_$$corner.spef || exit 1; \
+	    cp $$run/parasitics/$$corner.spef $(HANDOFF)/$$level/6_final_$$corner.spef || exit 1; \
 	  done; \
 	  mv $(HANDOFF)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  mv $(HANDOFF)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
 	done
 	for index in 1 2 3; do \
 	  corner=$$(echo slow typical fast | cut -d" " -f$$index); spef=$$(echo SS TT FF | cut -d" " -f$$index); \
-	  PLATFORM_DIR=$(KIT) BCS_CORNER=$$corner BCS_IN=$(TOP)/6_final.odb BCS_OUT=$(HANDOFF)/bcs_top \
-	  BCS_SDC=constraints/bcs_top_func.sdc BCS_SPEF=$(SIGNOFF_BUILD)/bcs_top/parasitics/$$spef.spef \
-	  BCS_PANEL_VIEWS=$(ROUTED_VIEWS) \
+	  PLATFORM_DIR=$(KIT) BCS_CORNER=$$corner BCS_IN=$(HANDOFF_TOP)/6_final.odb BCS_OUT=$(HANDOFF)/bcs_top \
+	  BCS_SDC=constraints/bcs_top_func.sdc BCS_SPEF=$(word 2,$(HANDOFF_RUNS))/parasitics/$$spef.spef \
+	  BCS_PANEL_VIEWS=$(HANDOFF_VIEWS) \
 	    openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/handoff_views.tcl \
 	    > $(HANDOFF)/bcs_top/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/bcs_top/views_$$corner.log; exit 1; }; \
 	done
@@ -273,7 +281,7 @@ handoff:
 	python3 -c 'import json,sys; r=json.load(open(sys.argv[1])); f=r.get("figures",{}); \
 	  names=[n for n in sorted(f) if n.startswith("bench_")]; \
 	  names or sys.exit("no bench figures in "+sys.argv[1]); \
-	  [print(n, f[n]) for n in names]' $(SIGNOFF_BUILD)/bcs_top/report.json > $(HANDOFF)/latency.txt
+	  [print(n, f[n]) for n in names]' $(word 2,$(HANDOFF_RUNS))/report.json > $(HANDOFF)/latency.txt
 	cat $(HANDOFF)/latency.txt
 	ls -l $(HANDOFF)/*
 
