@@ -24,8 +24,9 @@ help:
 	@echo "make bench        testbench runs under the sign-off command"
 	@echo "make place-panel  bcs_panel from synthesis through detailed placement"
 	@echo "make place-top    bcs_top from synthesis through detailed placement"
-	@echo "make signoff      both levels from synthesis to GDS, the sign-off command on"
-	@echo "                  each, the own checks and the hand-off views"
+	@echo "make signoff      both levels from synthesis to GDS, the ECO on them, the"
+	@echo "                  sign-off command on each, the own checks and the hand-off"
+	@echo "                  views"
 	@echo "make handoff      hand-off views of the ECO design from its signed-off layouts"
 	@echo "make layer-rc     layer capacitance of the global-route estimate, fitted to"
 	@echo "                  the extraction of both routed levels"
@@ -77,20 +78,32 @@ bench:
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels from synthesis to GDS, the panel first, since the top is built
-# on the routed panel's abstract. While the top is built, the panel's sign-off
-# and own checks run beside it on fewer threads. Then the top's sign-off, the
-# remaining checks and the hand-off views. Every step runs even when an
-# earlier one fails, and the target fails at the end if any step did; the
-# steps and their results are listed in build/signoff/steps.txt, and the
-# panel's steps beside the top write their output to build/signoff/panel.log.
+# on the routed panel's abstract, and then the ECO on the routed levels.
+# While the top is built, the panel's sign-off and own checks run beside it
+# on fewer threads, followed by the ECO panel, its sign-off and its checks.
+# The frozen top's sign-off then runs beside the ECO top and its sign-off,
+# and the remaining checks of the ECO design and its hand-off views close the
+# run. Every step runs even when an earlier one fails, and the target fails
+# at the end if any step did. The steps and their results are listed in
+# build/signoff/steps.txt, and the steps that run beside others write their
+# output to build/signoff/panel.log and build/signoff/frozen_top.log.
+#
+# The frozen top keeps its sign-off and the short checks. Its scan flush,
+# clock slew, flat timing, run record and hand-off run on the ECO design
+# only, because the ECO top holds the same database and these steps take
+# about half an hour.
 SIGNOFF_BUILD  := build/signoff
 ROUTED_VIEWS   := $(FLOW_BUILD)/bcs_panel/abstract
 SIGNOFF_FIRST  := flow-panel
 SIGNOFF_TOP    := flow-top
-SIGNOFF_PANEL  := signoff-run-panel floorplan-panel scan-flush-panel vt-share-panel clock-slew-panel
-SIGNOFF_LAST   := signoff-run-top power-sources floorplan-top scan-flush-top four-state vt-share-top clock-slew-top \
-                  sta-flat run-record handoff
-SIGNOFF_STEPS  := $(SIGNOFF_FIRST) $(SIGNOFF_TOP) $(SIGNOFF_PANEL) $(SIGNOFF_LAST)
+SIGNOFF_PANEL  := signoff-run-panel floorplan-panel scan-flush-panel vt-share-panel clock-slew-panel \
+                  flow-panel-eco signoff-run-panel-eco floorplan-panel-eco scan-flush-panel-eco vt-share-panel-eco \
+                  clock-slew-panel-eco
+SIGNOFF_FROZEN := signoff-run-top power-sources floorplan-top four-state vt-share-top
+SIGNOFF_ECO    := flow-top-eco signoff-run-top-eco
+SIGNOFF_LAST   := power-sources-eco floorplan-top-eco scan-flush-top-eco four-state-eco vt-share-top-eco \
+                  clock-slew-top-eco sta-flat-eco run-record-eco handoff
+SIGNOFF_STEPS  := $(SIGNOFF_FIRST) $(SIGNOFF_TOP) $(SIGNOFF_PANEL) $(SIGNOFF_FROZEN) $(SIGNOFF_ECO) $(SIGNOFF_LAST)
 PANEL_JOBS     ?= 6
 
 .PHONY: signoff $(SIGNOFF_STEPS) handoff
@@ -98,7 +111,7 @@ PANEL_JOBS     ?= 6
 signoff_steps = for step in $(1); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory OWN_PANEL_SPEF=$(PANEL)/6_final.spef OWN_TOP_SPEF=$(TOP)/6_final.spef $(2) $$step; then result=PASS; else result=FAIL; fi; \
-	  printf "%-18s %s %6d s\n" $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_BUILD)/steps.txt; \
+	  printf "%-21s %s %6d s\n" $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_BUILD)/steps.txt; \
 	done
 
 signoff:
@@ -106,6 +119,8 @@ signoff:
 	@$(call signoff_steps,$(SIGNOFF_FIRST))
 	@{ $(call signoff_steps,$(SIGNOFF_PANEL),JOBS=$(PANEL_JOBS)); } > $(SIGNOFF_BUILD)/panel.log 2>&1 & \
 	$(call signoff_steps,$(SIGNOFF_TOP)); wait
+	@{ $(call signoff_steps,$(SIGNOFF_FROZEN),JOBS=$(PANEL_JOBS)); } > $(SIGNOFF_BUILD)/frozen_top.log 2>&1 & \
+	$(call signoff_steps,$(SIGNOFF_ECO)); wait
 	@$(call signoff_steps,$(SIGNOFF_LAST))
 	@echo "make signoff at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown):"; \
 	cat $(SIGNOFF_BUILD)/steps.txt; ! grep -q " FAIL " $(SIGNOFF_BUILD)/steps.txt
