@@ -26,9 +26,10 @@ help:
 	@echo "                  the ECO's testbench on the frozen RTL, which must fail"
 	@echo "make place-panel  bcs_panel from synthesis through detailed placement"
 	@echo "make place-top    bcs_top from synthesis through detailed placement"
-	@echo "make signoff      both levels from synthesis to GDS, the sign-off command on"
-	@echo "                  each, the own checks and the hand-off views"
-	@echo "make handoff      hand-off views of both levels from the signed-off layouts"
+	@echo "make signoff      both levels from synthesis to GDS, the ECO on them, the"
+	@echo "                  sign-off command on each, the own checks and the hand-off"
+	@echo "                  views"
+	@echo "make handoff      hand-off views of the ECO design from its signed-off layouts"
 	@echo "make layer-rc     layer capacitance of the global-route estimate, fitted to"
 	@echo "                  the extraction of both routed levels"
 
@@ -109,20 +110,32 @@ eco-bench-frozen: eco-src
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels from synthesis to GDS, the panel first, since the top is built
-# on the routed panel's abstract. While the top is built, the panel's sign-off
-# and own checks run beside it on fewer threads. Then the top's sign-off, the
-# remaining checks and the hand-off views. Every step runs even when an
-# earlier one fails, and the target fails at the end if any step did; the
-# steps and their results are listed in build/signoff/steps.txt, and the
-# panel's steps beside the top write their output to build/signoff/panel.log.
+# on the routed panel's abstract, and then the ECO on the routed levels.
+# While the top is built, the panel's sign-off and own checks run beside it
+# on fewer threads, followed by the ECO panel, its sign-off and its checks.
+# The frozen top's sign-off then runs beside the ECO top and its sign-off,
+# and the remaining checks of the ECO design and its hand-off views close the
+# run. Every step runs even when an earlier one fails, and the target fails
+# at the end if any step did. The steps and their results are listed in
+# build/signoff/steps.txt, and the steps that run beside others write their
+# output to build/signoff/panel.log and build/signoff/frozen_top.log.
+#
+# The frozen top keeps its sign-off and the short checks. Its scan flush,
+# clock slew, flat timing, run record and hand-off run on the ECO design
+# only, because the ECO top holds the same database and these steps take
+# about half an hour.
 SIGNOFF_BUILD  := build/signoff
 ROUTED_VIEWS   := $(FLOW_BUILD)/bcs_panel/abstract
 SIGNOFF_FIRST  := flow-panel
 SIGNOFF_TOP    := flow-top
-SIGNOFF_PANEL  := signoff-run-panel floorplan-panel scan-flush-panel vt-share-panel clock-slew-panel
-SIGNOFF_LAST   := signoff-run-top power-sources floorplan-top scan-flush-top four-state vt-share-top clock-slew-top \
-                  sta-flat run-record handoff
-SIGNOFF_STEPS  := $(SIGNOFF_FIRST) $(SIGNOFF_TOP) $(SIGNOFF_PANEL) $(SIGNOFF_LAST)
+SIGNOFF_PANEL  := signoff-run-panel floorplan-panel scan-flush-panel vt-share-panel clock-slew-panel \
+                  flow-panel-eco signoff-run-panel-eco floorplan-panel-eco scan-flush-panel-eco vt-share-panel-eco \
+                  clock-slew-panel-eco
+SIGNOFF_FROZEN := signoff-run-top power-sources floorplan-top four-state vt-share-top
+SIGNOFF_ECO    := flow-top-eco signoff-run-top-eco
+SIGNOFF_LAST   := power-sources-eco floorplan-top-eco scan-flush-top-eco four-state-eco vt-share-top-eco \
+                  clock-slew-top-eco sta-flat-eco run-record-eco handoff
+SIGNOFF_STEPS  := $(SIGNOFF_FIRST) $(SIGNOFF_TOP) $(SIGNOFF_PANEL) $(SIGNOFF_FROZEN) $(SIGNOFF_ECO) $(SIGNOFF_LAST)
 PANEL_JOBS     ?= 6
 
 .PHONY: signoff $(SIGNOFF_STEPS) handoff
@@ -130,7 +143,7 @@ PANEL_JOBS     ?= 6
 signoff_steps = for step in $(1); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory OWN_PANEL_SPEF=$(PANEL)/6_final.spef OWN_TOP_SPEF=$(TOP)/6_final.spef $(2) $$step; then result=PASS; else result=FAIL; fi; \
-	  printf "%-18s %s %6d s\n" $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_BUILD)/steps.txt; \
+	  printf "%-21s %s %6d s\n" $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_BUILD)/steps.txt; \
 	done
 
 signoff:
@@ -138,6 +151,8 @@ signoff:
 	@$(call signoff_steps,$(SIGNOFF_FIRST))
 	@{ $(call signoff_steps,$(SIGNOFF_PANEL),JOBS=$(PANEL_JOBS)); } > $(SIGNOFF_BUILD)/panel.log 2>&1 & \
 	$(call signoff_steps,$(SIGNOFF_TOP)); wait
+	@{ $(call signoff_steps,$(SIGNOFF_FROZEN),JOBS=$(PANEL_JOBS)); } > $(SIGNOFF_BUILD)/frozen_top.log 2>&1 & \
+	$(call signoff_steps,$(SIGNOFF_ECO)); wait
 	@$(call signoff_steps,$(SIGNOFF_LAST))
 	@echo "make signoff at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown):"; \
 	cat $(SIGNOFF_BUILD)/steps.txt; ! grep -q " FAIL " $(SIGNOFF_BUILD)/steps.txt
@@ -157,25 +172,91 @@ signoff-run-panel:
 signoff-run-top:
 	$(SIGNOFF) run signoff/bcs_top.toml -j $(JOBS) --out $(SIGNOFF_BUILD)/bcs_top
 
-# The power sources of the top's configuration must be those that its grid
-# stage wrote from the layout.
-POWER_TABLE ?= $(FLOW_BUILD)/bcs_top/2_5_grid_power.toml
+# ----------------------------------------------------------------------------
+# ECO design
+# ----------------------------------------------------------------------------
+# The ECO stages are made on the frozen levels. Each step fails unless every
+# file of its ECO level is there, with the layout files no older than the
+# frozen level's final database. PANEL_VIEWS is passed as flow-top passes it,
+# because a make run with another value would redo the frozen top from its
+# floorplan.
+PANEL_ECO       := $(FLOW_BUILD)/bcs_panel_eco
+TOP_ECO         := $(FLOW_BUILD)/bcs_top_eco
+ECO_VIEWS       := $(PANEL_ECO)/abstract
+PANEL_ECO_FILES := $(addprefix $(PANEL_ECO)/,6_final.odb 6_final.def 6_final.v 6_final.gds 6_final.spef 6_final.png) \
+                   $(addprefix $(ECO_VIEWS)/,bcs_panel.lef bcs_panel_slow.lib bcs_panel_typical.lib bcs_panel_fast.lib)
+TOP_ECO_FILES   := $(addprefix $(TOP_ECO)/,6_final.odb 6_final.def 6_final.v 6_final.gds 6_final.spef)
 
-power-sources:
-	@[ -f $(POWER_TABLE) ] || { echo "FAIL power-sources: no $(POWER_TABLE)"; exit 1; }
+.PHONY: flow-panel-eco flow-top-eco signoff-run-panel-eco signoff-run-top-eco power-sources-eco floorplan-panel-eco \
+        floorplan-top-eco
+
+# synthesized netlist, layout files, frozen final database
+define eco_outputs
+	@status=0; \
+	for file in $(1) $(2); do \
+	  [ -f $$file ] || { echo "FAIL $@: no $$file"; status=1; }; \
+	done; \
+	for file in $(2); do \
+	  [ ! -f $$file ] || [ ! $$file -ot $(3) ] || { echo "FAIL $@: $$file is older than $(3)"; status=1; }; \
+	done; \
+	[ $$status -eq 0 ] && echo "PASS $@: $(words $(1) $(2)) files"
+endef
+
+flow-panel-eco:
+	$(MAKE) --no-print-directory PANEL_VIEWS=$(ROUTED_VIEWS) eco-panel
+	$(call eco_outputs,$(PANEL_ECO)/1_2_yosys.v,$(PANEL_ECO_FILES),$(PANEL)/6_final.odb)
+
+flow-top-eco:
+	$(MAKE) --no-print-directory PANEL_VIEWS=$(ROUTED_VIEWS) eco-top
+	$(call eco_outputs,$(TOP_ECO)/1_2_yosys.v,$(TOP_ECO_FILES),$(TOP)/6_final.odb)
+
+# The ECO top's levels check reads the ECO panel's run.
+signoff-run-panel-eco:
+	$(SIGNOFF) run signoff/bcs_panel_eco.toml -j $(JOBS) --out $(SIGNOFF_BUILD)/bcs_panel-eco
+
+signoff-run-top-eco:
+	$(SIGNOFF) run signoff/bcs_top_eco.toml -j $(JOBS) --out $(SIGNOFF_BUILD)/bcs_top-eco
+
+# ----------------------------------------------------------------------------
+# Power sources and floorplan
+# ----------------------------------------------------------------------------
+# The power sources that a top configuration includes must be those that the
+# top's grid stage wrote from the layout. The ECO leaves the top's grid as it
+# is, so both configurations are held to the same table.
+POWER_TABLE   ?= $(FLOW_BUILD)/bcs_top/2_5_grid_power.toml
+POWER_SOURCES ?= signoff/bcs_top.power.toml
+POWER_CONFIG  ?= signoff/bcs_top.toml
+
+power-sources-eco: POWER_CONFIG = signoff/bcs_top_eco.toml
+
+power-sources power-sources-eco:
+	@for file in $(POWER_TABLE) $(POWER_CONFIG) $(POWER_SOURCES); do \
+	  [ -f $$file ] || { echo "FAIL $@: no $$file"; exit 1; }; \
+	done
+	@grep -Eq '^include *=.*"$(POWER_SOURCES)"' $(POWER_CONFIG) || { echo "FAIL $@: $(POWER_CONFIG) does not include $(POWER_SOURCES)"; exit 1; }
 	@mkdir -p $(SIGNOFF_BUILD)
-	@if diff <(grep -v "^#" signoff/bcs_top.power.toml) <(grep -v "^#" $(POWER_TABLE)) > $(SIGNOFF_BUILD)/power_sources.diff; then \
-	  echo "PASS power-sources: signoff/bcs_top.power.toml matches $(POWER_TABLE)"; \
+	@if diff <(grep -v "^#" $(POWER_SOURCES)) <(grep -v "^#" $(POWER_TABLE)) > $(SIGNOFF_BUILD)/$(subst -,_,$@).diff; then \
+	  echo "PASS $@: $(POWER_SOURCES) matches $(POWER_TABLE)"; \
 	else \
-	  echo "FAIL power-sources: signoff/bcs_top.power.toml differs from $(POWER_TABLE) in $$(grep -c '^[<>]' $(SIGNOFF_BUILD)/power_sources.diff) lines"; exit 1; \
+	  echo "FAIL $@: $(POWER_SOURCES) differs from $(POWER_TABLE) in $$(grep -c '^[<>]' $(SIGNOFF_BUILD)/$(subst -,_,$@).diff) lines"; exit 1; \
 	fi
 
-# Outline, utilization, macros, channels and layers of each placed level
-floorplan-panel:
-	$(call CHECK_FLOORPLAN,bcs_panel,$(PANEL)/3_3_place.odb)
+# Outline, utilization, macros, channels, layers and scan chains of each
+# placed level, and of each ECO level on its final database, whose fill the
+# check leaves out
+FLOORPLAN_PANEL_DB ?= $(PANEL)/3_3_place.odb
+FLOORPLAN_TOP_DB   ?= $(TOP)/3_3_place.odb
 
-floorplan-top:
-	$(call CHECK_FLOORPLAN,bcs_top,$(TOP)/3_3_place.odb)
+floorplan-panel-eco: FLOORPLAN_PANEL_DB = $(PANEL_ECO)/6_final.odb
+floorplan-top-eco:   FLOORPLAN_TOP_DB   = $(TOP_ECO)/6_final.odb
+
+floorplan-panel floorplan-panel-eco:
+	@[ -f $(FLOORPLAN_PANEL_DB) ] || { echo "FAIL $@: no $(FLOORPLAN_PANEL_DB)"; exit 1; }
+	$(call CHECK_FLOORPLAN,bcs_panel,$(FLOORPLAN_PANEL_DB))
+
+floorplan-top floorplan-top-eco:
+	@[ -f $(FLOORPLAN_TOP_DB) ] || { echo "FAIL $@: no $(FLOORPLAN_TOP_DB)"; exit 1; }
+	$(call CHECK_FLOORPLAN,bcs_top,$(FLOORPLAN_TOP_DB))
 
 # ----------------------------------------------------------------------------
 # Layer capacitance
@@ -206,31 +287,39 @@ layer-rc:
 # Hand-off views
 # ----------------------------------------------------------------------------
 # Each level's GDS, LEF, netlist, constraints, and Liberty and SPEF for each
-# corner, with the kit set-up script and the bench's latency figures. The
-# Liberty views are written one corner a session; the SPEF files are those
-# that sign-off extracted.
+# corner, with the kit set-up script and the bench's latency figures, from
+# the ECO design and its sign-off runs. The Liberty views are written one
+# corner a session; the SPEF files are those that sign-off extracted.
+# The frozen levels' views are written with HANDOFF_PANEL, HANDOFF_TOP,
+# HANDOFF_VIEWS and HANDOFF_RUNS set to their folders.
 HANDOFF        := build/handoff
 HANDOFF_WORK   := build/handoff_sdc
+HANDOFF_PANEL  ?= $(PANEL_ECO)
+HANDOFF_TOP    ?= $(TOP_ECO)
+HANDOFF_VIEWS  ?= $(ECO_VIEWS)
+HANDOFF_RUNS   ?= $(SIGNOFF_BUILD)/bcs_panel-eco $(SIGNOFF_BUILD)/bcs_top-eco
+HANDOFF_LIBS    = $(foreach corner,slow typical fast,$(HANDOFF_VIEWS)/bcs_panel_$(corner).lib)
 
 .PHONY: handoff-sdc
 
 handoff:
 	rm -rf $(HANDOFF); mkdir -p $(HANDOFF)/bcs_panel $(HANDOFF)/bcs_top
-	cp $(PANEL)/6_final.gds $(PANEL)/6_final.v $(HANDOFF)/bcs_panel/
-	cp $(ROUTED_VIEWS)/bcs_panel.lef $(ROUTED_VIEWS)/bcs_panel_*.lib $(HANDOFF)/bcs_panel/
-	cp $(TOP)/6_final.gds $(TOP)/6_final.v $(HANDOFF)/bcs_top/
+	cp $(HANDOFF_PANEL)/6_final.gds $(HANDOFF_PANEL)/6_final.v $(HANDOFF)/bcs_panel/
+	cp $(HANDOFF_VIEWS)/bcs_panel.lef $(HANDOFF_LIBS) $(HANDOFF)/bcs_panel/
+	cp $(HANDOFF_TOP)/6_final.gds $(HANDOFF_TOP)/6_final.v $(HANDOFF)/bcs_top/
 	for level in bcs_panel bcs_top; do \
+	  run=$$(case $$level in bcs_panel) echo $(word 1,$(HANDOFF_RUNS));; *) echo $(word 2,$(HANDOFF_RUNS));; esac); \
 	  for corner in SS TT FF; do \
-	    cp $(SIGNOFF_BUILD)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/6_final_$$corner.spef || exit 1; \
+	    cp $$run/parasitics/$$corner.spef $(HANDOFF)/$$level/6_final_$$corner.spef || exit 1; \
 	  done; \
 	  mv $(HANDOFF)/$$level/6_final.gds $(HANDOFF)/$$level/$$level.gds; \
 	  mv $(HANDOFF)/$$level/6_final.v $(HANDOFF)/$$level/$$level.v; \
 	done
 	for index in 1 2 3; do \
 	  corner=$$(echo slow typical fast | cut -d" " -f$$index); spef=$$(echo SS TT FF | cut -d" " -f$$index); \
-	  PLATFORM_DIR=$(KIT) BCS_CORNER=$$corner BCS_IN=$(TOP)/6_final.odb BCS_OUT=$(HANDOFF)/bcs_top \
-	  BCS_SDC=constraints/bcs_top_func.sdc BCS_SPEF=$(SIGNOFF_BUILD)/bcs_top/parasitics/$$spef.spef \
-	  BCS_PANEL_VIEWS=$(ROUTED_VIEWS) \
+	  PLATFORM_DIR=$(KIT) BCS_CORNER=$$corner BCS_IN=$(HANDOFF_TOP)/6_final.odb BCS_OUT=$(HANDOFF)/bcs_top \
+	  BCS_SDC=constraints/bcs_top_func.sdc BCS_SPEF=$(word 2,$(HANDOFF_RUNS))/parasitics/$$spef.spef \
+	  BCS_PANEL_VIEWS=$(HANDOFF_VIEWS) \
 	    openroad -exit -no_init -threads $(NUM_CORES) flow/scripts/handoff_views.tcl \
 	    > $(HANDOFF)/bcs_top/views_$$corner.log 2>&1 || { tail -20 $(HANDOFF)/bcs_top/views_$$corner.log; exit 1; }; \
 	done
@@ -239,7 +328,7 @@ handoff:
 	python3 -c 'import json,sys; r=json.load(open(sys.argv[1])); f=r.get("figures",{}); \
 	  names=[n for n in sorted(f) if n.startswith("bench_")]; \
 	  names or sys.exit("no bench figures in "+sys.argv[1]); \
-	  [print(n, f[n]) for n in names]' $(SIGNOFF_BUILD)/bcs_top/report.json > $(HANDOFF)/latency.txt
+	  [print(n, f[n]) for n in names]' $(word 2,$(HANDOFF_RUNS))/report.json > $(HANDOFF)/latency.txt
 	cat $(HANDOFF)/latency.txt
 	ls -l $(HANDOFF)/*
 
