@@ -17,20 +17,24 @@ SESSION="$ROOT/scripts/check_handoff_sdc.tcl"
 # by 0.1 ps or more is a real change.
 TOLERANCE=0.1
 
+# The source and hand-off sessions of a corner run side by side, one thread
+# each by default.
+THREADS="${BCS_CHECK_THREADS:-1}"
+
 mkdir -p "$WORK"
 status=0
 
 # level, mode, role, corner, constraint file
 session() {
   local level="$1" mode="$2" role="$3" corner="$4" sdc="$5"
-  local spef lib="" log="$WORK/${level}_${mode}_${role}_${corner}.log"
-  local slacks="$WORK/${level}_${mode}_${role}_${corner}.slacks"
-  rm -f "$slacks"
+  local spef lib="" stem="$WORK/${level}_${mode}_${role}_${corner}"
+  rm -f "$stem.setup.slacks" "$stem.hold.slacks"
   spef="$HANDOFF/$level/6_final_$(case $corner in slow) echo SS;; fast) echo FF;; esac).spef"
   [ "$level" = bcs_top ] && lib="$HANDOFF/bcs_panel/bcs_panel_$corner.lib"
   env PLATFORM_DIR="$KIT" BCS_LEVEL="$level" BCS_CORNER="$corner" BCS_ROLE="$role" BCS_SDC="$sdc" \
-  BCS_NETLIST="$HANDOFF/$level/$level.v" BCS_SPEF="$spef" ${lib:+BCS_PANEL_LIB="$lib"} BCS_SLACKS="$slacks" \
-    timeout 3600 sta -threads 2 -no_init -no_splash -exit "$SESSION" > "$log" 2>&1
+  BCS_NETLIST="$HANDOFF/$level/$level.v" BCS_SPEF="$spef" ${lib:+BCS_PANEL_LIB="$lib"} \
+  BCS_SETUP_SLACKS="$stem.setup.slacks" BCS_HOLD_SLACKS="$stem.hold.slacks" \
+    timeout 3600 sta -threads "$THREADS" -no_init -no_splash -exit "$SESSION" > "$stem.log" 2>&1
 }
 
 # log, figure (setup or hold); prints the figure or nothing
@@ -112,43 +116,52 @@ for level in $LEVELS; do
       continue
     fi
 
-    # Two sessions at a time, setup at SS and hold at FF
+    # Both sessions of a corner side by side
     for corner in slow fast; do
       session "$level" "$mode" source "$corner" "$source_sdc" &
       session "$level" "$mode" handoff "$corner" "$handoff_sdc" &
       wait
     done
-    source_setup=$(figure "$WORK/${level}_${mode}_source_slow.log" setup)
-    handoff_setup=$(figure "$WORK/${level}_${mode}_handoff_slow.log" setup)
-    source_hold=$(figure "$WORK/${level}_${mode}_source_fast.log" hold)
-    handoff_hold=$(figure "$WORK/${level}_${mode}_handoff_fast.log" hold)
 
-    if [ -z "$source_setup" ] || [ -z "$handoff_setup" ] || [ -z "$source_hold" ] || [ -z "$handoff_hold" ]; then
+    stem="$WORK/${level}_${mode}"
+    gave_figures=1
+    for role in source handoff; do
+      for corner in slow fast; do
+        [ -n "$(figure "${stem}_${role}_${corner}.log" setup)" ] || gave_figures=0
+      done
+    done
+    if [ $gave_figures = 0 ]; then
       echo "FAIL handoff-sdc $level $mode: a session gave no figures (logs in $WORK)"
-      for log in "$WORK/${level}_${mode}"_*.log; do
+      for log in "${stem}"_*.log; do
         grep -h -E "^(ERROR|Error|sdc:|line [0-9]+:)" "$log" | head -6 | sed "s|^|  $(basename "$log"): |"
       done
       status=1
       continue
     fi
 
-    # Every endpoint with a check
-    stem="$WORK/${level}_${mode}"
-    setup_result=$(compare setup "${stem}_source_slow.slacks" "${stem}_handoff_slow.slacks")
-    hold_result=$(compare hold "${stem}_source_fast.slacks" "${stem}_handoff_fast.slacks")
-    read -r setup_count setup_largest <<< "$(head -1 <<< "$setup_result")"
-    read -r hold_count hold_largest <<< "$(head -1 <<< "$hold_result")"
-    faults=$( { tail -n +2 <<< "$setup_result"; tail -n +2 <<< "$hold_result"; } | sed '/^$/d')
-    largest=$(awk -v a="$setup_largest" -v b="$hold_largest" 'BEGIN { printf "%.4f", (a + 0 > b + 0 ? a : b) }')
-
-    verdict=$(awk -v a="$source_setup" -v b="$handoff_setup" -v c="$source_hold" -v d="$handoff_hold" -v t="$TOLERANCE" \
-      -v endpoints="$((${setup_count:-0} * ${hold_count:-0}))" -v faulty="${faults:+1}" \
-      'function abs(x) { return x < 0 ? -x : x }
-       BEGIN { print (abs(a - b) <= t && abs(c - d) <= t && endpoints > 0 && faulty == "") ? "PASS" : "FAIL" }')
-    printf "%s handoff-sdc %-9s %-5s setup at SS %9.4f source %9.4f hand-off, hold at FF %9.4f source %9.4f hand-off, %d setup and %d hold endpoints, largest difference %.4f (ps, tolerance %s)\n" \
-      "$verdict" "$level" "$mode" "$source_setup" "$handoff_setup" "$source_hold" "$handoff_hold" \
-      "${setup_count:-0}" "${hold_count:-0}" "$largest" "$TOLERANCE"
-    [ -n "$faults" ] && sed 's/^/  /' <<< "$faults"
+    # Setup and hold at both corners, every endpoint with a check
+    verdict=PASS
+    lines=""
+    faults=""
+    for analysis in "setup slow SS" "hold slow SS" "setup fast FF" "hold fast FF"; do
+      read -r check corner label <<< "$analysis"
+      source_worst=$(figure "${stem}_source_${corner}.log" "$check")
+      handoff_worst=$(figure "${stem}_handoff_${corner}.log" "$check")
+      result=$(compare "$check at $label" "${stem}_source_${corner}.$check.slacks" "${stem}_handoff_${corner}.$check.slacks")
+      read -r count largest <<< "$(head -1 <<< "$result")"
+      found=$(tail -n +2 <<< "$result")
+      faults="$faults$found"$'\n'
+      outcome=$(awk -v a="$source_worst" -v b="$handoff_worst" -v t="$TOLERANCE" -v count="${count:-0}" \
+        -v faulty="${found:+1}" \
+        'function abs(x) { return x < 0 ? -x : x }
+         BEGIN { print (abs(a - b) <= t && count > 0 && faulty == "") ? "PASS" : "FAIL" }')
+      [ "$outcome" = PASS ] || verdict=FAIL
+      lines="$lines$(printf "  %s %-5s at %s %9.4f source %9.4f hand-off, %d endpoints, largest difference %.4f" \
+        "$outcome" "$check" "$label" "$source_worst" "$handoff_worst" "${count:-0}" "${largest:-0}")"$'\n'
+    done
+    printf "%s handoff-sdc %s %s: setup and hold at SS and FF (ps, tolerance %s)\n" "$verdict" "$level" "$mode" "$TOLERANCE"
+    printf "%s" "$lines"
+    sed '/^$/d; s/^/  /' <<< "$faults"
     [ "$verdict" = PASS ] || status=1
   done
 done

@@ -7,7 +7,7 @@ proc stop {message} {
   exit 1
 }
 
-foreach name {PLATFORM_DIR BCS_LEVEL BCS_CORNER BCS_NETLIST BCS_SPEF BCS_SDC BCS_ROLE BCS_SLACKS} {
+foreach name {PLATFORM_DIR BCS_LEVEL BCS_CORNER BCS_NETLIST BCS_SPEF BCS_SDC BCS_ROLE BCS_SETUP_SLACKS BCS_HOLD_SLACKS} {
   if {![info exists ::env($name)]} {
     stop "$name is not set"
   }
@@ -136,41 +136,40 @@ if {![string is double -strict $setup] || ![string is double -strict $hold]} {
 # ------------------------------------------------------------------------------
 # Endpoint slacks
 # ------------------------------------------------------------------------------
-# Setup at SS and hold at FF, one line per endpoint with a check. The timer's
-# own endpoint set is read, so clock gating and macro pins are listed beside
-# register inputs and outputs, and a pin's slack is its worst over every path
-# group and edge. Endpoints that no constraint reaches read INF and are left
-# out, so a constraint dropped or added shows as an endpoint in one list only.
-switch $corner {
-  slow    { set check max; set worst $setup }
-  fast    { set check min; set worst $hold }
-  default { stop "no endpoint check at corner $corner" }
-}
-set lines {}
-set slacks {}
-set unconstrained 0
-foreach pin [sta::endpoints] {
-  set slack [get_property $pin slack_$check]
-  if {$slack eq "INF"} {
-    incr unconstrained
-  } elseif {[string is double -strict $slack]} {
-    lappend lines [format "%s %.4f" [get_full_name $pin] $slack]
-    lappend slacks $slack
-  } else {
-    stop "slack $slack of [get_full_name $pin]"
+# Setup and hold, one list each with a line per endpoint that has the check.
+# The timer's own endpoint set is read, so clock gating and macro pins are
+# listed beside register inputs and outputs, and a pin's slack is its worst
+# over every path group and edge. Endpoints that no constraint reaches read
+# INF and are left out, so a constraint dropped or added shows as an endpoint
+# in one list only.
+set endpoints [sta::endpoints]
+foreach {check analysis worst file} [list max setup $setup $::env(BCS_SETUP_SLACKS) min hold $hold $::env(BCS_HOLD_SLACKS)] {
+  set lines {}
+  set slacks {}
+  set unconstrained 0
+  foreach pin $endpoints {
+    set slack [get_property $pin slack_$check]
+    if {$slack eq "INF"} {
+      incr unconstrained
+    } elseif {[string is double -strict $slack]} {
+      lappend lines [format "%s %.4f" [get_full_name $pin] $slack]
+      lappend slacks $slack
+    } else {
+      stop "$analysis slack $slack of [get_full_name $pin]"
+    }
   }
-}
-if {[llength $lines] == 0} {
-  stop "no endpoint has a $check check"
-}
+  if {[llength $lines] == 0} {
+    stop "no endpoint has a $analysis check"
+  }
 
-# The list must reach the design's worst slack, or endpoints are missing.
-set least [tcl::mathfunc::min {*}$slacks]
-if {abs($least - $worst) > 0.0001} {
-  stop [format "worst endpoint slack %.4f is not the worst slack %.4f" $least $worst]
+  # The list must reach the design's worst slack, or endpoints are missing.
+  set least [tcl::mathfunc::min {*}$slacks]
+  if {abs($least - $worst) > 0.0001} {
+    stop [format "worst %s endpoint slack %.4f is not the worst %s slack %.4f" $analysis $least $analysis $worst]
+  }
+  set channel [open $file w]
+  puts $channel [join [lsort $lines] "\n"]
+  close $channel
+  puts [format "check-handoff-sdc: %d endpoints with a %s check, %d without" [llength $lines] $analysis $unconstrained]
 }
-set channel [open $::env(BCS_SLACKS) w]
-puts $channel [join [lsort $lines] "\n"]
-close $channel
-puts [format "check-handoff-sdc: %d endpoints with a %s check, %d without" [llength $lines] $check $unconstrained]
 puts [format "check-handoff-sdc: %s %s %s %s setup %.4f hold %.4f" $level $role $corner [file tail $sdc] $setup $hold]
