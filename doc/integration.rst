@@ -632,25 +632,32 @@ The written files are given in the following table.
 Each file is read in a fresh ``sta`` session on the hand-off netlist,
 Liberty and SPEF, and the check fails on a command that is not SDC, a Tcl
 variable or procedure, and any warning or error while the file is read, such
-as a name that matches nothing. The setup slack at SS and the hold slack at
-FF of every timing endpoint are compared with those of the source
-constraints, read in the same kind of session with the tree marked as built
-and the clocks propagated. Each session lists every endpoint that has a
-check (register data and scan inputs, clock gate enables, macro and, at the
-top, panel inputs, and outputs) with its slack to 0.0001 ps, and the list
-must hold the design's worst slack. Both lists must name the same
-endpoints, and each slack must agree within 0.1 ps.
+as a name that matches nothing. The setup and hold slacks of every timing
+endpoint at SS and at FF are compared with those of the source constraints,
+read in the same kind of session with the tree marked as built and the
+clocks propagated. Each session lists every endpoint that has a setup or a
+hold check (register data and scan inputs, clock gate enables, macro and, at
+the top, panel inputs, and outputs) with its slack to 0.0001 ps, one list
+for each check, and each list must hold the design's worst slack of its
+check. The lists of the source and the hand-off file must name the same
+endpoints, and each slack must agree within 0.1 ps, in all four analyses.
 Both files give their values to 0.0001 ps, so an exact copy agrees to
 0.001 ps, and a budget moved by 0.1 ps or more is a change. A missing, empty
 or unreadable list fails the check. The check prints one PASS or FAIL line
-per level and mode, with the worst slacks, the number of endpoints compared
-and the largest difference, names the worst differing endpoints on a FAIL,
-and fails ``make handoff``. The own cases (``make test-own-cases``) show it
-failing on the panel's file with the ``sdc.tcl`` line left in, with a port
-name that the netlist lacks, with the spine inputs' minimum budget moved from
--15 to -35 ps, with the maximum budget of ``stat_last`` moved from 150 to
-170 ps, and with no file. The ``stat_last`` change leaves the worst slacks as
-they were, since the worst setup path ends at a lane register. The logs of
+per level and mode, then one line per analysis with its own verdict, the
+worst slacks, the number of endpoints compared and the largest difference,
+names the worst differing endpoints of each failing analysis, and fails
+``make handoff``. The own cases (``make test-own-cases``) show it failing on
+the panel's file with the ``sdc.tcl`` line left in, with a port name that
+the netlist lacks, with the spine inputs' minimum budget moved from -15 to
+-35 ps, with the maximum budget of ``stat_last`` moved from 150 to 170 ps,
+and with no file. The ``stat_last`` change leaves the worst slacks as they
+were, since the worst setup path ends at a lane register. One more case
+moves the reference pin of ``stat_first`` to the first pin after the ``clk``
+port, with its minimum budget corrected by the early arrivals at FF and its
+maximum budget by the late arrivals at SS. Setup at SS and hold at FF then
+read as before, and only hold at SS and setup at FF see the move (on R12's
+views by 51.4 and 59.4 ps at ``stat_first``). The logs of
 the sessions, their endpoint lists, the files written at SS and the logs of
 the check are kept in ``build/handoff_sdc``.
 

@@ -170,7 +170,8 @@ expect_failure power_sources $? "$log" "^FAIL power-sources: signoff/bcs_top.pow
 # The panel's functional file from make handoff, with the sources' sdc.tcl
 # line left in, with a port name that the netlist lacks, with the minimum
 # budget of the spine inputs lowered from -15 to -35 ps, with the maximum
-# budget of stat_last raised from 150 to 170 ps, and missing
+# budget of stat_last raised from 150 to 170 ps, with the reference pin of
+# stat_first moved to the clock root, and missing
 HANDOFF="${OWN_HANDOFF:-$ROOT/build/handoff}"
 handoff_sdc="$HANDOFF/bcs_panel/bcs_panel_func.sdc"
 handoff_check() {
@@ -199,7 +200,9 @@ else
     "$handoff_sdc" > "$WORK/handoff_budget.sdc"
   handoff_check handoff_budget "$WORK/handoff_budget.sdc"
   expect_failure handoff_budget $? "$WORK/handoff_budget.log" \
-    "^FAIL handoff-sdc bcs_panel +func +setup at SS +(-?[0-9.]+) source +\1 hand-off, hold at FF +-?[0-9.]+ source +-?[0-9.]+ hand-off"
+    "^FAIL handoff-sdc bcs_panel func: " \
+    "^  PASS setup at SS +(-?[0-9.]+) source +\1 hand-off" \
+    "^  FAIL hold  at FF +-?[0-9.]+ source +-?[0-9.]+ hand-off"
 
   # The worst setup path ends at a lane register, so only the endpoint
   # comparison sees this one.
@@ -207,8 +210,54 @@ else
     "$handoff_sdc" > "$WORK/handoff_endpoint.sdc"
   handoff_check handoff_endpoint "$WORK/handoff_endpoint.sdc"
   expect_failure handoff_endpoint $? "$WORK/handoff_endpoint.log" \
-    "^FAIL handoff-sdc bcs_panel +func +setup at SS +(-?[0-9.]+) source +\1 hand-off, hold at FF +(-?[0-9.]+) source +\2 hand-off, [0-9]+ setup and [0-9]+ hold endpoints, largest difference (19\.99|20\.00)" \
-    "^  setup: stat_last -?[0-9.]+ source -?[0-9.]+ hand-off, difference (19\.99|20\.00)"
+    "^FAIL handoff-sdc bcs_panel func: " \
+    "^  FAIL setup at SS +(-?[0-9.]+) source +\1 hand-off, [0-9]+ endpoints, largest difference (19\.99|20\.00)" \
+    "^  PASS hold  at FF +(-?[0-9.]+) source +\1 hand-off" \
+    "^  setup at SS: stat_last -?[0-9.]+ source -?[0-9.]+ hand-off, difference (19\.99|20\.00)"
+
+  # The reference pin of stat_first moved to the first pin after the clk
+  # port, with its minimum budget corrected by the early arrivals at FF and
+  # its maximum budget by the late arrivals at SS. Setup at SS and hold at FF
+  # then read as before, and only hold at SS and setup at FF see the move,
+  # by about the insertion delay at SS less that at FF. Both lines of the
+  # port move, since the timer keeps one reference pin for both.
+  reference=$(sed -n -E 's/^set_output_delay .* -min .*-reference_pin \[get_pins \{([^}]+)\}\] \[get_ports \{stat_first\}\]$/\1/p' "$handoff_sdc")
+  for corner in slow fast; do
+    spef=$(case $corner in slow) echo SS;; fast) echo FF;; esac)
+    env PLATFORM_DIR="$KIT" BCS_LEVEL=bcs_panel BCS_CORNER=$corner BCS_NETLIST="$HANDOFF/bcs_panel/bcs_panel.v" \
+      BCS_SPEF="$HANDOFF/bcs_panel/6_final_$spef.spef" BCS_SDC="$handoff_sdc" BCS_CLOCK=clk BCS_PIN="$reference" \
+      sta -threads 1 -no_init -no_splash -exit "$CASES/own_handoff_arrival.tcl" > "$WORK/handoff_arrival_$corner.log" 2>&1 &
+  done
+  wait
+  read -r _ _ _ reference_slow_late <<< "$(grep "^arrival " "$WORK/handoff_arrival_slow.log" | sed -n 1p)"
+  read -r _ root _ root_slow_late <<< "$(grep "^arrival " "$WORK/handoff_arrival_slow.log" | sed -n 2p)"
+  read -r _ _ reference_fast_early _ <<< "$(grep "^arrival " "$WORK/handoff_arrival_fast.log" | sed -n 1p)"
+  read -r _ _ root_fast_early _ <<< "$(grep "^arrival " "$WORK/handoff_arrival_fast.log" | sed -n 2p)"
+  if [ -n "$reference" ] && [ -n "$root" ] && [ -n "$root_fast_early" ]; then
+    env REFERENCE="$reference" ROOT_PIN="$root" \
+      MIN_CHANGE="$(awk -v a="$root_fast_early" -v b="$reference_fast_early" 'BEGIN { printf "%.4f", a - b }')" \
+      MAX_CHANGE="$(awk -v a="$root_slow_late" -v b="$reference_slow_late" 'BEGIN { printf "%.4f", a - b }')" \
+      perl -pe '
+        if (/^set_output_delay (\S+) (.* -(min|max) .*)-reference_pin \[get_pins \{\Q$ENV{REFERENCE}\E\}\] (\[get_ports \{stat_first\}\])$/) {
+          $_ = sprintf("set_output_delay %.4f %s-reference_pin [get_pins {%s}] %s\n",
+                       $1 + ($3 eq "min" ? $ENV{MIN_CHANGE} : $ENV{MAX_CHANGE}), $2, $ENV{ROOT_PIN}, $4);
+        }' "$handoff_sdc" > "$WORK/handoff_corner_pin.sdc"
+  fi
+  if [ ! -f "$WORK/handoff_corner_pin.sdc" ] || [ "$(diff "$handoff_sdc" "$WORK/handoff_corner_pin.sdc" | grep -c "^>")" != 2 ]; then
+    echo "FAIL handoff_corner_pin: the case could not be built"
+    grep -h -E "^(ERROR|Error)" "$WORK"/handoff_arrival_*.log | head -5 | sed 's/^/  /'
+    status=1
+  else
+    handoff_check handoff_corner_pin "$WORK/handoff_corner_pin.sdc"
+    expect_failure handoff_corner_pin $? "$WORK/handoff_corner_pin.log" \
+      "^FAIL handoff-sdc bcs_panel func: " \
+      "^  PASS setup at SS " \
+      "^  FAIL hold  at SS " \
+      "^  FAIL setup at FF " \
+      "^  PASS hold  at FF " \
+      "^  hold at SS: stat_first -?[0-9.]+ source -?[0-9.]+ hand-off, difference [1-9][0-9]+\.[0-9]{4}$" \
+      "^  setup at FF: stat_first -?[0-9.]+ source -?[0-9.]+ hand-off, difference [1-9][0-9]+\.[0-9]{4}$"
+  fi
 
   handoff_check handoff_missing "$WORK/no_such.sdc"
   expect_failure handoff_missing $? "$WORK/handoff_missing.log" "^FAIL handoff-sdc bcs_panel func: no file .*no_such.sdc"
