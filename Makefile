@@ -211,26 +211,27 @@ handoff:
 	cat $(HANDOFF)/latency.txt
 	ls -l $(HANDOFF)/*
 
-# Stand-alone constraints of each level and mode, written by the timer from the
-# hand-off netlist and parasitics, first at SS and then at FF, where the
-# minimum delays are moved to count from the FF mean clock arrival. Each file
-# is then timed against its source at SS and FF.
+# Stand-alone constraints of each level, mode and corner, written by the timer
+# from the hand-off netlist and the parasitics of that corner, with the
+# reference pins found there. Each file is then timed against its source at
+# its own corner. A file without a corner in its name, as earlier releases
+# wrote, is removed so that it is not handed over by mistake.
 handoff-sdc:
 	@rm -rf $(HANDOFF_WORK); mkdir -p $(HANDOFF_WORK)
 	@for level in bcs_panel bcs_top; do for mode in func shift; do \
 	  views=""; [ $$level = bcs_top ] && views=$(HANDOFF)/bcs_panel; \
+	  rm -f $(HANDOFF)/$$level/$${level}_$$mode.sdc; \
 	  for corner in slow fast; do \
 	    spef=$$(case $$corner in slow) echo SS;; fast) echo FF;; esac); \
 	    log=$(HANDOFF_WORK)/$${level}_$${mode}_$$corner.log; \
-	    if [ $$corner = slow ]; then out=$(HANDOFF_WORK)/$${level}_$$mode.sdc; setup=""; \
-	    else out=$(HANDOFF)/$$level/$${level}_$$mode.sdc; setup=$(HANDOFF_WORK)/$${level}_$$mode.sdc; fi; \
+	    out=$(HANDOFF)/$$level/$${level}_$${mode}_$$corner.sdc; \
 	    rm -f $$out; \
 	    env PLATFORM_DIR=$(KIT) BCS_LEVEL=$$level BCS_CORNER=$$corner BCS_NETLIST=$(HANDOFF)/$$level/$$level.v \
 	    BCS_SPEF=$(HANDOFF)/$$level/6_final_$$spef.spef BCS_SDC=constraints/$${level}_$$mode.sdc BCS_OUT=$$out \
-	    $${views:+BCS_PANEL_VIEWS=$$views} $${setup:+BCS_SETUP_CORNER=slow BCS_SETUP_SDC=$$setup} \
+	    $${views:+BCS_PANEL_VIEWS=$$views} \
 	      sta -threads $(NUM_CORES) -no_init -no_splash -exit flow/scripts/handoff_sdc.tcl > $$log 2>&1 \
 	      && [ -f $$out ] || { tail -20 $$log; echo "FAIL handoff-sdc: $$out not written"; exit 1; }; \
-	    grep -E "^handoff-sdc: [a-z_]+ reference" $$log; \
+	    grep -E "^handoff-sdc: [a-z_]+ reference" $$log | sed "s|^handoff-sdc:|handoff-sdc: $$level $$mode|"; \
 	  done; \
 	done; done
 	BCS_HANDOFF=$(abspath $(HANDOFF)) PLATFORM_DIR=$(abspath $(KIT)) BCS_CHECK_OUT=$(abspath $(HANDOFF_WORK))/check \

@@ -99,10 +99,13 @@ compare() {
 for level in $LEVELS; do
   for mode in $MODES; do
     source_sdc="$ROOT/constraints/${level}_${mode}.sdc"
-    handoff_sdc="${BCS_CHECK_SDC:-$HANDOFF/$level/${level}_${mode}.sdc}"
+    declare -A handoff_sdc=(
+      [slow]="${BCS_CHECK_SDC_SLOW:-$HANDOFF/$level/${level}_${mode}_slow.sdc}"
+      [fast]="${BCS_CHECK_SDC_FAST:-$HANDOFF/$level/${level}_${mode}_fast.sdc}"
+    )
     missing=""
-    for file in "$source_sdc" "$handoff_sdc" "$HANDOFF/$level/$level.v" "$HANDOFF/$level/6_final_SS.spef" \
-                "$HANDOFF/$level/6_final_FF.spef"; do
+    for file in "$source_sdc" "${handoff_sdc[slow]}" "${handoff_sdc[fast]}" "$HANDOFF/$level/$level.v" \
+                "$HANDOFF/$level/6_final_SS.spef" "$HANDOFF/$level/6_final_FF.spef"; do
       [ -f "$file" ] || missing="$missing $file"
     done
     if [ "$level" = bcs_top ]; then
@@ -116,10 +119,10 @@ for level in $LEVELS; do
       continue
     fi
 
-    # Both sessions of a corner side by side
+    # Both sessions of a corner side by side, the hand-off file of that corner
     for corner in slow fast; do
       session "$level" "$mode" source "$corner" "$source_sdc" &
-      session "$level" "$mode" handoff "$corner" "$handoff_sdc" &
+      session "$level" "$mode" handoff "$corner" "${handoff_sdc[$corner]}" &
       wait
     done
 
@@ -139,7 +142,7 @@ for level in $LEVELS; do
       continue
     fi
 
-    # Setup and hold at both corners, every endpoint with a check
+    # Setup and hold of each file at its corner, every endpoint with a check
     verdict=PASS
     lines=""
     faults=""
@@ -159,7 +162,8 @@ for level in $LEVELS; do
       lines="$lines$(printf "  %s %-5s at %s %9.4f source %9.4f hand-off, %d endpoints, largest difference %.4f" \
         "$outcome" "$check" "$label" "$source_worst" "$handoff_worst" "${count:-0}" "${largest:-0}")"$'\n'
     done
-    printf "%s handoff-sdc %s %s: setup and hold at SS and FF (ps, tolerance %s)\n" "$verdict" "$level" "$mode" "$TOLERANCE"
+    printf "%s handoff-sdc %s %s: setup and hold of %s at SS and %s at FF (ps, tolerance %s)\n" "$verdict" "$level" \
+      "$mode" "$(basename "${handoff_sdc[slow]}")" "$(basename "${handoff_sdc[fast]}")" "$TOLERANCE"
     printf "%s" "$lines"
     sed '/^$/d; s/^/  /' <<< "$faults"
     [ "$verdict" = PASS ] || status=1

@@ -1,5 +1,5 @@
 # ==============================================================================
-# handoff_sdc.tcl : stand-alone hand-off constraints of one level and mode
+# handoff_sdc.tcl : stand-alone hand-off constraints of one level, mode, corner
 # ==============================================================================
 
 proc stop {message} {
@@ -81,99 +81,22 @@ if {$start < 0} {
 }
 set body [string range $body $start end]
 
-# Reference pin of each clock, as at_mean_arrival picked it in this session
-proc reference_pins {text} {
-  set pins {}
-  foreach line [split $text "\n"] {
-    if {![regexp {^set_(input|output)_delay } $line] || ![string match *-reference_pin* $line]} {
-      continue
-    }
-    if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
-      stop "unparsed delay line: $line"
-    }
-    if {[dict exists $pins $clock] && [dict get $pins $clock] ne $pin} {
-      stop "clock $clock has two reference pins, [dict get $pins $clock] and $pin"
-    }
-    dict set pins $clock $pin
+# Reference pin of each clock, as at_mean_arrival picked it at this corner
+set pins {}
+foreach line [split $body "\n"] {
+  if {![regexp {^set_(input|output)_delay } $line] || ![string match *-reference_pin* $line]} {
+    continue
   }
-  return $pins
+  if {![regexp {\-clock \[get_clocks \{([^\}]+)\}\].*-reference_pin \[get_pins \{([^\}]+)\}\]} $line -> clock pin]} {
+    stop "unparsed delay line: $line"
+  }
+  if {[dict exists $pins $clock] && [dict get $pins $clock] ne $pin} {
+    stop "clock $clock has two reference pins, [dict get $pins $clock] and $pin"
+  }
+  dict set pins $clock $pin
 }
-set pins [reference_pins $body]
-
-# ------------------------------------------------------------------------------
-# Minimum budgets at the hold corner
-# ------------------------------------------------------------------------------
-# A budget counts from the mean register clock arrival at the corner being
-# timed, and the register nearest that mean differs between SS and FF. A port
-# holds one reference pin for both its minimum and maximum delay, so the file
-# keeps the pin found at SS, where setup is signed off, and every minimum delay
-# is shifted by the arrival of the pin found at FF less that of the SS pin, as
-# timed here at FF. Setup at SS and hold at FF then read as with the sources.
-# The timer takes the early arrival of the reference pin for every minimum
-# delay, so an input delay moves by that difference and an output delay by
-# its negative.
-set notes {}
-if {[info exists ::env(BCS_SETUP_SDC)]} {
-  if {![info exists ::env(BCS_SETUP_CORNER)]} {
-    stop "BCS_SETUP_CORNER is not set"
-  }
-  set setup_file $::env(BCS_SETUP_SDC)
-  if {![file exists $setup_file]} {
-    stop "no file $setup_file (BCS_SETUP_SDC)"
-  }
-  set channel [open $setup_file]
-  set setup_text [read $channel]
-  close $channel
-  set start [string first "current_design $level" $setup_text]
-  if {$start < 0} {
-    stop "no current_design $level in $setup_file"
-  }
-  set setup_body [string range $setup_text $start end]
-  set setup_pins [reference_pins $setup_body]
-
-  # Nothing but the reference pins may depend on the corner.
-  set pattern {-reference_pin \[get_pins \{[^\}]+\}\]}
-  if {[regsub -all -- $pattern $setup_body {}] ne [regsub -all -- $pattern $body {}]} {
-    stop "$setup_file differs from the constraints written at $corner in more than the reference pins"
-  }
-  if {[lsort [dict keys $setup_pins]] ne [lsort [dict keys $pins]]} {
-    stop "reference clocks differ: [dict keys $setup_pins] at the setup corner, [dict keys $pins] here"
-  }
-
-  set shifts {}
-  dict for {clock pin} $pins {
-    set setup_pin [get_pins [dict get $setup_pins $clock]]
-    set hold_pin [get_pins $pin]
-    set shift [expr {[get_property $hold_pin arrival_min_rise] - [get_property $setup_pin arrival_min_rise]}]
-    dict set shifts $clock $shift
-    lappend notes [format "%-10s %-60s %8.4f" $clock [dict get $setup_pins $clock] $shift]
-    puts [format "handoff-sdc: %s reference %s at %s, %s here, minimum delays shifted by %+.4f ps" \
-            $clock [dict get $setup_pins $clock] $::env(BCS_SETUP_CORNER) $pin $shift]
-  }
-
-  # A line without -min or -max sets both, and is split.
-  set lines {}
-  foreach line [split $setup_body "\n"] {
-    if {![regexp {^set_(input|output)_delay (\S+) (.*-reference_pin .*)$} $line -> direction value rest]} {
-      lappend lines $line
-      continue
-    }
-    regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $rest -> clock
-    set shift [dict get $shifts $clock]
-    if {$direction eq "output"} {
-      set shift [expr {-$shift}]
-    }
-    if {[regexp { -min } $line]} {
-      lappend lines [format "set_%s_delay %.4f %s" $direction [expr {$value + $shift}] $rest]
-    } elseif {[regexp { -max } $line]} {
-      lappend lines $line
-    } else {
-      regsub { -add_delay} $rest {} rest
-      lappend lines "set_${direction}_delay $value -max -add_delay $rest"
-      lappend lines [format "set_%s_delay %.4f -min -add_delay %s" $direction [expr {$value + $shift}] $rest]
-    }
-  }
-  set body [join $lines "\n"]
+dict for {clock pin} $pins {
+  puts "handoff-sdc: $clock reference $pin at $corner"
 }
 
 # ------------------------------------------------------------------------------
@@ -181,29 +104,19 @@ if {[info exists ::env(BCS_SETUP_SDC)]} {
 # ------------------------------------------------------------------------------
 set name [file tail $out]
 set rule "# [string repeat = 78]"
+set here [dict get {slow SS typical TT fast FF} $corner]
 set header [list $rule "# $name : generated by flow/scripts/handoff_sdc.tcl" $rule ""]
-set kit_corners {slow SS typical TT fast FF}
-set here [dict get $kit_corners $corner]
-set sessions $here
-if {[llength $notes] > 0} {
-  set sessions "[dict get $kit_corners $::env(BCS_SETUP_CORNER)] and $here"
-}
 lappend header \
-  "# Written by write_sdc from [file tail $::env(BCS_SDC)] in timing sessions at $sessions" \
-  "# on the final netlist and extracted parasitics of $level, with the clock tree" \
-  "# built. Each port budget counts from the reference pin of its clock, the" \
-  "# register clock pin nearest the mean register clock arrival."
-if {[llength $notes] > 0} {
-  lappend header \
-    "#" \
-    "# The pins are those found at [lindex $sessions 0]. At $here another register lies nearest" \
-    "# the mean, so the shift (its early arrival less that of the pin kept) is" \
-    "# added to every minimum input delay on a reference pin and subtracted from" \
-    "# every minimum output delay." \
-    "#" \
-    [format "# %-10s %-60s %8s" clock "reference pin" "shift"]
-  foreach note $notes {
-    lappend header "# $note"
+  "# Written by write_sdc from [file tail $::env(BCS_SDC)] in a timing session at $here" \
+  "# on the final netlist and extracted parasitics of $level, with the clock" \
+  "# tree built. Each port budget counts from the reference pin of its clock," \
+  "# the register clock pin nearest the mean register clock arrival at $here." \
+  "# That register can differ between corners, so this file holds for setup" \
+  "# and hold at $here only."
+if {[dict size $pins] > 0} {
+  lappend header "#" [format "# %-10s %s" clock "reference pin"]
+  dict for {clock pin} $pins {
+    lappend header [format "# %-10s %s" $clock $pin]
   }
 }
 lappend header "" "set_units -time ps -capacitance fF" ""
