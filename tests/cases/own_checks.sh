@@ -167,88 +167,127 @@ expect_failure power_sources $? "$log" "^FAIL power-sources: signoff/bcs_top.pow
 # ------------------------------------------------------------------------------
 # Hand-off constraints
 # ------------------------------------------------------------------------------
-# The panel's functional file from make handoff, with the sources' sdc.tcl
-# line left in, with a port name that the netlist lacks, with the minimum
-# budget of the spine inputs lowered from -15 to -35 ps, with the maximum
-# budget of stat_last raised from 150 to 170 ps, with the reference pin of
-# stat_first moved to the clock root, and missing
+# The panel's functional files from make handoff, one per corner, with the
+# sources' sdc.tcl line left in, with a port name that the netlist lacks, with
+# the minimum budget of the spine inputs lowered from -15 to -35 ps, with the
+# maximum budget of stat_last raised from 150 to 170 ps, with the reference
+# pin of stat_first moved to the clock root, with the SS file given for FF,
+# and with the FF file missing
 HANDOFF="${OWN_HANDOFF:-$ROOT/build/handoff}"
-handoff_sdc="$HANDOFF/bcs_panel/bcs_panel_func.sdc"
+declare -A handoff_sdc=(
+  [slow]="$HANDOFF/bcs_panel/bcs_panel_func_slow.sdc"
+  [fast]="$HANDOFF/bcs_panel/bcs_panel_func_fast.sdc"
+)
+
+# name, file timed at SS, file timed at FF
 handoff_check() {
-  local name="$1" sdc="$2"
+  local name="$1" slow="$2" fast="$3"
   env BCS_HANDOFF="$HANDOFF" PLATFORM_DIR="$KIT" BCS_CHECK_OUT="$WORK/$name" BCS_CHECK_LEVELS=bcs_panel \
-    BCS_CHECK_MODES=func BCS_CHECK_SDC="$sdc" "$SCRIPTS/check_handoff_sdc.sh" > "$WORK/$name.log" 2>&1
+    BCS_CHECK_MODES=func BCS_CHECK_SDC_SLOW="$slow" BCS_CHECK_SDC_FAST="$fast" \
+    "$SCRIPTS/check_handoff_sdc.sh" > "$WORK/$name.log" 2>&1
 }
-if [ ! -f "$handoff_sdc" ]; then
-  echo "FAIL handoff_sdc: no $handoff_sdc: run make handoff first"
+
+# name, then a command that filters one file; both corners' files are changed
+handoff_case() {
+  local name="$1" corner
+  shift
+  for corner in slow fast; do
+    "$@" < "${handoff_sdc[$corner]}" > "$WORK/${name}_$corner.sdc"
+  done
+  handoff_check "$name" "$WORK/${name}_slow.sdc" "$WORK/${name}_fast.sdc"
+}
+
+if [ ! -f "${handoff_sdc[slow]}" ] || [ ! -f "${handoff_sdc[fast]}" ]; then
+  echo "FAIL handoff_sdc: no ${handoff_sdc[slow]} or ${handoff_sdc[fast]}: run make handoff first"
   status=1
 else
-  sed '/^current_design/i source /opt/signoff/sdc.tcl' "$handoff_sdc" > "$WORK/handoff_source.sdc"
-  handoff_check handoff_source "$WORK/handoff_source.sdc"
+  handoff_case handoff_source sed '/^current_design/i source /opt/signoff/sdc.tcl'
   expect_failure handoff_source $? "$WORK/handoff_source.log" \
     "^FAIL handoff-sdc bcs_panel func: a session gave no figures" \
-    "handoff_(slow|fast).log: line [0-9]+: source /opt/signoff/sdc.tcl" \
-    "ERROR check-handoff-sdc: 1 lines of .*handoff_source.sdc are not standard SDC"
+    "handoff_slow.log: line [0-9]+: source /opt/signoff/sdc.tcl" \
+    "handoff_fast.log: line [0-9]+: source /opt/signoff/sdc.tcl" \
+    "ERROR check-handoff-sdc: 1 lines of .*handoff_source_slow.sdc are not standard SDC" \
+    "ERROR check-handoff-sdc: 1 lines of .*handoff_source_fast.sdc are not standard SDC"
 
-  sed 's/get_ports {stat_first}/get_ports {stat_begin}/' "$handoff_sdc" > "$WORK/handoff_unmatched.sdc"
-  handoff_check handoff_unmatched "$WORK/handoff_unmatched.sdc"
+  handoff_case handoff_unmatched sed 's/get_ports {stat_first}/get_ports {stat_begin}/'
   expect_failure handoff_unmatched $? "$WORK/handoff_unmatched.log" \
-    "handoff_(slow|fast).log: sdc: Warning.*stat_begin" \
-    "ERROR check-handoff-sdc: [0-9]+ warnings or errors while reading .*handoff_unmatched.sdc"
+    "handoff_slow.log: sdc: Warning.*stat_begin" \
+    "handoff_fast.log: sdc: Warning.*stat_begin" \
+    "ERROR check-handoff-sdc: [0-9]+ warnings or errors while reading .*handoff_unmatched_slow.sdc" \
+    "ERROR check-handoff-sdc: [0-9]+ warnings or errors while reading .*handoff_unmatched_fast.sdc"
 
-  perl -pe 's/^set_input_delay (\S+)(?= .* -min .*get_ports \{(rst_n|cmd_|cal_|host_))/sprintf("set_input_delay %.4f", $1 - 20)/e' \
-    "$handoff_sdc" > "$WORK/handoff_budget.sdc"
-  handoff_check handoff_budget "$WORK/handoff_budget.sdc"
+  handoff_case handoff_budget \
+    perl -pe 's/^set_input_delay (\S+)(?= .* -min .*get_ports \{(rst_n|cmd_|cal_|host_))/sprintf("set_input_delay %.4f", $1 - 20)/e'
   expect_failure handoff_budget $? "$WORK/handoff_budget.log" \
     "^FAIL handoff-sdc bcs_panel func: " \
     "^  PASS setup at SS +(-?[0-9.]+) source +\1 hand-off" \
+    "^  FAIL hold  at SS +-?[0-9.]+ source +-?[0-9.]+ hand-off" \
+    "^  PASS setup at FF +(-?[0-9.]+) source +\1 hand-off" \
     "^  FAIL hold  at FF +-?[0-9.]+ source +-?[0-9.]+ hand-off"
 
-  # The worst setup path ends at a lane register, so only the endpoint
-  # comparison sees this one.
-  perl -pe 's/^set_output_delay \K150\.0000(?= .* -max .*get_ports \{stat_last\})/170.0000/' \
-    "$handoff_sdc" > "$WORK/handoff_endpoint.sdc"
-  handoff_check handoff_endpoint "$WORK/handoff_endpoint.sdc"
+  # The worst setup paths end elsewhere (at a lane register at SS and at
+  # scan_out[6] at FF), so only the endpoint comparison sees this one.
+  handoff_case handoff_endpoint \
+    perl -pe 's/^set_output_delay \K150\.0000(?= .* -max .*get_ports \{stat_last\})/170.0000/'
   expect_failure handoff_endpoint $? "$WORK/handoff_endpoint.log" \
     "^FAIL handoff-sdc bcs_panel func: " \
     "^  FAIL setup at SS +(-?[0-9.]+) source +\1 hand-off, [0-9]+ endpoints, largest difference (19\.99|20\.00)" \
+    "^  PASS hold  at SS +(-?[0-9.]+) source +\1 hand-off" \
+    "^  FAIL setup at FF +(-?[0-9.]+) source +\1 hand-off, [0-9]+ endpoints, largest difference (19\.99|20\.00)" \
     "^  PASS hold  at FF +(-?[0-9.]+) source +\1 hand-off" \
-    "^  setup at SS: stat_last -?[0-9.]+ source -?[0-9.]+ hand-off, difference (19\.99|20\.00)"
+    "^  setup at SS: stat_last -?[0-9.]+ source -?[0-9.]+ hand-off, difference (19\.99|20\.00)" \
+    "^  setup at FF: stat_last -?[0-9.]+ source -?[0-9.]+ hand-off, difference (19\.99|20\.00)"
 
-  # The reference pin of stat_first moved to the first pin after the clk
-  # port, with its minimum budget corrected by the early arrivals at FF and
-  # its maximum budget by the late arrivals at SS. Setup at SS and hold at FF
-  # then read as before, and only hold at SS and setup at FF see the move,
-  # by about the insertion delay at SS less that at FF. Both lines of the
-  # port move, since the timer keeps one reference pin for both.
-  reference=$(sed -n -E 's/^set_output_delay .* -min .*-reference_pin \[get_pins \{([^}]+)\}\] \[get_ports \{stat_first\}\]$/\1/p' "$handoff_sdc")
+  # The reference pin of stat_first moved in both files to the first pin
+  # after the clk port, with its minimum budget corrected by the early
+  # arrivals at FF and its maximum budget by the late arrivals at SS. Setup at
+  # SS and hold at FF then read as before, and only hold at SS and setup at FF
+  # see the move, by about the insertion delay at SS less that at FF. Both
+  # lines of the port move, since the timer keeps one reference pin for both.
+  declare -A reference
+  for corner in slow fast; do
+    reference[$corner]=$(sed -n -E 's/^set_output_delay .* -min .*-reference_pin \[get_pins \{([^}]+)\}\] \[get_ports \{stat_first\}\]$/\1/p' \
+      "${handoff_sdc[$corner]}")
+  done
   for corner in slow fast; do
     spef=$(case $corner in slow) echo SS;; fast) echo FF;; esac)
     env PLATFORM_DIR="$KIT" BCS_LEVEL=bcs_panel BCS_CORNER=$corner BCS_NETLIST="$HANDOFF/bcs_panel/bcs_panel.v" \
-      BCS_SPEF="$HANDOFF/bcs_panel/6_final_$spef.spef" BCS_SDC="$handoff_sdc" BCS_CLOCK=clk BCS_PIN="$reference" \
+      BCS_SPEF="$HANDOFF/bcs_panel/6_final_$spef.spef" BCS_SDC="${handoff_sdc[$corner]}" BCS_CLOCK=clk \
+      BCS_PINS="${reference[slow]} ${reference[fast]}" \
       sta -threads 1 -no_init -no_splash -exit "$CASES/own_handoff_arrival.tcl" > "$WORK/handoff_arrival_$corner.log" 2>&1 &
   done
   wait
-  read -r _ _ _ reference_slow_late <<< "$(grep "^arrival " "$WORK/handoff_arrival_slow.log" | sed -n 1p)"
-  read -r _ root _ root_slow_late <<< "$(grep "^arrival " "$WORK/handoff_arrival_slow.log" | sed -n 2p)"
-  read -r _ _ reference_fast_early _ <<< "$(grep "^arrival " "$WORK/handoff_arrival_fast.log" | sed -n 1p)"
-  read -r _ _ root_fast_early _ <<< "$(grep "^arrival " "$WORK/handoff_arrival_fast.log" | sed -n 2p)"
-  if [ -n "$reference" ] && [ -n "$root" ] && [ -n "$root_fast_early" ]; then
-    env REFERENCE="$reference" ROOT_PIN="$root" \
-      MIN_CHANGE="$(awk -v a="$root_fast_early" -v b="$reference_fast_early" 'BEGIN { printf "%.4f", a - b }')" \
-      MAX_CHANGE="$(awk -v a="$root_slow_late" -v b="$reference_slow_late" 'BEGIN { printf "%.4f", a - b }')" \
+
+  # corner, pin, early or late; prints the arrival or nothing
+  arrival() {
+    awk -v pin="$2" -v column=$([ "$3" = early ] && echo 3 || echo 4) \
+      '$1 == "arrival" && $2 == pin { print $column; exit }' "$WORK/handoff_arrival_$1.log"
+  }
+  root=$(grep "^arrival " "$WORK/handoff_arrival_slow.log" | tail -1 | cut -d" " -f2)
+  built=0
+  for corner in slow fast; do
+    pin="${reference[$corner]}"
+    rm -f "$WORK/handoff_corner_pin_$corner.sdc"
+    [ -n "$pin" ] && [ -n "$root" ] || continue
+    figures=$(awk -v root_fast="$(arrival fast "$root" early)" -v pin_fast="$(arrival fast "$pin" early)" \
+                  -v root_slow="$(arrival slow "$root" late)" -v pin_slow="$(arrival slow "$pin" late)" \
+      'BEGIN { if (root_fast == "" || pin_fast == "" || root_slow == "" || pin_slow == "") exit 1
+               printf "%.4f %.4f", root_fast - pin_fast, root_slow - pin_slow }') || continue
+    read -r min_change max_change <<< "$figures"
+    env REFERENCE="$pin" ROOT_PIN="$root" MIN_CHANGE="$min_change" MAX_CHANGE="$max_change" \
       perl -pe '
         if (/^set_output_delay (\S+) (.* -(min|max) .*)-reference_pin \[get_pins \{\Q$ENV{REFERENCE}\E\}\] (\[get_ports \{stat_first\}\])$/) {
           $_ = sprintf("set_output_delay %.4f %s-reference_pin [get_pins {%s}] %s\n",
                        $1 + ($3 eq "min" ? $ENV{MIN_CHANGE} : $ENV{MAX_CHANGE}), $2, $ENV{ROOT_PIN}, $4);
-        }' "$handoff_sdc" > "$WORK/handoff_corner_pin.sdc"
-  fi
-  if [ ! -f "$WORK/handoff_corner_pin.sdc" ] || [ "$(diff "$handoff_sdc" "$WORK/handoff_corner_pin.sdc" | grep -c "^>")" != 2 ]; then
+        }' "${handoff_sdc[$corner]}" > "$WORK/handoff_corner_pin_$corner.sdc"
+    [ "$(diff "${handoff_sdc[$corner]}" "$WORK/handoff_corner_pin_$corner.sdc" | grep -c "^>")" = 2 ] && built=$((built + 1))
+  done
+  if [ $built != 2 ]; then
     echo "FAIL handoff_corner_pin: the case could not be built"
     grep -h -E "^(ERROR|Error)" "$WORK"/handoff_arrival_*.log | head -5 | sed 's/^/  /'
     status=1
   else
-    handoff_check handoff_corner_pin "$WORK/handoff_corner_pin.sdc"
+    handoff_check handoff_corner_pin "$WORK/handoff_corner_pin_slow.sdc" "$WORK/handoff_corner_pin_fast.sdc"
     expect_failure handoff_corner_pin $? "$WORK/handoff_corner_pin.log" \
       "^FAIL handoff-sdc bcs_panel func: " \
       "^  PASS setup at SS " \
@@ -259,8 +298,28 @@ else
       "^  setup at FF: stat_first -?[0-9.]+ source -?[0-9.]+ hand-off, difference [1-9][0-9]+\.[0-9]{4}$"
   fi
 
-  handoff_check handoff_missing "$WORK/no_such.sdc"
-  expect_failure handoff_missing $? "$WORK/handoff_missing.log" "^FAIL handoff-sdc bcs_panel func: no file .*no_such.sdc"
+  # The SS file timed at FF. Its reference pins lie off the FF mean, so both
+  # analyses at FF see every budget on them move by the difference in
+  # arrival. The case needs files that differ in more than their headers.
+  if diff -q <(sed -n '/^current_design/,$p' "${handoff_sdc[slow]}") \
+             <(sed -n '/^current_design/,$p' "${handoff_sdc[fast]}") > /dev/null; then
+    echo "FAIL handoff_wrong_corner: the case could not be built, since the SS and FF files hold the same constraints"
+    status=1
+  else
+    handoff_check handoff_wrong_corner "${handoff_sdc[slow]}" "${handoff_sdc[slow]}"
+    expect_failure handoff_wrong_corner $? "$WORK/handoff_wrong_corner.log" \
+      "^FAIL handoff-sdc bcs_panel func: " \
+      "^  PASS setup at SS +(-?[0-9.]+) source +\1 hand-off" \
+      "^  PASS hold  at SS +(-?[0-9.]+) source +\1 hand-off" \
+      "^  FAIL setup at FF " \
+      "^  FAIL hold  at FF " \
+      "^  setup at FF: \S+ -?[0-9.]+ source -?[0-9.]+ hand-off, difference" \
+      "^  hold at FF: \S+ -?[0-9.]+ source -?[0-9.]+ hand-off, difference"
+  fi
+
+  handoff_check handoff_missing "${handoff_sdc[slow]}" "$WORK/no_such_fast.sdc"
+  expect_failure handoff_missing $? "$WORK/handoff_missing.log" \
+    "^FAIL handoff-sdc bcs_panel func: no file .*no_such_fast.sdc$"
 fi
 
 exit $status

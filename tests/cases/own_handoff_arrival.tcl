@@ -4,15 +4,16 @@
 # ==============================================================================
 # sta -no_init -no_splash -exit tests/cases/own_handoff_arrival.tcl, with
 # PLATFORM_DIR, BCS_LEVEL, BCS_CORNER, BCS_NETLIST, BCS_SPEF, BCS_SDC (a hand-off
-# file), BCS_CLOCK and BCS_PIN (a reference pin of that clock) in the
-# environment. Prints one line per pin: arrival PIN EARLY LATE.
+# file), BCS_CLOCK and BCS_PINS (reference pins of that clock) in the
+# environment. Prints one line per pin, the clock root last: arrival PIN EARLY
+# LATE.
 
 proc stop {message} {
   puts "ERROR own-handoff-arrival: $message"
   exit 1
 }
 
-foreach name {PLATFORM_DIR BCS_LEVEL BCS_CORNER BCS_NETLIST BCS_SPEF BCS_SDC BCS_CLOCK BCS_PIN} {
+foreach name {PLATFORM_DIR BCS_LEVEL BCS_CORNER BCS_NETLIST BCS_SPEF BCS_SDC BCS_CLOCK BCS_PINS} {
   if {![info exists ::env($name)]} {
     stop "$name is not set"
   }
@@ -45,7 +46,12 @@ if {[llength $roots] != 1} {
   stop "the port of clock $::env(BCS_CLOCK) drives [llength $roots] pins"
 }
 
-foreach pin [list [get_pins $::env(BCS_PIN)] [lindex $roots 0]] {
+set pins {}
+foreach name $::env(BCS_PINS) {
+  lappend pins [get_pins $name]
+}
+lappend pins [lindex $roots 0]
+foreach pin $pins {
   set early [get_property $pin arrival_min_rise]
   set late [get_property $pin arrival_max_rise]
   if {![string is double -strict $early] || ![string is double -strict $late]} {
