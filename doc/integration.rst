@@ -539,7 +539,10 @@ the following table.
    netlist       ``bcs_top.v``, panels as ``bcs_panel``          ``bcs_panel.v``
    SPEF          ``6_final_SS.spef``, ``6_final_TT.spef``,       the same names
                  ``6_final_FF.spef``
-   SDC           ``bcs_top_func.sdc``, ``bcs_top_shift.sdc``     ``bcs_panel_func.sdc``, ``bcs_panel_shift.sdc``
+   SDC           ``bcs_top_func_slow.sdc``,                      ``bcs_panel_func_slow.sdc``,
+                 ``bcs_top_func_fast.sdc``,                      ``bcs_panel_func_fast.sdc``,
+                 ``bcs_top_shift_slow.sdc``,                     ``bcs_panel_shift_slow.sdc``,
+                 ``bcs_top_shift_fast.sdc``                      ``bcs_panel_shift_fast.sdc``
    ============  ==============================================  ==================================================
 
 The folder also holds ``kit_setup.sh`` (section 8) and ``latency.txt``, which
@@ -562,7 +565,8 @@ level is written in its typical session.
 
 The SPEF files are those that the sign-off command extracted. The kit has one
 set of extraction rules, so the three files of a level are identical. The SDC
-files are written from the final netlists, as described in section 10.1.
+files are written from the final netlists, one for each mode at SS and at FF,
+as described in section 10.1.
 
 The views described here were written by run R11, at commit bfeb0f9, where
 the hand-off step, with the constraint check, passed in 426 s. Their figures
@@ -582,122 +586,122 @@ of release 1.0 should be replaced.
 The SDC files of the hand-off are written by the timer, not copied from the
 constraint sources. The sources read the sign-off command's ``sdc.tcl``, and
 the top's also read the procedures of ``bcs_clock_cells.tcl`` and switches of
-the flow, none of which the chip's tools have. For each level and mode, ``make
-handoff`` opens an OpenSTA (``sta``) session on the level's hand-off netlist,
-the kit's Liberty of one corner, for the top the panel's view of that corner
-as a black box, and the sign-off parasitics of that corner. The session marks
-the clock tree as built, reads the source constraints, propagates the clocks
-and writes the constraints back with ``write_sdc``
-(``flow/scripts/handoff_sdc.tcl``). The written file holds standard SDC
-commands only. Clock and generated clock sources are pin names (the top's
-``clk_lane`` is defined on ``u_clkgen/u_lane_buf/u_cell/Y`` in ``func`` and
-on ``u_clkgen/u_lane_mux/u_cell/Y`` in ``shift``), every budget is a number
-in ps, and every clock carries ``set_propagated_clock``, which the sources
-leave to the flow. The file states its units (``set_units -time ps
--capacitance fF``), because ``write_sdc`` writes the library's units without
-naming them. Case analysis, clock uncertainty, derates, drivers and loads
-are kept as the sources set them. The folders of runs up to R9 hold copies of
-the sources instead.
+the flow, none of which the chip's tools have. For each level, mode and
+corner (SS and FF), ``make handoff`` opens an OpenSTA (``sta``) session on
+the level's hand-off netlist, the kit's Liberty of that corner, for the top
+the panel's view of that corner as a black box, and the sign-off parasitics
+of that corner. The session marks the clock tree as built, reads the source
+constraints, propagates the clocks and writes the constraints back with
+``write_sdc`` (``flow/scripts/handoff_sdc.tcl``). The written file holds
+standard SDC commands only. Clock and generated clock sources are pin names
+(the top's ``clk_lane`` is defined on ``u_clkgen/u_lane_buf/u_cell/Y`` in
+``func`` and on ``u_clkgen/u_lane_mux/u_cell/Y`` in ``shift``), every budget
+is a number in ps, and every clock carries ``set_propagated_clock``, which
+the sources leave to the flow. The file states its units (``set_units -time
+ps -capacitance fF``), because ``write_sdc`` writes the library's units
+without naming them. Case analysis, clock uncertainty, derates, drivers and
+loads are kept as the sources set them. The folders of runs up to R9 hold
+copies of the sources instead.
 
 Except for the ``fe_`` outputs, the port budgets count from the mean clock
 arrival at the level's registers (BCS Design Specification, section 11.2),
 which the sources take from the layout as they are read. The written file
 gives each such budget with ``-reference_pin`` on the clock pin of the
 register nearest that mean, so that a timer adds that register's insertion
-delay at the corner it times. The register nearest the mean differs between
-corners, and a port can hold only one reference pin for its minimum and
-maximum delay. The file therefore keeps the pins found at SS, where setup
-is signed off, so that the maximum delays are exact there. Each minimum
-delay is moved by the shift of its clock, the early arrival at FF of the
-register nearest the FF mean less that of the pin kept. The shift is added
-to minimum input delays and subtracted from minimum output delays, so that
-hold at FF also counts from the FF mean. Each file lists its pins and shifts
-in its header. Hold at SS and setup at FF then count from a register off the
-mean, by up to 1.6 ps in the build below.
+delay at the corner it times. The register nearest the mean can differ
+between SS and FF (it does for every clock of both levels in R12), and a port
+can hold only one reference pin for its minimum and maximum delay, so no
+single file serves both corners. Each level and mode
+therefore has one file written at SS, with the pins found at SS, and one
+written at FF, with the pins found at FF. The two differ only in these pins
+and their headers, and each header lists its pins.
 
-The written files are given in the following table.
+The written files and the analyses that each one serves are given in the
+following table. A file must be read with the Liberty and SPEF of its own
+corner. Timed at the other corner, its budgets count from a register off the
+mean. On R12's views the endpoint slacks then moved by 0.60 to 1.37 ps for
+an SS file timed at FF and by 1.14 to 3.42 ps for an FF file timed at SS, and
+every analysis of all four pairs failed the check. No file is written for
+TT, since sign-off times SS and FF only.
 
 .. table:: Hand-off constraints
 
-   ===================================  =========  ======  ===================================
-   File                                 Level      Mode    Source
-   ===================================  =========  ======  ===================================
-   ``bcs_top/bcs_top_func.sdc``         bcs_top    func    ``constraints/bcs_top_func.sdc``
-   ``bcs_top/bcs_top_shift.sdc``        bcs_top    shift   ``constraints/bcs_top_shift.sdc``
-   ``bcs_panel/bcs_panel_func.sdc``     bcs_panel  func    ``constraints/bcs_panel_func.sdc``
-   ``bcs_panel/bcs_panel_shift.sdc``    bcs_panel  shift   ``constraints/bcs_panel_shift.sdc``
-   ===================================  =========  ======  ===================================
+   ========================================  =========  ======  ====================  ===================================
+   File                                      Level      Mode    Analyses              Source
+   ========================================  =========  ======  ====================  ===================================
+   ``bcs_top/bcs_top_func_slow.sdc``         bcs_top    func    setup and hold at SS  ``constraints/bcs_top_func.sdc``
+   ``bcs_top/bcs_top_func_fast.sdc``         bcs_top    func    setup and hold at FF  ``constraints/bcs_top_func.sdc``
+   ``bcs_top/bcs_top_shift_slow.sdc``        bcs_top    shift   setup and hold at SS  ``constraints/bcs_top_shift.sdc``
+   ``bcs_top/bcs_top_shift_fast.sdc``        bcs_top    shift   setup and hold at FF  ``constraints/bcs_top_shift.sdc``
+   ``bcs_panel/bcs_panel_func_slow.sdc``     bcs_panel  func    setup and hold at SS  ``constraints/bcs_panel_func.sdc``
+   ``bcs_panel/bcs_panel_func_fast.sdc``     bcs_panel  func    setup and hold at FF  ``constraints/bcs_panel_func.sdc``
+   ``bcs_panel/bcs_panel_shift_slow.sdc``    bcs_panel  shift   setup and hold at SS  ``constraints/bcs_panel_shift.sdc``
+   ``bcs_panel/bcs_panel_shift_fast.sdc``    bcs_panel  shift   setup and hold at FF  ``constraints/bcs_panel_shift.sdc``
+   ========================================  =========  ======  ====================  ===================================
 
 ``make handoff`` then checks every file (``scripts/check_handoff_sdc.sh``).
-Each file is read in a fresh ``sta`` session on the hand-off netlist,
-Liberty and SPEF, and the check fails on a command that is not SDC, a Tcl
-variable or procedure, and any warning or error while the file is read, such
-as a name that matches nothing. The setup and hold slacks of every timing
-endpoint at SS and at FF are compared with those of the source constraints,
-read in the same kind of session with the tree marked as built and the
-clocks propagated. Each session lists every endpoint that has a setup or a
-hold check (register data and scan inputs, clock gate enables, macro and, at
-the top, panel inputs, and outputs) with its slack to 0.0001 ps, one list
-for each check, and each list must hold the design's worst slack of its
-check. The lists of the source and the hand-off file must name the same
-endpoints, and each slack must agree within 0.1 ps, in all four analyses.
-Both files give their values to 0.0001 ps, so an exact copy agrees to
-0.001 ps, and a budget moved by 0.1 ps or more is a change. A missing, empty
-or unreadable list fails the check. The check prints one PASS or FAIL line
-per level and mode, then one line per analysis with its own verdict, the
-worst slacks, the number of endpoints compared and the largest difference,
-names the worst differing endpoints of each failing analysis, and fails
-``make handoff``. The own cases (``make test-own-cases``) show it failing on
-the panel's file with the ``sdc.tcl`` line left in, with a port name that
-the netlist lacks, with the spine inputs' minimum budget moved from -15 to
--35 ps, with the maximum budget of ``stat_last`` moved from 150 to 170 ps,
-and with no file. The ``stat_last`` change leaves the worst slacks as they
-were, since the worst setup path ends at a lane register. One more case
-moves the reference pin of ``stat_first`` to the first pin after the ``clk``
-port, with its minimum budget corrected by the early arrivals at FF and its
-maximum budget by the late arrivals at SS. Setup at SS and hold at FF then
-read as before, and only hold at SS and setup at FF see the move (on R12's
-views by 51.4 and 59.4 ps at ``stat_first``). The logs of
-the sessions, their endpoint lists, the files written at SS and the logs of
-the check are kept in ``build/handoff_sdc``.
+Each file is read in a fresh ``sta`` session at its own corner, on the
+hand-off netlist, Liberty and SPEF of that corner, and the check fails on a
+command that is not SDC, a Tcl variable or procedure, and any warning or
+error while the file is read, such as a name that matches nothing. The setup
+and hold slacks of every timing endpoint are compared with those of the
+source constraints at the same corner, read in the same kind of session with
+the tree marked as built and the clocks propagated. Four analyses are
+compared for each level and mode: setup and hold of the SS file at SS, and
+setup and hold of the FF file at FF. Each session lists every endpoint that
+has a setup or a hold check (register data and scan inputs, clock gate
+enables, macro and, at the top, panel inputs, and outputs) with its slack to
+0.0001 ps, one list for each check, and each list must hold the design's
+worst slack of its check. The lists of the source and the hand-off file must
+name the same endpoints, and each slack must agree within 0.1 ps, in all
+four analyses. Both files give their values to 0.0001 ps, so an exact copy
+agrees to 0.001 ps, and a budget moved by 0.1 ps or more is a change. A
+missing, empty or unreadable list fails the check, and so does a missing
+file of either corner. The check prints one PASS or FAIL line per level and
+mode, naming the two files, then one line per analysis with its own verdict,
+the worst slacks, the number of endpoints compared and the largest
+difference, names the worst differing endpoints of each failing analysis,
+and fails ``make handoff``.
 
-The files were first written and checked on the layouts of a build of commit
-b99641d, with the flow's extracted parasitics (``6_final.spef``) at every
-corner, because that build ran no sign-off. The figures of the check are
-given in the following table, in ps.
+The own cases (``make test-own-cases``) show the check failing on the
+panel's two functional files, each changed in the same way: with the
+``sdc.tcl`` line left in, with a port name that the netlist lacks, with the
+spine inputs' minimum budget moved from -15 to -35 ps, and with the maximum
+budget of ``stat_last`` moved from 150 to 170 ps. The ``stat_last`` change
+leaves the worst slacks as they were, since the worst setup paths end at a
+lane register at SS and at ``scan_out[6]`` at FF. One more case moves the
+reference pin of ``stat_first`` in each file to the first pin after the
+``clk`` port, with its minimum budget corrected by the early arrivals at FF
+and its maximum budget by the late arrivals at SS. Setup at SS and hold at
+FF then read as before, and only hold at SS and setup at FF see the move (on
+R12's views by 50.5 and 61.3 ps at ``stat_first``). A further case gives the
+SS file for FF, which passes at SS and fails setup and hold at FF (on R12's
+views by 0.92 and 0.87 ps), and the last leaves out the FF file. The logs of
+the writing sessions, and in ``check/`` the logs and endpoint lists of the
+check, are kept in ``build/handoff_sdc``.
 
-.. table:: Hand-off constraint check, build of commit b99641d
+The files were written and checked on R12's hand-off views by ``make
+handoff-sdc`` at two threads (``NUM_CORES=2``) in 261 s. In every analysis
+the source and the hand-off file gave the same worst slack, and no endpoint
+differed by 0.0001 ps or more. The worst slacks and the largest difference at
+any endpoint are given in the following table, in ps.
 
-   =========  ======  ===========  ===========  ==========  ==========  ==============================
-   Level      Mode    Setup at SS  Setup at SS  Hold at FF  Hold at FF  Shift
-                      source       hand-off     source      hand-off
-   =========  ======  ===========  ===========  ==========  ==========  ==============================
-   bcs_panel  func    +23.4105     +23.4105     +2.9009     +2.9009     clk +1.6156, clk_lane -0.6556
-   bcs_panel  shift   +1475.6958   +1475.6958   +5.6571     +5.6571     clk +0.4586, clk_lane -0.6556
-   bcs_top    func    +30.0955     +30.0955     +16.7058    +16.7058    clk +1.0143, clk_axi -0.3154
-   bcs_top    shift   +1533.6812   +1533.6812   +16.7058    +16.7058    clk +1.0143, clk_axi -0.3154
-   =========  ======  ===========  ===========  ==========  ==========  ==============================
+.. table:: Hand-off constraint check, R12's views
 
-In R11 the check compared the files written from the sign-off command's
-SPEF files, as given in the following table, in ps. The check of every
-endpoint was run later on R11's hand-off folder. It compared 7,477 endpoints
-of the panel in ``func``, 4,334 in ``shift``, and 6,186 and 6,178 of the top,
-and found no difference above 0.0001 ps.
+   =========  ======  =========  ===========  ==========  ===========  ==========  ==========
+   Level      Mode    Endpoints  Setup at SS  Hold at SS  Setup at FF  Hold at FF  Largest
+                                                                                   difference
+   =========  ======  =========  ===========  ==========  ===========  ==========  ==========
+   bcs_panel  func    7,477      +18.5816     +11.8555    +305.9218    +0.1572     0.0000
+   bcs_panel  shift   4,334      +1474.0373   +28.2126    +1671.0264   +5.2174     0.0000
+   bcs_top    func    6,186      +50.5321     +26.6066    +238.5784    +3.2939     0.0000
+   bcs_top    shift   6,178      +1532.1933   +26.6066    +1724.8107   +3.2939     0.0000
+   =========  ======  =========  ===========  ==========  ===========  ==========  ==========
 
-.. table:: Hand-off constraint check, run R11
-
-   =========  ======  ===========  ===========  ==========  ==========  ===============================
-   Level      Mode    Setup at SS  Setup at SS  Hold at FF  Hold at FF  Shift
-                      source       hand-off     source      hand-off
-   =========  ======  ===========  ===========  ==========  ==========  ===============================
-   bcs_panel  func    +18.5816     +18.5816     +0.1572     +0.1572     clk -0.8650, clk_lane -0.6232
-   bcs_panel  shift   +1474.0373   +1474.0373   +5.2174     +5.2174     clk -1.0331, clk_lane -0.6232
-   bcs_top    func    +50.5321     +50.5321     +3.2939     +3.2939     clk -0.6031, clk_axi -0.5300
-   bcs_top    shift   +1532.1933   +1532.1933   +3.2939     +3.2939     clk -0.6031, clk_axi -0.5300
-   =========  ======  ===========  ===========  ==========  ==========  ===============================
-
-On the build of b99641d the slack at every port of both levels, and at every
-panel pin of the top, was also compared once in both modes. Setup at SS and hold at
-FF agreed everywhere to 0.0001 ps. Hold at SS differed by up to 1.62 ps
-(panel) and 1.01 ps (top), and setup at FF by up to 0.92 ps (panel) and
-1.25 ps (top).
+Runs up to R12 wrote one file per level and mode (``bcs_panel_func.sdc`` and
+so on) with the pins found at SS, and moved each minimum delay by the early
+arrival at FF of the register nearest the FF mean less that of the pin kept
+(by -0.53 to -1.03 ps in R11 and R12). Setup at SS and hold at FF agreed
+with the sources, but on R12's views hold at SS differed by 0.60 to 1.03 ps
+and setup at FF by 0.92 to 1.37 ps. Those files should be replaced by the
+files of both corners.
