@@ -15,7 +15,7 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := help
 
-.PHONY: help ci ci-function ci-kit ci-gates ci-early ci-early-panel ci-early-top bench eco-bench-frozen
+.PHONY: help ci ci-function ci-kit ci-gates ci-early ci-early-panel ci-early-top ci-eco bench eco-bench-frozen
 
 help:
 	@echo "make ci           continuous integration: sign-off function checks, flow of"
@@ -36,7 +36,7 @@ help:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-function ci-kit ci-gates ci-early
+ci: ci-function ci-kit ci-gates ci-early ci-eco
 
 # Lock, design description, bench, coverage and mutants of the top. The panel
 # is tested where it stands, in the top's bench. Then the ECO patch is applied
@@ -46,6 +46,16 @@ ci-function:
 	$(SIGNOFF) run signoff/bcs_panel.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/bcs_panel
 	$(MAKE) eco-src
 	$(SIGNOFF) run signoff/bcs_panel_eco.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/bcs_panel_eco
+
+# The ECO's patch: its bench seen failing on the released RTL, its gate change
+# derived from the patched synthesis, and that derivation seen refusing bad
+# netlists
+ci-eco: ci-flow
+	$(MAKE) --no-print-directory eco-bench-frozen
+	$(MAKE) --no-print-directory synth-panel-eco
+	$(MAKE) --no-print-directory $(FLOW_BUILD)/bcs_panel_eco/eco_gates.tcl
+	tail -1 $(FLOW_BUILD)/bcs_panel_eco/eco_gates.txt
+	tests/cases/eco_gates_cases.sh
 
 # The stripped kit refuses the withdrawn 256x128 shape
 ci-kit: test-withdrawn
