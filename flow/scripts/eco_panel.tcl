@@ -85,6 +85,20 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 
+# The detailed router also reroutes nets that the ECO leaves alone, the clock
+# port and root nets among them. Every routed net's wires are copied here, so
+# that such a net takes its released wires again after routing.
+suppress_message ODB 62
+set released_wires {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set copy [odb::dbWire_create $block]
+  $copy append [$net getWire]
+  dict set released_wires [$net getName] $copy
+}
+
 # ------------------------------------------------------------------------------
 # Released cells out
 # ------------------------------------------------------------------------------
@@ -361,8 +375,48 @@ for {set attempt 1} {1} {incr attempt} {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
+  dict set touched [$net getName] $net
   puts "eco: [$net getName] routed again for $inst_name/$pin_name"
 }
+
+# Nets outside the change whose wires the router changed take their released
+# wires again.
+proc same_wire {wire copy} {
+  if {[$wire length] != [$copy length]} {
+    return 0
+  }
+  for {set index 0} {$index < [$wire length]} {incr index} {
+    if {[$wire getOpcode $index] != [$copy getOpcode $index] || [$wire getData $index] != [$copy getData $index]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set restored {}
+dict for {name copy} $released_wires {
+  if {[dict exists $touched $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    odb::dbWire_destroy $copy
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL" || ![same_wire $wire $copy]} {
+    lappend restored $name
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    [odb::dbWire_create $net] append $copy
+  }
+  odb::dbWire_destroy $copy
+}
+puts "eco: [llength $restored] nets outside the change take their released wires again"
+set channel [open $reports/6_eco_restored.txt w]
+puts $channel [join $restored \n]
+close $channel
 
 set antennas [check_antennas -report_file $reports/6_eco_antennas.rpt]
 puts "eco: antenna violations $antennas"
