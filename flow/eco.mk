@@ -132,18 +132,25 @@ $(ECO_ABSTRACT)/bcs_panel.lef: $(ECO_ABSTRACT)/bcs_panel_typical.lib
 # ------------------------------------------------------------------------------
 # Top on the ECO panel
 # ------------------------------------------------------------------------------
-# The top keeps its released database, netlist and parasitics, which is only
-# sound while the ECO panel's LEF equals the released one: the recipe stops
-# otherwise. Its GDS takes the ECO panel in place of the released one.
+# The top keeps its released netlist, placement, tree, wires and parasitics,
+# which is only sound while the ECO panel's LEF equals the released one: the
+# recipe stops otherwise. Its database is read again from the released DEF
+# with the ECO panel's LEF, and its GDS takes the ECO panel in place of the
+# released one.
 ECO_TOP_FROZEN := $(ECO_ROOT)/build/flow/bcs_top
 
-$(ECO_TOP)/6_final.gds: $(ECO_TOP_FROZEN)/6_final.odb $(ECO_TOP_FROZEN)/6_final.gds $(ECO_PANEL)/6_final.gds \
-                        $(ECO_ABSTRACT)/bcs_panel.lef $(call source_stamp,$(ECO_ROOT)/flow/scripts/eco_top_gds.py)
+$(ECO_TOP)/6_final.odb: $(ECO_TOP_FROZEN)/6_final.odb $(ECO_ABSTRACT)/bcs_panel.lef $(call script_stamp,eco_top.tcl)
 	mkdir -p $(ECO_TOP)/logs
 	cmp $(ECO_ABSTRACT)/bcs_panel.lef $(ECO_PANEL_FROZEN)/abstract/bcs_panel.lef \
 	  || { echo "FAIL eco-top: the ECO panel's LEF differs from the released panel's"; exit 1; }
-	cp -p $(ECO_TOP_FROZEN)/6_final.odb $(ECO_TOP_FROZEN)/6_final.def $(ECO_TOP_FROZEN)/6_final.v \
-	  $(ECO_TOP_FROZEN)/6_final.spef $(ECO_TOP)/
+	PLATFORM_DIR=$(ECO_KIT) BCS_IN=$(ECO_TOP_FROZEN)/6_final.def BCS_OUT=$@ BCS_PANEL_LEF=$(ECO_ABSTRACT)/bcs_panel.lef \
+	  $(ECO_OPENROAD) $(ECO_ROOT)/flow/scripts/eco_top.tcl > $(ECO_TOP)/logs/6_eco.log 2>&1 \
+	  || { tail -20 $(ECO_TOP)/logs/6_eco.log; exit 1; }
+	grep "^eco-top" $(ECO_TOP)/logs/6_eco.log
+	cp -p $(ECO_TOP_FROZEN)/6_final.spef $(ECO_TOP)/
+
+$(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_TOP_FROZEN)/6_final.gds $(ECO_PANEL)/6_final.gds \
+                        $(call source_stamp,$(ECO_ROOT)/flow/scripts/eco_top_gds.py)
 	klayout -zz -rd top_gds=$(ECO_TOP_FROZEN)/6_final.gds -rd panel_gds=$(ECO_PANEL)/6_final.gds -rd out_gds=$@ \
 	  -r $(ECO_ROOT)/flow/scripts/eco_top_gds.py > $(ECO_TOP)/logs/6_eco_gds.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/logs/6_eco_gds.log; exit 1; }
