@@ -15,6 +15,22 @@ bcs_panel,setup_slack_ns,0.018582
 bcs_panel,synth_cells,25827
 bcs_panel,timed_endpoints,14944
 bcs_panel,wire_length_um,146217
+bcs_panel-eco,bench_cycles,97611
+bcs_panel-eco,bench_frame_cycles,871
+bcs_panel-eco,bench_latency_cycles,12
+bcs_panel-eco,bench_sweep_cycles,32
+bcs_panel-eco,cell_area_um2,3703.28
+bcs_panel-eco,core_area_um2,15783.1
+bcs_panel-eco,die_area_um2,16462
+bcs_panel-eco,excepted_endpoints,0
+bcs_panel-eco,exceptions,4
+bcs_panel-eco,hold_slack_ns,0.000227
+bcs_panel-eco,period_ns,1
+bcs_panel-eco,power_mw,35.269
+bcs_panel-eco,setup_slack_ns,0.018869
+bcs_panel-eco,synth_cells,25639
+bcs_panel-eco,timed_endpoints,14944
+bcs_panel-eco,wire_length_um,146343
 bcs_top,bench_cycles,97611
 bcs_top,bench_frame_cycles,871
 bcs_top,bench_latency_cycles,12
