@@ -47,3 +47,19 @@ bcs_top,setup_slack_ns,0.050532
 bcs_top,synth_cells,21630
 bcs_top,timed_endpoints,12364
 bcs_top,wire_length_um,186760
+bcs_top-eco,bench_cycles,97611
+bcs_top-eco,bench_frame_cycles,871
+bcs_top-eco,bench_latency_cycles,12
+bcs_top-eco,bench_sweep_cycles,32
+bcs_top-eco,cell_area_um2,2942.7
+bcs_top-eco,core_area_um2,102385
+bcs_top-eco,die_area_um2,103367
+bcs_top-eco,excepted_endpoints,0
+bcs_top-eco,exceptions,4
+bcs_top-eco,hold_slack_ns,0.003294
+bcs_top-eco,period_ns,1
+bcs_top-eco,power_mw,170.709
+bcs_top-eco,setup_slack_ns,0.050532
+bcs_top-eco,synth_cells,21630
+bcs_top-eco,timed_endpoints,12364
+bcs_top-eco,wire_length_um,186760
