@@ -113,6 +113,16 @@ $(ECO_PANEL)/6_final.png: $(ECO_PANEL)/6_final.gds $(call script_stamp,panel_pic
 	klayout -zz -rd gds=$< -rd layers=$(ECO_KIT)/KLayout/asap7.lyp \
 	  -rd picture=$@ -rd width=1800 -r $(ECO_ROOT)/flow/scripts/panel_picture.py
 
+# The change against the released panel, drawn in red over the ECO layout
+$(ECO_PANEL)/6_eco_change.png: $(ECO_PANEL)/6_final.gds $(ECO_PANEL_FROZEN)/6_final.gds \
+                               $(call source_stamp,$(ECO_ROOT)/flow/scripts/eco_picture.py)
+	klayout -zz -rd released=$(ECO_PANEL_FROZEN)/6_final.gds -rd eco=$(ECO_PANEL)/6_final.gds \
+	  -rd layers=$(ECO_KIT)/KLayout/asap7.lyp -rd picture=$@ -rd width=1800 \
+	  -r $(ECO_ROOT)/flow/scripts/eco_picture.py > $(ECO_PANEL)/logs/6_eco_picture.log 2>&1 \
+	  || { tail -20 $(ECO_PANEL)/logs/6_eco_picture.log; exit 1; }
+	cat $(ECO_PANEL)/logs/6_eco_picture.log
+	rm -f $@.gds
+
 # ------------------------------------------------------------------------------
 # Abstract views of the ECO panel
 # ------------------------------------------------------------------------------
@@ -166,7 +176,7 @@ $(ECO_TOP)/6_final.png: $(ECO_TOP)/6_final.gds $(call script_stamp,panel_picture
 .PHONY: eco-panel eco-top
 
 eco-panel: synth-panel-eco
-	$(MAKE) --no-print-directory $(ECO_PANEL)/6_final.gds $(ECO_PANEL)/6_final.png \
+	$(MAKE) --no-print-directory $(ECO_PANEL)/6_final.gds $(ECO_PANEL)/6_final.png $(ECO_PANEL)/6_eco_change.png \
 	  $(foreach corner,slow typical fast,$(ECO_ABSTRACT)/bcs_panel_$(corner).lib) $(ECO_ABSTRACT)/bcs_panel.lef
 
 # The released top's stages are judged with the routed panel's views, as
