@@ -142,8 +142,8 @@ $(ECO_ABSTRACT)/bcs_panel.lef: $(ECO_ABSTRACT)/bcs_panel_typical.lib
 # ------------------------------------------------------------------------------
 # Top on the ECO panel
 # ------------------------------------------------------------------------------
-# The top keeps its released netlist, placement, tree, wires and parasitics,
-# which is only sound while the ECO panel's LEF equals the released one: the
+# The top keeps its released netlist, placement, tree and wires, which is
+# only sound while the ECO panel's LEF equals the released one: the
 # recipe stops otherwise. Its database is read again from the released DEF
 # with the ECO panel's LEF, and its GDS takes the ECO panel in place of the
 # released one.
@@ -157,7 +157,9 @@ $(ECO_TOP)/6_final.odb: $(ECO_TOP_FROZEN)/6_final.odb $(ECO_ABSTRACT)/bcs_panel.
 	  $(ECO_OPENROAD) $(ECO_ROOT)/flow/scripts/eco_top.tcl > $(ECO_TOP)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/logs/6_eco.log; exit 1; }
 	grep "^eco-top" $(ECO_TOP)/logs/6_eco.log
-	cp -p $(ECO_TOP_FROZEN)/6_final.spef $(ECO_TOP)/
+
+$(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef: $(ECO_TOP)/6_final.odb
+	@test -f $@
 
 $(ECO_TOP)/6_final.gds: $(ECO_TOP)/6_final.odb $(ECO_TOP_FROZEN)/6_final.gds $(ECO_PANEL)/6_final.gds \
                         $(call source_stamp,$(ECO_ROOT)/flow/scripts/eco_top_gds.py)

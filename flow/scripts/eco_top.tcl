@@ -35,3 +35,12 @@ puts "eco-top: [llength [$block getInsts]] cells, [llength [$block getNets]] net
 write_db $stage_out
 write_def $final.def
 write_verilog $final.v
+
+# ------------------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------------------
+# Extracted again, because the released top's SPEF names nets through the
+# hierarchy of its linked netlist, which the database read from DEF lacks.
+define_process_corner -ext_model_index 0 $kit/rcx_patterns.rules
+extract_parasitics -ext_model_file $kit/rcx_patterns.rules
+write_spef $final.spef
