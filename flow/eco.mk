@@ -144,16 +144,16 @@ $(ECO_ABSTRACT)/bcs_panel.lef: $(ECO_ABSTRACT)/bcs_panel_typical.lib
 # ------------------------------------------------------------------------------
 # The top keeps its released netlist, placement, tree and wires, which is
 # only sound while the ECO panel's LEF equals the released one: the
-# recipe stops otherwise. Its database is read again from the released DEF
-# with the ECO panel's LEF, and its GDS takes the ECO panel in place of the
-# released one.
+# recipe stops otherwise. Its panels take the ECO panel's LEF master in the
+# released database, and its GDS takes the ECO panel in place of the released
+# one.
 ECO_TOP_FROZEN := $(ECO_ROOT)/build/flow/bcs_top
 
 $(ECO_TOP)/6_final.odb: $(ECO_TOP_FROZEN)/6_final.odb $(ECO_ABSTRACT)/bcs_panel.lef $(call script_stamp,eco_top.tcl)
 	mkdir -p $(ECO_TOP)/logs
 	cmp $(ECO_ABSTRACT)/bcs_panel.lef $(ECO_PANEL_FROZEN)/abstract/bcs_panel.lef \
 	  || { echo "FAIL eco-top: the ECO panel's LEF differs from the released panel's"; exit 1; }
-	PLATFORM_DIR=$(ECO_KIT) BCS_IN=$(ECO_TOP_FROZEN)/6_final.def BCS_OUT=$@ BCS_PANEL_LEF=$(ECO_ABSTRACT)/bcs_panel.lef \
+	PLATFORM_DIR=$(ECO_KIT) BCS_IN=$(ECO_TOP_FROZEN)/6_final.odb BCS_OUT=$@ BCS_PANEL_LEF=$(ECO_ABSTRACT)/bcs_panel.lef \
 	  $(ECO_OPENROAD) $(ECO_ROOT)/flow/scripts/eco_top.tcl > $(ECO_TOP)/logs/6_eco.log 2>&1 \
 	  || { tail -20 $(ECO_TOP)/logs/6_eco.log; exit 1; }
 	grep "^eco-top" $(ECO_TOP)/logs/6_eco.log

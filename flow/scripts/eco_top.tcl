@@ -7,30 +7,37 @@ set stage_out $::env(BCS_OUT)
 set final [file rootname $stage_out]
 
 # ------------------------------------------------------------------------------
-# Libraries and layout
+# Panel master
 # ------------------------------------------------------------------------------
-# The libraries of the released top's floorplan stage, in its order, with the
-# ECO panel's LEF in place of the released one. The released top's final DEF
-# gives the netlist, placement, clock tree, wires and grid unchanged.
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-read_lef $kit/lef/fakeram_256x64.lef
-read_lef $::env(BCS_PANEL_LEF)
-read_def $::env(BCS_IN)
-
+# The released top's final database keeps its netlist, hierarchy, placement,
+# clock tree, wires and grid. The ECO panel's LEF is read as a library of its
+# own, named after a copy of the file, and the four panels take its master.
+read_db $::env(BCS_IN)
+set db [ord::get_db]
 set block [ord::get_db_block]
+
+set lef [file dirname $stage_out]/bcs_panel_eco.lef
+file copy -force $::env(BCS_PANEL_LEF) $lef
+read_lef -library $lef
+set master [[$db findLib bcs_panel_eco] findMaster bcs_panel]
+if {$master eq "NULL"} {
+  error "eco_top: no bcs_panel in $lef"
+}
+
 set panels 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "bcs_panel"} {
-    incr panels
+  if {[[$inst getMaster] getName] ne "bcs_panel"} {
+    continue
   }
+  if {![$inst swapMaster $master]} {
+    error "eco_top: [$inst getName] does not take the ECO panel's master"
+  }
+  incr panels
 }
 if {$panels != 4} {
   error "eco_top: $panels panel instances, expected 4"
 }
-puts "eco-top: [llength [$block getInsts]] cells, [llength [$block getNets]] nets, $panels panels"
+puts "eco-top: [llength [$block getInsts]] cells, [llength [$block getNets]] nets, $panels panels on $lef"
 
 write_db $stage_out
 write_def $final.def
@@ -39,8 +46,6 @@ write_verilog $final.v
 # ------------------------------------------------------------------------------
 # Parasitics
 # ------------------------------------------------------------------------------
-# Extracted again, because the released top's SPEF names nets through the
-# hierarchy of its linked netlist, which the database read from DEF lacks.
 define_process_corner -ext_model_index 0 $kit/rcx_patterns.rules
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
 write_spef $final.spef
