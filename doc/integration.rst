@@ -738,8 +738,11 @@ table.
    register map                  BCS Interface Specification, sections 4 to 6
    ============================= ==============================================================
 
-The timing views of the panel are written again from the ECO database.
-Whether they equal those of release 1.2 is stated in the run record of the
-release 1.3 ECO, listed in the BCS Runs table. The timing figures of release
-1.3 are given in that run record only, and every figure in sections 1 to 10
-of these notes is that of release 1.2.
+The timing views of the panel are written again from the ECO database. The
+LEF equals that of release 1.2. The Liberty views keep their pins and arcs,
+and their values moved by the extraction of the changed nets, by at most
+1.2 ps at SS. At FF the arc of ``fe_clk`` from the falling edge of
+``clk_lane``, whose fall delay is about -2,000 ps, moved by 39 ps, and every
+other arc by at most 0.7 ps. The timing figures of release 1.3 are given in
+the Run Record: Release 1.3, Symmetric Saturation, and every figure in
+sections 1 to 10 of these notes is that of release 1.2.

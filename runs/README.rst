@@ -386,6 +386,66 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - hold_recovery.rst
+   * - E3
+     - f801b26, 7ef9d10
+     - both ECO levels
+     - ECO on R12's routed databases in a working build, sign-off of bcs_panel-eco (--record) and bcs_top-eco (--record): SIGNOFF PASS (29, 30)
+     - 28,165 / 22,035
+     - 3,703 / 15,783; 2,943 / 102,385
+     - +18.9 / +50.5
+     - 0
+     - +0.227 / +3.3
+     - 0
+     - 0
+     - eco_saturation.rst
+   * - R13
+     - d4f7d03
+     - all four
+     - make signoff from a clean checkout: SIGNOFF PASS bcs_panel (29), bcs_top (30), bcs_panel-eco (30); bcs_top-eco killed by the out-of-memory killer; own checks pass but clock-slew-top-eco, run-record-eco and the latency step of handoff
+     - 28,165 / 22,035
+     - 3,703 / 15,783; 2,943 / 102,385
+     - +18.9 / +50.5
+     - 0
+     - +0.227 / +3.3
+     - 0
+     - 0
+     - eco_saturation.rst
+   * - R13-rel
+     - fae3e91
+     - both ECO levels
+     - signoff run --release on R13's layouts, the ECO top's database written again by fae3e91: SIGNOFF PASS bcs_panel-eco (30), bcs_top-eco (31); clock-slew-top-eco PASS
+     - 28,165 / 22,035
+     - 3,703 / 15,783; 2,943 / 102,385
+     - +18.9 / +50.5
+     - 0
+     - +0.227 / +3.3
+     - 0
+     - 0
+     - eco_saturation.rst
+   * - CI11
+     - fae3e91
+     - CI
+     - bcs_panel global placement, both levels early, ECO patch checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
+   * - CI10
+     - 9c4fa5c
+     - CI
+     - bcs_panel global placement, both levels early, ECO patch checks
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
    * - CI9
      - 479f33a
      - CI
@@ -482,6 +542,17 @@ hold at FF. A dash marks a figure that the stage does not give.
      - -
      - -
      - this table
+
+CI10 and CI11 ran ``.ci/run`` in fresh clones of 9c4fa5c and fae3e91 with
+an empty HOME, in 1,150 s and 1,245 s beside other runs, with the ECO's
+patch checks (``ci-eco``) and the ECO panel's bench; every step passed.
+
+The routed picture of the ECO panel in R13 is
+``images/bcs_panel_eco_routed_r13.png``, and
+``images/bcs_panel_eco_change_r13.png`` draws its change against release 1.2
+in red (``flow/scripts/eco_picture.py``, run at fae3e91 on R13's GDS files),
+both reduced as R9's. R13's pictures of release 1.2's levels are byte for
+byte R12's.
 
 CI9 ran ``.ci/run`` in a fresh clone of 479f33a, the head after release
 1.2's clean run R12, with an empty HOME in 762 s, and every step passed.
