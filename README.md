@@ -75,9 +75,11 @@ Closed (figures from R13 unless named):
 - Top-level testbench: eleven runs on release 1.2, all passing at RTL and on
   both levels' netlists; line coverage 99.9% and branch coverage 99.2%;
   mutant checks pass (tb/SURVIVORS.rst). The patched testbench adds the run
-  `+test=saturation` and passes all twelve runs on the patched RTL and on the
-  ECO netlists; on the released RTL its saturation run fails (`make
-  eco-bench-frozen`, a CI step).
+  `+test=saturation`. It passed the eleven runs of `bcs_panel-eco`'s
+  configuration at RTL and on its synthesized and final netlists (R13), and
+  the twelve of `bcs_top-eco`'s likewise, with its coverage and mutant checks
+  (release run at fae3e91 on R13's layouts). On the released RTL its
+  saturation run fails (`make eco-bench-frozen`, a CI step).
 - Kit set-up script and the test that the withdrawn shape fails the build.
 - Constraints by mode (`func`, `shift`) for both levels, with panel budgets
   derived from the top's crossing, a 15 ps hold margin at the panel's inputs
