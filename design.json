@@ -72,7 +72,8 @@
       "+test=collisions",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",

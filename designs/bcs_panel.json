@@ -65,7 +65,8 @@
       "+test=lanephase",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=resets +seed=3"
+      "+test=resets +seed=3",
+      "+test=saturation"
     ]
   },
   "spec": "doc/interface.rst",

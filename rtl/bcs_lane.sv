@@ -84,14 +84,17 @@ module bcs_lane (
   // --------------------------------------------------------------------------
   // Saturate
   // --------------------------------------------------------------------------
+  // Symmetric range [-31, +31]: the code -32 never leaves the lane, so every
+  // weight word has a representable negation. A rounded value of -32 or
+  // below gives -31 (6'h21).
   logic [5:0] saturated_i;
   logic [5:0] saturated_q;
 
   always_comb begin
     if (rounded_i > 9'sd31)
       saturated_i = 6'h1f;
-    else if (rounded_i < -9'sd32)
-      saturated_i = 6'h20;
+    else if (rounded_i < -9'sd31)
+      saturated_i = 6'h21;
     else
       saturated_i = rounded_i[5:0];
   end
@@ -99,8 +102,8 @@ module bcs_lane (
   always_comb begin
     if (rounded_q > 9'sd31)
       saturated_q = 6'h1f;
-    else if (rounded_q < -9'sd32)
-      saturated_q = 6'h20;
+    else if (rounded_q < -9'sd31)
+      saturated_q = 6'h21;
     else
       saturated_q = rounded_q[5:0];
   end

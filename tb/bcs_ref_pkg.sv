@@ -31,11 +31,12 @@ package bcs_ref_pkg;
   // ==========================================================================
   // Lane arithmetic
   // ==========================================================================
+  // Symmetric range [-31, +31]: -32 and everything below it give -31
   function automatic logic [5:0] saturate6(longint value);
     if (value > 31)
       return 6'sd31;
-    if (value < -32)
-      return -6'sd32;
+    if (value < -31)
+      return -6'sd31;
     return value[5:0];
   endfunction
 
