@@ -11,51 +11,34 @@ include flow/flow.mk
 -include flow/backend.mk
 -include flow/backend_top.mk
 -include scripts/own_checks.mk
--include flow/eco.mk
 
 .DEFAULT_GOAL := help
 
-.PHONY: help ci ci-function ci-kit ci-gates ci-early ci-early-panel ci-early-top ci-eco bench eco-bench-frozen
+.PHONY: help ci ci-function ci-kit ci-gates ci-early ci-early-panel ci-early-top bench
 
 help:
 	@echo "make ci           continuous integration: sign-off function checks, flow of"
 	@echo "                  bcs_panel through global placement with its gates, early"
 	@echo "                  sign-off of both levels"
 	@echo "make bench        testbench runs under the sign-off command"
-	@echo "make eco-bench-frozen"
-	@echo "                  the ECO's testbench on the frozen RTL, which must fail"
 	@echo "make place-panel  bcs_panel from synthesis through detailed placement"
 	@echo "make place-top    bcs_top from synthesis through detailed placement"
-	@echo "make signoff      both levels from synthesis to GDS, the ECO on them, the"
-	@echo "                  sign-off command on each, the own checks and the hand-off"
-	@echo "                  views"
-	@echo "make handoff      hand-off views of the ECO design from its signed-off layouts"
+	@echo "make signoff      both levels from synthesis to GDS, the sign-off command on"
+	@echo "                  each, the own checks and the hand-off views"
+	@echo "make handoff      hand-off views from the signed-off layouts"
 	@echo "make layer-rc     layer capacitance of the global-route estimate, fitted to"
 	@echo "                  the extraction of both routed levels"
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-function ci-kit ci-gates ci-early ci-eco
+ci: ci-function ci-kit ci-gates ci-early
 
 # Lock, design description, bench, coverage and mutants of the top. The panel
-# is tested where it stands, in the top's bench. Then the ECO patch is applied
-# to a copy and the panel's bench runs on the patched RTL.
+# is tested where it stands, in the top's bench.
 ci-function:
 	$(SIGNOFF) run signoff/bcs_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(CI_OUT)/bcs_top
 	$(SIGNOFF) run signoff/bcs_panel.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/bcs_panel
-	$(MAKE) eco-src
-	$(SIGNOFF) run signoff/bcs_panel_eco.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/bcs_panel_eco
-
-# The ECO's patch: its bench seen failing on the released RTL, its gate change
-# derived from the patched synthesis, and that derivation seen refusing bad
-# netlists
-ci-eco: ci-flow
-	$(MAKE) --no-print-directory eco-bench-frozen
-	$(MAKE) --no-print-directory synth-panel-eco
-	$(MAKE) --no-print-directory $(FLOW_BUILD)/bcs_panel_eco/eco_gates.tcl
-	tail -1 $(FLOW_BUILD)/bcs_panel_eco/eco_gates.txt
-	tests/cases/eco_gates_cases.sh
 
 # The stripped kit refuses the withdrawn 256x128 shape
 ci-kit: test-withdrawn
@@ -90,62 +73,23 @@ bench:
 	$(SIGNOFF) run signoff/bcs_top.toml --only design,bench -j $(JOBS) --out build/signoff_bench
 
 # ----------------------------------------------------------------------------
-# ECO testbench on the frozen RTL
-# ----------------------------------------------------------------------------
-# The patched testbench with the release 1.2 lanes, which still give -32. The
-# target passes only when the sign-off command fails the saturation run on its
-# check of the code -32.
-ECO_FROZEN_OUT := build/signoff_eco_frozen
-
-eco-bench-frozen: eco-src
-	@rm -rf $(ECO_FROZEN_OUT) $(ECO_FROZEN_OUT).log
-	@status=0; \
-	$(SIGNOFF) run signoff/bcs_panel_eco.toml -D design_file=designs/bcs_panel_eco_frozen.json --only bench \
-	  -j $(JOBS) --out $(ECO_FROZEN_OUT) > $(ECO_FROZEN_OUT).log 2>&1 || status=$$?; \
-	cat $(ECO_FROZEN_OUT).log; \
-	log="$(ECO_FROZEN_OUT)/bench/run.test=saturation.log"; \
-	if [ $$status -ne 1 ]; then \
-	  echo "FAIL eco-bench-frozen: signoff exit status $$status, expected 1 from a failing bench"; exit 1; \
-	fi; \
-	python3 -c 'import json,sys; bench=json.load(open(sys.argv[1]))["checks"].get("bench",{}); \
-	  items={item["name"]: item["status"] for item in bench.get("items",[])}; \
-	  sys.exit(0 if bench.get("status")=="fail" and items.get("run/test=saturation")=="fail" else 1)' \
-	  $(ECO_FROZEN_OUT)/report.json \
-	  || { echo "FAIL eco-bench-frozen: the saturation run was not failed by the bench"; exit 1; }; \
-	grep -q "weight fields hold 6'b100000 (-32)" "$$log" \
-	  || { echo "FAIL eco-bench-frozen: $$log has no failure of the -32 check"; exit 1; }; \
-	echo "PASS eco-bench-frozen: $$(grep -m1 "weight fields hold 6'b100000" "$$log")"
-
-# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 # Both levels from synthesis to GDS, the panel first, since the top is built
-# on the routed panel's abstract, and then the ECO on the routed levels.
-# While the top is built, the panel's sign-off and own checks run beside it
-# on fewer threads, followed by the ECO panel, its sign-off and its checks.
-# The frozen top's sign-off then runs beside the ECO top and its sign-off,
-# and the remaining checks of the ECO design and its hand-off views close the
-# run. Every step runs even when an earlier one fails, and the target fails
-# at the end if any step did. The steps and their results are listed in
-# build/signoff/steps.txt, and the steps that run beside others write their
-# output to build/signoff/panel.log and build/signoff/frozen_top.log.
-#
-# The frozen top keeps its sign-off and the short checks. Its scan flush,
-# clock slew, flat timing, run record and hand-off run on the ECO design
-# only, because the ECO top holds the same database and these steps take
-# about half an hour.
+# on the routed panel's abstract. While the top is built, the panel's sign-off
+# and own checks run beside it on fewer threads. Then the top's sign-off, the
+# remaining checks and the hand-off views. Every step runs even when an
+# earlier one fails, and the target fails at the end if any step did. The
+# steps and their results are listed in build/signoff/steps.txt, and the
+# panel's steps beside the top write their output to build/signoff/panel.log.
 SIGNOFF_BUILD  := build/signoff
 ROUTED_VIEWS   := $(FLOW_BUILD)/bcs_panel/abstract
 SIGNOFF_FIRST  := flow-panel
 SIGNOFF_TOP    := flow-top
-SIGNOFF_PANEL  := signoff-run-panel floorplan-panel scan-flush-panel vt-share-panel clock-slew-panel \
-                  flow-panel-eco signoff-run-panel-eco floorplan-panel-eco scan-flush-panel-eco vt-share-panel-eco \
-                  clock-slew-panel-eco
-SIGNOFF_FROZEN := signoff-run-top power-sources floorplan-top four-state vt-share-top
-SIGNOFF_ECO    := flow-top-eco signoff-run-top-eco
-SIGNOFF_LAST   := power-sources-eco floorplan-top-eco scan-flush-top-eco four-state-eco vt-share-top-eco \
-                  clock-slew-top-eco sta-flat-eco run-record-eco handoff
-SIGNOFF_STEPS  := $(SIGNOFF_FIRST) $(SIGNOFF_TOP) $(SIGNOFF_PANEL) $(SIGNOFF_FROZEN) $(SIGNOFF_ECO) $(SIGNOFF_LAST)
+SIGNOFF_PANEL  := signoff-run-panel floorplan-panel scan-flush-panel vt-share-panel clock-slew-panel
+SIGNOFF_LAST   := signoff-run-top power-sources floorplan-top scan-flush-top four-state vt-share-top clock-slew-top \
+                  sta-flat run-record handoff
+SIGNOFF_STEPS  := $(SIGNOFF_FIRST) $(SIGNOFF_TOP) $(SIGNOFF_PANEL) $(SIGNOFF_LAST)
 PANEL_JOBS     ?= 6
 
 .PHONY: signoff $(SIGNOFF_STEPS) handoff
@@ -161,8 +105,6 @@ signoff:
 	@$(call signoff_steps,$(SIGNOFF_FIRST))
 	@{ $(call signoff_steps,$(SIGNOFF_PANEL),JOBS=$(PANEL_JOBS)); } > $(SIGNOFF_BUILD)/panel.log 2>&1 & \
 	$(call signoff_steps,$(SIGNOFF_TOP)); wait
-	@{ $(call signoff_steps,$(SIGNOFF_FROZEN),JOBS=$(PANEL_JOBS)); } > $(SIGNOFF_BUILD)/frozen_top.log 2>&1 & \
-	$(call signoff_steps,$(SIGNOFF_ECO)); wait
 	@$(call signoff_steps,$(SIGNOFF_LAST))
 	@echo "make signoff at commit $$(git rev-parse --short HEAD 2>/dev/null || echo unknown):"; \
 	cat $(SIGNOFF_BUILD)/steps.txt; ! grep -q " FAIL " $(SIGNOFF_BUILD)/steps.txt
@@ -183,63 +125,15 @@ signoff-run-top:
 	$(SIGNOFF) run signoff/bcs_top.toml -j $(JOBS) --out $(SIGNOFF_BUILD)/bcs_top
 
 # ----------------------------------------------------------------------------
-# ECO design
-# ----------------------------------------------------------------------------
-# The ECO stages are made on the frozen levels. Each step fails unless every
-# file of its ECO level is there, with the layout files no older than the
-# frozen level's final database. PANEL_VIEWS is passed as flow-top passes it,
-# because a make run with another value would redo the frozen top from its
-# floorplan.
-PANEL_ECO       := $(FLOW_BUILD)/bcs_panel_eco
-TOP_ECO         := $(FLOW_BUILD)/bcs_top_eco
-ECO_VIEWS       := $(PANEL_ECO)/abstract
-PANEL_ECO_FILES := $(addprefix $(PANEL_ECO)/,6_final.odb 6_final.def 6_final.v 6_final.gds 6_final.spef 6_final.png) \
-                   $(addprefix $(ECO_VIEWS)/,bcs_panel.lef bcs_panel_slow.lib bcs_panel_typical.lib bcs_panel_fast.lib)
-TOP_ECO_FILES   := $(addprefix $(TOP_ECO)/,6_final.odb 6_final.def 6_final.v 6_final.gds 6_final.spef)
-
-.PHONY: flow-panel-eco flow-top-eco signoff-run-panel-eco signoff-run-top-eco power-sources-eco floorplan-panel-eco \
-        floorplan-top-eco
-
-# synthesized netlist, layout files, frozen final database
-define eco_outputs
-	@status=0; \
-	for file in $(1) $(2); do \
-	  [ -f $$file ] || { echo "FAIL $@: no $$file"; status=1; }; \
-	done; \
-	for file in $(2); do \
-	  [ ! -f $$file ] || [ ! $$file -ot $(3) ] || { echo "FAIL $@: $$file is older than $(3)"; status=1; }; \
-	done; \
-	[ $$status -eq 0 ] && echo "PASS $@: $(words $(1) $(2)) files"
-endef
-
-flow-panel-eco:
-	$(MAKE) --no-print-directory PANEL_VIEWS=$(ROUTED_VIEWS) eco-panel
-	$(call eco_outputs,$(PANEL_ECO)/1_2_yosys.v,$(PANEL_ECO_FILES),$(PANEL)/6_final.odb)
-
-flow-top-eco:
-	$(MAKE) --no-print-directory PANEL_VIEWS=$(ROUTED_VIEWS) eco-top
-	$(call eco_outputs,$(TOP_ECO)/1_2_yosys.v,$(TOP_ECO_FILES),$(TOP)/6_final.odb)
-
-# The ECO top's levels check reads the ECO panel's run.
-signoff-run-panel-eco:
-	$(SIGNOFF) run signoff/bcs_panel_eco.toml -j $(JOBS) --out $(SIGNOFF_BUILD)/bcs_panel-eco
-
-signoff-run-top-eco:
-	$(SIGNOFF) run signoff/bcs_top_eco.toml -j $(JOBS) --out $(SIGNOFF_BUILD)/bcs_top-eco
-
-# ----------------------------------------------------------------------------
 # Power sources and floorplan
 # ----------------------------------------------------------------------------
-# The power sources that a top configuration includes must be those that the
-# top's grid stage wrote from the layout. The ECO leaves the top's grid as it
-# is, so both configurations are held to the same table.
+# The power sources that the top's configuration includes must be those that
+# the top's grid stage wrote from the layout.
 POWER_TABLE   ?= $(FLOW_BUILD)/bcs_top/2_5_grid_power.toml
 POWER_SOURCES ?= signoff/bcs_top.power.toml
 POWER_CONFIG  ?= signoff/bcs_top.toml
 
-power-sources-eco: POWER_CONFIG = signoff/bcs_top_eco.toml
-
-power-sources power-sources-eco:
+power-sources:
 	@for file in $(POWER_TABLE) $(POWER_CONFIG) $(POWER_SOURCES); do \
 	  [ -f $$file ] || { echo "FAIL $@: no $$file"; exit 1; }; \
 	done
@@ -252,19 +146,15 @@ power-sources power-sources-eco:
 	fi
 
 # Outline, utilization, macros, channels, layers and scan chains of each
-# placed level, and of each ECO level on its final database, whose fill the
-# check leaves out
+# placed level
 FLOORPLAN_PANEL_DB ?= $(PANEL)/3_3_place.odb
 FLOORPLAN_TOP_DB   ?= $(TOP)/3_3_place.odb
 
-floorplan-panel-eco: FLOORPLAN_PANEL_DB = $(PANEL_ECO)/6_final.odb
-floorplan-top-eco:   FLOORPLAN_TOP_DB   = $(TOP_ECO)/6_final.odb
-
-floorplan-panel floorplan-panel-eco:
+floorplan-panel:
 	@[ -f $(FLOORPLAN_PANEL_DB) ] || { echo "FAIL $@: no $(FLOORPLAN_PANEL_DB)"; exit 1; }
 	$(call CHECK_FLOORPLAN,bcs_panel,$(FLOORPLAN_PANEL_DB))
 
-floorplan-top floorplan-top-eco:
+floorplan-top:
 	@[ -f $(FLOORPLAN_TOP_DB) ] || { echo "FAIL $@: no $(FLOORPLAN_TOP_DB)"; exit 1; }
 	$(call CHECK_FLOORPLAN,bcs_top,$(FLOORPLAN_TOP_DB))
 
@@ -298,16 +188,14 @@ layer-rc:
 # ----------------------------------------------------------------------------
 # Each level's GDS, LEF, netlist, constraints, and Liberty and SPEF for each
 # corner, with the kit set-up script and the bench's latency figures, from
-# the ECO design and its sign-off runs. The Liberty views are written one
-# corner a session; the SPEF files are those that sign-off extracted.
-# The frozen levels' views are written with HANDOFF_PANEL, HANDOFF_TOP,
-# HANDOFF_VIEWS and HANDOFF_RUNS set to their folders.
+# the routed levels and their sign-off runs. The Liberty views are written
+# one corner a session; the SPEF files are those that sign-off extracted.
 HANDOFF        := build/handoff
 HANDOFF_WORK   := build/handoff_sdc
-HANDOFF_PANEL  ?= $(PANEL_ECO)
-HANDOFF_TOP    ?= $(TOP_ECO)
-HANDOFF_VIEWS  ?= $(ECO_VIEWS)
-HANDOFF_RUNS   ?= $(SIGNOFF_BUILD)/bcs_panel-eco $(SIGNOFF_BUILD)/bcs_top-eco
+HANDOFF_PANEL  ?= $(PANEL)
+HANDOFF_TOP    ?= $(TOP)
+HANDOFF_VIEWS  ?= $(ROUTED_VIEWS)
+HANDOFF_RUNS   ?= $(SIGNOFF_BUILD)/bcs_panel $(SIGNOFF_BUILD)/bcs_top
 HANDOFF_LIBS    = $(foreach corner,slow typical fast,$(HANDOFF_VIEWS)/bcs_panel_$(corner).lib)
 
 .PHONY: handoff-sdc

@@ -36,51 +36,13 @@ own-checks: scan-flush-panel scan-flush-top four-state vt-share-panel vt-share-t
             clock-slew-top sta-flat
 
 # ------------------------------------------------------------------------------
-# ECO design
-# ------------------------------------------------------------------------------
-# Each check of the ECO design is the rule of the frozen check with the ECO
-# levels' files. The ECO levels hold their final databases only. The inputs
-# are set with override, because make signoff names the frozen levels'
-# parasitics on the command line of every step.
-OWN_ECO_PANEL         ?= $(OWN_ROOT)/build/flow/bcs_panel_eco
-OWN_ECO_TOP           ?= $(OWN_ROOT)/build/flow/bcs_top_eco
-OWN_ECO_SIGNOFF_PANEL ?= $(OWN_ROOT)/build/signoff/bcs_panel-eco
-OWN_ECO_SIGNOFF_TOP   ?= $(OWN_ROOT)/build/signoff/bcs_top-eco
-OWN_ECO_RTL           ?= $(OWN_ROOT)/build/eco/src/rtl
-
-OWN_ECO_CHECKS := scan-flush-panel-eco scan-flush-top-eco four-state-eco vt-share-panel-eco vt-share-top-eco \
-                  clock-slew-panel-eco clock-slew-top-eco sta-flat-eco run-record-eco
-
-$(OWN_ECO_CHECKS): override OWN_OUT            = $(OWN_ROOT)/build/own/eco
-$(OWN_ECO_CHECKS): override OWN_PANEL          = $(OWN_ECO_PANEL)
-$(OWN_ECO_CHECKS): override OWN_TOP            = $(OWN_ECO_TOP)
-$(OWN_ECO_CHECKS): override OWN_PANEL_DB       = $(OWN_ECO_PANEL)/6_final.odb
-$(OWN_ECO_CHECKS): override OWN_TOP_DB         = $(OWN_ECO_TOP)/6_final.odb
-$(OWN_ECO_CHECKS): override OWN_PANEL_CTS_DB   = $(OWN_ECO_PANEL)/6_final.odb
-$(OWN_ECO_CHECKS): override OWN_TOP_CTS_DB     = $(OWN_ECO_TOP)/6_final.odb
-$(OWN_ECO_CHECKS): override OWN_PANEL_SPEF     = $(OWN_ECO_PANEL)/6_final.spef
-$(OWN_ECO_CHECKS): override OWN_TOP_SPEF       = $(OWN_ECO_TOP)/6_final.spef
-$(OWN_ECO_CHECKS): override OWN_TOP_VIEWS      = $(OWN_ECO_PANEL)/abstract
-$(OWN_ECO_CHECKS): override OWN_SIGNOFF_PANEL  = $(OWN_ECO_SIGNOFF_PANEL)
-$(OWN_ECO_CHECKS): override OWN_SIGNOFF_TOP    = $(OWN_ECO_SIGNOFF_TOP)
-$(OWN_ECO_CHECKS): override OWN_FOUR_STATE_RTL = $(OWN_ECO_RTL)
-$(OWN_ECO_CHECKS): override OWN_RECORD_RUNS    = $(OWN_ECO_SIGNOFF_PANEL) $(OWN_ECO_SIGNOFF_TOP)
-$(OWN_ECO_CHECKS): override OWN_RECORD_VIEWS   = $(OWN_ECO_PANEL)/abstract
-$(OWN_ECO_CHECKS): override OWN_RECORD_ECO     = $(OWN_ECO_PANEL) $(OWN_ECO_TOP)
-$(OWN_ECO_CHECKS): override OWN_RECORD_SUFFIX  = _eco
-
-.PHONY: own-checks-eco $(OWN_ECO_CHECKS)
-
-own-checks-eco: $(OWN_ECO_CHECKS)
-
-# ------------------------------------------------------------------------------
 # Scan flush
 # ------------------------------------------------------------------------------
 own_netlist = BCS_DB=$(1) BCS_NETLIST=$(2) $(OWN_OPENROAD) $(OWN_SCRIPTS)/check_scan_flush.tcl \
                 > $(dir $(2))/netlist_$(notdir $(basename $(2))).log 2>&1 \
                 || { tail -20 $(dir $(2))/netlist_$(notdir $(basename $(2))).log; exit 1; }
 
-scan-flush-panel scan-flush-panel-eco:
+scan-flush-panel:
 	$(call own_need,$(OWN_PANEL_DB),placed panel,$(OWN_PANEL))
 	@mkdir -p $(OWN_OUT)/scan_panel
 	@echo "$@: $(OWN_PANEL_DB)"
@@ -89,7 +51,7 @@ scan-flush-panel scan-flush-panel-eco:
 	  --clocks clk,clk_lane --set rst_n=1 --out $(OWN_OUT)/scan_panel
 
 # Chain k runs through the top's segment and then panels 0 to 3.
-scan-flush-top scan-flush-top-eco:
+scan-flush-top:
 	$(call own_need,$(OWN_TOP_DB),placed top,$(OWN_TOP))
 	$(call own_need,$(OWN_PANEL_DB),placed panel,$(OWN_PANEL))
 	@mkdir -p $(OWN_OUT)/scan_top
@@ -103,24 +65,21 @@ scan-flush-top scan-flush-top-eco:
 # ------------------------------------------------------------------------------
 # Four-state simulation
 # ------------------------------------------------------------------------------
-# The frozen design is simulated from rtl/, the ECO design from the patched
-# copy. The pattern goes to the shell unexpanded, so that an empty or missing
-# copy fails the check.
+# The pattern goes to the shell unexpanded, so that an empty or missing
+# folder fails the check.
 OWN_FOUR_STATE_RTL ?= rtl
 
-four-state four-state-eco:
+four-state:
 	cd $(OWN_ROOT) && BCS_OWN_OUT=$(OWN_OUT)/four_state scripts/sim_four_state.sh '$(OWN_FOUR_STATE_RTL)'/*.sv model/*.sv
-
-four-state-eco: eco-src
 
 # ------------------------------------------------------------------------------
 # Vt share
 # ------------------------------------------------------------------------------
-vt-share-panel vt-share-panel-eco:
+vt-share-panel:
 	$(call own_need,$(OWN_PANEL_DB),placed panel,$(OWN_PANEL))
 	BCS_VT_INPUTS="$(OWN_PANEL_DB)" $(OWN_OPENROAD) $(OWN_SCRIPTS)/check_vt_share.tcl
 
-vt-share-top vt-share-top-eco:
+vt-share-top:
 	$(call own_need,$(OWN_TOP_DB),placed top,$(OWN_TOP))
 	$(call own_need,$(OWN_PANEL_DB),placed panel,$(OWN_PANEL))
 	BCS_VT_INPUTS="$(OWN_TOP_DB):1 $(OWN_PANEL_DB):4" $(OWN_OPENROAD) $(OWN_SCRIPTS)/check_vt_share.tcl
@@ -152,11 +111,11 @@ define own_clock_slew
 	[ $$status -eq 0 ] && echo "PASS $@" || { echo "FAIL $@ (logs in $(4))"; exit 1; }
 endef
 
-clock-slew-panel clock-slew-panel-eco:
+clock-slew-panel:
 	$(call own_need,$(OWN_PANEL_CTS_DB),clock tree,$(OWN_PANEL))
 	$(call own_clock_slew,bcs_panel,$(OWN_PANEL_CTS_DB),$(OWN_PANEL_SPEF),$(OWN_OUT)/clock_slew)
 
-clock-slew-top clock-slew-top-eco:
+clock-slew-top:
 	$(call own_need,$(OWN_TOP_CTS_DB),clock tree,$(OWN_TOP))
 	$(call own_clock_slew,bcs_top,$(OWN_TOP_CTS_DB),$(OWN_TOP_SPEF),$(OWN_OUT)/clock_slew_top,BCS_PANEL_VIEWS=$(OWN_TOP_VIEWS))
 
@@ -190,7 +149,7 @@ define own_flat
 	[ $$status -eq 0 ] && echo "PASS $@" || { echo "FAIL $@ (logs in $(5))"; exit 1; }
 endef
 
-sta-flat sta-flat-eco:
+sta-flat:
 	@for file in $(OWN_SIGNOFF_TOP)/layout/final.v $(OWN_SIGNOFF_PANEL)/layout/final.v; do \
 	  [ -f $$file ] || { echo "FAIL $@: no $$file; signoff writes it from the routed level"; exit 1; }; \
 	done
@@ -226,9 +185,7 @@ test-own-cases: abstract-panel-early
 # Worst paths come from sign-off's own path reports, read when the record is
 # written. The sessions here time the hold cells at FF, count cells by class
 # and time the top flat, one a job with OWN_RECORD_JOBS at a time, longest
-# first. OWN_RECORD_FLAT=0 leaves out the top's flat section. The ECO
-# design's records are written beside the frozen ones, which stay those of
-# release 1.2, and count the ECO's final database after the frozen stages.
+# first. OWN_RECORD_FLAT=0 leaves out the top's flat section.
 OWN_RECORD       = $(OWN_OUT)/record
 OWN_RECORDS     ?= $(OWN_ROOT)/runs/records
 OWN_RECORD_JOBS ?= 4
@@ -236,20 +193,17 @@ OWN_RECORD_FLAT ?= 1
 OWN_RECORD_SIGNOFF ?= $(OWN_ROOT)/build/signoff
 OWN_RECORD_RUNS    ?= $(OWN_RECORD_SIGNOFF)/bcs_panel $(OWN_RECORD_SIGNOFF)/bcs_top
 OWN_RECORD_VIEWS   ?= $(OWN_PANEL)/abstract
-OWN_RECORD_ECO     ?=
-OWN_RECORD_SUFFIX  ?=
 OWN_RECORD_LIST  = $(if $(filter 1,$(OWN_RECORD_FLAT)),flat:func:slow flat:func:fast flat:shift:slow flat:shift:fast) \
                    $(foreach level,bcs_top bcs_panel,$(foreach mode,$(OWN_MODES),holds:$(level):$(mode))) \
                    cells:bcs_top cells:bcs_panel
 OWN_RECORD_ENV   = BCS_ROOT=$(OWN_ROOT) PLATFORM_DIR=$(OWN_KIT) BCS_RECORD_DIR=$(OWN_RECORD) \
                    BCS_SIGNOFF_DIR=$(OWN_RECORD_SIGNOFF) BCS_FLOW_DIR=$(OWN_ROOT)/build/flow BCS_RECORD_FLAT=$(OWN_RECORD_FLAT) \
                    BCS_SIGNOFF_PANEL=$(word 1,$(OWN_RECORD_RUNS)) BCS_SIGNOFF_TOP=$(word 2,$(OWN_RECORD_RUNS)) \
-                   BCS_PANEL_VIEWS=$(OWN_RECORD_VIEWS) $(if $(OWN_RECORD_ECO),BCS_ECO_PANEL=$(word 1,$(OWN_RECORD_ECO)) \
-                   BCS_ECO_TOP=$(word 2,$(OWN_RECORD_ECO)))
+                   BCS_PANEL_VIEWS=$(OWN_RECORD_VIEWS)
 
 .PHONY: run-record
 
-run-record run-record-eco:
+run-record:
 	@rm -rf $(OWN_RECORD); mkdir -p $(OWN_RECORD) $(OWN_RECORDS)
 	@echo "run-record: $(words $(OWN_RECORD_LIST)) sessions, $(OWN_RECORD_JOBS) at a time, logs in $(OWN_RECORD)"
 	@printf '%s\n' $(OWN_RECORD_LIST) | xargs -P $(OWN_RECORD_JOBS) -I{} sh -c ' \
@@ -259,7 +213,7 @@ run-record run-record-eco:
 	    || { echo "FAIL run-record $$job:"; grep -E "^(ERROR|Error)" $$log | head -3; tail -3 $$log; exit 1; }' \
 	  || { echo "FAIL run-record: a session failed (logs in $(OWN_RECORD))"; exit 1; }
 	@for level in bcs_panel bcs_top; do \
-	  $(OWN_RECORD_ENV) BCS_RECORD_JOB="write $$level $(OWN_RECORDS)/$${level}$(OWN_RECORD_SUFFIX).rst" \
+	  $(OWN_RECORD_ENV) BCS_RECORD_JOB="write $$level $(OWN_RECORDS)/$${level}.rst" \
 	    sta -threads 1 -no_init -no_splash -exit $(OWN_SCRIPTS)/run_record.tcl || exit 1; \
 	done
 	@echo "PASS $@"

@@ -22,56 +22,19 @@ foreach inst [$block getInsts] {
 # ------------------------------------------------------------------------------
 # Clock gates
 # ------------------------------------------------------------------------------
-# Each frame buffer gate drives the 12 registers of one word. As the RTL's
-# ICGx2 it gave them up to 70 ps of clock slew at TT after extraction, over
-# the kit's 60 ps, so every gate that drives registers is made an ICGx4.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
-set register_gates {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ICGx2_ASAP7_75t_L"} {
-    continue
-  }
-  set registers 0
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
-      incr registers
-    }
-  }
-  if {$registers > 0} {
-    $inst swapMaster $gate_master
-    lappend register_gates $inst
-  }
-}
-puts "cts: [llength $register_gates] clock gates made ICGx4"
-
-# The placer can leave a gate 50 um from its registers, which gave them up to
-# 89 ps of clock slew at TT. Each gate goes to the centre of its registers.
-foreach inst $register_gates {
-  set xs {}
-  set ys {}
-  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend xs $x
-      lappend ys $y
-    }
-  }
-  if {[llength $xs] == 0} {
-    continue
-  }
-  set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
-  set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
+# As the RTL's ICGx2, a gate of 12 registers gave them up to 70 ps of clock
+# slew at TT after extraction, over the kit's 60 ps, and a gate left 50 um
+# from its registers by the placer gave 89 ps. Every gate that drives
+# registers is made an ICGx4 with at most 12 of them, at their centre.
+source [file dirname [info script]]/clock_gates.tcl
+split_clock_gates ICGx4_ASAP7_75t_L 12
 detailed_placement
-puts "cts: [llength $register_gates] clock gates moved to the centre of their registers"
 
 # ------------------------------------------------------------------------------
 # Trees
 # ------------------------------------------------------------------------------
-# Only the two port nets get a tree. The frame buffer gates drive their 12
-# registers unbuffered. Dummy loads are not used.
+# Only the two port nets get a tree. The clock gates drive their registers
+# unbuffered. Dummy loads are not used.
 # The branch points of the west quadrants fall on the codebook banks. Moved
 # around them, as the builder does by default, they ended 50 um east and the
 # input registers in the gap between the pairs were clocked 50 ps after the

@@ -247,6 +247,15 @@ if {$test_clock eq ""} {
 puts "cts: divider [$divider getName], test clock [$lane_mux getName]/[[$test_clock getMTerm] getName]"
 
 # ------------------------------------------------------------------------------
+# Clock gates
+# ------------------------------------------------------------------------------
+# Each gate drives at most 12 registers, unbuffered, from their centre, as in
+# the panel.
+source [file join [file dirname [info script]] clock_gates.tcl]
+split_clock_gates ICGx4_ASAP7_75t_L 12
+detailed_placement
+
+# ------------------------------------------------------------------------------
 # Register trees
 # ------------------------------------------------------------------------------
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
@@ -774,14 +783,22 @@ set pad_cells  {BUFx6f_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx2_ASAP7_75t_SL BUFx8_
 set leaf_cells {BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL}
 set pad_least  9.0
 
-# Leaf arrivals in ps, the mean over the registers on each net
+# Leaf arrivals in ps, the mean over the registers on each net. A gated
+# register counts on the net of its gate's clock input, so that the gate's
+# delay is part of its leaf.
 proc leaf_arrivals {clock} {
   set times {}
   dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
     set iterm [sta::sta_to_db_pin $pin]
-    if {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      dict lappend times [[$iterm getNet] getName] [expr {1e12 * [lindex $corners 1]}]
+    if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      continue
     }
+    set net [$iterm getNet]
+    set driver [driver_inst $net]
+    if {$driver ne "" && [string match ICG* [[$driver getMaster] getName]]} {
+      set net [[$driver findITerm CLK] getNet]
+    }
+    dict lappend times [$net getName] [expr {1e12 * [lindex $corners 1]}]
   }
   return [dict map {net values} $times {expr {[tcl::mathop::+ {*}$values] / [llength $values]}}]
 }
