@@ -132,11 +132,11 @@ findings are listed in the following table.
         latch pulse is never sent and every later                frame.                                       that frame, the new ones in the next, and no
         command is dropped as an overrun until reset.                                                         overrun.
 
-   S6   ``rst_n`` falls while ``fe_latch`` is high.    high      The divider keeps running during reset and   A reset with ``fe_latch`` high at each
-        With the divider held in reset ``clk_lane``              is loaded with a fixed phase on the first    divider phase, checking every ``fe_`` output
-        stops, so the synchronous-reset ``fe_latch``             cycle after the synchronized release. The    low within 16 cycles while ``rst_n`` is low,
-        flop stays high for the whole reset and is               lane outputs clear within 16 core cycles     and the four-state simulation during and
-        unknown at power-up, and the chips can apply             while ``rst_n`` is still low.                after reset.
+   S6   ``rst_n`` falls while ``fe_latch`` is high.    high      The divider keeps running during reset and   In the testbench, a reset with ``fe_latch``
+        With the divider held in reset ``clk_lane``              is loaded with a fixed phase on the first    high at each divider phase, checking every
+        stops, so the synchronous-reset ``fe_latch``             cycle after the synchronized release. The    ``fe_`` output low within 16 cycles while
+        flop stays high for the whole reset and is               lane outputs clear within 16 core cycles     ``rst_n`` is low. The four-state simulation
+        unknown at power-up, and the chips can apply             while ``rst_n`` is still low.                checks every output after reset.
         random weights. An asynchronous divider clear
         can also cut a ``clk_lane`` high phase to 0.2
         ns.
@@ -219,7 +219,9 @@ with their state at run R5 (commit 53d7558) unless another run is named.
      - ``+test=schedule``
      - passes
    * - S6
-     - ``+test=lanephase``; four-state simulation
+     - ``+test=lanephase`` (a reset with ``fe_latch`` high at each divider
+       phase); four-state simulation (every output from the cycle in which the
+       core leaves reset, after the power-up reset)
      - bench passes. The four-state simulation of the RTL passes in runs R2
        and R5 and was not run on the final netlist.
 

@@ -229,25 +229,28 @@ are given in the following table (BCS Interface Specification, section 7.2).
    ``s_axi_aresetn``    low      4 ``s_axi_aclk`` cycles      the AXI slave alone
    ==================== ======== ============================ ==================================================
 
-The sequence of ``rst_n`` is given in the following table, in core cycles.
+The sequence of ``rst_n`` is given in the following table, in core cycles,
+where A is the first ``clk`` edge that samples ``rst_n`` low.
 
 .. table:: Reset sequence of rst_n
 
-   ========================================== ===============================================================
+   ========================================== ===================================================================================
    Time                                       Event
-   ========================================== ===============================================================
-   2 cycles after ``rst_n`` falls             core reset asserted, the AXI slave stops accepting transfers
+   ========================================== ===================================================================================
+   2 cycles after ``rst_n`` falls             synchronizer output low, the AXI ready outputs fall at the next ``s_axi_aclk``
+                                              edge, so the last handshake is at edge A + 2 or A + 3
+   4 cycles after ``rst_n`` falls             core reset asserted, acting from edge A + 4
    within 16 cycles after ``rst_n`` falls     every ``fe_`` output low, ``fe_clk`` stopped
    while ``rst_n`` is low                     lane divider running, lane domain held in reset
    2 cycles after the first high sample       synchronized release
    the next cycle                             lane divider loaded with its fixed phase
    18 cycles after the first high sample      core and lane domains leave reset, strobes are taken from here
    at most 4 cycles later                     the AXI slave accepts transfers again
-   ========================================== ===============================================================
+   ========================================== ===================================================================================
 
 After ``s_axi_aresetn`` rises, the AXI ready outputs can be high from the
-second ``s_axi_aclk`` edge that samples it high, so a transfer presented at
-once completes its handshake at the third edge. Memories keep their contents
+third ``s_axi_aclk`` edge that samples it high, so a transfer presented at
+once completes its handshake at the fourth edge. Memories keep their contents
 through both resets. In test mode the reset synchronizers are bypassed, and
 while ``scan_en`` is 1 every scan flop takes its scan input, so neither reset
 acts during a shift. Test mode must end under reset. ``scan_en`` falls, then
@@ -255,6 +258,14 @@ acts during a shift. Test mode must end under reset. ``scan_en`` falls, then
 clocks while ``test_mode`` is still 1, and only then does ``test_mode`` fall.
 Software then writes every register again (BCS Interface Specification,
 section 7.3).
+
+The lane divider's count has no reset and is loaded with its fixed phase on
+the first cycle after the synchronized release. In a four-state simulation
+it therefore stays unknown until the first release of ``rst_n``, and the
+``fe_`` outputs read unknown from power-up until the second ``clk_lane`` edge
+after the load, 8 core cycles after the first ``clk`` edge that samples
+``rst_n`` high. In silicon the count runs from any state, so the outputs
+follow the sequence above from the first reset on.
 
 5 Port Budgets
 ==============
@@ -283,11 +294,13 @@ the ``scan_out`` outputs.
 The ``fe_`` outputs of panel p are timed against the forwarded clock on
 ``fe_clk[p]`` at its port. That clock is ``clk_lane`` inverted and gated in
 the panel. It has one rising edge in the middle of each of the 216 lane
-cycles of a frame and none between frames. ``fe_data`` and ``fe_latch``
-change on the rising edge of ``clk_lane``, 2 ns before the rising edge of
-``fe_clk``, where the front-end chip samples. The output delay of 1.4 ns is
-the set-up time that the front-end chips need. The board or package must keep
-each panel's ten lines matched so that this relation holds at the chips.
+cycles of a frame and none between frames. ``fe_data`` changes on the rising
+edge of ``clk_lane``, 2 ns before the rising edge of ``fe_clk``, where the
+front-end chip samples. ``fe_latch`` is high for one lane cycle while
+``fe_clk`` is low, so no ``fe_clk`` edge samples it, and its output budget
+keeps it aligned with ``fe_data``. The output delay of 1.4 ns is the set-up
+time that the front-end chips need. The board or package must keep each
+panel's ten lines matched so that this relation holds at the chips.
 
 In shift mode every clock port runs at 100 MHz and every port has the budget
 in the following table.

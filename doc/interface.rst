@@ -285,7 +285,8 @@ table.
 
 Any address outside these ranges, and a register offset that the tables
 below do not list, answers SLVERR to a read and to a write, and a write there
-changes nothing. A read of a memory window answers SLVERR with ``rdata`` 0.
+changes nothing. A read of a memory window answers SLVERR as well. A read
+answered SLVERR returns ``rdata`` 0.
 
 4.1 Memory Words
 ----------------
@@ -310,7 +311,7 @@ valid and has the same window and word address. Both halves must have
      - SLVERR, held half cleared, nothing written
    * - any half with ``wstrb`` not all ones
      - SLVERR, held half cleared, nothing written
-   * - any register access or any read
+   * - any access outside the memory windows, or any read
      - held half kept
 
 
@@ -330,7 +331,10 @@ the fourth writes the row. A committed word that is not the next in this
 order answers SLVERR and restarts the sequence (a word with j = 0 answers
 OKAY and starts a new row). A write of either half to any calibration store
 while ``CTRL.CAL_EN`` is 1 or ``STATUS.CAL_BUSY`` is 1 answers SLVERR, clears
-the sequence and the held half, and changes nothing. Either reset clears the sequence.
+the sequence and the held half, and changes nothing. A half that commits no
+word leaves the sequence as it is, unless it is refused for CAL_EN or
+CAL_BUSY, and so does a word committed to a schedule bank, a library point or
+a codebook. Either reset clears the sequence.
 
 4.3 Codebook Words
 ------------------
@@ -455,7 +459,9 @@ STATUS.SLOT_ERR, OVERRUN
    Sticky. Writing 1 to a bit clears it; writing 0 leaves it. The other STATUS
    bits are read only.
 SCHED_LEN
-   A write with LEN0 or LEN1 outside 1 to 18 answers SLVERR and changes nothing.
+   A write whose LEN0 or LEN1 lies outside 1 to 18 answers SLVERR and changes
+   nothing. The range is checked on the value after the byte strobes are
+   applied.
    The length of the active bank is read at each slot wrap, so a new length of
    the inactive bank applies from the first slot after a swap.
 CAL_SLOPE
@@ -500,7 +506,9 @@ table.
      - 9:0 latch offset in lane cycles, 217 to 1023
 
 
-A write of LATCH_OFFSET below 217 answers SLVERR and changes nothing. The panel
+A write of LATCH_OFFSET below 217 answers SLVERR and changes nothing. The
+range is checked on the value after the byte strobes are applied. A panel
+register write reaches its panel before its response is sent. The panel
 samples all five registers at the start of each frame, so a write during a
 frame applies from the next frame.
 
@@ -517,8 +525,10 @@ Its rising edges fall on rising edges of ``clk``. ``fe_clk`` of a panel is
 ``clk_lane`` inverted and gated: it has exactly one rising edge in the middle
 of each lane cycle that carries a frame bit, 216 per frame, and is low
 otherwise. The front-end chip samples ``fe_data`` on the rising edge of
-``fe_clk``. ``fe_data`` and ``fe_latch`` change on rising edges of
-``clk_lane``, half a lane period (2 ns) before that sampling edge.
+``fe_clk``. ``fe_data`` changes on rising edges of ``clk_lane``, half a lane
+period (2 ns) before that sampling edge. ``fe_latch`` also changes on rising
+edges of ``clk_lane``, and its pulse lies in a lane cycle without an
+``fe_clk`` edge (section 10.3).
 
 7.2 Resets
 ----------
@@ -537,7 +547,7 @@ applied. The effect of each reset is given in the following table.
      - Effect
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - core and lane domains of the top and every panel; AXI slave refuses new transfers and ends one in flight with SLVERR
+     - core and lane domains of the top and every panel. The AXI slave refuses new transfers and ends every transfer it holds with SLVERR.
    * - ``s_axi_aresetn``
      - 4 ``s_axi_aclk`` cycles
      - AXI slave only; clears the held half of a memory word and the calibration row sequence
@@ -551,32 +561,42 @@ first cycle after the synchronized release the lane divider is set to a fixed
 phase, and the lane domain then sees at least three lane clock edges before
 its reset ends. Memories keep their contents through both resets.
 
-While the core is in reset the AXI slave holds ``awready``, ``wready`` and
-``arready`` low, the walker ignores strobes and each panel ignores its inputs.
-A transfer whose request has reached the core when the core enters reset is
-answered SLVERR. The core leaves reset 18 core cycles after the first ``clk``
-edge that samples ``rst_n`` high (two synchronizer stages and 16 more cycles).
-Strobes before that are ignored, and the AXI slave accepts transfers again at
-most 4 core cycles later. A transfer presented while the core is in reset
-waits, and is accepted then. The slave can hold one write and one read. Only
-the one whose request has reached the core is answered SLVERR; the other is
-served after the reset ends, against the reset values of the registers.
+Below, A is the first ``clk`` edge that samples ``rst_n`` low and R the
+first that samples it high. The core reset acts from edge A + 4, and the core
+leaves reset 18 core cycles after R (two synchronizer stages and 16 more
+cycles). While the core is in reset the walker ignores strobes and each panel
+ignores its inputs.
 
-While ``s_axi_aresetn`` is low the slave holds every ready and valid output low.
-A request that had already reached the core still completes there, but its
-response is not sent. Counting from the first ``s_axi_aclk`` edge
-that samples ``s_axi_aresetn`` high, the ready outputs can be high from the
-second edge, so a transfer presented at once completes its handshake at the
-third edge.
+The AXI slave sees the synchronized ``rst_n`` fall two cycles before the core.
+It holds ``awready``, ``wready`` and ``arready`` low from the first
+``s_axi_aclk`` edge after edge A + 1, so the last handshake is at edge A + 2
+or A + 3, and it accepts transfers again at most 4 core cycles after the core
+leaves reset. A transfer presented in between waits, and is accepted then.
+The slave holds at most one write and one read and passes them to the core
+one at a time. Every transfer whose turn comes from edge A + 2 until the core
+leaves reset is answered SLVERR, whether the slave held it already or
+accepted it up to edge A + 3, and one that had reached the core may have taken
+effect. A transfer whose response the slave or the core had already
+formed keeps it, and one whose turn comes after the core has left reset is
+served normally.
+
+The ``s_axi_aclk`` edges that sample ``s_axi_aresetn`` at a new level are
+counted from 1. From the third edge that samples it low until its release,
+the slave holds every ready and valid output low. Every transfer that the
+slave holds then is dropped without a response, also one whose address or
+data handshake fell on one of the first three edges. A request that had
+already reached the core still completes there, but its response is not
+sent. After the release the ready outputs can be high from the third edge
+that samples ``s_axi_aresetn`` high, so a transfer presented at once
+completes its handshake at the fourth edge.
 
 A calibration library write that ``rst_n`` ends is written whole or not at
 all, and no other library word changes. A write that waits for a refresh pass
 (section 9) is made in cycle 384 of the symbol whose strobe started the pass,
-right after the last read of the pass. It is written if the first ``clk``
-edge that samples ``rst_n`` low is edge 381 of that symbol or later, and it
-is lost if that edge is earlier. This holds whether the write is answered
-SLVERR or its response was dropped by ``s_axi_aresetn``, so an SLVERR response
-does not tell whether the word was written.
+right after the last read of the pass. It is written if A is edge 381 of
+that symbol or later, and it is lost if A is earlier. This holds whether the
+write is answered SLVERR or its response was dropped by ``s_axi_aresetn``, so
+an SLVERR response does not tell whether the word was written.
 
 7.3 Modes
 ---------
@@ -610,11 +630,12 @@ s + 1 otherwise, wrapping from 13 to 0. A strobe with ``tu_slot`` when s is not
 symbol counter becomes 0 the slot counter advances, wrapping from the active
 bank's length minus 1 to 0. At that wrap the other bank becomes active if
 SWAP_REQ is set, and the new slot 0 is read from it. When RUN takes effect at a
-strobe with ``tu_slot``, that strobe reads slot 0, symbol 0 of the active bank.
-When RUN is cleared, the strobe with ``tu_slot`` at which it takes effect and
-every later one issue no command. While RUNNING is 0 the symbol and slot
-counters still follow the strobes, and a requested bank swap still happens at
-a slot wrap.
+strobe with ``tu_slot``, that strobe reads slot 0, symbol 0 of the active bank
+and takes that bank's length. It is not a slot wrap and never swaps the bank,
+so a pending swap waits for the next wrap. When RUN is cleared, the strobe
+with ``tu_slot`` at which it takes effect and every later one issue no
+command. While RUNNING is 0 the symbol and slot counters still follow the
+strobes, and a requested bank swap still happens at a slot wrap.
 
 While RUNNING is 1, each strobe reads entry 14n + s of the active bank. For each
 panel whose enable bit is 1 it sends a command with that beam and backoff and
@@ -628,22 +649,27 @@ bank waits one cycle. The walker reads the entry as it was before the write.
 9 Calibration Refresh
 =====================
 
-While CTRL.CAL_EN is 1, each strobe with ``tu_slot`` starts a pass. The
-temperature code is sampled with that strobe and the fraction f is formed
-(section 5). The pass starts 128 core cycles after the strobe, after every
-sweep of the symbol. In each of 256 cycles it reads word a = 0 to 255 of both
-library points and sends panel a[7:6] pair a[5:0], with
-c = c0 + round(f x (c1 - c0)) for the I and Q field of both chips, where c0 and
-c1 are the signed 12-bit fields of T0 and T1. The result lies between c0 and c1,
-so no saturation is needed.
+A strobe with ``tu_slot`` starts a pass if CTRL.CAL_EN is 1 in cycle 1 of
+its symbol and stays 1 until the pass starts. The temperature code is sampled
+with that strobe, and the fraction f (section 5) is formed from CAL_T0 and
+CAL_SLOPE as they are in cycle 1. The pass starts 128 core cycles after the
+strobe, after every sweep of the symbol. In each of 256 cycles it reads word
+a = 0 to 255 of both library points, word a in cycle 128 + a, and sends panel
+a[7:6] pair a[5:0], with c = c0 + round(f x (c1 - c0)) for the I and Q field
+of both chips, where c0 and c1 are the signed 12-bit fields of T0 and T1. The
+result lies between c0 and c1, so no saturation is needed. A strobe with
+``tu_slot`` while a pass waits or runs moves the start to 128 cycles after
+that strobe, and a pass still running then starts again from pair 0 with the
+new f.
 
 Pair q goes to the shadow set of the panel, row q[5:2], chips 2q[1:0] and
 2q[1:0] + 1. When a pass has sent all 256 pairs, STATUS.CAL_SWAP_PENDING is set
 and the next command with symbol 0 carries ``cmd_swap`` to all four panels.
-A panel toggles its active set when it registers ``cmd_swap``, also when it
-drops that command's sweep, and STATUS.CAL_SET follows. A pass that starts
-clears CAL_SWAP_PENDING, so that a swap never makes a partly rewritten set
-active. The flag is set again when that pass completes.
+CAL_SWAP_PENDING clears when that command is sent, at edge 3. A panel toggles
+its active set when it registers ``cmd_swap``, also when it drops that
+command's sweep, and STATUS.CAL_SET follows. A pass that starts clears
+CAL_SWAP_PENDING, so that a swap never makes a partly rewritten set active.
+The flag is set again when that pass completes.
 
 Writing CAL_EN = 0 stops the pass at once; pairs already sent are written.
 STATUS.CAL_BUSY is 1 from the start of a pass until 16 cycles after its last
@@ -651,20 +677,30 @@ pair is sent or it is stopped. The library is read only by the refresh: a host
 write to the library during a pass waits until the pass ends, and the pass
 reads the old contents.
 
+``rst_n`` stops a pass, and set 0 is active after the reset, even if the pass
+was rewriting it. A row of the shadow set is written when its fourth pair
+arrives. Row r of panel p, whose last pair is word 64p + 4r + 3, is therefore
+written if that word was read in cycle A - 6 or earlier, that is if A
+(section 7.2) is edge 137 + 64p + 4r of the symbol whose strobe started the
+pass or later. If A is edge 136 + 64p + 4r, the row is written unless a sweep
+read of that panel's calibration store takes the macro in cycle A + 3. At an
+earlier A the row keeps its old contents.
+
 10 Panel Operation
 ==================
 
 10.1 Sweep and Latency
 ----------------------
 
-A panel accepts a command with ``cmd_sweep`` = 1 if it has sent the latch pulse
-of its previous frame, or has sent no frame since reset. Otherwise it drops the
-sweep, sets STATUS.OVERRUN of that panel through ``stat_overrun``, and lets the
-frame in flight complete. An accepted command reads the 16 rows of its beam
-from the codebook and the active calibration set, and corrects the 128 weights
-in ceil(128 / LANES) cycles, where LANES, the lane count of every panel, is
-the package constant ``bcs_lane_pkg::LANES`` and is 4. The sweep uses the
-calibration set that is active when it starts.
+A panel accepts a command with ``cmd_sweep`` = 1 if the latch pulse of its
+previous frame rose at edge 3 of the command's symbol or earlier, or if the
+panel has sent no frame since reset. Otherwise it drops the sweep (also for a
+pulse that rises at edge 4), sets STATUS.OVERRUN of that panel through
+``stat_overrun``, and lets the frame in flight complete. An accepted command
+reads the 16 rows of its beam from the codebook and the active calibration
+set, and corrects the 128 weights in ceil(128 / LANES) cycles, where LANES,
+the lane count of every panel, is the package constant ``bcs_lane_pkg::LANES``
+and is 4. The sweep uses the calibration set that is active when it starts.
 
 The latency of a panel is the edge at which the last of its eight serializers
 holds its first corrected weight. At LANES = 4 it is edge 12: chips 0 to 3 are
@@ -704,8 +740,10 @@ first). The frame starts at the first ``clk_lane`` edge after the command is
 registered in the panel: from that edge ``fe_data`` carries bit 0 for one lane
 cycle, then bit 1, and so on. ``fe_clk`` rises in the middle of each of these
 216 lane cycles. ``fe_latch`` is high for exactly one lane cycle, starting
-LATCH_OFFSET lane cycles after the frame start. Between frames ``fe_data`` and
-``fe_latch`` are 0 and ``fe_clk`` is low. All eight chips of a panel share
+LATCH_OFFSET lane cycles after the frame start. Because LATCH_OFFSET is at
+least 217, that cycle lies after the last frame bit, and the next frame can
+start only after it. Outside a frame ``fe_data`` is 0 and ``fe_clk`` is low,
+and ``fe_latch`` is 0 except for its pulse. All eight chips of a panel share
 the frame timing.
 
 10.4 Shared Memories

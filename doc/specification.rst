@@ -162,10 +162,12 @@ that carry frame bits, so the front-end chip sees one rising edge of
 ``fe_clk`` in the middle of each such cycle and none while idle or in reset.
 The gate enable is launched on the rising edge of ``clk_lane`` and is
 captured at the falling edge, half a lane period (2 ns) later. ``fe_data``
-and ``fe_latch`` are launched on the rising edge of ``clk_lane``, so they
-change 2 ns ahead of the sampling edge. The output budget of 1.4 ns ahead of
-that edge leaves 0.6 ns for skew between the data and clock paths, which is
-shared between the levels in section 11.4.
+and ``fe_latch`` are launched on the rising edge of ``clk_lane``, so
+``fe_data`` changes 2 ns ahead of the sampling edge, and the pulse of
+``fe_latch`` lies in a lane cycle in which the gate is closed (BCS Interface
+Specification, section 10.3). The output budget of 1.4 ns ahead of the
+sampling edge leaves 0.6 ns for skew between the data and clock paths, which
+is shared between the levels in section 11.4.
 
 3.4 Shift Mode
 --------------
@@ -199,21 +201,23 @@ beside that panel, so ``rst_n`` of ``bcs_panel`` is a synchronous input. The
 panel registers it again in the lane domain to make its lane reset. The
 minimum low times and the behaviour of the AXI slave are given in the BCS
 Interface Specification, section 7.2. The sequence after ``rst_n`` falls is
-given in core cycles in the following table.
+given in core cycles in the following table, where A is the first ``clk``
+edge that samples ``rst_n`` low.
 
 .. table:: Reset sequence of rst_n
 
-   ======================================== ============================================================
+   ======================================== ===================================================================================
    Time                                     Event
-   ======================================== ============================================================
-   2 cycles after ``rst_n`` falls           synchronizer output low, AXI slave stops accepting
-   4 cycles after ``rst_n`` falls           core reset and panel resets asserted
+   ======================================== ===================================================================================
+   2 cycles after ``rst_n`` falls           synchronizer output low, the AXI ready outputs fall at the next ``s_axi_aclk``
+                                            edge, so the last handshake is at edge A + 2 or A + 3
+   4 cycles after ``rst_n`` falls           core reset and panel resets asserted, acting from edge A + 4
    at most 16 cycles after ``rst_n`` falls  every lane-domain output low, ``fe_clk`` gated off
    while ``rst_n`` is low                   divider running, lane domain held in reset
    2 cycles after the first high sample     synchronized release
    first cycle after release                divider loaded with its fixed phase
    18 cycles after the first high sample    core and lane domains leave reset, at least three lane edges later than the load
-   ======================================== ============================================================
+   ======================================== ===================================================================================
 
 Memories keep their contents through both resets. Both clocks must run while
 a reset is applied.
@@ -317,8 +321,9 @@ in the panel at edge 4, and the frame starts at the next rising edge of
 its last bit leaves at most 872 ns after the strobe. The sweep of 32 cycles
 ends at edge 42 at LANES = 4 and never limits throughput.
 
-A panel accepts a new sweep only after it has sent the latch pulse of its
-previous frame. With the pulse at LATCH_OFFSET lane cycles after the frame
+A panel accepts a new sweep only if the latch pulse of its previous frame
+rose by edge 3 of the new command's symbol (BCS Interface Specification,
+section 10.1). With the pulse at LATCH_OFFSET lane cycles after the frame
 start, one frame per symbol is kept for offsets up to about 277 lane cycles.
 The exact bound depends on the divider phase at the strobe. A larger offset
 is legal and drops the sweep of every second symbol as an overrun. The reset
