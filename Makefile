@@ -15,12 +15,13 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := help
 
-.PHONY: help ci ci-function ci-kit ci-gates ci-early ci-early-panel ci-early-top ci-eco bench eco-bench-frozen
+.PHONY: help ci ci-function ci-kit ci-gates ci-early ci-early-panel ci-early-top ci-eco ci-clock-gating bench \
+        eco-bench-frozen
 
 help:
 	@echo "make ci           continuous integration: sign-off function checks, flow of"
 	@echo "                  bcs_panel through global placement with its gates, early"
-	@echo "                  sign-off of both levels"
+	@echo "                  sign-off of both levels, clock gating of both netlists"
 	@echo "make bench        testbench runs under the sign-off command"
 	@echo "make eco-bench-frozen"
 	@echo "                  the ECO's testbench on the frozen RTL, which must fail"
@@ -36,7 +37,7 @@ help:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-function ci-kit ci-gates ci-early ci-eco
+ci: ci-function ci-kit ci-gates ci-early ci-eco ci-clock-gating
 
 # Lock, design description, bench, coverage and mutants of the top. The panel
 # is tested where it stands, in the top's bench. Then the ECO patch is applied
@@ -56,6 +57,16 @@ ci-eco: ci-flow
 	$(MAKE) --no-print-directory $(FLOW_BUILD)/bcs_panel_eco/eco_gates.tcl
 	tail -1 $(FLOW_BUILD)/bcs_panel_eco/eco_gates.txt
 	tests/cases/eco_gates_cases.sh
+
+# The clock gating check seen passing and failing on its own cases, then on
+# both synthesized levels. The top runs even when the panel fails, so that
+# both tables are shown.
+ci-clock-gating: ci-flow synth-top
+	tests/cases/clock_gating_cases.sh
+	@status=0; \
+	$(MAKE) --no-print-directory clock-gating-panel || status=1; \
+	$(MAKE) --no-print-directory clock-gating-top || status=1; \
+	exit $$status
 
 # The stripped kit refuses the withdrawn 256x128 shape
 ci-kit: test-withdrawn

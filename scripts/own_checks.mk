@@ -1,5 +1,5 @@
 # ==============================================================================
-# own_checks.mk : scan, four-state, Vt, clock slew and flat timing checks
+# own_checks.mk : scan, four-state, Vt, clock slew, timing, gating checks
 # ==============================================================================
 
 OWN_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
@@ -11,7 +11,7 @@ OWN_SCRIPTS := $(OWN_ROOT)/scripts
 OWN_OPENROAD = openroad -exit -no_init
 
 .PHONY: own-checks scan-flush-panel scan-flush-top four-state vt-share-panel vt-share-top \
-        clock-slew-panel clock-slew-top sta-flat sta-flat-dry test-own-cases
+        clock-slew-panel clock-slew-top sta-flat sta-flat-dry test-own-cases clock-gating-panel clock-gating-top
 
 # ------------------------------------------------------------------------------
 # Databases
@@ -33,7 +33,7 @@ OWN_TOP_CTS_DB   ?= $(call own_latest,$(OWN_TOP),$(OWN_CTS_STAGES))
 own_need = @[ -n "$(1)" ] && [ -f "$(1)" ] || { echo "FAIL $@: no $(2) database in $(3)"; exit 1; }
 
 own-checks: scan-flush-panel scan-flush-top four-state vt-share-panel vt-share-top clock-slew-panel \
-            clock-slew-top sta-flat
+            clock-slew-top sta-flat clock-gating-panel clock-gating-top
 
 # ------------------------------------------------------------------------------
 # ECO design
@@ -211,6 +211,32 @@ sta-flat-dry:
 	BCS_ESTIMATE_NETLIST=$(OWN_DRY)/bcs_top.v BCS_ESTIMATE_SPEF=$(OWN_DRY)/bcs_top.spef \
 	  $(OWN_OPENROAD) $(OWN_SCRIPTS)/sta_flat.tcl > $(OWN_DRY)/estimate_top.log 2>&1 || { tail -20 $(OWN_DRY)/estimate_top.log; exit 1; }
 	$(call own_flat,$(OWN_DRY)/bcs_top.v,$(OWN_DRY)/bcs_panel.v,$(OWN_DRY)/bcs_top.spef,$(OWN_DRY)/bcs_panel.spef,$(OWN_DRY))
+
+# ------------------------------------------------------------------------------
+# Clock gating
+# ------------------------------------------------------------------------------
+# Each level's synthesized netlist with the Liberty files that synthesis read
+# at its corner (WC, the SS files of the three Vt flavours) and the macros'.
+# The top reads the panel's netlist for the ports of its black box.
+CLOCK_GATING_PANEL_NETLIST ?= $(OWN_PANEL)/1_2_yosys.v
+CLOCK_GATING_TOP_NETLIST   ?= $(OWN_TOP)/1_2_yosys.v
+CLOCK_GATING_KIT           ?= $(OWN_KIT)
+CLOCK_GATING_NLDM           = $(CLOCK_GATING_KIT)/lib/NLDM
+CLOCK_GATING_LIBERTY        = $(foreach vt,LVT RVT SLVT,$(addprefix $(CLOCK_GATING_NLDM)/asap7sc7p5t_, \
+                                AO_$(vt)_SS_nldm_211120.lib.gz INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+                                OA_$(vt)_SS_nldm_211120.lib.gz SEQ_$(vt)_SS_nldm_220123.lib \
+                                SIMPLE_$(vt)_SS_nldm_211120.lib.gz)) \
+                              $(CLOCK_GATING_NLDM)/fakeram_256x64.lib $(CLOCK_GATING_NLDM)/fakeram7_64x256.lib
+
+# netlist, level, more options
+own_clock_gating = python3 $(OWN_SCRIPTS)/check_clock_gating.py $(1) --top $(2) $(3) \
+                     --liberty $(CLOCK_GATING_LIBERTY) --out $(OWN_OUT)/clock_gating
+
+clock-gating-panel:
+	$(call own_clock_gating,$(CLOCK_GATING_PANEL_NETLIST),bcs_panel)
+
+clock-gating-top:
+	$(call own_clock_gating,$(CLOCK_GATING_TOP_NETLIST),bcs_top,--blackbox $(CLOCK_GATING_PANEL_NETLIST))
 
 # ------------------------------------------------------------------------------
 # Deliberate bad inputs
