@@ -564,12 +564,14 @@ def trace_clock(netlist, bit, falling):
 # that cone, cut at shared nets, flops, ports and macro pins. The paths back
 # to the flop's own state are taken first, the rest breadth first up to the
 # leaf limit. Leaves are traced through buffers and inverters to their root,
-# so a net and its complement are one variable, and the cone is evaluated
-# over every leaf value. The flop holds in the rows where its next state
-# equals its present state for both present values. It joins a group for
-# each smallest conjunction of leaf literals inside those rows (an enable, or
-# an enable beside a synchronous reset), and one for its holding function
-# traced back to flops, ports and macro pins, which joins the bits of a
+# so that a net and its complement are one variable. The flop holds in the
+# rows where its next state equals its present state for both present values.
+# The leaves that those rows depend on are traced back to flops, ports and
+# macro pins (16 at most, else they stay free) and the rows are evaluated
+# there, so that correlated leaves are not taken as independent. The flop
+# joins a group for each smallest conjunction of up to four leaf literals
+# inside the holding rows (an enable, or an enable beside a synchronous
+# reset), and one for its holding function, which joins the bits of a
 # register whose enable logic synthesis split in different ways.
 PATTERNS = {}
 
@@ -740,32 +742,33 @@ def holding(netlist, name, limit, terms):
         return None, "never loads"
     if keep == 0:
         return None, "no row holds it"
-    support = support_of(keep, variables, mask, range(len(leaves)))
+    local = [leaves[index] for index in support_of(keep, variables, mask, range(len(leaves)))]
+    traced = trace(netlist, name, leaves, local)
+    if traced is None:
+        return None, "no row holds it once its leaves are traced back"
+    keep, tables, mask, function = traced
 
-    # smallest conjunctions of literals inside the holding rows
+    # smallest conjunctions of leaf literals inside the holding rows
     cubes = []
-    for size in range(1, min(len(support), terms) + 1):
-        for chosen in itertools.combinations(support, size):
-            for values_chosen in itertools.product((0, 1), repeat=size):
-                literals = frozenset((leaves[index], value) for index, value in zip(chosen, values_chosen))
+    for size in range(1, min(len(local), terms) + 1):
+        for chosen in itertools.combinations(local, size):
+            for values in itertools.product((0, 1), repeat=size):
+                literals = frozenset(zip(chosen, values))
                 if any(cube <= literals for cube in cubes):
                     continue
                 rows = mask
-                for index, value in zip(chosen, values_chosen):
-                    rows &= variables[index] if value else ~variables[index]
-                if rows & ~keep == 0:
+                for root, value in literals:
+                    rows &= tables[root] if value else ~tables[root]
+                if rows and rows & ~keep == 0:
                     cubes.append(literals)
-    local = [leaves[index] for index in support]
-    function = global_function(netlist, name, leaves, local)
-    if function is None:
-        return None, "no row holds it once its leaves are traced back"
     return {"cubes": cubes, "function": function}, None
 
 
-def global_function(netlist, name, leaves, local, limit_sources=16, limit_cells=2000):
-    """Holding function over the flops, ports and macro pins behind the local
-    leaves that it depends on, as its sorted support and truth table. Beyond
-    16 of them it stays on the local leaves, to bound the table."""
+def trace(netlist, name, leaves, local, limit_sources=16, limit_cells=2000):
+    """The holding rows over the flops, ports and macro pins behind the local
+    leaves that they depend on, with the tables of those leaves over the same
+    rows and the holding function as its sorted support and truth table.
+    Beyond 16 sources the rows stay on the local leaves, to bound the table."""
     own = ("state", name)
     sources = []
     seen = set(local) | {own}
@@ -799,15 +802,15 @@ def global_function(netlist, name, leaves, local, limit_sources=16, limit_cells=
         assigned.update({root: root_value(root) for root in local})
         assigned[own] = variables[0]
         keep, _ = holds(netlist, name, assigned, own, mask)
-        return keep, variables, mask
+        return keep, variables, mask, {root: assigned[root] for root in local}
 
     ordered = sorted(sources, key=repr)
-    keep, variables, mask = table(ordered)
+    keep, variables, mask, tables = table(ordered)
     if keep == 0:
         return None
     support = [ordered[index - 1] for index in support_of(keep, variables, mask, range(1, len(ordered) + 1))]
-    keep, _, _ = table(support)
-    return tuple(support), keep
+    function, _, _, _ = table(support)
+    return keep, tables, mask, (tuple(support), function)
 
 
 # ------------------------------------------------------------------------------
