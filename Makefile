@@ -14,12 +14,12 @@ include flow/flow.mk
 
 .DEFAULT_GOAL := help
 
-.PHONY: help ci ci-function ci-kit ci-gates ci-early ci-early-panel ci-early-top bench
+.PHONY: help ci ci-function ci-kit ci-gates ci-early ci-early-panel ci-early-top ci-clock-gating bench
 
 help:
 	@echo "make ci           continuous integration: sign-off function checks, flow of"
 	@echo "                  bcs_panel through global placement with its gates, early"
-	@echo "                  sign-off of both levels"
+	@echo "                  sign-off of both levels, clock gating of both netlists"
 	@echo "make bench        testbench runs under the sign-off command"
 	@echo "make place-panel  bcs_panel from synthesis through detailed placement"
 	@echo "make place-top    bcs_top from synthesis through detailed placement"
@@ -32,13 +32,23 @@ help:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
-ci: ci-function ci-kit ci-gates ci-early
+ci: ci-function ci-kit ci-gates ci-early ci-clock-gating
 
 # Lock, design description, bench, coverage and mutants of the top. The panel
 # is tested where it stands, in the top's bench.
 ci-function:
 	$(SIGNOFF) run signoff/bcs_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(CI_OUT)/bcs_top
 	$(SIGNOFF) run signoff/bcs_panel.toml --only lock,design,bench -j $(JOBS) --out $(CI_OUT)/bcs_panel
+
+# The clock gating check seen passing and failing on its own cases, then on
+# both synthesized levels. The top runs even when the panel fails, so that
+# both tables are shown.
+ci-clock-gating: ci-flow synth-top
+	tests/cases/clock_gating_cases.sh
+	@status=0; \
+	$(MAKE) --no-print-directory clock-gating-panel || status=1; \
+	$(MAKE) --no-print-directory clock-gating-top || status=1; \
+	exit $$status
 
 # The stripped kit refuses the withdrawn 256x128 shape
 ci-kit: test-withdrawn
