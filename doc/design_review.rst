@@ -132,13 +132,13 @@ findings are listed in the following table.
         latch pulse is never sent and every later                frame.                                       that frame, the new ones in the next, and no
         command is dropped as an overrun until reset.                                                         overrun.
 
-   S6   ``rst_n`` falls while ``fe_latch`` is high.    high      The divider keeps running during reset and   In the testbench, a reset with ``fe_latch``
-        With the divider held in reset ``clk_lane``              is loaded with a fixed phase on the first    high at each divider phase, checking every
-        stops, so the synchronous-reset ``fe_latch``             cycle after the synchronized release. The    ``fe_`` output low within 16 cycles while
-        flop stays high for the whole reset and is               lane outputs clear within 16 core cycles     ``rst_n`` is low. The four-state simulation
-        unknown at power-up, and the chips can apply             while ``rst_n`` is still low.                checks every output after reset.
-        random weights. An asynchronous divider clear
-        can also cut a ``clk_lane`` high phase to 0.2
+   S6   ``rst_n`` falls while ``fe_latch`` is high.    high      The divider keeps running during reset and   In the testbench, resets of 24 and of 4
+        With the divider held in reset ``clk_lane``              is loaded with a fixed phase on the first    cycles in mid-frame and with ``fe_latch``
+        stops, so the synchronous-reset ``fe_latch``             cycle after the synchronized release. Every  high at each divider phase, checking every
+        flop stays high for the whole reset and is               lane output is low by edge A + 13 at every   ``fe_`` output low from edge A + 16, three
+        unknown at power-up, and the chips can apply             reset length. After a reset shorter than 12  cycles after the bound. The four-state
+        random weights. An asynchronous divider clear            cycles that can be later than the rise of    simulation checks every output after reset.
+        can also cut a ``clk_lane`` high phase to 0.2            ``rst_n``.
         ns.
    ==== ============================================== ========= ============================================ ============================================
 

@@ -240,8 +240,9 @@ where A is the first ``clk`` edge that samples ``rst_n`` low.
    2 cycles after ``rst_n`` falls             synchronizer output low, the AXI ready outputs fall at the next ``s_axi_aclk``
                                               edge, so the last handshake is at edge A + 2 or A + 3
    4 cycles after ``rst_n`` falls             core reset asserted, acting from edge A + 4
-   within 16 cycles after ``rst_n`` falls     every ``fe_`` output low, ``fe_clk`` stopped
-   while ``rst_n`` is low                     lane divider running, lane domain held in reset
+   first ``clk_lane`` edge from edge A + 4    lane reset asserted, acting from the next ``clk_lane`` edge
+   by edge A + 13                             every ``fe_`` output low, ``fe_clk`` stopped, at every reset length
+   while ``rst_n`` is low                     lane divider running
    2 cycles after the first high sample       synchronized release
    the next cycle                             lane divider loaded with its fixed phase
    18 cycles after the first high sample      core and lane domains leave reset, strobes are taken from here
@@ -265,7 +266,10 @@ it therefore stays unknown until the first release of ``rst_n``, and the
 ``fe_`` outputs read unknown from power-up until the second ``clk_lane`` edge
 after the load, 8 core cycles after the first ``clk`` edge that samples
 ``rst_n`` high. In silicon the count runs from any state, so the outputs
-follow the sequence above from the first reset on.
+follow the sequence above from the first reset on. In a zero-delay simulation
+of the RTL a ``clk_lane`` edge that falls on edge A + 3 takes the panel reset
+launched by that same edge, one lane period earlier than the timed design, so
+there the ``fe_`` outputs are low from edge A + 12 at the latest.
 
 5 Port Budgets
 ==============

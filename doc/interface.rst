@@ -555,17 +555,28 @@ applied. The effect of each reset is given in the following table.
 
 After ``rst_n`` is synchronized low, the core reset stays asserted while it is
 low and for 16 core cycles after its synchronized release. The lane clock
-keeps running during reset, so every lane-domain output is low within
-16 core cycles after ``rst_n`` falls, while ``rst_n`` is still low. On the
-first cycle after the synchronized release the lane divider is set to a fixed
-phase, and the lane domain then sees at least three lane clock edges before
-its reset ends. Memories keep their contents through both resets.
+keeps running during reset. On the first cycle after the synchronized release
+the lane divider is set to a fixed phase, and the lane domain then sees at
+least three lane clock edges before its reset ends. Memories keep their
+contents through both resets.
 
 Below, A is the first ``clk`` edge that samples ``rst_n`` low and R the
 first that samples it high. The core reset acts from edge A + 4, and the core
 leaves reset 18 core cycles after R (two synchronizer stages and 16 more
 cycles). While the core is in reset the walker ignores strobes and each panel
 ignores its inputs.
+
+Every lane-domain output (``fe_clk``, ``fe_data`` and ``fe_latch``) is low
+from edge A + 13 at the latest, at every reset length from the minimum up and
+at every divider phase, and stays low until the first frame after the reset.
+Each panel takes its reset into the lane domain at the first ``clk_lane``
+edge from edge A + 4 on, and its lane flops are reset at the next
+``clk_lane`` edge. Without the phase load these two edges come by edge A + 11.
+The load at edge R + 2 can lengthen one lane period to 5 or 6 core cycles,
+which delays the second edge to A + 13 at R = A + 5 and at R = A + 9. At the
+minimum length (R = A + 4) the outputs are low from edge A + 12 at the latest,
+after ``rst_n`` has risen. A reset with R at least A + 12 clears them while
+``rst_n`` is still low, and a shorter one can clear them after it has risen.
 
 The AXI slave sees the synchronized ``rst_n`` fall two cycles before the core.
 It holds ``awready``, ``wready`` and ``arready`` low from the first
@@ -663,7 +674,9 @@ that strobe, and a pass still running then starts again from pair 0 with the
 new f.
 
 Pair q goes to the shadow set of the panel, row q[5:2], chips 2q[1:0] and
-2q[1:0] + 1. When a pass has sent all 256 pairs, STATUS.CAL_SWAP_PENDING is set
+2q[1:0] + 1. A row of the shadow set is written whole when its fourth pair
+arrives, and the pairs of a row whose fourth pair never arrives are never
+written. When a pass has sent all 256 pairs, STATUS.CAL_SWAP_PENDING is set
 and the next command with symbol 0 carries ``cmd_swap`` to all four panels.
 CAL_SWAP_PENDING clears when that command is sent, at edge 3. A panel toggles
 its active set when it registers ``cmd_swap``, also when it drops that
@@ -671,15 +684,22 @@ command's sweep, and STATUS.CAL_SET follows. A pass that starts clears
 CAL_SWAP_PENDING, so that a swap never makes a partly rewritten set active.
 The flag is set again when that pass completes.
 
-Writing CAL_EN = 0 stops the pass at once; pairs already sent are written.
+Clearing CAL_EN stops the pass. If the write that clears it takes effect at
+edge E of the symbol whose strobe started the pass, so that CAL_EN is 0 from
+cycle E on, no library word is read from cycle E on, and the pairs of the
+words read in cycles E - 4 to E - 1 are discarded in the interpolation
+pipeline. The pairs of words read in cycle E - 5 or earlier reach their
+panels. Row r of panel p, whose last pair is word 64p + 4r + 3, is therefore
+written if E is edge 136 + 64p + 4r or later. A sweep read can delay that
+write but never cancels it. At an earlier E the row keeps its old contents.
+
 STATUS.CAL_BUSY is 1 from the start of a pass until 16 cycles after its last
 pair is sent or it is stopped. The library is read only by the refresh: a host
 write to the library during a pass waits until the pass ends, and the pass
 reads the old contents.
 
 ``rst_n`` stops a pass, and set 0 is active after the reset, even if the pass
-was rewriting it. A row of the shadow set is written when its fourth pair
-arrives. Row r of panel p, whose last pair is word 64p + 4r + 3, is therefore
+was rewriting it. Row r of panel p, whose last pair is word 64p + 4r + 3, is
 written if that word was read in cycle A - 6 or earlier, that is if A
 (section 7.2) is edge 137 + 64p + 4r of the symbol whose strobe started the
 pass or later. If A is edge 136 + 64p + 4r, the row is written unless a sweep

@@ -212,8 +212,9 @@ edge that samples ``rst_n`` low.
    2 cycles after ``rst_n`` falls           synchronizer output low, the AXI ready outputs fall at the next ``s_axi_aclk``
                                             edge, so the last handshake is at edge A + 2 or A + 3
    4 cycles after ``rst_n`` falls           core reset and panel resets asserted, acting from edge A + 4
-   at most 16 cycles after ``rst_n`` falls  every lane-domain output low, ``fe_clk`` gated off
-   while ``rst_n`` is low                   divider running, lane domain held in reset
+   first ``clk_lane`` edge from edge A + 4  lane reset asserted, acting from the next ``clk_lane`` edge
+   by edge A + 13                           every lane-domain output low, ``fe_clk`` gated off, at every reset length
+   while ``rst_n`` is low                   divider running
    2 cycles after the first high sample     synchronized release
    first cycle after release                divider loaded with its fixed phase
    18 cycles after the first high sample    core and lane domains leave reset, at least three lane edges later than the load
