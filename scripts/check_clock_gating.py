@@ -861,7 +861,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--liberty", nargs="+", required=True)
     parser.add_argument("--blackbox", action="append", default=[], help="netlist whose top module is a black box here")
-    parser.add_argument("--width", type=int, default=4, help="narrowest group that must be gated")
+    parser.add_argument("--width", type=int, default=5, help="narrowest group that must be gated")
     parser.add_argument("--leaves", type=int, default=12, help="leaf limit of a data cone")
     parser.add_argument("--terms", type=int, default=4, help="literals in a holding condition, at most")
     parser.add_argument("--out", help="folder for the flat netlist and the group listing")

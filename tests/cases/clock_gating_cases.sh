@@ -46,18 +46,18 @@ expect() {
 
 # Bad groups
 expect enable "$CASES/own_clock_gating_enable.v" 1 \
-  "^ +4 +clk +load +u_value_0$" \
-  "^FAIL clock-gating own_clock_gating_enable: 4 bits in 1 group of 4 bits or more"
+  "^ +5 +clk +load +u_value_0$" \
+  "^FAIL clock-gating own_clock_gating_enable: 5 bits in 1 group of 5 bits or more"
 expect reset "$CASES/own_clock_gating_reset.v" 1 \
-  "^ +4 +clk +load \| reset +u_value_0$" \
-  "^FAIL clock-gating own_clock_gating_reset: 4 bits in 1 group of 4 bits or more"
+  "^ +5 +clk +load \| reset +u_value_0$" \
+  "^FAIL clock-gating own_clock_gating_reset: 5 bits in 1 group of 5 bits or more"
 
 # Good netlists
 expect gated "$CASES/own_clock_gating_gated.v" 0 \
   "^  behind a clock gate +4$" \
   "^PASS clock-gating own_clock_gating_gated: .*\(4 flop bits, 4 behind gates"
 expect narrow "$CASES/own_clock_gating_narrow.v" 0 \
-  "^    in groups under 4 bits +3 +in 1 group$" \
+  "^    in groups under 5 bits +4 +in 1 group$" \
   "^PASS clock-gating own_clock_gating_narrow: "
 expect counter "$CASES/own_clock_gating_counter.v" 0 \
   "^PASS clock-gating own_clock_gating_counter: .*\(6 flop bits, 0 behind gates"

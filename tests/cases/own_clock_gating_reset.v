@@ -1,19 +1,19 @@
-// Deliberate test input: a 4-bit register with a synchronous reset beside its enable multiplexer on a free clock, must fail check_clock_gating.
+// Deliberate test input: a 5-bit register with a synchronous reset beside its enable multiplexer on a free clock, must fail check_clock_gating.
 // ============================================================================
-// own_clock_gating_reset.v : 4-bit enable group with synchronous reset
+// own_clock_gating_reset.v : 5-bit enable group with synchronous reset
 // ============================================================================
 module own_clock_gating_reset (clk, reset, load, data, value);
  input clk;
  input reset;
  input load;
- input [3:0] data;
- output [3:0] value;
+ input [4:0] data;
+ output [4:0] value;
 
  wire load_n;
- wire [3:0] data_n;
- wire [3:0] state;
- wire [3:0] held_n;
- wire [3:0] next_n;
+ wire [4:0] data_n;
+ wire [4:0] state;
+ wire [4:0] held_n;
+ wire [4:0] next_n;
 
  INVx1_ASAP7_75t_R u_load_inv (.A(load), .Y(load_n));
 
@@ -40,4 +40,10 @@ module own_clock_gating_reset (clk, reset, load, data, value);
  AO22x1_ASAP7_75t_R u_mux_3 (.A1(load), .A2(data_n[3]), .B1(load_n), .B2(state[3]), .Y(held_n[3]));
  OR2x2_ASAP7_75t_R u_reset_3 (.A(reset), .B(held_n[3]), .Y(next_n[3]));
  DFFHQNx1_ASAP7_75t_R u_value_3 (.CLK(clk), .D(next_n[3]), .QN(value[3]));
+
+ INVx1_ASAP7_75t_R u_data_inv_4 (.A(data[4]), .Y(data_n[4]));
+ INVx1_ASAP7_75t_R u_state_inv_4 (.A(value[4]), .Y(state[4]));
+ AO22x1_ASAP7_75t_R u_mux_4 (.A1(load), .A2(data_n[4]), .B1(load_n), .B2(state[4]), .Y(held_n[4]));
+ OR2x2_ASAP7_75t_R u_reset_4 (.A(reset), .B(held_n[4]), .Y(next_n[4]));
+ DFFHQNx1_ASAP7_75t_R u_value_4 (.CLK(clk), .D(next_n[4]), .QN(value[4]));
 endmodule
