@@ -7,6 +7,7 @@ module bcs_calstore #(
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          memory_hold,
 
   // sweep read, one cycle ahead of the macro cycle
@@ -14,6 +15,9 @@ module bcs_calstore #(
   input  logic [3:0]                    row_index,
   input  logic                          row_set,
   input  logic                          active_set,
+
+  // row register clock of each window entry, gated at the codebook's row load
+  input  logic [WINDOW-1:0]             row_clock,
 
   // refresh pairs
   input  logic                          refresh_valid,
@@ -44,21 +48,42 @@ module bcs_calstore #(
   logic             refresh_request;
 
   for (genvar j = 0; j < 3; j++) begin : g_refresh_part
-    always_ff @(posedge clk) begin
-      if (refresh_valid & (refresh_pair[1:0] == j[1:0]))
-        refresh_part[j] <= refresh_data;
+    logic        part_load;
+    logic        part_clock;
+    logic [47:0] part_register;
+
+    assign part_load = refresh_valid & (refresh_pair[1:0] == j[1:0]);
+
+    bcs_clock_gate u_part_gate (
+      .clk         (clk),
+      .enable      (part_load),
+      .test_enable (scan_en),
+      .gated_clk   (part_clock)
+    );
+
+    always_ff @(posedge part_clock) begin
+      part_register <= refresh_data;
     end
+
+    assign refresh_part[j] = part_register;
   end
 
   assign refresh_complete = refresh_valid & (refresh_pair[1:0] == 2'd3);
 
   // The fourth pair goes straight into the pending row, so the next row can
   // be assembled while this one waits for a free macro cycle.
-  always_ff @(posedge clk) begin
-    if (refresh_complete) begin
-      refresh_row    <= {refresh_data, refresh_part};
-      refresh_target <= {~active_set, refresh_pair[5:2]};
-    end
+  logic refresh_clock;
+
+  bcs_clock_gate u_refresh_gate (
+    .clk         (clk),
+    .enable      (refresh_complete),
+    .test_enable (scan_en),
+    .gated_clk   (refresh_clock)
+  );
+
+  always_ff @(posedge refresh_clock) begin
+    refresh_row    <= {refresh_data, refresh_part};
+    refresh_target <= {~active_set, refresh_pair[5:2]};
   end
 
   assign refresh_request        = refresh_complete | refresh_pending;
@@ -77,10 +102,24 @@ module bcs_calstore #(
   assign host_word = {host_data[55:32], host_data[23:0]};
 
   for (genvar j = 0; j < 3; j++) begin : g_host_part
-    always_ff @(posedge clk) begin
-      if (host_write & (host_address[1:0] == j[1:0]))
-        host_part[j] <= host_word;
+    logic        part_load;
+    logic        part_clock;
+    logic [47:0] part_register;
+
+    assign part_load = host_write & (host_address[1:0] == j[1:0]);
+
+    bcs_clock_gate u_part_gate (
+      .clk         (clk),
+      .enable      (part_load),
+      .test_enable (scan_en),
+      .gated_clk   (part_clock)
+    );
+
+    always_ff @(posedge part_clock) begin
+      part_register <= host_word;
     end
+
+    assign host_part[j] = part_register;
   end
 
   // The fourth word stays in the input register until the row is written.
@@ -163,46 +202,19 @@ module bcs_calstore #(
   );
 
   // --------------------------------------------------------------------------
-  // Read tracking and row register
+  // Row register
   // --------------------------------------------------------------------------
-  logic read_issued;
-  logic read_returned;
+  // Even rows in entry 0 and odd rows in entry 1 when two rows are held
+  for (genvar w = 0; w < WINDOW; w++) begin : g_window
+    logic [7:0][23:0] row_register;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_issued   <= 1'b0;
-      read_returned <= 1'b0;
-    end else begin
-      read_issued   <= row_read;
-      read_returned <= read_issued;
-    end
-  end
-
-  if (WINDOW == 1) begin : g_single_row
     for (genvar c = 0; c < 8; c++) begin : g_chip
-      always_ff @(posedge clk) begin
-        if (read_returned)
-          correction_row[0][c] <= macro_read_data[32 * c +: 24];
+      always_ff @(posedge row_clock[w]) begin
+        row_register[c] <= macro_read_data[32 * c +: 24];
       end
     end
-  end else begin : g_two_rows
-    // even rows in entry 0, odd rows in entry 1
-    logic read_issued_odd;
-    logic read_returned_odd;
 
-    always_ff @(posedge clk) begin
-      read_issued_odd   <= row_index[0];
-      read_returned_odd <= read_issued_odd;
-    end
-
-    for (genvar w = 0; w < 2; w++) begin : g_window
-      for (genvar c = 0; c < 8; c++) begin : g_chip
-        always_ff @(posedge clk) begin
-          if (read_returned & (read_returned_odd == w[0]))
-            correction_row[w][c] <= macro_read_data[32 * c +: 24];
-        end
-      end
-    end
+    assign correction_row[w] = row_register;
   end
 
 endmodule

@@ -19,6 +19,10 @@ module bcs_codebook #(
   input  logic [9:0]                    host_address,
   input  logic [63:0]                   host_data,
 
+  // row register load and its gated clock, one per window entry
+  output logic [WINDOW-1:0]             row_load,
+  input  logic [WINDOW-1:0]             row_clock,
+
   // {I, Q} of each chip, one row per window entry
   output logic [WINDOW-1:0][7:0][15:0]  weight_row
 );
@@ -128,27 +132,33 @@ module bcs_codebook #(
     // bank multiplexers, registered in the read cycle
     logic [1:0][63:0] half_data;
 
+    assign row_load[0] = read_returned;
+
     for (genvar h = 0; h < 2; h++) begin : g_half
       assign half_data[h] = read_returned_odd ? bank_data[2 + h] : bank_data[h];
 
       for (genvar i = 0; i < 4; i++) begin : g_chip
-        always_ff @(posedge clk) begin
-          if (read_returned)
-            weight_row[0][4 * h + i] <= half_data[h][16 * i +: 16];
+        always_ff @(posedge row_clock[0]) begin
+          weight_row[0][4 * h + i] <= half_data[h][16 * i +: 16];
         end
       end
     end
   end else begin : g_two_rows
     // even rows come from banks 0 and 1, odd rows from banks 2 and 3
     for (genvar p = 0; p < 2; p++) begin : g_pair
+      logic [7:0][15:0] row_register;
+
+      assign row_load[p] = read_returned & (read_returned_odd == p[0]);
+
       for (genvar h = 0; h < 2; h++) begin : g_half
         for (genvar i = 0; i < 4; i++) begin : g_chip
-          always_ff @(posedge clk) begin
-            if (read_returned & (read_returned_odd == p[0]))
-              weight_row[p][4 * h + i] <= bank_data[2 * p + h][16 * i +: 16];
+          always_ff @(posedge row_clock[p]) begin
+            row_register[4 * h + i] <= bank_data[2 * p + h][16 * i +: 16];
           end
         end
       end
+
+      assign weight_row[p] = row_register;
     end
   end
 

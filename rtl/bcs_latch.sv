@@ -4,6 +4,7 @@
 module bcs_latch (
   input  logic       clk_lane,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   // core domain
   input  logic       frame_request,
@@ -57,22 +58,51 @@ module bcs_latch (
   assign frame_start = frame_request & ~latch_armed;
   assign field_end   = frame_clock_enable & (field_bit == 4'd0);
 
-  always_ff @(posedge clk_lane) begin
+  // Field and bit count gates, open in reset
+  logic field_load;
+  logic field_clock;
+  logic field_bit_load;
+  logic field_bit_clock;
+
+  assign field_load     = ~lane_reset_n | frame_start | field_end;
+  assign field_bit_load = ~lane_reset_n | frame_start | frame_clock_enable;
+
+  bcs_clock_gate u_field_gate (
+    .clk         (clk_lane),
+    .enable      (field_load),
+    .test_enable (scan_en),
+    .gated_clk   (field_clock)
+  );
+
+  bcs_clock_gate u_field_bit_gate (
+    .clk         (clk_lane),
+    .enable      (field_bit_load),
+    .test_enable (scan_en),
+    .gated_clk   (field_bit_clock)
+  );
+
+  always_ff @(posedge field_clock) begin
     if (!lane_reset_n) begin
       frame_clock_enable <= 1'b0;
       field              <= 5'd0;
-      field_bit          <= 4'd0;
     end else if (frame_start) begin
       frame_clock_enable <= 1'b1;
       field              <= 5'd0;
-      field_bit          <= 4'd15;
-    end else if (field_end) begin
+    end else begin
       frame_clock_enable <= (field != 5'd17);
       field              <= field + 5'd1;
-      field_bit          <= (field == 5'd16) ? 4'd7 : 4'd11;
-    end else if (frame_clock_enable) begin
-      field_bit          <= field_bit - 4'd1;
     end
+  end
+
+  always_ff @(posedge field_bit_clock) begin
+    if (!lane_reset_n)
+      field_bit <= 4'd0;
+    else if (frame_start)
+      field_bit <= 4'd15;
+    else if (field_end)
+      field_bit <= (field == 5'd16) ? 4'd7 : 4'd11;
+    else
+      field_bit <= field_bit - 4'd1;
   end
 
   // --------------------------------------------------------------------------
@@ -89,22 +119,38 @@ module bcs_latch (
   // Latch pulse
   // --------------------------------------------------------------------------
   logic [9:0] latch_count;
+  logic       count_load;
+  logic       count_clock;
 
   always_ff @(posedge clk_lane) begin
     if (!lane_reset_n) begin
       latch_armed <= 1'b0;
-      latch_count <= 10'd0;
       fe_latch    <= 1'b0;
     end else if (frame_start) begin
       latch_armed <= 1'b1;
-      latch_count <= latch_offset;
       fe_latch    <= 1'b0;
     end else begin
       latch_armed <= latch_armed & (latch_count != 10'd1);
       fe_latch    <= latch_armed & (latch_count == 10'd1);
-      if (latch_armed)
-        latch_count <= latch_count - 10'd1;
     end
+  end
+
+  assign count_load = ~lane_reset_n | frame_start | latch_armed;
+
+  bcs_clock_gate u_count_gate (
+    .clk         (clk_lane),
+    .enable      (count_load),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    if (!lane_reset_n)
+      latch_count <= 10'd0;
+    else if (frame_start)
+      latch_count <= latch_offset;
+    else
+      latch_count <= latch_count - 10'd1;
   end
 
 endmodule

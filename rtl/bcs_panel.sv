@@ -74,6 +74,7 @@ module bcs_panel (
   bcs_panel_in u_panel_in (
     .clk                (clk),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .cmd_valid          (cmd_valid),
     .cmd_beam           (cmd_beam),
     .cmd_backoff        (cmd_backoff),
@@ -123,6 +124,7 @@ module bcs_panel (
   ) u_sweep (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .sweep_start   (sweep_start),
     .active_set    (active_set),
     .row_read      (row_read),
@@ -142,6 +144,19 @@ module bcs_panel (
 
   logic [WINDOW-1:0][7:0][15:0] weight_row;
   logic [WINDOW-1:0][7:0][23:0] correction_row;
+  logic [WINDOW-1:0]            row_load;
+  logic [WINDOW-1:0]            row_clock;
+
+  // Both row registers load two cycles after the row read, so the codebook's
+  // read tracking drives one gate for both.
+  for (genvar w = 0; w < WINDOW; w++) begin : g_row
+    bcs_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (row_load[w]),
+      .test_enable (scan_en),
+      .gated_clk   (row_clock[w])
+    );
+  end
 
   bcs_codebook #(
     .LANES (LANES)
@@ -155,6 +170,8 @@ module bcs_panel (
     .host_write   (host_write & (host_write_space == 2'd1)),
     .host_address (host_write_address),
     .host_data    (host_write_data),
+    .row_load     (row_load),
+    .row_clock    (row_clock),
     .weight_row   (weight_row)
   );
 
@@ -163,11 +180,13 @@ module bcs_panel (
   ) u_calstore (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .memory_hold    (memory_hold),
     .row_read       (row_read),
     .row_index      (row_index),
     .row_set        (row_set),
     .active_set     (active_set),
+    .row_clock      (row_clock),
     .refresh_valid  (refresh_valid),
     .refresh_pair   (refresh_pair),
     .refresh_data   (refresh_data),
@@ -246,6 +265,7 @@ module bcs_panel (
   bcs_latch u_latch (
     .clk_lane           (clk_lane),
     .rst_n              (rst_n),
+    .scan_en            (scan_en),
     .frame_request      (frame_request),
     .latch_offset       (latch_offset),
     .latch_armed        (latch_armed),
@@ -264,15 +284,37 @@ module bcs_panel (
   // --------------------------------------------------------------------------
   // Serializers
   // --------------------------------------------------------------------------
+  // One gate each for the shift registers and the CRCs of all eight chips
+  logic shift_load;
+  logic shift_clock;
+  logic crc_clock;
+
+  assign shift_load = load_header | load_word | load_crc | shift_bit;
+
+  bcs_clock_gate u_shift_gate (
+    .clk         (clk_lane),
+    .enable      (shift_load),
+    .test_enable (scan_en),
+    .gated_clk   (shift_clock)
+  );
+
+  bcs_clock_gate u_crc_gate (
+    .clk         (clk_lane),
+    .enable      (crc_update),
+    .test_enable (scan_en),
+    .gated_clk   (crc_clock)
+  );
+
   for (genvar c = 0; c < 8; c++) begin : g_chip
     bcs_serializer u_serializer (
       .clk_lane      (clk_lane),
       .lane_reset_n  (lane_reset_n),
+      .shift_clock   (shift_clock),
+      .crc_clock     (crc_clock),
       .load_header   (load_header),
       .load_word     (load_word),
       .load_crc      (load_crc),
       .shift_bit     (shift_bit),
-      .crc_update    (crc_update),
       .word_index    (word_index),
       .chip_address  (chip_address[8 * c +: 8]),
       .register_base (register_base[8 * c +: 8]),

@@ -4,6 +4,7 @@
 module bcs_panel_in (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // panel ports
   input  logic        cmd_valid,
@@ -109,11 +110,18 @@ module bcs_panel_in (
   assign lane_edge_next = (lane_phase == 2'd3);
 
   // Beam and backoff stay unchanged until the next accepted sweep.
-  always_ff @(posedge clk) begin
-    if (sweep_accept) begin
-      beam    <= cmd_beam;
-      backoff <= cmd_backoff;
-    end
+  logic command_clock;
+
+  bcs_clock_gate u_command_gate (
+    .clk         (clk),
+    .enable      (sweep_accept),
+    .test_enable (scan_en),
+    .gated_clk   (command_clock)
+  );
+
+  always_ff @(posedge command_clock) begin
+    beam    <= cmd_beam;
+    backoff <= cmd_backoff;
   end
 
   // --------------------------------------------------------------------------
@@ -141,36 +149,86 @@ module bcs_panel_in (
       host_write <= host_valid;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n & host_valid) begin
-      host_write_space   <= host_space;
-      host_write_address <= host_addr;
-      host_write_data    <= host_data;
-    end
+  logic host_load;
+  logic host_clock;
+
+  assign host_load = rst_n & host_valid;
+
+  bcs_clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (host_load),
+    .test_enable (scan_en),
+    .gated_clk   (host_clock)
+  );
+
+  always_ff @(posedge host_clock) begin
+    host_write_space   <= host_space;
+    host_write_address <= host_addr;
+    host_write_data    <= host_data;
   end
 
   // --------------------------------------------------------------------------
   // Panel registers
   // --------------------------------------------------------------------------
-  logic register_write;
+  // Words 0 to 4 of the panel window, one clock gate each. A gate also opens
+  // in reset, so that every word takes its reset value.
+  logic        register_write;
+  logic [4:0]  register_load;
+  logic [4:0]  register_clock;
+  logic [31:0] chip_address_low;
+  logic [31:0] chip_address_high;
+  logic [31:0] register_base_low;
+  logic [31:0] register_base_high;
 
   assign register_write = host_valid & (host_space == 2'd0);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      chip_address  <= 64'h0706_0504_0302_0100;
-      register_base <= 64'd0;
-      latch_offset  <= 10'd240;
-    end else if (register_write) begin
-      case (host_addr[3:0])
-        4'd0:    chip_address[31:0]   <= host_data[31:0];
-        4'd1:    chip_address[63:32]  <= host_data[31:0];
-        4'd2:    register_base[31:0]  <= host_data[31:0];
-        4'd3:    register_base[63:32] <= host_data[31:0];
-        4'd4:    latch_offset         <= host_data[9:0];
-        default: ;
-      endcase
-    end
+  for (genvar r = 0; r < 5; r++) begin : g_register
+    assign register_load[r] = ~rst_n | (register_write & (host_addr[3:0] == 4'(r)));
+
+    bcs_clock_gate u_register_gate (
+      .clk         (clk),
+      .enable      (register_load[r]),
+      .test_enable (scan_en),
+      .gated_clk   (register_clock[r])
+    );
   end
+
+  always_ff @(posedge register_clock[0]) begin
+    if (!rst_n)
+      chip_address_low <= 32'h0302_0100;
+    else
+      chip_address_low <= host_data[31:0];
+  end
+
+  always_ff @(posedge register_clock[1]) begin
+    if (!rst_n)
+      chip_address_high <= 32'h0706_0504;
+    else
+      chip_address_high <= host_data[31:0];
+  end
+
+  always_ff @(posedge register_clock[2]) begin
+    if (!rst_n)
+      register_base_low <= 32'd0;
+    else
+      register_base_low <= host_data[31:0];
+  end
+
+  always_ff @(posedge register_clock[3]) begin
+    if (!rst_n)
+      register_base_high <= 32'd0;
+    else
+      register_base_high <= host_data[31:0];
+  end
+
+  always_ff @(posedge register_clock[4]) begin
+    if (!rst_n)
+      latch_offset <= 10'd240;
+    else
+      latch_offset <= host_data[9:0];
+  end
+
+  assign chip_address  = {chip_address_high, chip_address_low};
+  assign register_base = {register_base_high, register_base_low};
 
 endmodule

@@ -5,12 +5,15 @@ module bcs_serializer (
   input  logic                  clk_lane,
   input  logic                  lane_reset_n,
 
+  // gated lane clocks of the shift register and the CRC, shared by all chips
+  input  logic                  shift_clock,
+  input  logic                  crc_clock,
+
   // control for the next lane edge
   input  logic                  load_header,
   input  logic                  load_word,
   input  logic                  load_crc,
   input  logic                  shift_bit,
-  input  logic                  crc_update,
   input  logic [3:0]            word_index,
 
   // core domain
@@ -64,9 +67,8 @@ module bcs_serializer (
       fe_data <= next_bit;
   end
 
-  always_ff @(posedge clk_lane) begin
-    if (load_header | load_word | load_crc | shift_bit)
-      shift_register <= next_shift_register;
+  always_ff @(posedge shift_clock) begin
+    shift_register <= next_shift_register;
   end
 
   // --------------------------------------------------------------------------
@@ -78,9 +80,8 @@ module bcs_serializer (
   assign crc_base = load_header ? 8'd0 : crc;
   assign feedback = crc_base[7] ^ next_bit;
 
-  always_ff @(posedge clk_lane) begin
-    if (crc_update)
-      crc <= {crc_base[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
+  always_ff @(posedge crc_clock) begin
+    crc <= {crc_base[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00);
   end
 
 endmodule

@@ -6,6 +6,7 @@ module bcs_sweep #(
 ) (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
 
   // accepted command, in the cycle after the input register
   input  logic       sweep_start,
@@ -39,15 +40,26 @@ module bcs_sweep #(
   logic       sweep_set;
   logic       issue_valid;
   logic [5:0] issue_step;
+  logic       step_load;
+  logic       step_clock;
 
-  always_ff @(posedge clk) begin
+  assign step_load = ~rst_n | sweep_start | running;
+
+  bcs_clock_gate u_step_gate (
+    .clk         (clk),
+    .enable      (step_load),
+    .test_enable (scan_en),
+    .gated_clk   (step_clock)
+  );
+
+  always_ff @(posedge step_clock) begin
     if (!rst_n) begin
       running <= 1'b0;
       step    <= 6'd0;
     end else if (sweep_start) begin
       running <= 1'b1;
       step    <= 6'd1;
-    end else if (running) begin
+    end else begin
       running <= (step != 6'(STEPS - 1));
       step    <= step + 6'd1;
     end
