@@ -58,27 +58,17 @@ module bcs_latch (
   assign frame_start = frame_request & ~latch_armed;
   assign field_end   = frame_clock_enable & (field_bit == 4'd0);
 
-  // Field and bit count gates, open in reset
+  // Field gate, open in reset
   logic field_load;
   logic field_clock;
-  logic field_bit_load;
-  logic field_bit_clock;
 
-  assign field_load     = ~lane_reset_n | frame_start | field_end;
-  assign field_bit_load = ~lane_reset_n | frame_start | frame_clock_enable;
+  assign field_load = ~lane_reset_n | frame_start | field_end;
 
   bcs_clock_gate u_field_gate (
     .clk         (clk_lane),
     .enable      (field_load),
     .test_enable (scan_en),
     .gated_clk   (field_clock)
-  );
-
-  bcs_clock_gate u_field_bit_gate (
-    .clk         (clk_lane),
-    .enable      (field_bit_load),
-    .test_enable (scan_en),
-    .gated_clk   (field_bit_clock)
   );
 
   always_ff @(posedge field_clock) begin
@@ -94,14 +84,15 @@ module bcs_latch (
     end
   end
 
-  always_ff @(posedge field_bit_clock) begin
+  // Bit count, under the gating width
+  always_ff @(posedge clk_lane) begin
     if (!lane_reset_n)
       field_bit <= 4'd0;
     else if (frame_start)
       field_bit <= 4'd15;
     else if (field_end)
       field_bit <= (field == 5'd16) ? 4'd7 : 4'd11;
-    else
+    else if (frame_clock_enable)
       field_bit <= field_bit - 4'd1;
   end
 
