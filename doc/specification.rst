@@ -181,6 +181,45 @@ the multiplexer, at the same period. It is still constrained as a clock of
 its own, so that its branch to the panels is timed and reported apart
 (section 11.3). ``clk_axi`` stays a clock of its own port.
 
+3.5 Clock Gating
+----------------
+
+Every register group that loads under a common enable and is 5 bits wide or
+more is clocked through a clock gate (``bcs_clock_gate``, a kit ICG cell). The
+gate's enable is the group's load condition, together with the reset for a
+group that has a synchronous reset, and its test enable is ``scan_en``. A
+group of 4 bits or fewer keeps its enable multiplexer on the free-running
+clock, and so do registers that load in every cycle, the reset synchronizers
+and the lane clock divider. A group may span several units when their load
+conditions are the same signal, as the codebook and calibration row registers
+do.
+
+The width is set by the clock load that the gate adds, using the cells in the
+following table (ASAP7 LVT, TT Liberty).
+
+.. table:: Cells of a gated group
+
+   ======================== =========== ===================== ===============================
+   Cell                     Area        Clock pin capacitance Role
+   ======================== =========== ===================== ===============================
+   ``ICGx4_ASAP7_75t_L``    0.306 um2   2.27 fF               clock gate as placed
+   ``SDFHx1_ASAP7_75t_L``   0.365 um2   0.49 fF               register
+   ``AO22x1_ASAP7_75t_L``   0.131 um2   none                  enable multiplexer of one bit
+   ======================== =========== ===================== ===============================
+
+A gate loads the free-running tree like 4.6 register clock pins, so a group
+behind a gate lowers the clock load of a cycle in which it does not load only
+from 5 registers on. The gate's area is that of 2.3 enable multiplexers, which
+a group repays from 3 bits, so the clock load sets the width.
+
+The enable is timed at the gate's clock pin, which the clock reaches ahead of
+the registers behind the gate. The clock tree stage splits every gate that
+drives more than 12 registers into copies on the same clock, enable and test
+enable, each at the centre of its part, because a gate drives its registers
+without a buffer. The check ``clock-gating`` reads each level's
+synthesized netlist and fails when a group of 5 bits or more loads through an
+enable multiplexer on a free-running clock.
+
 4 Resets
 ========
 
