@@ -5,6 +5,7 @@ module bcs_axi_slave (
   input  logic        s_axi_aclk,
   input  logic        axi_rst_n,
   input  logic        core_ready,
+  input  logic        scan_en,
 
   input  logic        s_axi_awvalid,
   output logic        s_axi_awready,
@@ -71,6 +72,13 @@ module bcs_axi_slave (
   logic        ar_full_next;
   logic        write_ready;
   logic        read_ready;
+  logic        read_response_load;
+  logic        read_response_enable;
+  logic        read_answered;
+  logic        write_address_clock;
+  logic        write_data_clock;
+  logic        read_address_clock;
+  logic        read_response_clock;
 
   // --------------------------------------------------------------------------
   // Address and data channels
@@ -106,15 +114,40 @@ module bcs_axi_slave (
     end
   end
 
-  always_ff @(posedge s_axi_aclk) begin
-    if (aw_handshake)
-      write_addr <= s_axi_awaddr;
-    if (w_handshake) begin
-      write_data <= s_axi_wdata;
-      write_strb <= s_axi_wstrb;
-    end
-    if (ar_handshake)
-      read_addr <= s_axi_araddr;
+  // Held request, one clock gate per channel. Each gate enable is a
+  // handshake, so it carries the input delay of its valid input.
+  bcs_clock_gate u_write_address_gate (
+    .clk         (s_axi_aclk),
+    .enable      (aw_handshake),
+    .test_enable (scan_en),
+    .gated_clk   (write_address_clock)
+  );
+
+  bcs_clock_gate u_write_data_gate (
+    .clk         (s_axi_aclk),
+    .enable      (w_handshake),
+    .test_enable (scan_en),
+    .gated_clk   (write_data_clock)
+  );
+
+  bcs_clock_gate u_read_address_gate (
+    .clk         (s_axi_aclk),
+    .enable      (ar_handshake),
+    .test_enable (scan_en),
+    .gated_clk   (read_address_clock)
+  );
+
+  always_ff @(posedge write_address_clock) begin
+    write_addr <= s_axi_awaddr;
+  end
+
+  always_ff @(posedge write_data_clock) begin
+    write_data <= s_axi_wdata;
+    write_strb <= s_axi_wstrb;
+  end
+
+  always_ff @(posedge read_address_clock) begin
+    read_addr <= s_axi_araddr;
   end
 
   // --------------------------------------------------------------------------
@@ -134,8 +167,6 @@ module bcs_axi_slave (
       s_axi_bvalid  <= 1'b0;
       s_axi_bresp   <= RESP_OKAY;
       s_axi_rvalid  <= 1'b0;
-      s_axi_rresp   <= RESP_OKAY;
-      s_axi_rdata   <= 32'd0;
     end else begin
       case (op_state)
         OP_IDLE: begin
@@ -158,8 +189,6 @@ module bcs_axi_slave (
               s_axi_bresp  <= RESP_SLVERR;
             end else begin
               s_axi_rvalid <= 1'b1;
-              s_axi_rresp  <= RESP_SLVERR;
-              s_axi_rdata  <= 32'd0;
             end
           end else if (!core_busy && !core_ack) begin
             req      <= 1'b1;
@@ -176,8 +205,6 @@ module bcs_axi_slave (
               s_axi_bresp  <= (core_ack && !core_error) ? RESP_OKAY : RESP_SLVERR;
             end else begin
               s_axi_rvalid <= 1'b1;
-              s_axi_rresp  <= (core_ack && !core_error) ? RESP_OKAY : RESP_SLVERR;
-              s_axi_rdata  <= core_ack ? core_rdata : 32'd0;
             end
           end
         end
@@ -195,6 +222,29 @@ module bcs_axi_slave (
           end
         end
       endcase
+    end
+  end
+
+  // read response, formed when a read leaves OP_WAIT or OP_REQUEST
+  assign read_response_load   = ~op_write & (((op_state == OP_WAIT) & ~core_ready) |
+                                             ((op_state == OP_REQUEST) & (core_ack | ~core_ready)));
+  assign read_response_enable = read_response_load | ~axi_rst_n;
+  assign read_answered        = (op_state == OP_REQUEST) & core_ack;
+
+  bcs_clock_gate u_read_response_gate (
+    .clk         (s_axi_aclk),
+    .enable      (read_response_enable),
+    .test_enable (scan_en),
+    .gated_clk   (read_response_clock)
+  );
+
+  always_ff @(posedge read_response_clock) begin
+    if (!axi_rst_n) begin
+      s_axi_rresp <= RESP_OKAY;
+      s_axi_rdata <= 32'd0;
+    end else begin
+      s_axi_rresp <= (read_answered && !core_error) ? RESP_OKAY : RESP_SLVERR;
+      s_axi_rdata <= read_answered ? core_rdata : 32'd0;
     end
   end
 

@@ -4,6 +4,7 @@
 module bcs_calinterp (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // registered strobe and temperature
   input  logic             strobe_q,
@@ -55,30 +56,65 @@ module bcs_calinterp (
   logic [26:0] mul_multiplicand;
   logic [26:0] mul_product;
   logic [16:0] fraction;
+  logic        multiply_step;
+  logic        count_enable;
+  logic        count_clock;
+  logic        multiply_clock;
+  logic        product_enable;
+  logic        product_clock;
 
-  assign arm = strobe_q & slot_q & ctrl_cal_en;
+  assign arm            = strobe_q & slot_q & ctrl_cal_en;
+  assign multiply_step  = arm | (mul_count != 4'd0);
+  assign count_enable   = multiply_step | ~rst_n;
+  assign product_enable = arm | ((mul_count != 4'd0) & mul_multiplier[0]);
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  bcs_clock_gate u_count_gate (
+    .clk         (clk),
+    .enable      (count_enable),
+    .test_enable (scan_en),
+    .gated_clk   (count_clock)
+  );
+
+  always_ff @(posedge count_clock) begin
+    if (!rst_n)
       mul_count <= 4'd0;
-    end else if (arm) begin
+    else if (arm)
       mul_count <= 4'd10;
-    end else if (mul_count != 4'd0) begin
+    else
       mul_count <= mul_count - 4'd1;
-    end
   end
 
-  always_ff @(posedge clk) begin
+  // operands
+  bcs_clock_gate u_multiply_gate (
+    .clk         (clk),
+    .enable      (multiply_step),
+    .test_enable (scan_en),
+    .gated_clk   (multiply_clock)
+  );
+
+  always_ff @(posedge multiply_clock) begin
     if (arm) begin
       mul_multiplier   <= (temp_q > cal_t0) ? temp_q - cal_t0 : 10'd0;
       mul_multiplicand <= {10'd0, cal_slope};
-      mul_product      <= 27'd0;
-    end else if (mul_count != 4'd0) begin
+    end else begin
       mul_multiplier   <= mul_multiplier >> 1;
       mul_multiplicand <= mul_multiplicand << 1;
-      if (mul_multiplier[0])
-        mul_product <= mul_product + mul_multiplicand;
     end
+  end
+
+  // product
+  bcs_clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (product_enable),
+    .test_enable (scan_en),
+    .gated_clk   (product_clock)
+  );
+
+  always_ff @(posedge product_clock) begin
+    if (arm)
+      mul_product <= 27'd0;
+    else
+      mul_product <= mul_product + mul_multiplicand;
   end
 
   // --------------------------------------------------------------------------
@@ -109,19 +145,55 @@ module bcs_calinterp (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // start delay
+  logic wait_enable;
+  logic wait_clock;
+  logic address_enable;
+  logic address_clock;
+  logic fraction_clock;
+
+  assign wait_enable    = arm | (wait_count != 7'd0);
+  assign address_enable = start | reading;
+
+  bcs_clock_gate u_wait_gate (
+    .clk         (clk),
+    .enable      (wait_enable),
+    .test_enable (scan_en),
+    .gated_clk   (wait_clock)
+  );
+
+  always_ff @(posedge wait_clock) begin
     if (arm)
       wait_count <= START_DELAY;
-    else if (wait_count != 7'd0)
+    else
       wait_count <= wait_count - 7'd1;
+  end
 
+  // read address
+  bcs_clock_gate u_address_gate (
+    .clk         (clk),
+    .enable      (address_enable),
+    .test_enable (scan_en),
+    .gated_clk   (address_clock)
+  );
+
+  always_ff @(posedge address_clock) begin
     if (start)
       read_addr <= 8'd0;
-    else if (reading)
+    else
       read_addr <= read_addr + 8'd1;
+  end
 
-    if (start)
-      fraction <= (mul_product >= {10'd0, FRACTION_ONE}) ? FRACTION_ONE : mul_product[16:0];
+  // fraction of the pass
+  bcs_clock_gate u_fraction_gate (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gated_clk   (fraction_clock)
+  );
+
+  always_ff @(posedge fraction_clock) begin
+    fraction <= (mul_product >= {10'd0, FRACTION_ONE}) ? FRACTION_ONE : mul_product[16:0];
   end
 
   // --------------------------------------------------------------------------
@@ -186,10 +258,45 @@ module bcs_calinterp (
     addr_2 <= addr_1;
     addr_3 <= addr_2;
     addr_4 <= addr_3;
-    if (valid_4) begin
-      pair_panel <= addr_4[7:6];
-      pair_index <= addr_4[5:0];
-    end
+  end
+
+  // one clock gate per stage, shared by the four fields
+  logic stage_2_clock;
+  logic stage_3_clock;
+  logic stage_4_clock;
+  logic stage_5_clock;
+
+  bcs_clock_gate u_stage_2_gate (
+    .clk         (clk),
+    .enable      (valid_1),
+    .test_enable (scan_en),
+    .gated_clk   (stage_2_clock)
+  );
+
+  bcs_clock_gate u_stage_3_gate (
+    .clk         (clk),
+    .enable      (valid_2),
+    .test_enable (scan_en),
+    .gated_clk   (stage_3_clock)
+  );
+
+  bcs_clock_gate u_stage_4_gate (
+    .clk         (clk),
+    .enable      (valid_3),
+    .test_enable (scan_en),
+    .gated_clk   (stage_4_clock)
+  );
+
+  bcs_clock_gate u_stage_5_gate (
+    .clk         (clk),
+    .enable      (valid_4),
+    .test_enable (scan_en),
+    .gated_clk   (stage_5_clock)
+  );
+
+  always_ff @(posedge stage_5_clock) begin
+    pair_panel <= addr_4[7:6];
+    pair_index <= addr_4[5:0];
   end
 
   for (genvar k = 0; k < 4; k++) begin : g_field
@@ -219,30 +326,29 @@ module bcs_calinterp (
                  ({{9{part_high[18]}}, part_high} << 12) +
                  28'd32768;
 
-    always_ff @(posedge clk) begin
-      // stage 2: difference of the library points
-      if (valid_1) begin
-        base_2     <= field_t0;
-        difference <= {field_t1[11], field_t1} - {field_t0[11], field_t0};
-      end
+    // stage 2: difference of the library points
+    always_ff @(posedge stage_2_clock) begin
+      base_2     <= field_t0;
+      difference <= {field_t1[11], field_t1} - {field_t0[11], field_t0};
+    end
 
-      // stage 3: partial products
-      if (valid_2) begin
-        base_3    <= base_2;
-        part_low  <= $signed(difference) * $signed({1'b0, fraction[5:0]});
-        part_mid  <= $signed(difference) * $signed({1'b0, fraction[11:6]});
-        part_high <= $signed(difference) * $signed({1'b0, fraction[16:12]});
-      end
+    // stage 3: partial products
+    always_ff @(posedge stage_3_clock) begin
+      base_3    <= base_2;
+      part_low  <= $signed(difference) * $signed({1'b0, fraction[5:0]});
+      part_mid  <= $signed(difference) * $signed({1'b0, fraction[11:6]});
+      part_high <= $signed(difference) * $signed({1'b0, fraction[16:12]});
+    end
 
-      // stage 4: sum, round half up
-      if (valid_3) begin
-        base_4 <= base_3;
-        delta  <= sum[27:16];
-      end
+    // stage 4: sum, round half up
+    always_ff @(posedge stage_4_clock) begin
+      base_4 <= base_3;
+      delta  <= sum[27:16];
+    end
 
-      // stage 5: corrected field
-      if (valid_4)
-        corrected <= base_4 + delta;
+    // stage 5: corrected field
+    always_ff @(posedge stage_5_clock) begin
+      corrected <= base_4 + delta;
     end
 
     assign pair_data[12*k +: 12] = corrected;
@@ -254,24 +360,39 @@ module bcs_calinterp (
   logic       pass_complete;
   logic       pass_running;
   logic [4:0] tail_count;
+  logic       tail_enable;
+  logic       tail_clock;
 
   assign pass_complete = pair_valid & (pair_panel == 2'd3) & (pair_index == 6'd63);
   assign pass_running  = reading | valid_1 | valid_2 | valid_3 | valid_4 | pair_valid;
+  assign tail_enable   = start | pass_complete | (~ctrl_cal_en & pass_running) |
+                         (tail_count != 5'd0) | ~rst_n;
+
+  // busy tail
+  bcs_clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (tail_enable),
+    .test_enable (scan_en),
+    .gated_clk   (tail_clock)
+  );
+
+  always_ff @(posedge tail_clock) begin
+    if (!rst_n)
+      tail_count <= 5'd0;
+    else if (start)
+      tail_count <= 5'd0;
+    else if (pass_complete || (!ctrl_cal_en && pass_running))
+      tail_count <= BUSY_TAIL;
+    else
+      tail_count <= tail_count - 5'd1;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cal_busy         <= 1'b0;
-      tail_count       <= 5'd0;
       cal_swap_pending <= 1'b0;
       cal_set          <= 1'b0;
     end else begin
-      if (start)
-        tail_count <= 5'd0;
-      else if (pass_complete || (!ctrl_cal_en && pass_running))
-        tail_count <= BUSY_TAIL;
-      else if (tail_count != 5'd0)
-        tail_count <= tail_count - 5'd1;
-
       if (start)
         cal_busy <= 1'b1;
       else if (tail_count == 5'd1)

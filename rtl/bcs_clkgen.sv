@@ -30,6 +30,8 @@ module bcs_clkgen (
 
   assign core_sync_n = test_mode ? rst_n : core_sync_q;
 
+  // The stretch count stays on the free-running clock, because it forms the
+  // core reset that the clock gate enables depend on.
   always_ff @(posedge clk) begin
     if (!core_sync_n)
       release_count <= 4'd0;

@@ -5,6 +5,7 @@ module bcs_regs (
   input  logic             clk,
   input  logic             rst_n,
   input  logic             axi_rst_n,
+  input  logic             scan_en,
 
   // request from the AXI slave
   input  logic             req,
@@ -103,25 +104,32 @@ module bcs_regs (
   logic [15:2] cap_addr;
   logic [31:0] cap_wdata;
   logic [3:0]  cap_wstrb;
+  logic        capture_clock;
+  logic        response_enable;
+  logic        response_clock;
 
-  assign capture = req & ~busy & ~ack & (state == ST_IDLE);
+  assign capture         = req & ~busy & ~ack & (state == ST_IDLE);
+  assign response_enable = finish | ~rst_n;
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      cap_write <= req_write;
-      cap_addr  <= req_addr;
-      cap_wdata <= req_wdata;
-      cap_wstrb <= req_wstrb;
-    end
+  bcs_clock_gate u_capture_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    cap_write <= req_write;
+    cap_addr  <= req_addr;
+    cap_wdata <= req_wdata;
+    cap_wstrb <= req_wstrb;
   end
 
   // ack stays high until the slave drops req
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy  <= 1'b0;
-      ack   <= 1'b0;
-      error <= 1'b0;
-      rdata <= 32'd0;
+      busy <= 1'b0;
+      ack  <= 1'b0;
     end else begin
       if (capture)
         busy <= 1'b1;
@@ -132,11 +140,24 @@ module bcs_regs (
         ack <= 1'b1;
       else if (!req)
         ack <= 1'b0;
+    end
+  end
 
-      if (finish) begin
-        error <= finish_error;
-        rdata <= finish_rdata;
-      end
+  // response
+  bcs_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_enable),
+    .test_enable (scan_en),
+    .gated_clk   (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    if (!rst_n) begin
+      error <= 1'b0;
+      rdata <= 32'd0;
+    end else begin
+      error <= finish_error;
+      rdata <= finish_rdata;
     end
   end
 
@@ -268,6 +289,7 @@ module bcs_regs (
   logic             strobe_full;
   logic             held_match;
   logic             row_order_ok;
+  logic             commit_ok;
 
   assign store_refused = is_store & (ctrl_cal_en | cal_busy);
   assign strobe_full   = cap_wstrb == 4'hF;
@@ -275,9 +297,57 @@ module bcs_regs (
   assign row_order_ok  = (word_addr[1:0] == 2'd0) |
                          (sequence_valid & (sequence_panel == mem_panel) &
                           (sequence_row == word_addr[7:2]) & (sequence_next == word_addr[1:0]));
+  assign commit_ok     = strobe_full & high_half & held_match & ~store_refused;
 
   // --------------------------------------------------------------------------
-  // Request execution
+  // Request decisions
+  // --------------------------------------------------------------------------
+  // execute is held low in reset, because the registers without a reset
+  // must hold through it.
+  logic        execute;
+  logic        top_write;
+  logic        panel_access;
+  logic        panel_write;
+  logic        word_commit;
+  logic        sched_commit;
+  logic        library_commit;
+  logic        host_commit;
+  logic        host_load;
+  logic        result_error;
+  logic [31:0] result_rdata;
+
+  assign execute        = (state == ST_EXECUTE) & rst_n;
+  assign top_write      = execute & cap_write & is_top;
+  assign panel_access   = execute & cap_write & ~is_top & is_panel_reg;
+  assign panel_write    = panel_access & reg_hit & ((panel_index != 4'd4) | offset_ok);
+  assign word_commit    = execute & cap_write & ~is_top & ~is_panel_reg & is_memory & commit_ok;
+  assign sched_commit   = word_commit & is_sched;
+  assign library_commit = word_commit & ~is_sched & is_library;
+  assign host_commit    = word_commit & ~is_sched & ~is_library & (~is_store | row_order_ok);
+  assign host_load      = panel_write | host_commit;
+
+  always_comb begin
+    result_error = 1'b0;
+    result_rdata = 32'd0;
+    if (!cap_write) begin
+      result_error = ~reg_hit;
+      result_rdata = reg_hit ? reg_value : 32'd0;
+    end else if (is_top) begin
+      result_error = ~reg_hit | ((top_index == 6'd3) & ~len_ok);
+    end else if (is_panel_reg) begin
+      result_error = ~reg_hit | ((panel_index == 4'd4) & ~offset_ok);
+    end else if (is_memory) begin
+      if (commit_ok)
+        result_error = is_store & ~row_order_ok;
+      else
+        result_error = store_refused | ~strobe_full | high_half;
+    end else begin
+      result_error = 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Request sequence
   // --------------------------------------------------------------------------
   logic [2:0]  host_gap;
   logic [1:0]  settle_count;
@@ -290,23 +360,12 @@ module bcs_regs (
       ctrl_run          <= 1'b0;
       ctrl_swap_req     <= 1'b0;
       ctrl_cal_en       <= 1'b0;
-      sched_len0        <= 5'd1;
-      sched_len1        <= 5'd1;
-      cal_t0            <= 10'd0;
-      cal_slope         <= 17'd0;
-      chip_addr_lo      <= {4{CHIP_ADDR_LO_INIT}};
-      chip_addr_hi      <= {4{CHIP_ADDR_HI_INIT}};
-      reg_base_lo       <= '0;
-      reg_base_hi       <= '0;
-      latch_offset      <= {4{LATCH_OFFSET_INIT}};
       sched_write_valid <= 1'b0;
       lib_write_valid   <= 1'b0;
       host_valid        <= 1'b0;
       host_gap          <= 3'd0;
       settle_count      <= 2'd0;
       finish            <= 1'b0;
-      finish_error      <= 1'b0;
-      finish_rdata      <= 32'd0;
       slot_error_clear  <= 1'b0;
       overrun_clear     <= 4'd0;
       lat_max_clear     <= 4'd0;
@@ -332,23 +391,12 @@ module bcs_regs (
         end
 
         ST_EXECUTE: begin
-          state        <= ST_IDLE;
-          finish       <= 1'b1;
-          finish_error <= 1'b0;
-          finish_rdata <= 32'd0;
+          state  <= ST_IDLE;
+          finish <= 1'b1;
 
-          // reads
-          if (!cap_write) begin
-            finish_error <= ~reg_hit;
-            finish_rdata <= reg_hit ? reg_value : 32'd0;
-          end
-
-          // top register writes
-          else if (is_top) begin
+          // CTRL and clear pulses
+          if (top_write) begin
             case (top_index)
-              // read-only ID and POSITION
-              6'd0, 6'd6: begin
-              end
               6'd1: begin
                 ctrl_run      <= merged[0];
                 ctrl_swap_req <= merged[1];
@@ -358,79 +406,29 @@ module bcs_regs (
                 slot_error_clear <= cap_wdata[3] & cap_wstrb[0];
                 overrun_clear    <= cap_wdata[11:8] & {4{cap_wstrb[1]}};
               end
-              6'd3: begin
-                if (len_ok) begin
-                  sched_len0 <= new_len0;
-                  sched_len1 <= new_len1;
-                end else begin
-                  finish_error <= 1'b1;
-                end
-              end
-              6'd4: cal_t0 <= merged[9:0];
-              6'd5: cal_slope <= merged[16:0];
-              // read-only LAT_LAST and SWEEP_LAST
-              6'd16, 6'd20, 6'd24, 6'd28, 6'd18, 6'd22, 6'd26, 6'd30: begin
-              end
               6'd17, 6'd21, 6'd25, 6'd29: lat_max_clear[stat_panel] <= 1'b1;
               6'd19, 6'd23, 6'd27, 6'd31: sweep_max_clear[stat_panel] <= 1'b1;
-              default: finish_error <= 1'b1;
+              default: begin
+              end
             endcase
           end
 
-          // panel register writes, forwarded to the panel
-          else if (is_panel_reg) begin
-            if (!reg_hit || (panel_index == 4'd4 && !offset_ok)) begin
-              finish_error <= 1'b1;
-            end else begin
-              case (panel_index)
-                4'd0:    chip_addr_lo[reg_panel] <= merged;
-                4'd1:    chip_addr_hi[reg_panel] <= merged;
-                4'd2:    reg_base_lo[reg_panel]  <= merged;
-                4'd3:    reg_base_hi[reg_panel]  <= merged;
-                default: latch_offset[reg_panel] <= merged[9:0];
-              endcase
-              host_panel <= reg_panel;
-              host_space <= SPACE_REGISTER;
-              host_addr  <= {6'd0, panel_index};
-              host_data  <= {32'd0, (panel_index == 4'd4) ? {22'd0, merged[9:0]} : merged};
-              finish     <= 1'b0;
-              state      <= ST_WAIT_HOST;
-            end
+          // writes that wait for a memory or a panel
+          if (sched_commit) begin
+            sched_write_valid <= 1'b1;
+            finish            <= 1'b0;
+            state             <= ST_WAIT_MEMORY;
           end
 
-          // memory words
-          else if (is_memory) begin
-            if (store_refused || !strobe_full || !high_half || !held_match) begin
-              finish_error <= store_refused | ~strobe_full | high_half;
-            end else if (is_sched) begin
-              sched_write_valid <= 1'b1;
-              sched_write_bank  <= cap_addr[11];
-              sched_write_addr  <= word_addr[7:0];
-              sched_write_data  <= {cap_wdata, held_data};
-              finish            <= 1'b0;
-              state             <= ST_WAIT_MEMORY;
-            end else if (is_library) begin
-              lib_write_valid <= 1'b1;
-              lib_write_point <= cap_addr[11];
-              lib_write_addr  <= word_addr[7:0];
-              lib_write_data  <= {cap_wdata, held_data};
-              finish          <= 1'b0;
-              state           <= ST_WAIT_MEMORY;
-            end else if (is_store && !row_order_ok) begin
-              finish_error <= 1'b1;
-            end else begin
-              host_panel <= mem_panel;
-              host_space <= is_store ? SPACE_CALSTORE : SPACE_CODEBOOK;
-              host_addr  <= word_addr;
-              host_data  <= {cap_wdata, held_data};
-              finish     <= 1'b0;
-              state      <= ST_WAIT_HOST;
-            end
+          if (library_commit) begin
+            lib_write_valid <= 1'b1;
+            finish          <= 1'b0;
+            state           <= ST_WAIT_MEMORY;
           end
 
-          // unmapped
-          else begin
-            finish_error <= 1'b1;
+          if (host_load) begin
+            finish <= 1'b0;
+            state  <= ST_WAIT_HOST;
           end
         end
 
@@ -469,13 +467,262 @@ module bcs_regs (
   end
 
   // --------------------------------------------------------------------------
+  // Response of the executed request
+  // --------------------------------------------------------------------------
+  logic result_enable;
+  logic result_clock;
+
+  assign result_enable = execute | ~rst_n;
+
+  bcs_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (scan_en),
+    .gated_clk   (result_clock)
+  );
+
+  always_ff @(posedge result_clock) begin
+    if (!rst_n) begin
+      finish_error <= 1'b0;
+      finish_rdata <= 32'd0;
+    end else begin
+      finish_error <= result_error;
+      finish_rdata <= result_rdata;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Top registers
+  // --------------------------------------------------------------------------
+  logic length_enable;
+  logic length_clock;
+  logic t0_enable;
+  logic t0_clock;
+  logic slope_enable;
+  logic slope_clock;
+
+  assign length_enable = (top_write & (top_index == 6'd3) & len_ok) | ~rst_n;
+  assign t0_enable     = (top_write & (top_index == 6'd4)) | ~rst_n;
+  assign slope_enable  = (top_write & (top_index == 6'd5)) | ~rst_n;
+
+  // SCHED_LEN
+  bcs_clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (length_enable),
+    .test_enable (scan_en),
+    .gated_clk   (length_clock)
+  );
+
+  always_ff @(posedge length_clock) begin
+    if (!rst_n) begin
+      sched_len0 <= 5'd1;
+      sched_len1 <= 5'd1;
+    end else begin
+      sched_len0 <= new_len0;
+      sched_len1 <= new_len1;
+    end
+  end
+
+  // CAL_T0
+  bcs_clock_gate u_t0_gate (
+    .clk         (clk),
+    .enable      (t0_enable),
+    .test_enable (scan_en),
+    .gated_clk   (t0_clock)
+  );
+
+  always_ff @(posedge t0_clock) begin
+    if (!rst_n)
+      cal_t0 <= 10'd0;
+    else
+      cal_t0 <= merged[9:0];
+  end
+
+  // CAL_SLOPE
+  bcs_clock_gate u_slope_gate (
+    .clk         (clk),
+    .enable      (slope_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slope_clock)
+  );
+
+  always_ff @(posedge slope_clock) begin
+    if (!rst_n)
+      cal_slope <= 17'd0;
+    else
+      cal_slope <= merged[16:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Panel register copies
+  // --------------------------------------------------------------------------
+  for (genvar p = 0; p < 4; p++) begin : g_panel
+    logic [31:0] chip_addr_lo_q;
+    logic [31:0] chip_addr_hi_q;
+    logic [31:0] reg_base_lo_q;
+    logic [31:0] reg_base_hi_q;
+    logic [9:0]  latch_offset_q;
+    logic        panel_selected;
+    logic [4:0]  field_enable;
+    logic        chip_addr_lo_clock;
+    logic        chip_addr_hi_clock;
+    logic        reg_base_lo_clock;
+    logic        reg_base_hi_clock;
+    logic        latch_offset_clock;
+
+    assign chip_addr_lo[p] = chip_addr_lo_q;
+    assign chip_addr_hi[p] = chip_addr_hi_q;
+    assign reg_base_lo[p]  = reg_base_lo_q;
+    assign reg_base_hi[p]  = reg_base_hi_q;
+    assign latch_offset[p] = latch_offset_q;
+
+    assign panel_selected  = panel_access & (reg_panel == p);
+    assign field_enable[0] = (panel_selected & (panel_index == 4'd0)) | ~rst_n;
+    assign field_enable[1] = (panel_selected & (panel_index == 4'd1)) | ~rst_n;
+    assign field_enable[2] = (panel_selected & (panel_index == 4'd2)) | ~rst_n;
+    assign field_enable[3] = (panel_selected & (panel_index == 4'd3)) | ~rst_n;
+    assign field_enable[4] = (panel_selected & (panel_index == 4'd4) & offset_ok) | ~rst_n;
+
+    bcs_clock_gate u_chip_addr_lo_gate (
+      .clk         (clk),
+      .enable      (field_enable[0]),
+      .test_enable (scan_en),
+      .gated_clk   (chip_addr_lo_clock)
+    );
+
+    bcs_clock_gate u_chip_addr_hi_gate (
+      .clk         (clk),
+      .enable      (field_enable[1]),
+      .test_enable (scan_en),
+      .gated_clk   (chip_addr_hi_clock)
+    );
+
+    bcs_clock_gate u_reg_base_lo_gate (
+      .clk         (clk),
+      .enable      (field_enable[2]),
+      .test_enable (scan_en),
+      .gated_clk   (reg_base_lo_clock)
+    );
+
+    bcs_clock_gate u_reg_base_hi_gate (
+      .clk         (clk),
+      .enable      (field_enable[3]),
+      .test_enable (scan_en),
+      .gated_clk   (reg_base_hi_clock)
+    );
+
+    bcs_clock_gate u_latch_offset_gate (
+      .clk         (clk),
+      .enable      (field_enable[4]),
+      .test_enable (scan_en),
+      .gated_clk   (latch_offset_clock)
+    );
+
+    always_ff @(posedge chip_addr_lo_clock) begin
+      if (!rst_n)
+        chip_addr_lo_q <= CHIP_ADDR_LO_INIT;
+      else
+        chip_addr_lo_q <= merged;
+    end
+
+    always_ff @(posedge chip_addr_hi_clock) begin
+      if (!rst_n)
+        chip_addr_hi_q <= CHIP_ADDR_HI_INIT;
+      else
+        chip_addr_hi_q <= merged;
+    end
+
+    always_ff @(posedge reg_base_lo_clock) begin
+      if (!rst_n)
+        reg_base_lo_q <= 32'd0;
+      else
+        reg_base_lo_q <= merged;
+    end
+
+    always_ff @(posedge reg_base_hi_clock) begin
+      if (!rst_n)
+        reg_base_hi_q <= 32'd0;
+      else
+        reg_base_hi_q <= merged;
+    end
+
+    always_ff @(posedge latch_offset_clock) begin
+      if (!rst_n)
+        latch_offset_q <= LATCH_OFFSET_INIT;
+      else
+        latch_offset_q <= merged[9:0];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Memory and panel write payloads
+  // --------------------------------------------------------------------------
+  logic sched_clock;
+  logic library_clock;
+  logic host_clock;
+
+  // schedule word
+  bcs_clock_gate u_sched_gate (
+    .clk         (clk),
+    .enable      (sched_commit),
+    .test_enable (scan_en),
+    .gated_clk   (sched_clock)
+  );
+
+  always_ff @(posedge sched_clock) begin
+    sched_write_bank <= cap_addr[11];
+    sched_write_addr <= word_addr[7:0];
+    sched_write_data <= {cap_wdata, held_data};
+  end
+
+  // library word
+  bcs_clock_gate u_library_gate (
+    .clk         (clk),
+    .enable      (library_commit),
+    .test_enable (scan_en),
+    .gated_clk   (library_clock)
+  );
+
+  always_ff @(posedge library_clock) begin
+    lib_write_point <= cap_addr[11];
+    lib_write_addr  <= word_addr[7:0];
+    lib_write_data  <= {cap_wdata, held_data};
+  end
+
+  // panel register, codebook or calibration store write
+  bcs_clock_gate u_host_gate (
+    .clk         (clk),
+    .enable      (host_load),
+    .test_enable (scan_en),
+    .gated_clk   (host_clock)
+  );
+
+  always_ff @(posedge host_clock) begin
+    if (is_panel_reg) begin
+      host_panel <= reg_panel;
+      host_space <= SPACE_REGISTER;
+      host_addr  <= {6'd0, panel_index};
+      host_data  <= {32'd0, (panel_index == 4'd4) ? {22'd0, merged[9:0]} : merged};
+    end else begin
+      host_panel <= mem_panel;
+      host_space <= is_store ? SPACE_CALSTORE : SPACE_CODEBOOK;
+      host_addr  <= word_addr;
+      host_data  <= {cap_wdata, held_data};
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Held half and calibration row sequence
   // --------------------------------------------------------------------------
   logic memory_write;
-  logic commit_ok;
+  logic held_load;
+  logic held_clock;
+  logic sequence_load;
+  logic sequence_clock;
 
-  assign memory_write = (state == ST_EXECUTE) & cap_write & is_memory;
-  assign commit_ok    = strobe_full & high_half & held_match & ~store_refused;
+  assign memory_write  = (state == ST_EXECUTE) & cap_write & is_memory;
+  assign held_load     = memory_write & ~high_half;
+  assign sequence_load = memory_write & commit_ok & is_store;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !axi_rst_n) begin
@@ -493,17 +740,32 @@ module bcs_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (memory_write && !high_half) begin
-      held_window <= window;
-      held_word   <= word_addr;
-      held_data   <= cap_wdata;
-    end
-    if (memory_write && commit_ok && is_store) begin
-      sequence_panel <= mem_panel;
-      sequence_row   <= word_addr[7:2];
-      sequence_next  <= word_addr[1:0] + 2'd1;
-    end
+  // held half
+  bcs_clock_gate u_held_gate (
+    .clk         (clk),
+    .enable      (held_load),
+    .test_enable (scan_en),
+    .gated_clk   (held_clock)
+  );
+
+  always_ff @(posedge held_clock) begin
+    held_window <= window;
+    held_word   <= word_addr;
+    held_data   <= cap_wdata;
+  end
+
+  // next word of the row
+  bcs_clock_gate u_sequence_gate (
+    .clk         (clk),
+    .enable      (sequence_load),
+    .test_enable (scan_en),
+    .gated_clk   (sequence_clock)
+  );
+
+  always_ff @(posedge sequence_clock) begin
+    sequence_panel <= mem_panel;
+    sequence_row   <= word_addr[7:2];
+    sequence_next  <= word_addr[1:0] + 2'd1;
   end
 
   // --------------------------------------------------------------------------

@@ -96,6 +96,7 @@ module bcs_top (
     .s_axi_aclk    (s_axi_aclk),
     .axi_rst_n     (axi_rst_n),
     .core_ready    (core_ready),
+    .scan_en       (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
     .s_axi_awaddr  (s_axi_awaddr[15:2]),
@@ -168,6 +169,7 @@ module bcs_top (
     .clk               (clk),
     .rst_n             (core_rst_n),
     .axi_rst_n         (axi_rst_n),
+    .scan_en           (scan_en),
     .req               (req),
     .req_write         (req_write),
     .req_addr          (req_addr),
@@ -239,6 +241,7 @@ module bcs_top (
   bcs_walker u_walker (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .tu_strobe         (tu_strobe),
     .tu_slot           (tu_slot),
     .tu_temp           (tu_temp),
@@ -311,6 +314,7 @@ module bcs_top (
   bcs_calinterp u_calinterp (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .strobe_q         (strobe_q),
     .slot_q           (slot_q),
     .temp_q           (temp_q),
@@ -366,6 +370,7 @@ module bcs_top (
   bcs_latmon u_latmon (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .strobe_q        (strobe_q),
     .first_q         (stat_first),
     .last_q          (stat_last),
@@ -404,6 +409,12 @@ module bcs_top (
     logic        stat_first_q;
     logic        stat_last_q;
     logic        stat_overrun_q;
+    logic        command_enable;
+    logic        command_clock;
+    logic        refresh_enable;
+    logic        refresh_clock;
+    logic        host_enable;
+    logic        host_clock;
 
     // Kept apart in synthesis, which would otherwise merge the four equal
     // registers into one and leave three panels' reset pins far from it.
@@ -413,53 +424,89 @@ module bcs_top (
     end
 
     // command (edge 3)
+    assign command_enable = command_valid[p] | ~core_rst_n;
+
+    bcs_clock_gate u_command_gate (
+      .clk         (clk),
+      .enable      (command_enable),
+      .test_enable (scan_en),
+      .gated_clk   (command_clock)
+    );
+
     always_ff @(posedge clk) begin
+      if (!core_rst_n)
+        cmd_valid_q <= 1'b0;
+      else
+        cmd_valid_q <= command_valid[p];
+    end
+
+    always_ff @(posedge command_clock) begin
       if (!core_rst_n) begin
-        cmd_valid_q   <= 1'b0;
         cmd_beam_q    <= 5'd0;
         cmd_backoff_q <= 4'd0;
         cmd_sweep_q   <= 1'b0;
         cmd_swap_q    <= 1'b0;
       end else begin
-        cmd_valid_q <= command_valid[p];
-        if (command_valid[p]) begin
-          cmd_beam_q    <= command_beam[p];
-          cmd_backoff_q <= command_backoff[p];
-          cmd_sweep_q   <= command_sweep[p];
-          cmd_swap_q    <= command_swap;
-        end
+        cmd_beam_q    <= command_beam[p];
+        cmd_backoff_q <= command_backoff[p];
+        cmd_sweep_q   <= command_sweep[p];
+        cmd_swap_q    <= command_swap;
       end
     end
 
     // refresh pair
+    assign refresh_enable = (pair_valid & (pair_panel == p)) | ~core_rst_n;
+
+    bcs_clock_gate u_refresh_gate (
+      .clk         (clk),
+      .enable      (refresh_enable),
+      .test_enable (scan_en),
+      .gated_clk   (refresh_clock)
+    );
+
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!core_rst_n)
         cal_valid_q <= 1'b0;
-        cal_pair_q  <= 6'd0;
-        cal_data_q  <= 48'd0;
-      end else begin
+      else
         cal_valid_q <= pair_valid & (pair_panel == p);
-        if (pair_valid && pair_panel == p) begin
-          cal_pair_q <= pair_index;
-          cal_data_q <= pair_data;
-        end
+    end
+
+    always_ff @(posedge refresh_clock) begin
+      if (!core_rst_n) begin
+        cal_pair_q <= 6'd0;
+        cal_data_q <= 48'd0;
+      end else begin
+        cal_pair_q <= pair_index;
+        cal_data_q <= pair_data;
       end
     end
 
     // host write
+    assign host_enable = (host_valid & (host_panel == p)) | ~core_rst_n;
+
+    bcs_clock_gate u_host_gate (
+      .clk         (clk),
+      .enable      (host_enable),
+      .test_enable (scan_en),
+      .gated_clk   (host_clock)
+    );
+
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!core_rst_n)
         host_valid_q <= 1'b0;
+      else
+        host_valid_q <= host_valid & (host_panel == p);
+    end
+
+    always_ff @(posedge host_clock) begin
+      if (!core_rst_n) begin
         host_space_q <= 2'd0;
         host_addr_q  <= 10'd0;
         host_data_q  <= 64'd0;
       end else begin
-        host_valid_q <= host_valid & (host_panel == p);
-        if (host_valid && host_panel == p) begin
-          host_space_q <= host_space;
-          host_addr_q  <= host_addr;
-          host_data_q  <= host_data;
-        end
+        host_space_q <= host_space;
+        host_addr_q  <= host_addr;
+        host_data_q  <= host_data;
       end
     end
 

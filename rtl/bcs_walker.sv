@@ -4,6 +4,7 @@
 module bcs_walker (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // timing unit
   input  logic             tu_strobe,
@@ -76,9 +77,21 @@ module bcs_walker (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tu_strobe && tu_slot)
-      temp_q <= tu_temp;
+  // temperature at each slot strobe
+  logic temp_enable;
+  logic temp_clock;
+
+  assign temp_enable = tu_strobe & tu_slot;
+
+  bcs_clock_gate u_temp_gate (
+    .clk         (clk),
+    .enable      (temp_enable),
+    .test_enable (scan_en),
+    .gated_clk   (temp_clock)
+  );
+
+  always_ff @(posedge temp_clock) begin
+    temp_q <= tu_temp;
   end
 
   // --------------------------------------------------------------------------
@@ -183,32 +196,71 @@ module bcs_walker (
   assign swap_taken = strobe_q & (read_bank != bank);
   assign slot_error = strobe_q & (slot_q ^ last_symbol);
 
-  always_ff @(posedge clk) begin
+  // state at each strobe
+  logic state_enable;
+  logic state_clock;
+  logic length_enable;
+  logic length_clock;
+  logic position_enable;
+  logic position_clock;
+
+  assign state_enable    = strobe_q | ~rst_n;
+  assign length_enable   = (strobe_q & restart) | ~rst_n;
+  assign position_enable = issue | ~rst_n;
+
+  bcs_clock_gate u_state_gate (
+    .clk         (clk),
+    .enable      (state_enable),
+    .test_enable (scan_en),
+    .gated_clk   (state_clock)
+  );
+
+  always_ff @(posedge state_clock) begin
     if (!rst_n) begin
       running   <= 1'b0;
       bank      <= 1'b0;
       slot      <= 5'd0;
       symbol    <= LAST_SYMBOL;
       slot_base <= 8'd0;
-      slot_len  <= 5'd1;
-    end else if (strobe_q) begin
+    end else begin
       bank      <= read_bank;
       slot      <= slot_d;
       symbol    <= symbol_d;
       slot_base <= slot_base_d;
       if (slot_q)
         running <= run_q;
-      if (restart)
-        slot_len <= read_bank ? sched_len1 : sched_len0;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // slot length, taken at each restart
+  bcs_clock_gate u_length_gate (
+    .clk         (clk),
+    .enable      (length_enable),
+    .test_enable (scan_en),
+    .gated_clk   (length_clock)
+  );
+
+  always_ff @(posedge length_clock) begin
+    if (!rst_n)
+      slot_len <= 5'd1;
+    else
+      slot_len <= read_bank ? sched_len1 : sched_len0;
+  end
+
+  // position of the last read
+  bcs_clock_gate u_position_gate (
+    .clk         (clk),
+    .enable      (position_enable),
+    .test_enable (scan_en),
+    .gated_clk   (position_clock)
+  );
+
+  always_ff @(posedge position_clock) begin
     if (!rst_n) begin
       position_symbol <= 4'd0;
       position_slot   <= 5'd0;
       position_bank   <= 1'b0;
-    end else if (issue) begin
+    end else begin
       position_symbol <= symbol_d;
       position_slot   <= slot_d;
       position_bank   <= read_bank;
