@@ -96,9 +96,9 @@ SIGNOFF_BUILD  := build/signoff
 ROUTED_VIEWS   := $(FLOW_BUILD)/bcs_panel/abstract
 SIGNOFF_FIRST  := flow-panel
 SIGNOFF_TOP    := flow-top
-SIGNOFF_PANEL  := signoff-run-panel floorplan-panel scan-flush-panel vt-share-panel clock-slew-panel
+SIGNOFF_PANEL  := signoff-run-panel floorplan-panel scan-flush-panel vt-share-panel clock-slew-panel clock-gating-panel
 SIGNOFF_LAST   := signoff-run-top power-sources floorplan-top scan-flush-top four-state vt-share-top clock-slew-top \
-                  sta-flat run-record handoff
+                  clock-gating-top sta-flat run-record handoff
 SIGNOFF_STEPS  := $(SIGNOFF_FIRST) $(SIGNOFF_TOP) $(SIGNOFF_PANEL) $(SIGNOFF_LAST)
 PANEL_JOBS     ?= 6
 

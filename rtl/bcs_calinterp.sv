@@ -57,30 +57,21 @@ module bcs_calinterp (
   logic [26:0] mul_product;
   logic [16:0] fraction;
   logic        multiply_step;
-  logic        count_enable;
-  logic        count_clock;
   logic        multiply_clock;
   logic        product_enable;
   logic        product_clock;
 
   assign arm            = strobe_q & slot_q & ctrl_cal_en;
   assign multiply_step  = arm | (mul_count != 4'd0);
-  assign count_enable   = multiply_step | ~rst_n;
   assign product_enable = arm | ((mul_count != 4'd0) & mul_multiplier[0]);
 
-  bcs_clock_gate u_count_gate (
-    .clk         (clk),
-    .enable      (count_enable),
-    .test_enable (scan_en),
-    .gated_clk   (count_clock)
-  );
-
-  always_ff @(posedge count_clock) begin
+  // step count, under the gating width
+  always_ff @(posedge clk) begin
     if (!rst_n)
       mul_count <= 4'd0;
     else if (arm)
       mul_count <= 4'd10;
-    else
+    else if (mul_count != 4'd0)
       mul_count <= mul_count - 4'd1;
   end
 
