@@ -28,6 +28,31 @@ foreach inst [$block getInsts] {
 # registers is made an ICGx4 with at most 12 of them, at their centre.
 source [file dirname [info script]]/clock_gates.tcl
 split_clock_gates ICGx4_ASAP7_75t_L 12
+
+# The placer left the fe_clk gate 130 um west of the fe_clk port buffer, whose
+# input then saw 98 ps of clock slew at TT. The gate and the clock inverter
+# ahead of it stand beside the port buffer, so the lane tree reaches the
+# inverter as one more sink and the gate drives a short wire.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "panel_cts: no driver on [$net getName]"
+}
+set fe_buffer [driver_of [[$block findBTerm fe_clk] getNet]]
+set fe_gate   [driver_of [[$fe_buffer findITerm A] getNet]]
+set fe_inv    [driver_of [[$fe_gate findITerm CLK] getNet]]
+if {![string match ICG* [[$fe_gate getMaster] getName]] || [llength [[[$fe_inv findITerm Y] getNet] getITerms]] != 2} {
+  error "panel_cts: fe_clk is not driven through one inverter and a clock gate"
+}
+lassign [$fe_buffer getLocation] fe_x fe_y
+foreach inst [list $fe_gate $fe_inv] {
+  $inst setLocation $fe_x $fe_y
+  $inst setPlacementStatus PLACED
+}
+puts "cts: [$fe_inv getName] and [$fe_gate getName] beside [$fe_buffer getName]"
 detailed_placement
 
 # ------------------------------------------------------------------------------
@@ -55,7 +80,10 @@ clock_tree_synthesis \
 # ------------------------------------------------------------------------------
 # An SRAM clock pin loads as much as 40 register clock pins, so each SRAM gets
 # a buffer of its own beside the leaf buffer nearest its pin, fed from the same
-# net. It is then clocked with the registers around it.
+# net. It is then clocked with the registers around it. A leaf is a net that
+# feeds registers or clock gates, since the row registers beside the
+# calibration store sit behind gates, and with register leaves alone its
+# buffer stood 50 um from its pin and gave it 68 ps of slew at TT.
 set leaves {}
 set pending [list [[$block findBTerm clk] getNet]]
 while {[llength $pending]} {
@@ -69,7 +97,7 @@ while {[llength $pending]} {
     }
     if {[string match BUF* [$master getName]]} {
       lappend pending [[[$iterm getInst] findITerm Y] getNet]
-    } elseif {[string match SDFH* [$master getName]]} {
+    } elseif {[regexp {^(SDFH|ICG)} [$master getName]]} {
       incr registers
     }
   }
