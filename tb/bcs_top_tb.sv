@@ -1646,23 +1646,26 @@ module bcs_top_tb;
         logic [16:0] slope;
         logic [9:0]  temp;
       } point_t;
-      point_t points [10];
+      localparam int POINTS = 11;
+      point_t points [POINTS];
       int     beam [PANELS];
       longint t;
       bit     set;
 
       // below T0, at T0, half way, between, at T1, above T1, odd slope,
-      // far below, far above with the largest slope, slope of exactly 1.0
-      points[0] = {10'd300,  17'd1024,  10'd250};
-      points[1] = {10'd300,  17'd1024,  10'd300};
-      points[2] = {10'd300,  17'd1024,  10'd332};
-      points[3] = {10'd300,  17'd1024,  10'd321};
-      points[4] = {10'd300,  17'd1024,  10'd364};
-      points[5] = {10'd300,  17'd1024,  10'd900};
-      points[6] = {10'd300,  17'd777,   10'd337};
-      points[7] = {10'd1000, 17'h1FFFF, 10'd5};
-      points[8] = {10'd10,   17'h1FFFF, 10'd1023};
-      points[9] = {10'd0,    17'h10000, 10'd1};
+      // far below, far above with the largest slope, slope of exactly 1.0,
+      // and a product of 4.5 that must still clamp to 1.0
+      points[0]  = {10'd300,  17'd1024,  10'd250};
+      points[1]  = {10'd300,  17'd1024,  10'd300};
+      points[2]  = {10'd300,  17'd1024,  10'd332};
+      points[3]  = {10'd300,  17'd1024,  10'd321};
+      points[4]  = {10'd300,  17'd1024,  10'd364};
+      points[5]  = {10'd300,  17'd1024,  10'd900};
+      points[6]  = {10'd300,  17'd777,   10'd337};
+      points[7]  = {10'd1000, 17'h1FFFF, 10'd5};
+      points[8]  = {10'd10,   17'h1FFFF, 10'd1023};
+      points[9]  = {10'd0,    17'h10000, 10'd1};
+      points[10] = {10'd200, 17'h08000, 10'd209};
 
       setup_panels(250);
       for (int p = 0; p < PANELS; p++) begin
@@ -1680,8 +1683,8 @@ module bcs_top_tb;
                               entry_field(1, beam[1], 0), entry_field(1, beam[0], 0)});
 
       tu_begin();
-      for (int i = 0; i <= 10; i++) begin
-        if (i < 10) begin
+      for (int i = 0; i <= POINTS; i++) begin
+        if (i < POINTS) begin
           write32(A_CAL_T0, 32'(points[i].t0));
           write32(A_CAL_SLOPE, 32'(points[i].slope));
         end
@@ -1689,13 +1692,13 @@ module bcs_top_tb;
           write32(A_CTRL, RUN | CAL_EN);
         tu_resume(20);
         t = tu_next;
-        tu_step(i < 10 ? points[i].temp : 10'd0);
+        tu_step(i < POINTS ? points[i].temp : 10'd0);
         if (i == 0) begin
           wait_until(t + 40);
           clear_slot_error();
           write32(A_CTRL, RUN | CAL_EN | SWAP_REQ);
         end
-        if (i < 10) begin
+        if (i < POINTS) begin
           wait_until(t + PASS_START + 100);
           check_read(A_STATUS);
           if (last_read_data[5] !== 1'b1)
