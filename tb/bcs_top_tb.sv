@@ -2249,7 +2249,59 @@ module bcs_top_tb;
       check_read(a_panel(3, 16'h10));
       split_channels(1);
       split_channels(0);
+      overlapping_reads();
       register_alias_sweep(beam);
+    endtask
+
+    // A second read address presented as soon as the first is taken, while
+    // rready holds the first beat. The slave holds one read, so the second
+    // address must wait until the first beat is taken, and each beat must
+    // carry its own register.
+    task automatic overlapping_reads();
+      logic [15:0] addr [2];
+      int          ar_sent;
+      int          r_seen;
+      int          steps;
+
+      addr[0] = A_CAL_T0;
+      addr[1] = A_CAL_SLOPE;
+      write32(addr[0], rand32());
+      write32(addr[1], rand32());
+      ar_sent = 0;
+      r_seen  = 0;
+      steps   = 0;
+      axi_lock();
+      axi_step();
+      while (r_seen < 2 && steps < axi_timeout) begin
+        bit ar_hs;
+        bit r_hs;
+        s_axi_arvalid = ar_sent < 2;
+        s_axi_araddr  = addr[ar_sent % 2];
+        s_axi_rready  = steps >= 12;
+        ar_hs = s_axi_arvalid && s_axi_arready;
+        r_hs  = s_axi_rvalid && s_axi_rready;
+        if (ar_hs && ar_sent == 1 && r_seen == 0)
+          fail($sformatf("read 0x%04h taken while the read of 0x%04h is held", addr[1], addr[0]));
+        if (r_hs) begin
+          logic [31:0] value;
+          logic [31:0] mask;
+          logic [1:0]  expected;
+          expected = model.read(addr[r_seen], value, edge_now());
+          mask     = model.read_mask(addr[r_seen], edge_now());
+          if (s_axi_rresp !== expected || ((s_axi_rdata ^ value) & mask) !== '0)
+            fail($sformatf("overlapping read %0d of 0x%04h: %s 0x%08h, expected %s 0x%08h", r_seen,
+                           addr[r_seen], resp_name(s_axi_rresp), s_axi_rdata, resp_name(expected), value));
+        end
+        axi_step();
+        ar_sent += int'(ar_hs);
+        r_seen  += int'(r_hs);
+        steps++;
+      end
+      s_axi_arvalid = 1'b0;
+      s_axi_rready  = 1'b1;
+      axi_unlock();
+      if (r_seen < 2)
+        fail($sformatf("overlapping reads of 0x%04h and 0x%04h: %0d responses", addr[0], addr[1], r_seen));
     endtask
 
     // Two writes whose beats on one channel, data or address, come well
