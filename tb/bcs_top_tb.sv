@@ -3291,9 +3291,10 @@ module bcs_top_tb;
       end
     endtask
 
-    // Test mode starts with a capture phase and then shifts. In shift mode
+    // Test mode starts with scan_en alone high, which must hold the memory
+    // enables on its own, then a capture phase, and then shifts. In shift mode
     // clk_lane is clk and every clock gate is open, so fe_clk must be clk
-    // inverted. The bus writes the memories in both phases. Test mode ends
+    // inverted. The bus writes the memories in all three phases. Test mode ends
     // with a capture phase under both resets, which the synchronizers' bypass
     // applies at once, so that every scan flop of a netlist is reset before
     // functional mode, and the model then forgets every register.
@@ -3304,9 +3305,13 @@ module bcs_top_tb;
       @(negedge clk);
       quiet_from = edge_now();
       quiet_to   = 64'sh7FFF_FFFF_FFFF_FFFF;
+      scan_en    = 1'b1;
+      scan_in    = 8'h00;
+      cycles(4);
+      shift_writes(beams);
+      @(negedge clk);
       test_mode  = 1'b1;
       scan_en    = 1'b0;
-      scan_in    = 8'h00;
       cycles(4);
       shift_writes(beams);
       scan_en = 1'b1;
