@@ -1646,23 +1646,26 @@ module bcs_top_tb;
         logic [16:0] slope;
         logic [9:0]  temp;
       } point_t;
-      point_t points [10];
+      localparam int POINTS = 11;
+      point_t points [POINTS];
       int     beam [PANELS];
       longint t;
       bit     set;
 
       // below T0, at T0, half way, between, at T1, above T1, odd slope,
-      // far below, far above with the largest slope, slope of exactly 1.0
-      points[0] = {10'd300,  17'd1024,  10'd250};
-      points[1] = {10'd300,  17'd1024,  10'd300};
-      points[2] = {10'd300,  17'd1024,  10'd332};
-      points[3] = {10'd300,  17'd1024,  10'd321};
-      points[4] = {10'd300,  17'd1024,  10'd364};
-      points[5] = {10'd300,  17'd1024,  10'd900};
-      points[6] = {10'd300,  17'd777,   10'd337};
-      points[7] = {10'd1000, 17'h1FFFF, 10'd5};
-      points[8] = {10'd10,   17'h1FFFF, 10'd1023};
-      points[9] = {10'd0,    17'h10000, 10'd1};
+      // far below, far above with the largest slope, slope of exactly 1.0,
+      // and a product of 4.5 that must still clamp to 1.0
+      points[0]  = {10'd300,  17'd1024,  10'd250};
+      points[1]  = {10'd300,  17'd1024,  10'd300};
+      points[2]  = {10'd300,  17'd1024,  10'd332};
+      points[3]  = {10'd300,  17'd1024,  10'd321};
+      points[4]  = {10'd300,  17'd1024,  10'd364};
+      points[5]  = {10'd300,  17'd1024,  10'd900};
+      points[6]  = {10'd300,  17'd777,   10'd337};
+      points[7]  = {10'd1000, 17'h1FFFF, 10'd5};
+      points[8]  = {10'd10,   17'h1FFFF, 10'd1023};
+      points[9]  = {10'd0,    17'h10000, 10'd1};
+      points[10] = {10'd200, 17'h08000, 10'd209};
 
       setup_panels(250);
       for (int p = 0; p < PANELS; p++) begin
@@ -1680,8 +1683,8 @@ module bcs_top_tb;
                               entry_field(1, beam[1], 0), entry_field(1, beam[0], 0)});
 
       tu_begin();
-      for (int i = 0; i <= 10; i++) begin
-        if (i < 10) begin
+      for (int i = 0; i <= POINTS; i++) begin
+        if (i < POINTS) begin
           write32(A_CAL_T0, 32'(points[i].t0));
           write32(A_CAL_SLOPE, 32'(points[i].slope));
         end
@@ -1689,13 +1692,13 @@ module bcs_top_tb;
           write32(A_CTRL, RUN | CAL_EN);
         tu_resume(20);
         t = tu_next;
-        tu_step(i < 10 ? points[i].temp : 10'd0);
+        tu_step(i < POINTS ? points[i].temp : 10'd0);
         if (i == 0) begin
           wait_until(t + 40);
           clear_slot_error();
           write32(A_CTRL, RUN | CAL_EN | SWAP_REQ);
         end
-        if (i < 10) begin
+        if (i < POINTS) begin
           wait_until(t + PASS_START + 100);
           check_read(A_STATUS);
           if (last_read_data[5] !== 1'b1)
@@ -2246,7 +2249,59 @@ module bcs_top_tb;
       check_read(a_panel(3, 16'h10));
       split_channels(1);
       split_channels(0);
+      overlapping_reads();
       register_alias_sweep(beam);
+    endtask
+
+    // A second read address presented as soon as the first is taken, while
+    // rready holds the first beat. The slave holds one read, so the second
+    // address must wait until the first beat is taken, and each beat must
+    // carry its own register.
+    task automatic overlapping_reads();
+      logic [15:0] addr [2];
+      int          ar_sent;
+      int          r_seen;
+      int          steps;
+
+      addr[0] = A_CAL_T0;
+      addr[1] = A_CAL_SLOPE;
+      write32(addr[0], rand32());
+      write32(addr[1], rand32());
+      ar_sent = 0;
+      r_seen  = 0;
+      steps   = 0;
+      axi_lock();
+      axi_step();
+      while (r_seen < 2 && steps < axi_timeout) begin
+        bit ar_hs;
+        bit r_hs;
+        s_axi_arvalid = ar_sent < 2;
+        s_axi_araddr  = addr[ar_sent % 2];
+        s_axi_rready  = steps >= 12;
+        ar_hs = s_axi_arvalid && s_axi_arready;
+        r_hs  = s_axi_rvalid && s_axi_rready;
+        if (ar_hs && ar_sent == 1 && r_seen == 0)
+          fail($sformatf("read 0x%04h taken while the read of 0x%04h is held", addr[1], addr[0]));
+        if (r_hs) begin
+          logic [31:0] value;
+          logic [31:0] mask;
+          logic [1:0]  expected;
+          expected = model.read(addr[r_seen], value, edge_now());
+          mask     = model.read_mask(addr[r_seen], edge_now());
+          if (s_axi_rresp !== expected || ((s_axi_rdata ^ value) & mask) !== '0)
+            fail($sformatf("overlapping read %0d of 0x%04h: %s 0x%08h, expected %s 0x%08h", r_seen,
+                           addr[r_seen], resp_name(s_axi_rresp), s_axi_rdata, resp_name(expected), value));
+        end
+        axi_step();
+        ar_sent += int'(ar_hs);
+        r_seen  += int'(r_hs);
+        steps++;
+      end
+      s_axi_arvalid = 1'b0;
+      s_axi_rready  = 1'b1;
+      axi_unlock();
+      if (r_seen < 2)
+        fail($sformatf("overlapping reads of 0x%04h and 0x%04h: %0d responses", addr[0], addr[1], r_seen));
     endtask
 
     // Two writes whose beats on one channel, data or address, come well
@@ -3236,9 +3291,10 @@ module bcs_top_tb;
       end
     endtask
 
-    // Test mode starts with a capture phase and then shifts. In shift mode
+    // Test mode starts with scan_en alone high, which must hold the memory
+    // enables on its own, then a capture phase, and then shifts. In shift mode
     // clk_lane is clk and every clock gate is open, so fe_clk must be clk
-    // inverted. The bus writes the memories in both phases. Test mode ends
+    // inverted. The bus writes the memories in all three phases. Test mode ends
     // with a capture phase under both resets, which the synchronizers' bypass
     // applies at once, so that every scan flop of a netlist is reset before
     // functional mode, and the model then forgets every register.
@@ -3249,9 +3305,13 @@ module bcs_top_tb;
       @(negedge clk);
       quiet_from = edge_now();
       quiet_to   = 64'sh7FFF_FFFF_FFFF_FFFF;
+      scan_en    = 1'b1;
+      scan_in    = 8'h00;
+      cycles(4);
+      shift_writes(beams);
+      @(negedge clk);
       test_mode  = 1'b1;
       scan_en    = 1'b0;
-      scan_in    = 8'h00;
       cycles(4);
       shift_writes(beams);
       scan_en = 1'b1;
