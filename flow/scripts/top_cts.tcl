@@ -259,14 +259,47 @@ detailed_placement
 # Register trees
 # ------------------------------------------------------------------------------
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+# The builder takes the clock gates for macros and gives them a tree of their
+# own, clustered four to 314 um by default, beside the register tree. Their
+# clusters are set like the registers'.
 clock_tree_synthesis \
-  -clk_nets                     {clk s_axi_aclk} \
-  -root_buf                     BUFx12f_ASAP7_75t_SL \
-  -buf_list                     $clock_buffers \
+  -clk_nets                      {clk s_axi_aclk} \
+  -root_buf                      BUFx12f_ASAP7_75t_SL \
+  -buf_list                      $clock_buffers \
   -sink_clustering_enable \
-  -sink_clustering_size         12 \
-  -sink_clustering_max_diameter 20 \
+  -sink_clustering_size          12 \
+  -sink_clustering_max_diameter  20 \
+  -macro_clustering_size         12 \
+  -macro_clustering_max_diameter 20 \
   -dont_use_dummy_load
+
+# The two roots of each clock, on its port net, go behind one buffer, which
+# is the tree root of the steps below. The buffer of clk stands at the
+# divider, where the split point will be, so that the split buffer does not
+# drive the wire to the roots; driven from there, that wire slowed the
+# divider's clock against the panel chain's by 17 ps.
+foreach port {clk s_axi_aclk} {
+  set port_net [[$block findBTerm $port] getNet]
+  set roots {}
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend roots $iterm
+    }
+  }
+  if {[llength $roots] < 2} {
+    continue
+  }
+  lassign [[lindex $roots 0] getAvgXY] found x y
+  if {$port eq "clk"} {
+    lassign [$divider getLocation] x y
+  }
+  set join_net [buffer_at ${port}_join BUFx12f_ASAP7_75t_SL $port_net [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  foreach iterm $roots {
+    $iterm disconnect
+    $iterm connect $join_net
+  }
+  puts "cts: [llength $roots] tree roots of $port joined behind ${port}_join"
+}
 
 # The builder also hangs a few registers directly on a net that feeds leaf
 # buffers. Such a register sees the slew of that longer, heavier net: in run
@@ -944,11 +977,11 @@ puts "cts: $pads pad buffers"
 # is left, as many at a time as the last step says will fit. They stand four
 # rows apart, because stacked at one spot they made the worst IR drop of the
 # top.
-proc delay_root {root cell prefix gap_command} {
-  lassign [[sta::sta_to_db_inst [get_cells $root]] getLocation] x y
+proc delay_root {load_pin cell prefix gap_command} {
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $load_pin]]] getLocation] x y
   set x [ord::dbu_to_microns $x]
   set y [ord::dbu_to_microns $y]
-  set head $root
+  set load $load_pin
   set count 0
   set batch 1
   set gap [uplevel #0 $gap_command]
@@ -956,11 +989,12 @@ proc delay_root {root cell prefix gap_command} {
     puts [format "cts: %s %.1f ps early with %d delay buffers" $prefix $gap $count]
     for {set k 0} {$k < $batch} {incr k} {
       set head [get_full_name [insert_buffer \
-        -load_pins   [get_pins $head/A] \
+        -load_pins   [get_pins $load] \
         -buffer_cell $cell \
         -location    [list $x [expr {$y + 1.08 * ($count + 1)}]] \
         -buffer_name ${prefix}_delay_$count \
         -net_name    ${prefix}_delay_net_$count]]
+      set load $head/A
       incr count
     }
     estimate_parasitics -placement
@@ -975,19 +1009,22 @@ proc delay_root {root cell prefix gap_command} {
   puts [format "cts: %s %.1f ps early with %d delay buffers" $prefix $gap $count]
 }
 
-delay_root [$register_root getName] BUFx4_ASAP7_75t_L clk_register \
+delay_root [$register_root getName]/A BUFx4_ASAP7_75t_L clk_register \
   {expr {[panel_mean clk clk] + $panel_insertion - [register_mean clk]}}
 
 # clk_axi has its own port with edges aligned to clk, so its registers are
 # delayed to the same mean.
-delay_root [$axi_root getName] BUFx4_ASAP7_75t_SL clk_axi_register \
+delay_root [$axi_root getName]/A BUFx4_ASAP7_75t_SL clk_axi_register \
   {expr {[register_mean clk] - [register_mean clk_axi]}}
 
 # The divider's scan output is delayed until its hold slack at SS has 20 ps
-# to spare.
+# to spare. The delay stands between the scan buffer and the scan input, so
+# that the divider's output net, on the lane clock's source path, keeps its
+# load: ahead of the scan buffer, the 18 delay buffers that the gated top
+# needs moved that load 20 um and left clk_lane 22 ps later at the panels.
 if {$divider_scan_pin ne ""} {
   set divider_scan_pin [get_full_name [get_pins -of_objects [get_cells [$divider_scan_pin getName]] -filter "name == SI"]]
-  delay_root divider_scan BUFx2_ASAP7_75t_R divider_scan \
+  delay_root $divider_scan_pin BUFx2_ASAP7_75t_R divider_scan \
     {expr {20.0 - [get_property [get_pins $divider_scan_pin] slack_min]}}
 }
 
