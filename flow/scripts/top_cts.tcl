@@ -452,7 +452,11 @@ estimate_parasitics -placement
 # SRAMs on the register tree
 # ------------------------------------------------------------------------------
 # An SRAM clock pin loads as much as 40 register clock pins, so each SRAM gets
-# a buffer of its own fed from the net of the nearest leaf buffer.
+# a buffer of its own fed from the net of the nearest leaf buffer. A leaf is a
+# net that feeds registers or clock gates: the interpolator's registers beside
+# the library macros sit behind gates, and with register leaves alone the
+# buffer of u_cal_lib_t0 stood 44.9 um from its pin, which then read 83.7 ps
+# of slew at TT after the tree's repair.
 set leaves {}
 set pending [list $clk_net]
 while {[llength $pending]} {
@@ -466,7 +470,7 @@ while {[llength $pending]} {
     set master [[$iterm getInst] getMaster]
     if {[string match BUF* [$master getName]]} {
       lappend pending [[[$iterm getInst] findITerm Y] getNet]
-    } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
+    } elseif {[regexp {^(SDF|DFF|ICG)} [$master getName]]} {
       incr registers
     }
   }
