@@ -15,7 +15,8 @@ fault below is shown by a failing case. Findings R1 to R11 and the note N1 on
 the SRAM models come from the first check, and S1 to S6 from the second. Every
 fix is now part of the BCS Interface Specification or the BCS Design
 Specification. The findings C1 to C11 made while closing the design are in
-section 3, and the limits changed then in section 4. A finding is rated high
+section 3, the limits changed then in section 4, and the findings G1 to G4 on
+the clock gating of both levels in section 5. A finding is rated high
 where the design would fail its function or sign-off, medium where a
 particular sequence gives a wrong result or a figure that cannot be trusted,
 and low where nothing fails but the repository is harder to keep correct. The
@@ -436,3 +437,79 @@ The cell settings of the sign-off configurations, 52,000 for the panel and
 1.5 times the setting. They are twice the specification's estimates of 26,000
 and 14,000 cells, because the synthesis settings move the count by about
 half. Run R5 synthesized 25,827 cells in the panel and 21,638 in the top.
+
+5 Clock Gating
+==============
+
+The clock gating of every register group of 5 bits or more (BCS Design
+Specification, section 3.5) changes the clock structure of both levels, so it
+was checked in the same way before its layout was signed off. The check
+worked resets of every allowed length from random and unknown power-up
+states, the test mode exit, shift, enables launched on another clock than
+their gate's, the gate split and hold between gated and ungated registers
+through the RTL, the synthesized netlists and the placed top's tree stage.
+It found G1. The first layouts of the gated levels found G2 to G4. They are
+listed in the following table.
+
+.. list-table:: Clock gating findings
+   :header-rows: 1
+
+   * - No
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Closed by
+   * - G1
+     - The top's clock tree stage gives each SRAM a clock buffer beside the
+       nearest leaf buffer that feeds registers. The interpolator's
+       registers beside the library macros are gated, so for
+       ``u_cal_lib_t0`` the nearest such leaf stood 44.9 um from its pin,
+       which read 83.7 ps of slew at TT after the tree's repair on the
+       placed top, over the kit's 60 ps, and setup at SS fell to +13.6 ps on
+       the library's read data.
+     - medium
+     - A leaf is a net that feeds registers or clock gates, in both levels'
+       tree stages. On the same placement the buffer stands 19.0 um from
+       the pin, the worst sink reads 49.4 ps and setup +44.5 ps.
+     - own check ``clock-slew-top`` at every clock network pin
+     - commit db6687b
+   * - G2
+     - The placer left the panel's ``fe_clk`` gate 130 um west of the
+       ``fe_clk`` port buffer, whose input read 98.3 ps of slew at TT on the
+       routed panel (run Q1), and the calibration store's clock buffer
+       50 um from its pin (68.3 ps at TT), since the row registers beside it
+       are gated.
+     - medium
+     - The gate and its clock inverter stand beside the port buffer, and an
+       SRAM's buffer goes beside the nearest leaf of registers or gates. At
+       the tree stage on the same placement the tree reads 49.5 ps and the
+       sinks 54.9 ps at TT, from 124.5 and 93.6 ps.
+     - own check ``clock-slew-panel``
+     - commit 336e431
+   * - G3
+     - The tree builder takes clock gates for macros and builds them a tree
+       of their own, clustered four to 314 um by default, beside the
+       register tree, each with its root on the clock port's net. The top's
+       tree stage expected one root and stopped ("more than one register
+       tree root on clk").
+     - high
+     - The top clusters the gate tree like the register tree and puts both
+       roots of ``clk`` and of ``s_axi_aclk`` behind one buffer, ``clk``'s
+       at the divider, where the split point stands.
+     - the top's tree stage, which stops on a second root
+     - commit 73f1c39
+   * - G4
+     - The gated top's registers are clocked later than before, so the
+       divider's scan output needs 18 delay buffers of hold delay, which the
+       stage put ahead of the divider's scan buffer. The divider's output
+       net, which lies on the lane clock's source path, then carried its
+       load 20 um further, and ``clk_lane`` reached the panels 29.6 to
+       30.2 ps after ``clk`` at SS against the 50 ps budget, where the match
+       had left 7.0 ps.
+     - medium
+     - The delay stands between the scan buffer and the scan input, so the
+       divider's output keeps its load (6.7 to 7.3 ps at the placed top's
+       tree stage).
+     - the tree stage's panel pin figures; flat timing's skew check
+     - commit 73f1c39
