@@ -398,7 +398,10 @@ proc long_axis_sort {sinks} {
 # short runs down the spine column, into leaves that stretch over 100 um, and
 # their far pins then see up to 86 ps of slew at TT. Such a leaf is split at
 # the widest gap between its pins, the far part moving to a copy of the leaf
-# buffer fed from the same net, until no leaf spans more than 50 um.
+# buffer fed from the same net, until no leaf spans more than 50 um. With
+# most registers behind gates, the few left on the register tree get an
+# H-tree whose leaf nets are named clknet_L_N__leaf, and one of them spread
+# 13 registers over 56 um (71.2 ps at TT on the routed top).
 proc split_leaf {net} {
   set driver ""
   set sinks {}
@@ -434,7 +437,7 @@ set splits 0
 for {set pass 0} {$pass < 4} {incr pass} {
   set found 0
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [string match clknet_leaf* [$net getName]] && [split_leaf $net]} {
+    if {[$net getSigType] eq "CLOCK" && [string match clknet_*leaf* [$net getName]] && [split_leaf $net]} {
       incr splits
       incr found
     }
