@@ -26,6 +26,13 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 # placement nor repair_design drives its net, which reaches all four panels.
 # Its slew and load are repaired with the case analysis lifted.
 unset_case_analysis [get_ports test_mode]
+
+# A signal net of 78 loads in u_regs, driven from 30 um away, read 326 ps of
+# slew at its far loads after extraction, over the kit's 320 ps, while the
+# estimates kept it inside the margin. Nets are split to at most 32 loads, so
+# that no driver reaches a large cluster through the lower layers'
+# resistance.
+set_max_fanout 32 [current_design]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports test_mode]
 
