@@ -9,158 +9,75 @@ four 256x64 and one 64x256 in each panel). The memory release withdraws the
 kit set-up script removes the withdrawn views, so that any instance of the old
 shape fails the build.
 
-![bcs_top after routing, with the four panels (runs R11 and R12, whose pictures are identical)](runs/images/bcs_top_routed_r11.png)
+![bcs_top after routing, with the four panels (run R14)](runs/images/bcs_top_routed_r14.png)
 
-Release 1.3 is commit fae3e91 (section Release 1.3 below). It changes the
-lanes' saturation to the symmetric range [-31, +31] by a functional ECO on
-the routed database of release 1.2: the RTL, testbench, constraints and flow
-of release 1.2 stay committed as they are and still build its layouts, and
-the change is made by scripted stages on them (eco/, flow/eco.mk). Run R13, a
-`make signoff` from a clean checkout of d4f7d03 beside the locked limits,
-rebuilt release 1.2's netlists and DEF exactly, printed SIGNOFF PASS for
-`bcs_panel`, `bcs_top` and `bcs_panel-eco`, and passed every own check of the
-ECO design but one. Its run of `bcs_top-eco` was killed by the kernel when
-memory ran out, and `clock-slew-top-eco` failed on the ECO top's database,
-which d4f7d03 read back flat from DEF. fae3e91 writes that database from the
-released one instead; at fae3e91 on R13's layouts, `signoff run --release`
-passed on `bcs_panel-eco` and `bcs_top-eco` and `clock-slew-top-eco` passed.
-A clean `make signoff` of fae3e91 has not been run. Release 1.2 is commit
-c6af73c (run R12), release 1.1 is a812f53 (run R9). The runs are recorded in
+The RTL of both levels clocks every register group that loads under a common
+enable and is 5 bits wide or more through a clock gate (BCS Design
+Specification, section 3.5), and it carries the symmetric saturation of the
+weight words to [-31, +31] that release 1.3 made by ECO. Both levels are
+built with it from synthesis. @@STATUS@@ Release 1.3 is commit fae3e91: it made
+the saturation change as a functional ECO on release 1.2's routed database.
+Its patch and scripts stay in the tree outside the build and CI (eco/,
+flow/eco.mk, flow/bcs_panel_eco/, flow/bcs_top_eco/, flow/scripts/eco_*,
+designs/bcs_*_eco*.json, signoff/bcs_*_eco.toml,
+tests/cases/eco_gates_cases.sh) and run at fae3e91, since the RTL and the
+testbench now hold the change. Release 1.2 is commit c6af73c (run R12),
+release 1.1 is a812f53 (run R9). The runs are recorded in
+[runs/clock_gating.rst](runs/clock_gating.rst),
 [runs/eco_saturation.rst](runs/eco_saturation.rst),
 [runs/make_signoff.rst](runs/make_signoff.rst) and
 [runs/hold_recovery.rst](runs/hold_recovery.rst).
 
 ## Targets and Results
 
-The table gives each target of the specification against the ECO design of
-run R13, a `make signoff` from a clean checkout of d4f7d03, unless another
-run is named; the ECO top's figures are those of `signoff run --release` at
-fae3e91 on R13's layouts (R13-rel). The ECO design is what ships: the ECO panel (`bcs_panel-eco`)
-and the released top on its views (`bcs_top-eco`). Runs are recorded in
-[runs/](runs/README.rst), and R13's generated run records of the ECO design
-(five worst paths per mode, hold cells by cause, cells by stage, flat timing)
-in [runs/records/](runs/records/).
+The table gives each target of the specification against run R14, a `make
+signoff` from a clean checkout of @@R14COMMIT@@, unless another run is named.
+Runs are recorded in [runs/](runs/README.rst), and R14's generated run
+records (five worst paths per mode, hold cells by cause, cells by stage,
+flat timing) in [runs/records/](runs/records/).
 
-| Target | Specification | Measured | Run, commit |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +18.9 ps, top +50.5 ps, flat +18.9 ps | R13, d4f7d03; top R13-rel |
-| Hold at FF, 8 ps uncertainty | met | panel +0.2 ps, top +3.3 ps, flat +3.3 ps, in both modes | R13 |
-| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | R13 (bench) |
-| Sweep of 128 weights | at most 32 cycles | 32 cycles at LANES = 4 | R13 (bench) |
-| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | R13 (bench) |
-| Weight words | yI and yQ saturated to [-31, +31] (release 1.3) | no weight field 6'b100000 in the saturation run, every lane of four panels, backoff 0 and 2 | R13 (bench) |
-| Cells | about 118,000 (26,000 per panel, 14,000 top); synthesized at most 52,000 and 28,000 | 115,363 logic cells at all levels (sign-off's count, from the patched synthesis); 134,695 cells after routing without taps and fill (4 x 28,165 + 22,035); synthesized 25,639 and 21,630 | R13 |
-| Die area | panel at most 16,500 um2, top at most 105,000 um2 | panel 16,462 um2, top 103,367 um2 | R13 |
-| SRAMs | 24, no 256x128 | 24; the kit test stops a 256x128 instance | R13, CI |
-| SLVT share | at most 32% of cells | panel 25.7%, top 26.1%, all levels 25.7% of logic cells | R13 (vt-share) |
-| Panel utilization | 53% routed | 51.6% | R13 |
-| Channels between panels | at most 12 um | 10.44 um | R13 (floorplan-top-eco) |
-| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | no router or DRC violation at either level | R13 |
-| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.374%, top 1.199% | R13 |
-| Clock slew | within the kit's limits | sign-off, at register and SRAM pins: panel 42.5 ps, top 24.3 ps; own checks at every pin of the clock networks at TT: panel 42.5 ps (sinks), top 46.5 ps (62.0 and 52.6 ps at SS) | R13; top at fae3e91 on R13's layouts |
-| Power, typical, workload | not given | panel 35.27 mW; top 170.71 mW with the four panels | R13 |
-| Port budgets, both modes | requirements' I/O delays | sdc, constrained and slack checks of both levels | R13 |
+@@TABLE@@
 
 ## Closed and Open
 
-Closed (figures from R13 unless named):
+@@CLOSED@@
 
-- Specification (doc/specification.rst, doc/interface.rst) with the
-  symmetric saturation of release 1.3, design review with the closure
-  findings C1 to C11 (doc/design_review.rst), integration notes
-  (doc/integration.rst) with R11's figures and a section on release 1.3.
-- Reference model and all RTL at full size, LANES = 4, as released in 1.2;
-  the saturation change of release 1.3 in eco/saturation.patch, applied to a
-  copy by `make eco-src`.
-- Top-level testbench: eleven runs on release 1.2, all passing at RTL and on
-  both levels' netlists; line coverage 99.9% and branch coverage 99.2%;
-  mutant checks pass (tb/SURVIVORS.rst). The patched testbench adds the run
-  `+test=saturation`. It passed the eleven runs of `bcs_panel-eco`'s
-  configuration at RTL and on its synthesized and final netlists (R13), and
-  the twelve of `bcs_top-eco`'s likewise, with its coverage and mutant checks
-  (release run at fae3e91 on R13's layouts). On the released RTL its
-  saturation run fails (`make eco-bench-frozen`, a CI step).
-- Kit set-up script and the test that the withdrawn shape fails the build.
-- Constraints by mode (`func`, `shift`) for both levels, with panel budgets
-  derived from the top's crossing, a 15 ps hold margin at the panel's inputs
-  and a 50 ps clk-to-clk_lane skew budget.
-- Floorplan, macros, pins, power grid with bump sites, scan (eight chains a
-  panel; chains 0 to 6 through the top's segment and then panels 0 to 3,
-  chain 7 on clk_lane), clock trees, routing, ECO and GDS of both levels, all
-  from `make signoff`.
-- Release 1.3's ECO: the gate change derived from the patched synthesis
-  (eight lane outputs, 24 cells out and 72 in), made on the routed panel with
-  no cell moved or resized, the clock tree and every net outside the change
-  on their released wires, and the top rebuilt on the ECO panel's views with
-  its netlist, placement, tree and wires unchanged (runs/eco_saturation.rst).
-- `bcs_panel` and `bcs_top` (release 1.2's layouts, rebuilt by R13):
-  `SIGNOFF PASS bcs_panel: 29 passed`, `SIGNOFF PASS bcs_top: 30 passed`.
-- `bcs_panel-eco`: `SIGNOFF PASS bcs_panel-eco: 30 passed` in R13 and with
-  `--release` at fae3e91 on R13's layout, `[frozen]` within its goals and
-  `equiv` and `rtl` proving the ECO netlist against the patched RTL.
-- `bcs_top-eco`: `SIGNOFF PASS bcs_top-eco: 31 passed` with `--release` at
-  fae3e91 on R13's layouts, `[frozen]` with nothing added, removed, resized,
-  moved or rerouted (R13's own run of it was killed, see Open).
-- Own checks run by `make signoff` on the ECO design, all passing in R13
-  but `clock-slew-top-eco`, which passed at fae3e91 on R13's layouts: scan
-  flush of the final netlists, four-state simulation of the patched RTL,
-  SLVT share, floorplan (utilization, channels), clock slew at every clock
-  tree pin of each level, the power-source table and flat timing of both
-  levels in both modes at SS and FF, with the common clock path pessimism
-  removed in both modes. Each is seen failing on a bad input (`make
-  test-own-cases`, all 20 cases on the working build of run E3 with the
-  scripts of fae3e91).
-- Run records of R13's ECO design (`make run-record-eco`): the five worst
-  setup and hold paths of each level, mode and corner from sign-off's
-  reports, hold cells by cause, cells by stage and flat timing, in
-  runs/records/bcs_panel_eco.rst and bcs_top_eco.rst; the records of release
-  1.2 (R12) stay beside them.
-- Hand-off views of the ECO design: `make handoff` writes each level's GDS,
-  LEF, Liberty (one session a corner, without the constraints' port
-  drivers), netlist, SPEF for each corner and SDC, with the kit set-up
-  script and the latency figures. The SDC is written for each level, mode
-  and corner at that corner, and every endpoint's setup and hold is compared
-  with the source constraints at that corner (all four level and mode pairs
-  passed all four analyses on R12's views and again in R13 and at fae3e91
-  on R13's layouts, no endpoint differing by 0.0001 ps; 7,477, 4,334, 6,186
-  and 6,178 endpoints).
-- Stages redone by content, not by date (content stamps).
-- `.ci/run` from a fresh clone with an empty HOME passed (CI10, 1,150 s at
-  9c4fa5c; CI11, 1,245 s at fae3e91, both beside other runs).
+## Clock Gating
 
-Open:
+Up to release 1.3 only the frame buffer's word registers and `fe_clk` were
+behind clock gates, 37.8% of the design's flop bits. The RTL now clocks every
+register group that loads under a common enable and is 5 bits wide or more
+through `bcs_clock_gate`, with the test enable on `scan_en` and the reset in
+the enable of a group that has one; a narrower group keeps its enable
+multiplexer. The width of 5 bits is where a gate, whose clock pin loads the
+free-running tree like 4.6 register clock pins, starts to lower the clock
+load (BCS Design Specification, section 3.5). The change, against release
+1.3 (fae3e91):
 
-- signoff/pending is empty, and no sign-off check is open.
-- No clean `make signoff` of the release commit fae3e91 has been run. R13
-  ran d4f7d03, whose ECO top's database was read back flat from the released
-  DEF: `clock-slew-top-eco` failed there (the timer found none of the
-  hierarchical net names of any SPEF), and fae3e91 writes that database from
-  the released one. R13's `signoff-run-top-eco` was killed by the kernel's
-  out-of-memory killer after 602 s (its DRC process held 10.7 GB), while the
-  frozen top's sign-off and a `--release` run of the ECO panel shared the
-  machine; `make signoff` runs the two top sign-offs side by side, which is
-  close to the machine's 47 GB.
-- Hold margins are small: the ECO panel's hold at FF is +0.227 ps (+0.157 ps
-  in release 1.2) on paths from its `cal_data` and `host_data` inputs, whose
-  budget already holds the 15 ps input margin; the top's and flat timing's
-  are +3.3 ps.
-- The top's IR drop is 1.199%, within the 1.5% of the top. The worst point is
-  on VSS at the panel tree's buffer `clk_panel_tree_nr` (64.6, 292.7 um),
-  which has the leaf buffer `clkbuf_leaf_128_clk` beside it; the top is
-  frozen in release 1.3, so the cells were not moved apart.
-- The panel's clk to clk_lane skew budget stays at 50 ps: flat timing reads
-  up to 43.2 ps in release 1.2, of which at most 1.8 ps is mean skew at SS
-  (runs/hold_recovery.rst, section 6).
-- The scan chains are stitched by placement as before; reordering by clock
-  gate would gain about 5 ps on paths that already meet hold.
-- The ECO's detailed route reruns every net of the panel; the 15 nets outside
-  the change that it rerouted are given their released wires afterwards, and
-  sign-off's routing, DRC and LVS checks pass on the result. Sign-off counts
-  184 nets rerouted, all of them nets whose pins the ECO changed (104 kept,
-  64 new, 16 removed; runs/eco_saturation.rst, section 5).
-- The ECO panel's timing views differ from release 1.2's in their figures
-  (extraction of the changed nets), not in their arcs or pins; the LEF is
-  equal.
+- RTL: 149 gates in each panel (from 129) and 78 in the top (from none);
+  13,511 of 16,236 flop bits, 83.2%, behind a gate. The RTL also carries the
+  saturation change of release 1.3, and the testbench its saturation run.
+- `scripts/check_clock_gating.py` (`make clock-gating-panel`,
+  `make clock-gating-top`, a step of CI and of `make signoff`) reads each
+  level's synthesized netlist and fails on a group of 5 bits or more that
+  loads through an enable multiplexer on a free-running clock. It fails both
+  release netlists (1,190 bits in 19 groups in the panel, 2,337 bits in 77
+  groups in the top) and passes the gated ones.
+- Clock trees: every gate is split to at most 12 registers (copies on the
+  same clock, enable and test enable, each at the centre of its part); the
+  fe_clk gate stands beside its port buffer; an SRAM's clock buffer goes
+  beside the nearest leaf of registers or gates; the top joins the tree
+  builder's two roots of each clock, clusters the gate tree like the register
+  tree, splits every long leaf and keeps the divider's output load; the
+  top's tree repair splits signal nets to at most 32 loads (BCS Design
+  Review, section 5, findings G1 to G4).
+- Testbench: three directed cases for mutants that the new draw found
+  (tb/SURVIVORS.rst lists the four that no port-level test can catch).
+- Documents: the gating rule and its width (BCS Design Specification,
+  section 3.5), the review findings G1 to G4, and the reset timing and rules
+  of the BCS Interface Specification that the RTL already had.
+
+@@GATING_TABLE@@
 
 ## Release 1.3
 
@@ -334,6 +251,9 @@ clock edges after a shift. At the freeze the panel's outline is 157.14 x
 104.76 um (core 157.14 x 100.44 um) at 50.5% utilization placed and 52.9%
 routed (runs P2 and S3), and the top's core is 227.34 x 450.36 um at 70.0%
 utilization placed, with the panels and SRAMs counted as macros (run T2).
+After release 1.3 the RTL changed again for the clock gating target and
+took in the saturation change of release 1.3 (commits 2df2d1e to 694383c,
+runs/clock_gating.rst); the outlines are unchanged.
 
 ## Using the Repository
 
@@ -341,8 +261,6 @@ The test command is `make ci` (run by `.ci/run`). It runs:
 
 - `signoff run signoff/bcs_top.toml --only lock,design,bench,coverage,mutants`
   and the panel's `--only lock,design,bench`;
-- `make eco-src` and `signoff run signoff/bcs_panel_eco.toml --only
-  lock,design,bench`, so that the patch still applies and its bench passes;
 - the kit test (a 256x128 instance must stop synthesis);
 - the flow of `bcs_panel` through global placement, which fails on an
   unconstrained endpoint, a constraint that matches nothing, an illegal macro
@@ -350,23 +268,20 @@ The test command is `make ci` (run by `.ci/run`). It runs:
   those gates on its deliberate bad input;
 - `signoff run --early` on the placed panel and on the top's synthesized
   netlist;
-- the ECO's patch checks (`ci-eco`): the patched bench seen failing on the
-  released RTL (`make eco-bench-frozen`), the patched panel synthesized and
-  its gate change derived, and that derivation seen refusing two bad
-  netlists (tests/cases/eco_gates_cases.sh).
+- the clock gating check (`ci-clock-gating`): its nine cases
+  (tests/cases/clock_gating_cases.sh), then both levels' synthesized netlists.
 
-`make signoff` takes both levels of release 1.2 from synthesis to GDS (the
-panel first, since the top is built on its routed abstract) and runs
-`signoff run` on each into build/signoff/bcs_panel and build/signoff/bcs_top.
-It then makes the ECO of release 1.3 (`make eco-panel`, `make eco-top`), runs
-`signoff run` on `bcs_panel-eco` and `bcs_top-eco`, the own checks of the ECO
-design, its run records (into runs/records) and `make handoff`, which writes
-the ECO design's views into build/handoff. Steps run beside each other where
-they can; every step runs even when an earlier one fails, the steps and their
-results are listed in build/signoff/steps.txt, and the target fails if any
-step did. R13 took 2 h 30 min on eight threads (NUM_CORES, BACKEND_CORES,
-TOP_CORES, JOBS and PANEL_JOBS set the threads; results repeat exactly at
-fixed thread counts).
+`make signoff` takes both levels from synthesis to GDS (the panel first,
+since the top is built on its routed abstract) and runs `signoff run` on each
+into build/signoff/bcs_panel and build/signoff/bcs_top, then the own checks
+(scan flush, four-state simulation, SLVT share, floorplan, clock slew at
+every clock network pin, clock gating, power sources, flat timing), the run
+records (into runs/records) and `make handoff`, which writes the views into
+build/handoff. Steps run beside each other where they can; every step runs
+even when an earlier one fails, the steps and their results are listed in
+build/signoff/steps.txt, and the target fails if any step did. @@R14TIME@@
+(NUM_CORES, BACKEND_CORES, TOP_CORES, JOBS and PANEL_JOBS set the threads;
+results repeat exactly at fixed thread counts).
 
 Each stage depends on content stamps in build/stamps rather than on the dates
 of the committed files. A stamp holds the checksum of one source (RTL,
@@ -398,9 +313,9 @@ Python's numpy (Debian package python3-numpy); no other target does.
 
 | Folder | Content |
 |---|---|
-| rtl/ | SystemVerilog RTL of release 1.2, one module per file |
-| eco/ | the change of release 1.3, as a patch to rtl/ and tb/ |
-| designs/ | design descriptions of the panel and of the ECO levels |
+| rtl/ | SystemVerilog RTL, one module per file |
+| eco/ | the change of release 1.3, as a patch to the RTL and testbench of release 1.2 (runs at fae3e91) |
+| designs/ | design descriptions of the panel and of release 1.3's ECO levels |
 | model/ | behavioural models of the two SRAM macros |
 | tb/ | reference model and top-level testbench |
 | constraints/ | SDC by level and mode |
