@@ -17,19 +17,16 @@ its structure and budgets in the BCS Design Specification. The panel's data
 are given here for a rebuild or an analysis of the top, because the top's
 views already contain the panels.
 
-Every figure names the run that made it, as listed in the BCS Runs table. The
-views and the figures of both levels come from run R11, a ``make signoff``
-from a clean checkout of commit bfeb0f9, whose layouts release 1.2 signs
-off. R11's sign-off passed every check but record, which compared its
-figures with those recorded from release 1.1, and the project's scripted
-checks (floorplan, scan flush, SLVT share, clock slew at every clock tree
-pin of both levels, four-state simulation, flat timing and the hand-off
-constraint check) passed. Figures marked R9 come from release 1.1's run and
-are unchanged where R11 repeats them (outline, pins, chains, latency). The kit
-gives the SRAMs one timing view, which is derated by 10% each way at every
-corner, so every timing figure below is an estimate in that respect.
-Release 1.3, a functional ECO on the routed database of release 1.2, is
-described in section 11.
+Both levels are built from synthesis from an RTL that clocks every register
+group of 5 bits or more through a clock gate and saturates the weight words
+to the symmetric range of release 1.3. Every figure names the run that made
+it, as listed in the BCS Runs table. The views and the figures of both levels
+come from run R14, a ``make signoff`` from a clean checkout of commit
+63a03b8, whose sign-off results are given in Meerane BCS: Beam Command
+Sequencer, section Targets and Results. The kit gives the SRAMs one timing
+view, which is derated by 10% each way at every corner, so every timing
+figure below is an estimate in that respect. What changed at the pins against
+releases 1.2 and 1.3 is given in section 11.
 
 2 Outline and Pins
 ==================
@@ -41,8 +38,8 @@ The outlines of both levels are given in the following table.
    ============= ================= ================= ============= ============= =====
    Level         Die (um)          Core (um)         Die area      Goal          Run
    ============= ================= ================= ============= ============= =====
-   ``bcs_top``   227.34 x 454.68   227.34 x 450.36   103,367 um2   105,000 um2   R9
-   ``bcs_panel`` 157.14 x 104.76   157.14 x 100.44   16,462 um2    16,500 um2    R9
+   ``bcs_top``   227.34 x 454.68   227.34 x 450.36   103,367 um2   105,000 um2   R14
+   ``bcs_panel`` 157.14 x 104.76   157.14 x 100.44   16,462 um2    16,500 um2    R14
    ============= ================= ================= ============= ============= =====
 
 The four panels stand in R0 in one column at x = 66.20 um, with ``u_panel0``
@@ -51,14 +48,13 @@ at the north (y = 347.76 um), then ``u_panel1`` (232.56 um), ``u_panel2``
 them. The top's four ``fakeram_256x64`` stand at x = 38.48 um in the west
 strip.
 
-After routing the panel holds 28,117 cells without taps and fill, 1,301 of
-them hold cells (``HB4xp67_ASAP7_75t_R``), and the top 22,035 cells, 943 of
-them hold cells, at 51.5% and 70.2% utilization (R11; 3,232 and 4,946 hold
-cells in R9).
+After routing the panel holds 25,361 cells without taps and fill, 1,521 of
+them hold cells (``HB4xp67_ASAP7_75t_R``), and the top 18,228 cells, 1,630
+of them hold cells, at 50.1% and 69.9% utilization (R14).
 
 Every signal pin of both levels is on M4, on the west or east edge. The pins
 of the top are given in the following table, with y measured from the south
-edge of the die (run R9, from its LEF).
+edge of the die (run R14, from the pin shapes of its routed layout).
 
 .. table:: Pins of bcs_top
 
@@ -84,7 +80,7 @@ with that panel's own ``fe_`` pins. A rebuild can move pins within these
 regions. The timing unit should be placed next to the ``tu_`` pins, because
 its inputs have only 0.45 ns of input delay.
 
-The pins of the panel are given in the following table (run R9, from its
+The pins of the panel are given in the following table (run R14, from its
 LEF).
 
 .. table:: Pins of bcs_panel
@@ -125,6 +121,20 @@ lane clock ``clk_lane`` (250 MHz) and the four forwarded clocks on
 ``fe_clk[3:0]`` are made inside the block. The clock uncertainty of the
 block's constraints (30 ps setup, 8 ps hold) includes the PLL's jitter.
 
+Inside both levels every register group of 5 bits or more that loads under a
+common enable is clocked through a clock gate (BCS Design Specification,
+section 3.5). The gates are kit ICG cells with their test enable on
+``scan_en``, and the clock tree stage of each level splits a gate into copies
+that drive at most 12 registers each. The routed panel holds 259 gates, one
+of which gates ``fe_clk``, and the top 291 (R14). The gates add no port.
+``fe_clk`` was gated in release 1.2 as well, and no other gated clock and no
+gate enable reaches a pin, so the clock pins, their frequencies and the port
+budgets are unchanged by the gates. While ``scan_en`` is 1 every gate is
+open, so a shift clocks every scan flop. In capture and in functional mode
+the gates follow their enables. The chip sees the gates only in the clock
+arrivals at the registers. The Liberty views give each clock pin a min and a
+max clock tree path arc, which are listed below.
+
 Setup is closed at SS and hold at FF, with 5% OCV derates. The corners are
 given in the following table.
 
@@ -146,10 +156,10 @@ of its level, is given in the following table.
    ============= ================ ========= ========= ========= =====
    Level         Pin              SS (ps)   TT (ps)   FF (ps)   Run
    ============= ================ ========= ========= ========= =====
-   ``bcs_top``   ``clk``          522.3     400.9     331.6     R11
-   ``bcs_top``   ``s_axi_aclk``   526.4     404.9     337.0     R11
-   ``bcs_panel`` ``clk``          161.8     127.3     109.2     R11
-   ``bcs_panel`` ``clk_lane``     176.5     137.2     115.9     R11
+   ``bcs_top``   ``clk``          531.7     406.2     335.4     R14
+   ``bcs_top``   ``s_axi_aclk``   539.9     414.2     344.2     R14
+   ``bcs_panel`` ``clk``          163.6     127.7     108.8     R14
+   ``bcs_panel`` ``clk_lane``     173.9     133.9     112.1     R14
    ============= ================ ========= ========= ========= =====
 
 The top's figures come from the sign-off command with the driving cell of the
@@ -157,15 +167,39 @@ constraints on the clock port (``BUFx4_ASAP7_75t_L``). The panel's come from
 the sessions that wrote its Liberty views, with no driving cell, because the
 top drives those pins from its own tree.
 
-The panel's ``clk`` reaches its 3,200 registers with a spread of 31.6 ps at
-SS, and ``clk_lane`` its 216 registers with 37.1 ps (R11). The top's own
-``clk`` registers arrive between 509.2 and 539.6 ps at SS (R11, the tree
-stage's figures on the routed top), 28.5 ps on average ahead of the panels'
-registers. The top's tree brings ``clk`` to the panels' pins between 363.2
-and 415.7 ps at SS and between 220.7 and 253.7 ps at FF, early and late
-arrivals with OCV (R11, flat timing). Every pin of the top's clock network
-reads at most 46.5 ps of slew at TT and 52.6 ps at SS, against the kit's
-60 ps at TT (R11, own check ``clock-slew-top``).
+The clock tree path arcs of the Liberty views are given in the following
+table, as rising arrivals in ps, earliest to latest.
+
+.. table:: Clock tree path arcs of the Liberty views
+
+   ============= ================ ================= ================= =================
+   Level         Pin              SS                TT                FF
+   ============= ================ ================= ================= =================
+   ``bcs_top``   ``clk``          78.9 to 412.9     64.3 to 308.3     56.8 to 249.5
+   ``bcs_top``   ``s_axi_aclk``   519.4 to 538.4    400.3 to 415.2    333.5 to 347.4
+   ``bcs_panel`` ``clk``          119.2 to 187.2    96.1 to 144.7     84.3 to 121.6
+   ``bcs_panel`` ``clk_lane``     159.5 to 200.0    122.9 to 155.3    102.9 to 130.9
+   ============= ================ ================= ================= =================
+
+The panel's arcs cover the arrivals at its registers. The top's ``clk`` arcs
+run from the lane divider's register, which the tree clocks first, to the
+panels' ``clk`` pins. The timer that writes the view picks the panels as the
+latest sinks because of their own insertion, but leaves that insertion out
+of the arc. The latest registers inside the block, in the panels, are
+therefore clocked about one panel max arc (187.2 ps at SS) after the top's
+max arc, at about 600 ps at SS, and the top's max arc is no bound on the
+block's internal arrivals.
+
+The panel's ``clk`` reaches its 3,194 registers with a spread of 60.8 ps at
+SS, and ``clk_lane`` its 216 registers with 32.7 ps (R14). The top's own
+``clk`` registers arrive between 509.7 and 547.9 ps at SS (R14, the tree
+stage's figures on the routed top), 23.6 ps on average ahead of the panels'
+registers. The top's tree brings ``clk`` to the panels' pins between 366.1
+and 442.0 ps at SS and between 227.2 and 266.4 ps at FF, early and late
+arrivals with OCV (R14, flat timing). Every pin of the top's clock network
+reads at most 51.9 ps of slew at TT and 65.3 ps at SS, and every pin of the
+panel's at most 48.9 ps at TT and 66.0 ps at SS, against the kit's 60 ps at
+TT (R14, own checks ``clock-slew-top`` and ``clock-slew-panel``).
 
 Each panel receives ``clk`` and ``clk_lane`` on separate pins, and paths
 between the two clocks are closed inside the panel against a skew budget at
@@ -187,29 +221,31 @@ The skew that flat timing reads at each panel is given in the following
 table, as the largest lead of ``clk_lane`` after ``clk`` (+) and before it
 (-), in ps.
 
-.. table:: Skew between clk and clk_lane at the panel pins (R11)
+.. table:: Skew between clk and clk_lane at the panel pins (R14)
 
    ============ ================ ================ ================ ================
    Panel        func, SS         func, FF         shift, SS        shift, FF
    ============ ================ ================ ================ ================
-   ``u_panel0`` +41.1 / -41.0    +28.7 / -18.7    +14.2 / -33.3    +13.4 / -15.4
-   ``u_panel1`` +43.2 / -39.6    +30.9 / -17.1    +16.3 / -31.8    +15.6 / -13.7
-   ``u_panel2`` +40.2 / -42.0    +20.9 / -26.3    +13.2 / -34.2    +5.6 / -22.9
-   ``u_panel3`` +39.7 / -42.0    +20.8 / -26.1    +12.8 / -34.2    +5.5 / -22.7
+   ``u_panel0`` +45.0 / -44.0    +28.6 / -22.0    +34.5 / -18.9    +20.9 / -10.6
+   ``u_panel1`` +42.2 / -44.5    +28.5 / -21.2    +31.8 / -19.4    +20.8 / -9.9
+   ``u_panel2`` +38.5 / -44.4    +19.2 / -28.7    +28.1 / -19.3    +11.5 / -17.3
+   ``u_panel3`` +39.8 / -42.6    +20.0 / -27.6    +29.4 / -17.5    +12.2 / -16.2
    ============ ================ ================ ================ ================
 
-The skew was read by the flat timing step of R11 on the routed netlists and
+The skew was read by the flat timing step of R14 on the routed netlists and
 parasitics of both levels, and every panel is within the budget in both modes
 at both corners. The step removes the common path pessimism up to the last
 pin the two clocks share: in functional mode the split buffer's output
-(``clk_split/Y``), 11.9 ps at SS and 7.8 ps at FF, and in shift mode the
+(``clk_split/Y``), 12.0 ps at SS and 7.9 ps at FF, and in shift mode the
 output of the delay chain buffer that feeds the test clock multiplexer
-(``clk_panel_chain_22790/Y``), 26.2 ps at SS and 15.0 ps at FF. In
+(``clk_panel_chain_22218/Y``), 27.1 ps at SS and 15.6 ps at FF. In
 functional mode the mean arrivals of ``clk`` and ``clk_lane`` at each panel
-lie within 1.8 ps of each other at SS and 6.9 ps at FF, so about 41 ps of
-the reading at SS is OCV on the two branches from their split, which are 301
-to 307 ps long at SS. In shift mode ``clk_lane`` arrives up to 10.7 ps
-earlier on average at SS, inside the 80 ps that the shift budget allows it.
+lie within 2.9 ps of each other at SS and 4.8 ps at FF, so about 43 ps of the
+reading at SS is OCV on the two branches from their split, which are 304 to
+331 ps long at SS (the tree stage's figures on the routed top). In shift mode
+``clk_lane`` arrives 4.4 to 7.8 ps later on average at SS, and its largest
+lead after ``clk``, 34.5 ps, is inside the 50 ps that the shift budget allows
+that direction.
 
 4 Resets
 ========
@@ -340,13 +376,12 @@ Specification, sections 11.2 and 11.4).
    ``scan_en``, ``test_mode``                   clk       input      0 to 700 ps      0 to 3,200 ps
    ===========================================  ========  =========  ===============  ===============
 
+
 The minimum input delay of the spine and scan inputs stands 15 ps below zero,
 so that the panel pads its own inputs for hold, because the top cannot add
-buffers inside a panel. With a zero minimum, flat timing of run R5 read hold
-down to -7.1 ps at panel 2's host inputs before the top's hold ECO. The margin
-came with commit b8f449f, after R5. With it, flat timing of R11 reads a worst
-hold slack of +3.3 ps, at FF in both modes (+12.3 ps in R9, before the hold
-margins of release 1.2).
+buffers inside a panel (BCS Design Specification, section 11.2). With it,
+flat timing of R14 reads a worst hold slack of +7.9 ps at FF in functional
+mode and +8.5 ps in shift mode, and a worst setup slack of +7.0 ps at SS.
 
 6 Power
 =======
@@ -376,8 +411,8 @@ site feeds the M9 straps of its net under a 16 um pad at five points 3 um
 apart, 315 points on each rail. The grid stage writes these points from the
 die and its straps, and the sign-off configuration reads them from the top's
 power-source table, which ``make signoff`` compares with the layout (step
-power-sources, passed in R11). Any drop up to the bump sites belongs to the
-chip's own budget.
+power-sources). Any drop up to the bump sites belongs to the chip's own
+budget.
 
 The static IR-drop limit of 2% of the supply is shared between the levels,
 because their drops add. The shares and the measured drops at the typical
@@ -390,27 +425,24 @@ activity.
    ============= ========= ===================== ========================== =====
    Level         Share     Worst drop            Power                      Run
    ============= ========= ===================== ========================== =====
-   ``bcs_panel`` 0.5%      0.374% (2.6 mV)       35.3 mW                    R11
-   ``bcs_top``   1.5%      1.20% (8.4 mV)        170.7 mW with four panels  R11
-   sum           2.0%      1.57%                                            R11
+   ``bcs_panel`` 0.5%      0.341% (2.39 mV)      33.7 mW                    R14
+   ``bcs_top``   1.5%      1.08% (7.53 mV)       160.4 mW with four panels  R14
+   sum           2.0%      1.42%                                            R14
    ============= ========= ===================== ========================== =====
 
-The sum adds the worst drop of each level. In R9 both lay on VSS at
-different places, the panel's at a leaf clock buffer near its south-west
-corner (20.2, 64.3 um) and the top's at a clock tree buffer in the spine
-column west of the panels (64.6, 292.7 um), so the sum is conservative. In
-R11 the top's worst drop lies at the same buffer, ``clk_panel_tree_nr``,
-with the leaf buffer ``clkbuf_leaf_128_clk`` now beside it (the sign-off
-command's VSS report); the panel's location was not read again.
-
-The grid and bump arrangement of the top were chosen in run G1.
+The sum adds the worst drop of each level, and the two lie at different
+places, so the sum is conservative. The panel's worst drop is on VDD at the
+codebook macro ``u_codebook/g_pair[0].g_half[0].u_bank/u_macro`` near its
+north-west corner (8.4, 81.4 um), and the top's on VSS at the clock tree
+buffer ``clk_panel_tree_n_s`` in the spine column west of the panels (64.6,
+293.2 um), as the sign-off command's IR reports of R14 give them.
 
 7 Scan
 ======
 
 The block has eight scan chains. Chain k runs from ``scan_in[k]`` through the
 top's own segment k and then through panels 0 to 3 in turn, to
-``scan_out[k]``. The chains are given in the following table (run R9, scan
+``scan_out[k]``. The chains are given in the following table (run R14, scan
 stages of both levels).
 
 .. table:: Scan chains
@@ -418,21 +450,21 @@ stages of both levels).
    ======== ================================== ========================= ============ ========
    Chain    Clock                              Top segment               Each panel   Length
    ======== ================================== ========================= ============ ========
-   0        ``s_axi_aclk``, then ``clk``       114 flops, lockup latch   458          1,946
-   1 to 5   ``clk``                            414 flops                 458          2,246
-   6        ``clk``                            412 flops                 452          2,220
+   0        ``s_axi_aclk``, then ``clk``       114 flops, lockup latch   457          1,942
+   1 to 5   ``clk``                            414 flops                 457          2,242
+   6        ``clk``                            410 flops                 452          2,218
    7        ``clk_lane``                       none                      216          864
    ======== ================================== ========================= ============ ========
 
-The 16,260 scan flops of R9 are every flop of the block except the first
-stages of the two reset synchronizers. Segment 0 holds every ``s_axi_aclk``
-flop of the top and ends at the lockup latch ``scan_lockup_0``, which is
-clocked by ``s_axi_aclk`` and open while that clock is low, ahead of panel 0's
-``clk`` flops. It is the only lockup latch. The top's ``clk`` flops are shared
-by location among segments 1 to 6, and chain 7 holds each panel's ``clk_lane``
+The 16,234 scan flops are every flop of the block except the first stages of
+the two reset synchronizers. Segment 0 holds every ``s_axi_aclk`` flop of the
+top and ends at the lockup latch ``scan_lockup_0``, which is clocked by
+``s_axi_aclk`` and open while that clock is low, ahead of panel 0's ``clk``
+flops. It is the only lockup latch. The top's ``clk`` flops are shared by
+location among segments 1 to 6, and chain 7 holds each panel's ``clk_lane``
 flops with no top segment. The hops from the top to panel 0 and between panels
 stay on one clock and are timed for hold in the top's shift mode. At 100 MHz
-one load of the longest chain (R9) takes 22.5 us.
+one load of the longest chain takes 22.4 us.
 
 The two test pins select the modes in the following table.
 
@@ -502,22 +534,22 @@ synthesis, and runs in ``make ci``.
 The chip must be built against the same release. Its own use of the
 withdrawn shape would fail in the same way.
 
+
 9 Latency
 =========
 
-The latency figures were read by the sign-off command in R9 from the
-testbench's sustained workload and written to the hand-off folder. They are
-given in the following table, against the targets of the sign-off
-configuration.
+The latency figures were read by the sign-off command from the testbench's
+sustained workload and written to the hand-off folder. They are given in the
+following table, against the targets of the sign-off configuration.
 
 .. table:: Latency figures
 
    ================================================== ============ =============== =====
    Figure                                             Limit        Measured        Run
    ================================================== ============ =============== =====
-   strobe to first corrected weight, each panel       14 cycles    12 cycles       R9
-   sweep of 128 weights                               32 cycles    32 cycles       R9
-   strobe to last frame bit at the ports              1,116 cycles 871 cycles      R9
+   strobe to first corrected weight, each panel       14 cycles    12 cycles       R14
+   sweep of 128 weights                               32 cycles    32 cycles       R14
+   strobe to last frame bit at the ports              1,116 cycles 871 cycles      R14
    ================================================== ============ =============== =====
 
 The latency is counted from the cycle in which ``tu_strobe`` is high at the
@@ -587,18 +619,6 @@ set of extraction rules, so the three files of a level are identical. The SDC
 files are written from the final netlists, one for each mode at SS and at FF,
 as described in section 10.1.
 
-The views described here were written by run R11, at commit bfeb0f9, where
-the hand-off step, with the constraint check, passed in 426 s. Their figures
-are those of R11 in the sections above. Run R12, the clean ``make signoff``
-of the release commit c6af73c, wrote them again in 386 s. Every file equals
-R11's, apart from the date stamps of the SPEF and GDS files. KLayout's
-layout comparison found the GDS files of both levels identical. The top's
-views of release 1.0 (runs R6 and R7) kept the constraints' port drivers,
-which the timer does not drop for a later ``set_drive 0``: the fast view's
-clock tree path at ``clk`` read 49.7 ps against 40.3 ps without them, and
-its values differ by up to 10.1 ps (BCS Design Review, finding C11). Views
-of release 1.0 should be replaced.
-
 10.1 Hand-off Constraints
 -------------------------
 
@@ -619,8 +639,7 @@ is a number in ps, and every clock carries ``set_propagated_clock``, which
 the sources leave to the flow. The file states its units (``set_units -time
 ps -capacitance fF``), because ``write_sdc`` writes the library's units
 without naming them. Case analysis, clock uncertainty, derates, drivers and
-loads are kept as the sources set them. The folders of runs up to R9 hold
-copies of the sources instead.
+loads are kept as the sources set them.
 
 Except for the ``fe_`` outputs, the port budgets count from the mean clock
 arrival at the level's registers (BCS Design Specification, section 11.2),
@@ -628,20 +647,18 @@ which the sources take from the layout as they are read. The written file
 gives each such budget with ``-reference_pin`` on the clock pin of the
 register nearest that mean, so that a timer adds that register's insertion
 delay at the corner it times. The register nearest the mean can differ
-between SS and FF (it does for every clock of both levels in R12), and a port
-can hold only one reference pin for its minimum and maximum delay, so no
-single file serves both corners. Each level and mode
-therefore has one file written at SS, with the pins found at SS, and one
-written at FF, with the pins found at FF. The two differ only in these pins
-and their headers, and each header lists its pins.
+between SS and FF (in R14 it does for every clock of both levels and modes
+but the panel's ``clk_lane`` in shift mode), and a port can hold only one
+reference pin for its minimum and maximum delay, so no single file serves
+both corners. Each level and mode therefore has one file written at SS, with
+the pins found at SS, and one written at FF, with the pins found at FF. The
+two differ only in these pins and their headers, and each header lists its
+pins.
 
 The written files and the analyses that each one serves are given in the
 following table. A file must be read with the Liberty and SPEF of its own
-corner. Timed at the other corner, its budgets count from a register off the
-mean. On R12's views the endpoint slacks then moved by 0.60 to 1.37 ps for
-an SS file timed at FF and by 1.14 to 3.42 ps for an FF file timed at SS, and
-every analysis of all four pairs failed the check. No file is written for
-TT, since sign-off times SS and FF only.
+corner, because timed at the other corner its budgets count from a register
+off the mean. No file is written for TT, since sign-off times SS and FF only.
 
 .. table:: Hand-off constraints
 
@@ -692,74 +709,84 @@ lane register at SS and at ``scan_out[6]`` at FF. One more case moves the
 reference pin of ``stat_first`` in each file to the first pin after the
 ``clk`` port, with its minimum budget corrected by the early arrivals at FF
 and its maximum budget by the late arrivals at SS. Setup at SS and hold at
-FF then read as before, and only hold at SS and setup at FF see the move (on
-R12's views by 50.5 and 61.3 ps at ``stat_first``). A further case gives the
-SS file for FF, which passes at SS and fails setup and hold at FF (on R12's
-views by 0.92 and 0.87 ps), and the last leaves out the FF file. The logs of
-the writing sessions, and in ``check/`` the logs and endpoint lists of the
-check, are kept in ``build/handoff_sdc``.
+FF then read as before, and only hold at SS and setup at FF see the move. A
+further case gives the SS file for FF, which passes at SS and fails setup
+and hold at FF, and the last leaves out the FF file. The logs of the writing
+sessions, and in ``check/`` the logs and endpoint lists of the check, are
+kept in ``build/handoff_sdc``.
 
-The files were written and checked on R12's hand-off views by ``make
-handoff-sdc`` at two threads (``NUM_CORES=2``) in 261 s. In every analysis
-the source and the hand-off file gave the same worst slack, and no endpoint
-differed by 0.0001 ps or more. The worst slacks and the largest difference at
-any endpoint are given in the following table, in ps.
+The files were written and checked on R14's hand-off views by ``make
+handoff`` at two threads (``NUM_CORES=2``). In every analysis the source and
+the hand-off file gave the same worst slack, and no endpoint differed by
+0.0001 ps or more. The worst slacks and the largest difference at any
+endpoint are given in the following table, in ps.
 
-.. table:: Hand-off constraint check, R12's views
+.. table:: Hand-off constraint check, R14's views
 
    =========  ======  =========  ===========  ==========  ===========  ==========  ==========
    Level      Mode    Endpoints  Setup at SS  Hold at SS  Setup at FF  Hold at FF  Largest
                                                                                    difference
    =========  ======  =========  ===========  ==========  ===========  ==========  ==========
-   bcs_panel  func    7,477      +18.5816     +11.8555    +305.9218    +0.1572     0.0000
-   bcs_panel  shift   4,334      +1474.0373   +28.2126    +1671.0264   +5.2174     0.0000
-   bcs_top    func    6,186      +50.5321     +26.6066    +238.5784    +3.2939     0.0000
-   bcs_top    shift   6,178      +1532.1933   +26.6066    +1724.8107   +3.2939     0.0000
+   bcs_panel  func    7,595      +6.9353      +18.1807    +310.6253    +7.8224     0.0000
+   bcs_panel  shift   1,716      +1538.4646   +29.5310    +1704.7831   +8.5086     0.0000
+   bcs_top    func    6,473      +32.4554     +7.2760     +255.5292    +5.1154     0.0000
+   bcs_top    shift   649        +1596.5256   +36.7902    +1758.4221   +11.8790    0.0000
    =========  ======  =========  ===========  ==========  ===========  ==========  ==========
 
-Runs up to R12 wrote one file per level and mode (``bcs_panel_func.sdc`` and
-so on) with the pins found at SS, and moved each minimum delay by the early
-arrival at FF of the register nearest the FF mean less that of the pin kept
-(by -0.53 to -1.03 ps in R11 and R12). Setup at SS and hold at FF agreed
-with the sources, but on R12's views hold at SS differed by 0.60 to 1.03 ps
-and setup at FF by 0.92 to 1.37 ps. Those files should be replaced by the
-files of both corners.
+Note that in shift mode these sessions give no setup or hold check to any
+register behind a clock gate, with the source constraints as with the
+hand-off files. None of the 5,542 data and scan inputs of the panel's 2,771
+gated registers, and none of the inputs of the top's gated registers, is in
+the shift lists, while the functional lists hold them. The shift rows therefore cover
+the ungated registers, the gate enables, the ports and the macro and panel
+pins only. The sign-off command's own shift timing does reach the gated
+registers, since the worst shift hold paths of both levels end at gated
+registers (a frame buffer word in the panel, a host data register of panel
+2's spine in the top). A chip-level analysis of shift mode that reads these
+files must check that it times the gated registers.
 
-11 Release 1.3
-==============
+11 Changes from Releases 1.2 and 1.3
+====================================
 
-Release 1.3 is a functional ECO on the routed database of release 1.2. It
-changes only the saturation in the lanes of ``bcs_panel``, which now clamp I
-and Q to the symmetric range [-31, +31] (BCS Interface Specification, section
-10.2). At the pins the change is seen only in the weight words of the frames
-on ``fe_data``. A weight field that release 1.2 sent as -32 (6'b100000), for a
+Release 1.3 made the symmetric saturation as a functional ECO on the routed
+database of release 1.2, and its panel views were written from that ECO
+database. Those views are superseded. The current views of section 10 come
+from layouts of both levels built from synthesis, with the saturation in the
+RTL and the clock gating of section 3, and views of releases 1.2 and 1.3
+should be replaced by them.
+
+At the pins the function differs from release 1.2 only in the weight words
+of the frames on ``fe_data``, as in release 1.3. The clock gating changes no
+function at the pins, and the testbench passes all its runs unchanged on the
+gated RTL (Run Record: Clock Gating Throughout, section 1). The lanes clamp
+I and Q to the symmetric range [-31, +31] (BCS Interface Specification,
+section 10.2). A weight field that release 1.2 sent as -32 (6'b100000), for a
 rounded value of -32 or below, is sent as -31 (6'b100001), and no weight field
 is ever 6'b100000. Every other weight field is sent as before. The CRC-8
 follows the same rule over the frame as sent, so a frame that holds a changed
 field also carries a different CRC byte. A model or a set of expected frames
 made for release 1.2 must take the new saturation before it is compared with
-release 1.3.
+the current design.
 
-The items that release 1.3 keeps from release 1.2 are given in the following
-table.
+The ports, pin names and pin order, the outline and the LEF obstructions are
+those of release 1.2. The pins of R14's layouts lie at the positions of
+section 2, which are those of release 1.2, because the pin placement stages
+of both levels are unchanged. The frame format, the CRC-8 rule, the latency
+of section 9 and the register map are unchanged as well. The Liberty views
+are written by the same sessions from the same constraints and hold the same
+pins, with the values of the new layouts. The clock figures that changed most
+are given in the following table, against release 1.2 (run R11), whose clock
+trees release 1.3 left as they were.
 
-.. table:: Items unchanged in release 1.3
+.. table:: Clock figures against release 1.2
 
-   ============================= ==============================================================
-   Item                          Given in
-   ============================= ==============================================================
-   ports and pins, pin order     section 2, and BCS Interface Specification, sections 2 and 3
-   outline and LEF abstract      section 2
-   frame format and CRC-8 rule   BCS Interface Specification, section 10.3
-   latency                       section 9
-   register map                  BCS Interface Specification, sections 4 to 6
-   ============================= ==============================================================
-
-The timing views of the panel are written again from the ECO database. The
-LEF equals that of release 1.2. The Liberty views keep their pins and arcs,
-and their values moved by the extraction of the changed nets, by at most
-1.2 ps at SS. At FF the arc of ``fe_clk`` from the falling edge of
-``clk_lane``, whose fall delay is about -2,000 ps, moved by 39 ps, and every
-other arc by at most 0.7 ps. The timing figures of release 1.3 are given in
-the Run Record: Release 1.3, Symmetric Saturation, and every figure in
-sections 1 to 10 of these notes is that of release 1.2.
+   ==================================================== ==================== ====================
+   Figure                                               Release 1.2 (R11)    Current (R14)
+   ==================================================== ==================== ====================
+   ``bcs_top`` ``clk`` insertion delay, SS              522.3 ps             531.7 ps
+   ``bcs_top`` ``s_axi_aclk`` insertion delay, SS       526.4 ps             539.9 ps
+   ``bcs_panel`` ``clk`` insertion delay, SS / FF       161.8 / 109.2 ps     163.6 / 108.8 ps
+   ``bcs_panel`` ``clk_lane`` insertion delay, SS / FF  176.5 / 115.9 ps     173.9 / 112.1 ps
+   ``bcs_panel`` ``clk`` register spread, SS            31.6 ps              60.8 ps
+   ``bcs_panel`` ``clk_lane`` register spread, SS       37.1 ps              32.7 ps
+   ==================================================== ==================== ====================
