@@ -660,12 +660,11 @@ directions. Each site feeds the M9 straps of its net under a 16 um pad.
 Sign-off power analysis of the top's workload at the typical corner gives
 171 mW, of which the four panels draw 141 mW (35.2 mW each) through M7 to M9
 (run G1). This is more than the estimate above and sets the density of the
-M8 and M9 straps. Run R6 reads 35.3 mW for the panel and 170.8 mW for the
-top with its four panels. The estimated drops
+M8 and M9 straps. With clock gating throughout, run R14 reads 33.7 mW for the
+panel and 160.4 mW for the top with its four panels. The estimated drops
 before layout were about 0.2% in the panel and about 1.05% in the top
-(finding R11 of the BCS Design Review). The measured drops are 0.370% in the
-panel and 1.093% in the top (run R6), as given in the Run Record: make
-signoff and Panel P3, section 9.
+(finding R11 of the BCS Design Review). The measured drops are 0.341% in the
+panel and 1.08% in the top (run R14, Run Record: Clock Gating Throughout).
 
 10 Routing Layers
 =================

@@ -200,7 +200,7 @@ Open in this release: the panel's hold at FF of +0.157 ps at the
 chain order, as listed under Open in the section Closed and Open; the
 hand-off SDC of each mode was written at SS only, and hold at SS and setup at
 FF of those files were not compared (they differed from the sources by up to
-1.37 ps, runs/eco_saturation.rst and BCS Integration Notes, section 10.1).
+1.37 ps, runs/eco_saturation.rst).
 
 ## Release 1.1
 
@@ -214,7 +214,7 @@ Notes, BCS Design Review). The hand-off views are built, not committed:
 level's GDS, LEF abstract, Liberty at SS, TT and FF (one session a corner),
 final netlist, SPEF at each corner and SDC of each mode, with the clock cell
 file, the kit set-up script and the latency figures. The BCS Integration
-Notes describe them with R9's figures.
+Notes of that release described them with R9's figures.
 
 Release 1.1 differs from release 1.0 (660adc7) in the top's clock tree
 stage (09e156a), in the top's constraints, which leave out the port drivers
