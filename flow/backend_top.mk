@@ -69,26 +69,32 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(call script_stamp,
 
 # Vt swaps of the same footprint, which need no new routing: clock match and
 # slew at SS on the top's extraction, then hold at FF in flat timing with the
-# routed panels, in each mode, and all lists applied to the routed database
-TOP_FLAT_ECO = $(TOP_BUILD)/5_3_eco_hold_func.txt $(TOP_BUILD)/5_3_eco_hold_shift.txt
+# routed panels, in each mode, then hold at SS in shift mode, where the scan
+# paths into gated registers are timed, and all lists applied to the routed
+# database. Run R14 missed hold at SS by 0.66 ps on one such path
+# (u_regs/lat_max_clear[1] to u_latmon/g_panel[0].lat_max_q[6]/SI), whose
+# capture register its gate clocks late.
+TOP_FLAT_ECO = $(TOP_BUILD)/5_3_eco_hold_func.txt $(TOP_BUILD)/5_3_eco_hold_shift.txt \
+               $(TOP_BUILD)/5_3_eco_hold_shift_slow.txt
 
-# mode, earlier swap lists
+# mode, corner, name of the list, earlier swap lists
 define top_flat_hold
-	PLATFORM_DIR=$(TOP_KIT) BCS_MODE=$(1) BCS_SDC=$(TOP_ROOT)/constraints/bcs_top_$(1).sdc \
+	PLATFORM_DIR=$(TOP_KIT) BCS_MODE=$(1) BCS_CORNER=$(2) BCS_SDC=$(TOP_ROOT)/constraints/bcs_top_$(1).sdc \
 	BCS_TOP_NETLIST=$(TOP_BUILD)/reports/5_3_eco.v BCS_SPEF=$(TOP_BUILD)/reports/5_3_eco.spef \
 	BCS_PANEL_NETLIST=$(PANEL_BUILD)/6_final.v BCS_PANEL_SPEF=$(PANEL_BUILD)/6_final.spef \
-	BCS_ECO_SWAPS="$(2)" BCS_OUT=$(TOP_BUILD)/5_3_eco_hold_$(1).txt BCS_REPORT=$(TOP_BUILD)/reports/5_3_eco_hold_$(1).txt \
+	BCS_ECO_SWAPS="$(4)" BCS_OUT=$(TOP_BUILD)/5_3_eco_hold_$(3).txt BCS_REPORT=$(TOP_BUILD)/reports/5_3_eco_hold_$(3).txt \
 	  /usr/bin/time -f "stage time %e s, peak memory %M kB" \
-	  sta -no_init -no_splash -exit $(TOP_SCRIPTS)/eco_hold.tcl > $(TOP_BUILD)/logs/5_3_eco_hold_$(1).log 2>&1 \
-	  || { tail -40 $(TOP_BUILD)/logs/5_3_eco_hold_$(1).log; exit 1; }
-	@grep -E "^eco_hold: $(1) |^stage time" $(TOP_BUILD)/logs/5_3_eco_hold_$(1).log
+	  sta -no_init -no_splash -exit $(TOP_SCRIPTS)/eco_hold.tcl > $(TOP_BUILD)/logs/5_3_eco_hold_$(3).log 2>&1 \
+	  || { tail -40 $(TOP_BUILD)/logs/5_3_eco_hold_$(3).log; exit 1; }
+	@grep -E "^eco_hold: $(1) |^stage time" $(TOP_BUILD)/logs/5_3_eco_hold_$(3).log
 endef
 
 $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call script_stamp,top_eco.tcl) $(call script_stamp,eco_hold.tcl) \
                           $(PANEL_BUILD)/6_final.v $(PANEL_BUILD)/6_final.spef
 	$(call top_stage,top_eco,$<,$(TOP_BUILD)/5_3_eco_swaps.txt)
-	$(call top_flat_hold,func,)
-	$(call top_flat_hold,shift,$(TOP_BUILD)/5_3_eco_hold_func.txt)
+	$(call top_flat_hold,func,fast,func,)
+	$(call top_flat_hold,shift,fast,shift,$(TOP_BUILD)/5_3_eco_hold_func.txt)
+	$(call top_flat_hold,shift,slow,shift_slow,$(TOP_BUILD)/5_3_eco_hold_func.txt $(TOP_BUILD)/5_3_eco_hold_shift.txt)
 	$(call top_stage,eco_hold,$<,$@,BCS_ECO_APPLY="$(TOP_BUILD)/5_3_eco_swaps.txt $(TOP_FLAT_ECO)")
 
 # Also 6_final.def, .v, .gds and .spef

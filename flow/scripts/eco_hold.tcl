@@ -44,14 +44,17 @@ if {[info exists ::env(BCS_ECO_APPLY)]} {
 }
 
 # ------------------------------------------------------------------------------
-# Flat design at FF
+# Flat design at one corner
 # ------------------------------------------------------------------------------
 # The choice runs under sta, on the top's netlist with the four routed panels
-# and both levels' parasitics, as flat timing reads them. Earlier lists are
-# applied first. Only the top's own cells can change.
+# and both levels' parasitics, as flat timing reads them, at FF unless
+# BCS_CORNER names another corner. Earlier lists are applied first. Only the
+# top's own cells can change.
+set corner [expr {[info exists ::env(BCS_CORNER)] ? $::env(BCS_CORNER) : "fast"}]
+set label  [dict get {fast FF slow SS typical TT} $corner]
 suppress_msg 1212
 source [file join [file dirname [info script]] flat_design.tcl]
-set panels [read_flat_design $kit fast $::env(BCS_TOP_NETLIST) $::env(BCS_PANEL_NETLIST) \
+set panels [read_flat_design $kit $corner $::env(BCS_TOP_NETLIST) $::env(BCS_PANEL_NETLIST) \
               $::env(BCS_SPEF) $::env(BCS_PANEL_SPEF)]
 
 foreach list [expr {[info exists ::env(BCS_ECO_SWAPS)] ? $::env(BCS_ECO_SWAPS) : ""}] {
@@ -130,8 +133,8 @@ foreach end $ends {
   }
   lappend paths [list [get_full_name [$end pin]] $slack [concat [lrange $cells 0 5] $launch]]
 }
-puts [format "eco_hold: %s %d endpoints under %.0f ps of hold at FF, worst %.1f ps" \
-  $mode [llength $paths] $margin $before_wns]
+puts [format "eco_hold: %s %d endpoints under %.0f ps of hold at %s, worst %.1f ps" \
+  $mode [llength $paths] $margin $label $before_wns]
 
 set swaps {}
 set fixed 0
@@ -168,6 +171,6 @@ foreach swap $swaps {
 }
 close $channel
 set report [open $::env(BCS_REPORT) w]
-puts $report [format "%s flat hold at FF before %.1f ps, after %.1f ps; cells to RVT %d, endpoints %d, holding after %d" \
-  $mode $before_wns $after_wns [llength $swaps] [llength $paths] $fixed]
+puts $report [format "%s flat hold at %s before %.1f ps, after %.1f ps; cells to RVT %d, endpoints %d, holding after %d" \
+  $mode $label $before_wns $after_wns [llength $swaps] [llength $paths] $fixed]
 close $report
