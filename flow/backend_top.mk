@@ -69,13 +69,13 @@ $(TOP_BUILD)/5_2_route.odb: $(TOP_BUILD)/4_2_cts_repair.odb $(call script_stamp,
 
 # Vt swaps of the same footprint, which need no new routing: clock match and
 # slew at SS on the top's extraction, then hold at FF in flat timing with the
-# routed panels, in each mode, then hold at SS in shift mode, where the scan
-# paths into gated registers are timed, and all lists applied to the routed
-# database. Run R14 missed hold at SS by 0.66 ps on one such path
-# (u_regs/lat_max_clear[1] to u_latmon/g_panel[0].lat_max_q[6]/SI), whose
-# capture register its gate clocks late.
+# routed panels, in each mode, then hold at SS in functional mode with the
+# scan inputs timed, and all lists applied to the routed database. Run R14
+# missed hold at SS by 0.66 ps on a scan path into a gated register
+# (u_regs/lat_max_clear[1] to u_latmon/g_panel[0].lat_max_q[6]/SI), which its
+# gate clocks late.
 TOP_FLAT_ECO = $(TOP_BUILD)/5_3_eco_hold_func.txt $(TOP_BUILD)/5_3_eco_hold_shift.txt \
-               $(TOP_BUILD)/5_3_eco_hold_shift_slow.txt
+               $(TOP_BUILD)/5_3_eco_hold_func_slow.txt
 
 # mode, corner, name of the list, earlier swap lists
 define top_flat_hold
@@ -94,7 +94,7 @@ $(TOP_BUILD)/5_3_eco.odb: $(TOP_BUILD)/5_2_route.odb $(call script_stamp,top_eco
 	$(call top_stage,top_eco,$<,$(TOP_BUILD)/5_3_eco_swaps.txt)
 	$(call top_flat_hold,func,fast,func,)
 	$(call top_flat_hold,shift,fast,shift,$(TOP_BUILD)/5_3_eco_hold_func.txt)
-	$(call top_flat_hold,shift,slow,shift_slow,$(TOP_BUILD)/5_3_eco_hold_func.txt $(TOP_BUILD)/5_3_eco_hold_shift.txt)
+	$(call top_flat_hold,func,slow,func_slow,$(TOP_BUILD)/5_3_eco_hold_func.txt $(TOP_BUILD)/5_3_eco_hold_shift.txt)
 	$(call top_stage,eco_hold,$<,$@,BCS_ECO_APPLY="$(TOP_BUILD)/5_3_eco_swaps.txt $(TOP_FLAT_ECO)")
 
 # Also 6_final.def, .v, .gds and .spef

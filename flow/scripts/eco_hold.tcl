@@ -71,7 +71,12 @@ set mode $::env(BCS_MODE)
 set ::clock_tree_built 1
 read_sdc $::env(BCS_SDC)
 set_propagated_clock [all_clocks]
-if {$mode eq "func"} {
+
+# The scan inputs are left to the shift session at FF. At SS the functional
+# session keeps them, because the timer gives the registers behind a gate no
+# check in shift mode, where scan_en holds the gates' test enables at 1, so
+# the scan paths into gated registers are timed there only in this mode.
+if {$mode eq "func" && $corner eq "fast"} {
   set_false_path -to [get_pins -hierarchical */SI]
 }
 
