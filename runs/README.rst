@@ -398,6 +398,66 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - eco_saturation.rst
+   * - R14
+     - 63a03b8
+     - both levels
+     - @@R14ROW@@
+     - 25,361 / 18,228
+     - 3,468 / 15,783; 2,629 / 102,385
+     - +6.9 / +32.5
+     - 0
+     - +7.8 / +5.1
+     - 0
+     - 0
+     - clock_gating.rst
+   * - Q4
+     - afd5354
+     - bcs_top
+     - from the tree stage on Q3's placement, Q2's views, full sign-off run: every check passes but levels (a panel run of another checkout)
+     - 18,228
+     - 2,629 / 102,385
+     - +32.5
+     - 0
+     - +5.1
+     - 0
+     - 0
+     - clock_gating.rst
+   * - Q3
+     - db6687b
+     - bcs_top
+     - from synthesis on Q2's views, full sign-off run: hold at SS -1.3 ps, clock slew 71.2 ps at TT, 15 pins over the slew limit at FF
+     - 17,887
+     - 2,593 / 102,385
+     - +16.0
+     - 0
+     - -1.3 (SS)
+     - 0
+     - 0
+     - clock_gating.rst
+   * - Q2
+     - 001ae1e with 336e431's tree stage
+     - bcs_panel
+     - from the tree stage on Q1's placement, full sign-off run with --record: SIGNOFF PASS (28)
+     - 25,361
+     - 3,468 / 15,783
+     - +6.9
+     - 0
+     - +7.8
+     - 0
+     - 0
+     - clock_gating.rst
+   * - Q1
+     - 001ae1e
+     - bcs_panel
+     - gated RTL from synthesis, full sign-off run: IR drop 0.67%, record; clock slew 98.3 ps at TT (fe_clk gate)
+     - 25,651
+     - 3,498 / 15,783
+     - +11.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - clock_gating.rst
    * - R13
      - d4f7d03
      - all four
