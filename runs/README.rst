@@ -398,15 +398,27 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - eco_saturation.rst
+   * - Q5
+     - 7337a06
+     - bcs_top
+     - the top's ECO stage with the hold pass at SS and its finish on R14's routed top, full sign-off run: SIGNOFF PASS bcs_top (30); clock slew, scan flush, flat timing, run records and hand-off PASS
+     - 18,230
+     - 2,630 / 102,385
+     - +32.6
+     - 0
+     - +5.7 (FF), +5.5 (SS)
+     - 0
+     - 0
+     - clock_gating.rst
    * - R14
      - 63a03b8
      - both levels
-     - @@R14ROW@@
+     - make signoff from a clean checkout: SIGNOFF PASS bcs_panel (29); bcs_top FAIL on hold at SS (-0.66 ps, one endpoint); every own check passes
      - 25,361 / 18,228
      - 3,468 / 15,783; 2,629 / 102,385
-     - +6.9 / +32.5
+     - +6.9 / +32.6
      - 0
-     - +7.8 / +5.1
+     - +7.8 / -0.66 (SS)
      - 0
      - 0
      - clock_gating.rst
@@ -482,6 +494,18 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - eco_saturation.rst
+   * - CI13
+     - c607a5b
+     - CI
+     - bcs_panel global placement, both levels early, clock gating of both netlists and its cases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
    * - CI11
      - fae3e91
      - CI

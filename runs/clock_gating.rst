@@ -2,9 +2,9 @@
 .. clock_gating.rst : clock gating of both levels, rebuilt from synthesis
 .. ===========================================================================
 
-==================================
+===================================
 Run Record: Clock Gating Throughout
-==================================
+===================================
 
 1 Change
 ========
@@ -260,4 +260,77 @@ The top's figures before and after are given in the following table.
 4 Run R14
 =========
 
-@@R14@@
+R14 is a ``make signoff`` from a clean checkout of 63a03b8 (2 h 27 min on
+eight threads, beside CI13 and the runs Q4 and Q5). Its panel equals Q2's
+(synthesized and final netlists, DEF and timing views, md5), and its top
+equals Q4's up to the tree stage; the tree repair placed its buffers
+differently from Q4's on the same input, and the routed top held +1.1 ps of
+hold in the flow's own report against Q4's +5.1 ps. The steps and their
+results:
+
+.. code-block:: text
+
+   make signoff at commit 63a03b8:
+   flow-panel            PASS   3804 s
+   signoff-run-panel     PASS   1102 s
+   floorplan-panel       PASS      1 s
+   scan-flush-panel      PASS     25 s
+   vt-share-panel        PASS      4 s
+   clock-slew-panel      PASS    112 s
+   clock-gating-panel    PASS      6 s
+   flow-top              PASS   1865 s
+   signoff-run-top       FAIL   1374 s
+   power-sources         PASS      0 s
+   floorplan-top         PASS      3 s
+   scan-flush-top        PASS    734 s
+   four-state            PASS      2 s
+   vt-share-top          PASS     22 s
+   clock-slew-top        PASS    222 s
+   clock-gating-top      PASS      6 s
+   sta-flat              PASS    281 s
+   run-record            PASS    151 s
+   handoff               PASS    337 s
+
+.. code-block:: text
+
+   SIGNOFF PASS bcs_panel: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/SS: -0.000661 ns (at least 0), u_regs/lat_max_clear[1]$_SDFF_PN0_/QN
+           to u_latmon/g_panel[0].lat_max_q[6]$_SDFF_PN0_/SI; 1 of 6390 endpoints miss
+           fail hold/shift/SS: the same endpoint
+   SIGNOFF FAIL bcs_top (not signed off): 29 passed; failed: slack
+
+The path is a scan path into a register behind a gate, which its gate clocks
+late. The top's hold ECO worked hold at FF only, with the scan inputs left to
+its shift session, and the timer gives the registers behind a gate no check
+in shift mode, where ``scan_en`` holds their gates' test enables at 1, so the
+stage never saw the path. Its flat session at SS in functional mode, with the
+scan inputs timed, reads it at -0.7 ps. Commit 7337a06 adds that session to
+the ECO stage. Run Q5 ran the stage of 7337a06 and the top's finish on R14's
+routed top: five launching flops went to RVT, the five endpoints under 3 ps
+moved to +21.1 to +31.0 ps, and the flow's report read setup +32.6 ps and hold
++5.7 ps. Its sign-off passed:
+
+.. code-block:: text
+
+   eco_hold: func 5 endpoints under 3 ps of hold at SS, worst -0.7 ps
+   eco_hold: u_latmon/g_panel[0].lat_max_q[6]$_SDFF_PN0_/SI hold 21.1 ps
+   eco_hold: func 5 cells to RVT, 5 of 5 endpoints hold, worst 5.5 ps
+   SIGNOFF PASS bcs_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+On Q5 the top's own checks passed as well: clock slew at every clock network
+pin (49.9 ps at TT, 65.4 ps at SS), scan flush of the final netlists, flat
+timing in both modes at SS and FF (setup +7.0 ps at SS, hold +7.5 ps at FF in
+functional mode and +8.5 ps in shift), the run records and the hand-off
+views. The figures in runs/signoff.csv are those of Q2 and Q3, written by
+``signoff run --record``; R14's panel and Q5's top pass the record check
+against them (within 2%). No ``make signoff`` of 7337a06 or later has been
+run, so the design is not signed off by one run of one commit.
+
+5 Not Run
+=========
+
+``make test-own-cases`` (each own check on its bad input) was not run on
+the gated design; its 20 cases last ran at fae3e91. The clock gating check's
+nine cases run in CI. The top's sign-off at Q5 ran on R14's panel run, from a
+checkout whose RTL equals R14's.

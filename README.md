@@ -112,11 +112,15 @@ Closed (figures from R14 unless named):
   corner, each compared with its source constraints at its corner, with the
   kit set-up script and the latency figures.
 - Stages redone by content, not by date (content stamps).
-- `.ci/run` from a fresh clone with an empty HOME: @@CI_RESULT@@
+- `.ci/run` from a fresh clone with an empty HOME: passed in 913 s at c607a5b (CI13, beside R14).
 
 Open:
 
-- signoff/pending is empty, and no sign-off check is open.
+- No `make signoff` of 7337a06 or later has been run. R14 (63a03b8) failed
+  the top's hold at SS by 0.66 ps; the top that passes is Q5, R14's routed
+  top after 7337a06's ECO stage. A clean run of the final commit is the next
+  sign-off step; signoff/pending is empty, since every sign-off check passes
+  on the latest layouts (R14's panel, Q5's top).
 - The panel's setup margin at SS fell from +18.9 ps (release 1.3) to +6.9 ps.
   The worst path starts at the codebook row register, which its gate clocks
   26 ps after the lane register that captures the product; the tree builder
