@@ -15,14 +15,15 @@ The RTL of both levels clocks every register group that loads under a common
 enable and is 5 bits wide or more through a clock gate (BCS Design
 Specification, section 3.5), and it carries the symmetric saturation of the
 weight words to [-31, +31] that release 1.3 made by ECO. Both levels are
-built with it from synthesis. Run R14, a `make signoff` from a clean checkout of 63a03b8, printed
+built with it from synthesis. Run R14, a `make signoff` from a clean
+checkout of 63a03b8, printed
 `SIGNOFF PASS bcs_panel: 29 passed` and failed `bcs_top` on one hold
 endpoint at SS (-0.66 ps in both modes, a scan path into a gated register).
 Commit 7337a06 adds a hold pass at SS to the top's ECO stage, and run Q5,
 that stage and the top's finish on R14's routed top, printed `SIGNOFF PASS
 bcs_top: 30 passed`. A clean `make signoff` of 7337a06 or later has not been
-run, so the design is not signed off by one run of one commit. Release 1.3 is commit fae3e91: it made
-the saturation change as a functional ECO on release 1.2's routed database.
+run, so the design is not signed off by one run of one commit. Release 1.3
+is commit fae3e91: it made the saturation change as a functional ECO on release 1.2's routed database.
 Its patch and scripts stay in the tree outside the build and CI (eco/,
 flow/eco.mk, flow/bcs_panel_eco/, flow/bcs_top_eco/, flow/scripts/eco_*,
 designs/bcs_*_eco*.json, signoff/bcs_*_eco.toml,
@@ -37,15 +38,16 @@ release 1.1 is a812f53 (run R9). The runs are recorded in
 ## Targets and Results
 
 The table gives each target of the specification against run R14, a `make
-signoff` from a clean checkout of 63a03b8; the top after its hold ECO is that of run Q5 (7337a06's ECO stage on R14's routed top), unless another run is named.
-Runs are recorded in [runs/](runs/README.rst), and R14's generated run
-records (five worst paths per mode, hold cells by cause, cells by stage,
-flat timing) in [runs/records/](runs/records/).
+signoff` from a clean checkout of 63a03b8, or against run Q5 where it is
+named: Q5 is R14's routed top after the ECO stage of 7337a06. Runs are
+recorded in [runs/](runs/README.rst), and the generated run records of R14's
+panel and Q5's top (five worst paths per mode, hold cells by cause, cells by
+stage, flat timing) in [runs/records/](runs/records/).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +6.9 ps, top +32.6 ps, flat +7.0 ps | R14; top and flat Q5 |
-| Hold at FF, 8 ps uncertainty | met | panel +7.8 ps, top +5.7 ps (+5.5 ps at SS), flat +7.5 ps in functional mode and +8.5 ps in shift, in both modes | R14; top and flat Q5 |
+| Hold at FF, 8 ps uncertainty | met | panel +7.8 ps, top +5.7 ps (+5.5 ps at SS), flat +7.5 ps in functional mode and +8.5 ps in shift | R14; top and flat Q5 |
 | Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | R14 (bench) |
 | Sweep of 128 weights | at most 32 cycles | 32 cycles at LANES = 4 | R14 (bench) |
 | Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | R14 (bench) |
@@ -100,19 +102,22 @@ Closed (figures from R14 unless named):
   four-state simulation, SLVT share, floorplan (utilization, channels),
   clock slew at every clock network pin of each level, clock gating of both
   synthesized netlists, the power-source table and flat timing of both levels
-  in both modes at SS and FF (every one PASS in R14; clock slew, scan flush and flat timing of the top also on Q5). The clock gating check fails the
+  in both modes at SS and FF (every one PASS in R14; clock slew, scan flush
+  and flat timing of the top also on Q5). The clock gating check fails the
   release netlists and its bad cases (CI); the other checks were seen failing
   on their bad inputs by `make test-own-cases` at fae3e91 (all 20 cases),
   which was not run on this design.
-- Run records of R14 (`make run-record`): the five worst setup and hold paths
-  of each level, mode and corner, hold cells by cause, cells by stage and
-  flat timing, in runs/records/bcs_panel.rst and bcs_top.rst.
+- Run records (`make run-record` on Q5, whose panel is R14's): the five worst
+  setup and hold paths of each level, mode and corner, hold cells by cause,
+  cells by stage and flat timing, in runs/records/bcs_panel.rst and
+  bcs_top.rst.
 - Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty (one
   session a corner), netlist, SPEF for each corner and SDC for each mode and
   corner, each compared with its source constraints at its corner, with the
   kit set-up script and the latency figures.
 - Stages redone by content, not by date (content stamps).
-- `.ci/run` from a fresh clone with an empty HOME: passed in 913 s at c607a5b (CI13, beside R14).
+- `.ci/run` from a fresh clone with an empty HOME: passed in 913 s at
+  c607a5b (CI13, beside R14).
 
 Open:
 
