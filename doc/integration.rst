@@ -20,9 +20,12 @@ views already contain the panels.
 Both levels are built from synthesis from an RTL that clocks every register
 group of 5 bits or more through a clock gate and saturates the weight words
 to the symmetric range of release 1.3. Every figure names the run that made
-it, as listed in the BCS Runs table. The views and the figures of both levels
-come from run R14, a ``make signoff`` from a clean checkout of commit
-63a03b8, whose sign-off results are given in Meerane BCS: Beam Command
+it, as listed in the BCS Runs table. The panel's views and figures, and the
+figures of the top's clock tree stage, come from run R14, a ``make signoff``
+from a clean checkout of commit 63a03b8. The top's figures come from run Q5,
+R14's routed top after the hold pass at SS that commit 7337a06 adds to the
+top's ECO stage (R14 missed hold at SS by 0.66 ps on one endpoint before
+it). The sign-off results of both runs are given in Meerane BCS: Beam Command
 Sequencer, section Targets and Results. The kit gives the SRAMs one timing
 view, which is derated by 10% each way at every corner, so every timing
 figure below is an estimate in that respect. What changed at the pins against
@@ -38,7 +41,7 @@ The outlines of both levels are given in the following table.
    ============= ================= ================= ============= ============= =====
    Level         Die (um)          Core (um)         Die area      Goal          Run
    ============= ================= ================= ============= ============= =====
-   ``bcs_top``   227.34 x 454.68   227.34 x 450.36   103,367 um2   105,000 um2   R14
+   ``bcs_top``   227.34 x 454.68   227.34 x 450.36   103,367 um2   105,000 um2   Q5
    ``bcs_panel`` 157.14 x 104.76   157.14 x 100.44   16,462 um2    16,500 um2    R14
    ============= ================= ================= ============= ============= =====
 
@@ -49,12 +52,12 @@ them. The top's four ``fakeram_256x64`` stand at x = 38.48 um in the west
 strip.
 
 After routing the panel holds 25,361 cells without taps and fill, 1,521 of
-them hold cells (``HB4xp67_ASAP7_75t_R``), and the top 18,228 cells, 1,630
-of them hold cells, at 50.1% and 69.9% utilization (R14).
+them hold cells (``HB4xp67_ASAP7_75t_R``), at 50.1% utilization (R14). The
+top holds 18,230 cells, 1,632 of them hold cells, at 69.9% utilization (Q5).
 
 Every signal pin of both levels is on M4, on the west or east edge. The pins
 of the top are given in the following table, with y measured from the south
-edge of the die (run R14, from the pin shapes of its routed layout).
+edge of the die (run Q5, from the pin shapes of its routed layout).
 
 .. table:: Pins of bcs_top
 
@@ -126,7 +129,7 @@ common enable is clocked through a clock gate (BCS Design Specification,
 section 3.5). The gates are kit ICG cells with their test enable on
 ``scan_en``, and the clock tree stage of each level splits a gate into copies
 that drive at most 12 registers each. The routed panel holds 259 gates, one
-of which gates ``fe_clk``, and the top 291 (R14). The gates add no port.
+of which gates ``fe_clk`` (R14), and the top 291 (Q5). The gates add no port.
 ``fe_clk`` was gated in release 1.2 as well, and no other gated clock and no
 gate enable reaches a pin, so the clock pins, their frequencies and the port
 budgets are unchanged by the gates. While ``scan_en`` is 1 every gate is
@@ -156,8 +159,8 @@ of its level, is given in the following table.
    ============= ================ ========= ========= ========= =====
    Level         Pin              SS (ps)   TT (ps)   FF (ps)   Run
    ============= ================ ========= ========= ========= =====
-   ``bcs_top``   ``clk``          531.7     406.2     335.4     R14
-   ``bcs_top``   ``s_axi_aclk``   539.9     414.2     344.2     R14
+   ``bcs_top``   ``clk``          532.5     406.7     335.7     Q5
+   ``bcs_top``   ``s_axi_aclk``   540.5     414.8     344.6     Q5
    ``bcs_panel`` ``clk``          163.6     127.7     108.8     R14
    ``bcs_panel`` ``clk_lane``     173.9     133.9     112.1     R14
    ============= ================ ========= ========= ========= =====
@@ -168,15 +171,15 @@ the sessions that wrote its Liberty views, with no driving cell, because the
 top drives those pins from its own tree.
 
 The clock tree path arcs of the Liberty views are given in the following
-table, as rising arrivals in ps, earliest to latest.
+table, as rising arrivals in ps, earliest to latest (top Q5, panel R14).
 
 .. table:: Clock tree path arcs of the Liberty views
 
    ============= ================ ================= ================= =================
    Level         Pin              SS                TT                FF
    ============= ================ ================= ================= =================
-   ``bcs_top``   ``clk``          78.9 to 412.9     64.3 to 308.3     56.8 to 249.5
-   ``bcs_top``   ``s_axi_aclk``   519.4 to 538.4    400.3 to 415.2    333.5 to 347.4
+   ``bcs_top``   ``clk``          78.3 to 399.8     63.7 to 300.4     56.3 to 245.5
+   ``bcs_top``   ``s_axi_aclk``   519.6 to 539.9    400.5 to 415.7    333.7 to 347.7
    ``bcs_panel`` ``clk``          119.2 to 187.2    96.1 to 144.7     84.3 to 121.6
    ``bcs_panel`` ``clk_lane``     159.5 to 200.0    122.9 to 155.3    102.9 to 130.9
    ============= ================ ================= ================= =================
@@ -187,19 +190,20 @@ panels' ``clk`` pins. The timer that writes the view picks the panels as the
 latest sinks because of their own insertion, but leaves that insertion out
 of the arc. The latest registers inside the block, in the panels, are
 therefore clocked about one panel max arc (187.2 ps at SS) after the top's
-max arc, at about 600 ps at SS, and the top's max arc is no bound on the
+max arc, at about 590 ps at SS, and the top's max arc is no bound on the
 block's internal arrivals.
 
 The panel's ``clk`` reaches its 3,194 registers with a spread of 60.8 ps at
 SS, and ``clk_lane`` its 216 registers with 32.7 ps (R14). The top's own
-``clk`` registers arrive between 509.7 and 547.9 ps at SS (R14, the tree
-stage's figures on the routed top), 23.6 ps on average ahead of the panels'
-registers. The top's tree brings ``clk`` to the panels' pins between 366.1
-and 442.0 ps at SS and between 227.2 and 266.4 ps at FF, early and late
-arrivals with OCV (R14, flat timing). Every pin of the top's clock network
-reads at most 51.9 ps of slew at TT and 65.3 ps at SS, and every pin of the
-panel's at most 48.9 ps at TT and 66.0 ps at SS, against the kit's 60 ps at
-TT (R14, own checks ``clock-slew-top`` and ``clock-slew-panel``).
+``clk`` registers arrive between 509.3 and 547.1 ps at SS, a spread of
+37.9 ps, and 20.5 ps on average ahead of the panels' registers (R14, the
+tree stage's figures on the routed top). The top's tree brings ``clk`` to
+the panels' pins between 370.7 and 428.3 ps at SS and between 229.7 and
+262.2 ps at FF, early and late arrivals with OCV (Q5, flat timing). Every pin
+of the top's clock network reads at most 49.9 ps of slew at TT and 65.4 ps
+at SS (Q5, own check ``clock-slew-top``), and every pin of the panel's at
+most 48.9 ps at TT and 66.0 ps at SS (R14, own check ``clock-slew-panel``),
+against the kit's 60 ps at TT.
 
 Each panel receives ``clk`` and ``clk_lane`` on separate pins, and paths
 between the two clocks are closed inside the panel against a skew budget at
@@ -221,30 +225,30 @@ The skew that flat timing reads at each panel is given in the following
 table, as the largest lead of ``clk_lane`` after ``clk`` (+) and before it
 (-), in ps.
 
-.. table:: Skew between clk and clk_lane at the panel pins (R14)
+.. table:: Skew between clk and clk_lane at the panel pins (Q5)
 
    ============ ================ ================ ================ ================
    Panel        func, SS         func, FF         shift, SS        shift, FF
    ============ ================ ================ ================ ================
-   ``u_panel0`` +45.0 / -44.0    +28.6 / -22.0    +34.5 / -18.9    +20.9 / -10.6
-   ``u_panel1`` +42.2 / -44.5    +28.5 / -21.2    +31.8 / -19.4    +20.8 / -9.9
-   ``u_panel2`` +38.5 / -44.4    +19.2 / -28.7    +28.1 / -19.3    +11.5 / -17.3
-   ``u_panel3`` +39.8 / -42.6    +20.0 / -27.6    +29.4 / -17.5    +12.2 / -16.2
+   ``u_panel0`` +42.5 / -43.1    +24.6 / -24.8    +30.9 / -19.2    +16.2 / -14.0
+   ``u_panel1`` +44.8 / -40.9    +26.2 / -23.2    +33.3 / -17.0    +17.9 / -12.4
+   ``u_panel2`` +41.7 / -42.3    +22.2 / -26.4    +30.1 / -18.4    +13.9 / -15.6
+   ``u_panel3`` +41.3 / -42.1    +21.8 / -26.4    +29.7 / -18.2    +13.5 / -15.6
    ============ ================ ================ ================ ================
 
-The skew was read by the flat timing step of R14 on the routed netlists and
+The skew was read by the flat timing step of Q5 on the routed netlists and
 parasitics of both levels, and every panel is within the budget in both modes
 at both corners. The step removes the common path pessimism up to the last
 pin the two clocks share: in functional mode the split buffer's output
-(``clk_split/Y``), 12.0 ps at SS and 7.9 ps at FF, and in shift mode the
+(``clk_split/Y``), 11.9 ps at SS and 7.9 ps at FF, and in shift mode the
 output of the delay chain buffer that feeds the test clock multiplexer
-(``clk_panel_chain_22218/Y``), 27.1 ps at SS and 15.6 ps at FF. In
-functional mode the mean arrivals of ``clk`` and ``clk_lane`` at each panel
-lie within 2.9 ps of each other at SS and 4.8 ps at FF, so about 43 ps of the
-reading at SS is OCV on the two branches from their split, which are 304 to
-331 ps long at SS (the tree stage's figures on the routed top). In shift mode
-``clk_lane`` arrives 4.4 to 7.8 ps later on average at SS, and its largest
-lead after ``clk``, 34.5 ps, is inside the 50 ps that the shift budget allows
+(``clk_panel_chain_22218/Y``), 27.0 ps at SS and 15.5 ps at FF. In functional
+mode the mean arrivals of ``clk`` and ``clk_lane`` at each panel lie within
+2.0 ps of each other at SS and 2.3 ps at FF, so about 43 ps of the reading at
+SS is OCV on the two branches from their split, which are 311 to 320 ps long
+at SS (R14, the tree stage's figures on the routed top). In shift mode
+``clk_lane`` arrives 5.8 to 8.1 ps later on average at SS, and its largest
+lead after ``clk``, 33.3 ps, is inside the 50 ps that the shift budget allows
 that direction.
 
 4 Resets
@@ -380,8 +384,9 @@ Specification, sections 11.2 and 11.4).
 The minimum input delay of the spine and scan inputs stands 15 ps below zero,
 so that the panel pads its own inputs for hold, because the top cannot add
 buffers inside a panel (BCS Design Specification, section 11.2). With it,
-flat timing of R14 reads a worst hold slack of +7.9 ps at FF in functional
-mode and +8.5 ps in shift mode, and a worst setup slack of +7.0 ps at SS.
+flat timing of Q5 reads a worst hold slack of +7.5 ps at FF in functional
+mode and +8.5 ps in shift mode, and a worst setup slack of +7.0 ps at SS in
+functional mode.
 
 6 Power
 =======
@@ -422,20 +427,20 @@ activity.
 
 .. table:: Static IR drop
 
-   ============= ========= ===================== ========================== =====
+   ============= ========= ===================== ========================== =======
    Level         Share     Worst drop            Power                      Run
-   ============= ========= ===================== ========================== =====
+   ============= ========= ===================== ========================== =======
    ``bcs_panel`` 0.5%      0.341% (2.39 mV)      33.7 mW                    R14
-   ``bcs_top``   1.5%      1.08% (7.53 mV)       160.4 mW with four panels  R14
-   sum           2.0%      1.42%                                            R14
-   ============= ========= ===================== ========================== =====
+   ``bcs_top``   1.5%      1.085% (7.60 mV)      160.4 mW with four panels  Q5
+   sum           2.0%      1.426%                                           R14, Q5
+   ============= ========= ===================== ========================== =======
 
 The sum adds the worst drop of each level, and the two lie at different
 places, so the sum is conservative. The panel's worst drop is on VDD at the
 codebook macro ``u_codebook/g_pair[0].g_half[0].u_bank/u_macro`` near its
 north-west corner (8.4, 81.4 um), and the top's on VSS at the clock tree
-buffer ``clk_panel_tree_n_s`` in the spine column west of the panels (64.6,
-293.2 um), as the sign-off command's IR reports of R14 give them.
+buffer ``clk_panel_tree`` in the spine column west of the panels (64.6,
+235.4 um), as the sign-off command's IR reports of R14 and Q5 give them.
 
 7 Scan
 ======
@@ -547,9 +552,9 @@ following table, against the targets of the sign-off configuration.
    ================================================== ============ =============== =====
    Figure                                             Limit        Measured        Run
    ================================================== ============ =============== =====
-   strobe to first corrected weight, each panel       14 cycles    12 cycles       R14
-   sweep of 128 weights                               32 cycles    32 cycles       R14
-   strobe to last frame bit at the ports              1,116 cycles 871 cycles      R14
+   strobe to first corrected weight, each panel       14 cycles    12 cycles       Q5
+   sweep of 128 weights                               32 cycles    32 cycles       Q5
+   strobe to last frame bit at the ports              1,116 cycles 871 cycles      Q5
    ================================================== ============ =============== =====
 
 The latency is counted from the cycle in which ``tu_strobe`` is high at the
@@ -647,9 +652,9 @@ which the sources take from the layout as they are read. The written file
 gives each such budget with ``-reference_pin`` on the clock pin of the
 register nearest that mean, so that a timer adds that register's insertion
 delay at the corner it times. The register nearest the mean can differ
-between SS and FF (in R14 it does for every clock of both levels and modes
-but the panel's ``clk_lane`` in shift mode), and a port can hold only one
-reference pin for its minimum and maximum delay, so no single file serves
+between SS and FF (in R14 and Q5 it does for every clock of both levels and
+modes but the panel's ``clk_lane`` in shift mode), and a port can hold only
+one reference pin for its minimum and maximum delay, so no single file serves
 both corners. Each level and mode therefore has one file written at SS, with
 the pins found at SS, and one written at FF, with the pins found at FF. The
 two differ only in these pins and their headers, and each header lists its
@@ -715,13 +720,13 @@ and hold at FF, and the last leaves out the FF file. The logs of the writing
 sessions, and in ``check/`` the logs and endpoint lists of the check, are
 kept in ``build/handoff_sdc``.
 
-The files were written and checked on R14's hand-off views by ``make
-handoff`` at two threads (``NUM_CORES=2``). In every analysis the source and
-the hand-off file gave the same worst slack, and no endpoint differed by
-0.0001 ps or more. The worst slacks and the largest difference at any
-endpoint are given in the following table, in ps.
+The files were written and checked by ``make handoff`` on the hand-off views
+of Q5, and the panel's rows read as they did on R14's views. In every
+analysis the source and the hand-off file gave the same worst slack, and no
+endpoint differed by 0.0001 ps or more. The worst slacks and the largest
+difference at any endpoint are given in the following table, in ps.
 
-.. table:: Hand-off constraint check, R14's views
+.. table:: Hand-off constraint check, Q5's views
 
    =========  ======  =========  ===========  ==========  ===========  ==========  ==========
    Level      Mode    Endpoints  Setup at SS  Hold at SS  Setup at FF  Hold at FF  Largest
@@ -729,21 +734,22 @@ endpoint are given in the following table, in ps.
    =========  ======  =========  ===========  ==========  ===========  ==========  ==========
    bcs_panel  func    7,595      +6.9353      +18.1807    +310.6253    +7.8224     0.0000
    bcs_panel  shift   1,716      +1538.4646   +29.5310    +1704.7831   +8.5086     0.0000
-   bcs_top    func    6,473      +32.4554     +7.2760     +255.5292    +5.1154     0.0000
-   bcs_top    shift   649        +1596.5256   +36.7902    +1758.4221   +11.8790    0.0000
+   bcs_top    func    6,473      +32.6279     +5.5225     +253.5808    +5.7173     0.0000
+   bcs_top    shift   649        +1596.5296   +34.4179    +1758.4221   +11.5909    0.0000
    =========  ======  =========  ===========  ==========  ===========  ==========  ==========
 
 Note that in shift mode these sessions give no setup or hold check to any
 register behind a clock gate, with the source constraints as with the
 hand-off files. None of the 5,542 data and scan inputs of the panel's 2,771
 gated registers, and none of the inputs of the top's gated registers, is in
-the shift lists, while the functional lists hold them. The shift rows therefore cover
-the ungated registers, the gate enables, the ports and the macro and panel
-pins only. The sign-off command's own shift timing does reach the gated
-registers, since the worst shift hold paths of both levels end at gated
-registers (a frame buffer word in the panel, a host data register of panel
-2's spine in the top). A chip-level analysis of shift mode that reads these
-files must check that it times the gated registers.
+the shift lists, while the functional lists hold them. The shift rows
+therefore cover the ungated registers, the gate enables, the ports and the
+macro and panel pins only. The sign-off command's own shift timing does reach
+the gated registers, since the worst shift hold paths of both levels end at
+gated registers (a frame buffer word in the panel of R14, and in the top of
+Q5 a schedule write data register at SS and a host data register at FF, both
+in ``u_regs``). A chip-level analysis of shift mode that reads these files
+must check that it times the gated registers.
 
 11 Changes from Releases 1.2 and 1.3
 ====================================
@@ -769,24 +775,24 @@ made for release 1.2 must take the new saturation before it is compared with
 the current design.
 
 The ports, pin names and pin order, the outline and the LEF obstructions are
-those of release 1.2. The pins of R14's layouts lie at the positions of
-section 2, which are those of release 1.2, because the pin placement stages
-of both levels are unchanged. The frame format, the CRC-8 rule, the latency
-of section 9 and the register map are unchanged as well. The Liberty views
-are written by the same sessions from the same constraints and hold the same
-pins, with the values of the new layouts. The clock figures that changed most
-are given in the following table, against release 1.2 (run R11), whose clock
-trees release 1.3 left as they were.
+those of release 1.2. The pins of the panel of R14 and the top of Q5 lie at
+the positions of section 2, which are those of release 1.2, because the pin
+placement stages of both levels are unchanged. The frame format, the CRC-8
+rule, the latency of section 9 and the register map are unchanged as well.
+The Liberty views are written by the same sessions from the same constraints
+and hold the same pins, with the values of the new layouts. The clock figures
+that changed most are given in the following table, against release 1.2 (run
+R11), whose clock trees release 1.3 left as they were.
 
 .. table:: Clock figures against release 1.2
 
-   ==================================================== ==================== ====================
-   Figure                                               Release 1.2 (R11)    Current (R14)
-   ==================================================== ==================== ====================
-   ``bcs_top`` ``clk`` insertion delay, SS              522.3 ps             531.7 ps
-   ``bcs_top`` ``s_axi_aclk`` insertion delay, SS       526.4 ps             539.9 ps
-   ``bcs_panel`` ``clk`` insertion delay, SS / FF       161.8 / 109.2 ps     163.6 / 108.8 ps
-   ``bcs_panel`` ``clk_lane`` insertion delay, SS / FF  176.5 / 115.9 ps     173.9 / 112.1 ps
-   ``bcs_panel`` ``clk`` register spread, SS            31.6 ps              60.8 ps
-   ``bcs_panel`` ``clk_lane`` register spread, SS       37.1 ps              32.7 ps
-   ==================================================== ==================== ====================
+   ==================================================== ==================== ==================== =====
+   Figure                                               Release 1.2 (R11)    Current              Run
+   ==================================================== ==================== ==================== =====
+   ``bcs_top`` ``clk`` insertion delay, SS              522.3 ps             532.5 ps             Q5
+   ``bcs_top`` ``s_axi_aclk`` insertion delay, SS       526.4 ps             540.5 ps             Q5
+   ``bcs_panel`` ``clk`` insertion delay, SS / FF       161.8 / 109.2 ps     163.6 / 108.8 ps     R14
+   ``bcs_panel`` ``clk_lane`` insertion delay, SS / FF  176.5 / 115.9 ps     173.9 / 112.1 ps     R14
+   ``bcs_panel`` ``clk`` register spread, SS            31.6 ps              60.8 ps              R14
+   ``bcs_panel`` ``clk_lane`` register spread, SS       37.1 ps              32.7 ps              R14
+   ==================================================== ==================== ==================== =====
