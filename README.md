@@ -114,7 +114,9 @@ Closed (figures from R14 unless named):
 - Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty (one
   session a corner), netlist, SPEF for each corner and SDC for each mode and
   corner, each compared with its source constraints at its corner, with the
-  kit set-up script and the latency figures.
+  kit set-up script and the latency figures (R14, and Q5 for the final top:
+  all four level and mode pairs pass setup and hold at SS and FF, largest
+  difference 0.0000 ps).
 - Stages redone by content, not by date (content stamps).
 - `.ci/run` from a fresh clone with an empty HOME: passed in 913 s at
   c607a5b (CI13, beside R14).
