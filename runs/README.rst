@@ -494,6 +494,18 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - eco_saturation.rst
+   * - CI14
+     - 22c4d82
+     - CI
+     - bcs_panel global placement, both levels early, clock gating of both netlists and its cases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
    * - CI13
      - c607a5b
      - CI

@@ -119,7 +119,8 @@ Closed (figures from R14 unless named):
   difference 0.0000 ps).
 - Stages redone by content, not by date (content stamps).
 - `.ci/run` from a fresh clone with an empty HOME: passed in 913 s at
-  c607a5b (CI13, beside R14).
+  c607a5b (CI13, beside R14) and in 751 s at 22c4d82 (CI14; the commits
+  after it change only documents).
 
 Open:
 
