@@ -83,13 +83,14 @@ if {$mode eq "func" && $corner eq "fast"} {
 # ------------------------------------------------------------------------------
 # Hold
 # ------------------------------------------------------------------------------
-# A data path that misses hold at FF, or holds by less than 3 ps, takes RVT
-# cells from its capture end backwards until it holds by 3 ps. The top's gates
-# of the path between the two registers change first, at most six of them,
-# and then the launching flop, if it is the top's, whose slower clock to
-# output also serves a path with no gate (a spine register into a panel). The
-# paths found so far (core registers into the AXI slave's read data, spine
-# registers into the panels) have setup slack to spare at SS.
+# A data path that misses hold at the session's corner, or holds by less than
+# 3 ps, takes RVT cells from its capture end backwards until it holds by 3 ps.
+# The top's gates of the path between the two registers change first, at most
+# six of them, and then the launching flop, if it is the top's, whose slower
+# clock to output also serves a path with no gate (a spine register into a
+# panel). The paths found so far (core registers into the AXI slave's read
+# data, spine registers into the panels, and at SS scan paths into gated
+# registers) have setup slack to spare at SS.
 # Path slacks read in seconds, the search limit and worst slack in ps.
 set margin 3.0
 set before_wns [worst_slack -min]

@@ -75,7 +75,7 @@ Closed (figures from R14 unless named):
   the AXI slave and the rules that the BCS Interface Specification now states;
   design review with the closure findings C1 to C11 and the clock gating
   findings G1 to G4 (doc/design_review.rst); integration notes
-  (doc/integration.rst) with R14's figures.
+  (doc/integration.rst) with the figures of R14's panel and Q5's top.
 - Reference model and all RTL at full size, LANES = 4, with every register
   group of 5 bits or more behind a clock gate.
 - Top-level testbench: twelve runs, all passing at RTL and on both levels'
