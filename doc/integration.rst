@@ -309,7 +309,9 @@ after the load, 8 core cycles after the first ``clk`` edge that samples
 follow the sequence above from the first reset on. In a zero-delay simulation
 of the RTL a ``clk_lane`` edge that falls on edge A + 3 takes the panel reset
 launched by that same edge, one lane period earlier than the timed design, so
-there the ``fe_`` outputs are low from edge A + 12 at the latest.
+there the ``fe_`` outputs are low from edge A + 12 at the latest, and the lane
+cycle that the phase load changes falls in the frame that the reset cuts only
+at R = A + 4 to A + 8 (3 core cycles to A + 5, 5 to A + 7, 6 to A + 8).
 
 5 Port Budgets
 ==============

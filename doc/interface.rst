@@ -573,10 +573,16 @@ Each panel takes its reset into the lane domain at the first ``clk_lane``
 edge from edge A + 4 on, and its lane flops are reset at the next
 ``clk_lane`` edge. Without the phase load these two edges come by edge A + 11.
 The load at edge R + 2 can lengthen one lane period to 5 or 6 core cycles,
-which delays the second edge to A + 13 at R = A + 5 and at R = A + 9. At the
-minimum length (R = A + 4) the outputs are low from edge A + 12 at the latest,
-after ``rst_n`` has risen. A reset with R at least A + 12 clears them while
-``rst_n`` is still low, and a shorter one can clear them after it has risen.
+which delays the second edge to A + 13 at R = A + 5 and at R = A + 9.
+Before then the frame that the reset cuts can carry one lane cycle of 3, 5 or
+6 core cycles: of 3 at R = A + 4 to A + 6, in which ``fe_clk`` is low for one
+core cycle and ``fe_data`` can change 1 ns before an ``fe_clk`` rise, of 5 at
+R = A + 4 to A + 8 and of 6 at R = A + 4 to A + 9, in which ``fe_clk`` is
+high for 3 or 4 core cycles. That frame is never followed by a latch pulse.
+At the minimum length (R = A + 4) the outputs are low from edge A + 12 at the
+latest, after ``rst_n`` has risen. A reset with R at least A + 12 clears
+them while ``rst_n`` is still low, and a shorter one can clear them after it
+has risen.
 
 The AXI slave sees the synchronized ``rst_n`` fall two cycles before the core.
 It holds ``awready``, ``wready`` and ``arready`` low from the first

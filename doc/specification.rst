@@ -149,9 +149,12 @@ The counter keeps running while ``rst_n`` is asserted. On the first core
 cycle after the synchronized release it is loaded with a fixed phase, so
 after every reset the rising edges of ``clk_lane`` fall on the same edges of
 ``clk`` relative to the end of reset. The load is synchronous, so it can
-shorten one lane period to a whole number of core cycles but never produces a
-pulse shorter than one core cycle. That one short period falls while the
-lane domain is still held in reset and every lane flop keeps its reset value.
+change one lane period to 3, 5 or 6 core cycles but never produces a pulse
+shorter than one core cycle. At resets of up to 9 cycles the load can come
+before the lane reset acts, so that period can fall in the frame that the
+reset cuts (BCS Interface Specification, section 7.2). After longer resets it
+falls while the lane domain is still held in reset and every lane flop keeps
+its reset value.
 
 3.3 Forwarded Clock
 -------------------

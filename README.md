@@ -149,11 +149,7 @@ Open:
   literals or lies beyond its cone limits, splits the bits of some counters
   into groups of their own, and does not check that a gate's enable is its
   group's (runs/clock_gating.rst, section 2).
-- Noticed in the documents' review and not changed: the BCS Design
-  Specification, section 3.2, says that the divider's one short period falls
-  while the lane domain is held in reset, which is not so for the shortest
-  resets (at R = A + 4 with a free lane edge at A + 5 the load gives a
-  3-cycle lane period while the frame clock enable is still 1); the
+- Noticed in the documents' review and not changed: the
   testbench's lane phase run checks the lane outputs from A + 16, not from
   the A + 13 that the BCS Interface Specification, section 7.2, now gives; no
   test checks which shadow rows a cleared CAL_EN leaves written (the
