@@ -20,16 +20,13 @@ views already contain the panels.
 Both levels are built from synthesis from an RTL that clocks every register
 group of 5 bits or more through a clock gate and saturates the weight words
 to the symmetric range of release 1.3. Every figure names the run that made
-it, as listed in the BCS Runs table. The panel's views and figures, and the
-figures of the top's clock tree stage, come from run R14, a ``make signoff``
-from a clean checkout of commit 63a03b8. The top's figures come from run Q5,
-R14's routed top after the hold pass at SS that commit 7337a06 adds to the
-top's ECO stage (R14 missed hold at SS by 0.66 ps on one endpoint before
-it). The sign-off results of both runs are given in Meerane BCS: Beam Command
-Sequencer, section Targets and Results. The kit gives the SRAMs one timing
-view, which is derated by 10% each way at every corner, so every timing
-figure below is an estimate in that respect. What changed at the pins against
-releases 1.2 and 1.3 is given in section 11.
+it, as listed in the BCS Runs table. The views and figures of both levels
+come from run R15, a ``make signoff`` from a clean checkout of commit
+5ddd13f that signed off both levels. Its sign-off results are given in
+Meerane BCS: Beam Command Sequencer, section Targets and Results. The kit
+gives the SRAMs one timing view, which is derated by 10% each way at every
+corner, so every timing figure below is an estimate in that respect. What
+changed at the pins against releases 1.2 and 1.3 is given in section 11.
 
 2 Outline and Pins
 ==================
@@ -41,8 +38,8 @@ The outlines of both levels are given in the following table.
    ============= ================= ================= ============= ============= =====
    Level         Die (um)          Core (um)         Die area      Goal          Run
    ============= ================= ================= ============= ============= =====
-   ``bcs_top``   227.34 x 454.68   227.34 x 450.36   103,367 um2   105,000 um2   Q5
-   ``bcs_panel`` 157.14 x 104.76   157.14 x 100.44   16,462 um2    16,500 um2    R14
+   ``bcs_top``   227.34 x 454.68   227.34 x 450.36   103,367 um2   105,000 um2   R15
+   ``bcs_panel`` 157.14 x 104.76   157.14 x 100.44   16,462 um2    16,500 um2    R15
    ============= ================= ================= ============= ============= =====
 
 The four panels stand in R0 in one column at x = 66.20 um, with ``u_panel0``
@@ -52,12 +49,12 @@ them. The top's four ``fakeram_256x64`` stand at x = 38.48 um in the west
 strip.
 
 After routing the panel holds 25,361 cells without taps and fill, 1,521 of
-them hold cells (``HB4xp67_ASAP7_75t_R``), at 50.1% utilization (R14). The
-top holds 18,230 cells, 1,632 of them hold cells, at 69.9% utilization (Q5).
+them hold cells (``HB4xp67_ASAP7_75t_R``), at 50.1% utilization (R15). The
+top holds 18,226 cells, 1,628 of them hold cells, at 69.9% utilization (R15).
 
 Every signal pin of both levels is on M4, on the west or east edge. The pins
 of the top are given in the following table, with y measured from the south
-edge of the die (run Q5, from the pin shapes of its routed layout).
+edge of the die (run R15, from the pin shapes of its routed layout).
 
 .. table:: Pins of bcs_top
 
@@ -83,7 +80,7 @@ with that panel's own ``fe_`` pins. A rebuild can move pins within these
 regions. The timing unit should be placed next to the ``tu_`` pins, because
 its inputs have only 0.45 ns of input delay.
 
-The pins of the panel are given in the following table (run R14, from its
+The pins of the panel are given in the following table (run R15, from its
 LEF).
 
 .. table:: Pins of bcs_panel
@@ -129,7 +126,7 @@ common enable is clocked through a clock gate (BCS Design Specification,
 section 3.5). The gates are kit ICG cells with their test enable on
 ``scan_en``, and the clock tree stage of each level splits a gate into copies
 that drive at most 12 registers each. The routed panel holds 259 gates, one
-of which gates ``fe_clk`` (R14), and the top 291 (Q5). The gates add no port.
+of which gates ``fe_clk``, and the top 291 (R15). The gates add no port.
 ``fe_clk`` was gated in release 1.2 as well, and no other gated clock and no
 gate enable reaches a pin, so the clock pins, their frequencies and the port
 budgets are unchanged by the gates. While ``scan_en`` is 1 every gate is
@@ -159,10 +156,10 @@ of its level, is given in the following table.
    ============= ================ ========= ========= ========= =====
    Level         Pin              SS (ps)   TT (ps)   FF (ps)   Run
    ============= ================ ========= ========= ========= =====
-   ``bcs_top``   ``clk``          532.5     406.7     335.7     Q5
-   ``bcs_top``   ``s_axi_aclk``   540.5     414.8     344.6     Q5
-   ``bcs_panel`` ``clk``          163.6     127.7     108.8     R14
-   ``bcs_panel`` ``clk_lane``     173.9     133.9     112.1     R14
+   ``bcs_top``   ``clk``          532.7     407.0     336.0     R15
+   ``bcs_top``   ``s_axi_aclk``   540.6     414.8     344.7     R15
+   ``bcs_panel`` ``clk``          163.6     127.7     108.8     R15
+   ``bcs_panel`` ``clk_lane``     173.9     133.9     112.1     R15
    ============= ================ ========= ========= ========= =====
 
 The top's figures come from the sign-off command with the driving cell of the
@@ -171,15 +168,15 @@ the sessions that wrote its Liberty views, with no driving cell, because the
 top drives those pins from its own tree.
 
 The clock tree path arcs of the Liberty views are given in the following
-table, as rising arrivals in ps, earliest to latest (top Q5, panel R14).
+table, as rising arrivals in ps, earliest to latest (run R15).
 
 .. table:: Clock tree path arcs of the Liberty views
 
    ============= ================ ================= ================= =================
    Level         Pin              SS                TT                FF
    ============= ================ ================= ================= =================
-   ``bcs_top``   ``clk``          78.3 to 399.8     63.7 to 300.4     56.3 to 245.5
-   ``bcs_top``   ``s_axi_aclk``   519.6 to 539.9    400.5 to 415.7    333.7 to 347.7
+   ``bcs_top``   ``clk``          79.7 to 396.9     64.9 to 297.9     57.4 to 243.5
+   ``bcs_top``   ``s_axi_aclk``   519.8 to 539.1    400.7 to 415.6    333.9 to 347.6
    ``bcs_panel`` ``clk``          119.2 to 187.2    96.1 to 144.7     84.3 to 121.6
    ``bcs_panel`` ``clk_lane``     159.5 to 200.0    122.9 to 155.3    102.9 to 130.9
    ============= ================ ================= ================= =================
@@ -190,19 +187,19 @@ panels' ``clk`` pins. The timer that writes the view picks the panels as the
 latest sinks because of their own insertion, but leaves that insertion out
 of the arc. The latest registers inside the block, in the panels, are
 therefore clocked about one panel max arc (187.2 ps at SS) after the top's
-max arc, at about 590 ps at SS, and the top's max arc is no bound on the
+max arc, at about 585 ps at SS, and the top's max arc is no bound on the
 block's internal arrivals.
 
 The panel's ``clk`` reaches its 3,194 registers with a spread of 60.8 ps at
-SS, and ``clk_lane`` its 216 registers with 32.7 ps (R14). The top's own
-``clk`` registers arrive between 509.3 and 547.1 ps at SS, a spread of
-37.9 ps, and 20.5 ps on average ahead of the panels' registers (R14, the
+SS, and ``clk_lane`` its 216 registers with 32.7 ps (R15). The top's own
+``clk`` registers arrive between 510.6 and 548.7 ps at SS, a spread of
+38.1 ps, and 15.2 ps on average ahead of the panels' registers (R15, the
 tree stage's figures on the routed top). The top's tree brings ``clk`` to
-the panels' pins between 370.7 and 428.3 ps at SS and between 229.7 and
-262.2 ps at FF, early and late arrivals with OCV (Q5, flat timing). Every pin
-of the top's clock network reads at most 49.9 ps of slew at TT and 65.4 ps
-at SS (Q5, own check ``clock-slew-top``), and every pin of the panel's at
-most 48.9 ps at TT and 66.0 ps at SS (R14, own check ``clock-slew-panel``),
+the panels' pins between 366.9 and 425.2 ps at SS and between 227.0 and
+260.1 ps at FF, early and late arrivals with OCV (R15, flat timing). Every pin
+of the top's clock network reads at most 49.6 ps of slew at TT and 65.0 ps
+at SS (R15, own check ``clock-slew-top``), and every pin of the panel's at
+most 48.9 ps at TT and 66.0 ps at SS (R15, own check ``clock-slew-panel``),
 against the kit's 60 ps at TT.
 
 Each panel receives ``clk`` and ``clk_lane`` on separate pins, and paths
@@ -225,30 +222,30 @@ The skew that flat timing reads at each panel is given in the following
 table, as the largest lead of ``clk_lane`` after ``clk`` (+) and before it
 (-), in ps.
 
-.. table:: Skew between clk and clk_lane at the panel pins (Q5)
+.. table:: Skew between clk and clk_lane at the panel pins (R15)
 
    ============ ================ ================ ================ ================
    Panel        func, SS         func, FF         shift, SS        shift, FF
    ============ ================ ================ ================ ================
-   ``u_panel0`` +42.5 / -43.1    +24.6 / -24.8    +30.9 / -19.2    +16.2 / -14.0
-   ``u_panel1`` +44.8 / -40.9    +26.2 / -23.2    +33.3 / -17.0    +17.9 / -12.4
-   ``u_panel2`` +41.7 / -42.3    +22.2 / -26.4    +30.1 / -18.4    +13.9 / -15.6
-   ``u_panel3`` +41.3 / -42.1    +21.8 / -26.4    +29.7 / -18.2    +13.5 / -15.6
+   ``u_panel0`` +42.7 / -41.7    +27.7 / -21.1    +32.2 / -16.7    +19.9 / -9.7
+   ``u_panel1`` +40.4 / -41.9    +27.8 / -20.1    +29.9 / -16.9    +20.1 / -8.8
+   ``u_panel2`` +38.8 / -44.2    +19.5 / -28.4    +28.3 / -19.1    +11.8 / -17.1
+   ``u_panel3`` +40.4 / -42.0    +20.5 / -27.1    +29.9 / -17.0    +12.8 / -15.8
    ============ ================ ================ ================ ================
 
-The skew was read by the flat timing step of Q5 on the routed netlists and
+The skew was read by the flat timing step of R15 on the routed netlists and
 parasitics of both levels, and every panel is within the budget in both modes
 at both corners. The step removes the common path pessimism up to the last
 pin the two clocks share: in functional mode the split buffer's output
-(``clk_split/Y``), 11.9 ps at SS and 7.9 ps at FF, and in shift mode the
+(``clk_split/Y``), 12.1 ps at SS and 8.0 ps at FF, and in shift mode the
 output of the delay chain buffer that feeds the test clock multiplexer
-(``clk_panel_chain_22218/Y``), 27.0 ps at SS and 15.5 ps at FF. In functional
+(``clk_panel_chain_22218/Y``), 27.2 ps at SS and 15.7 ps at FF. In functional
 mode the mean arrivals of ``clk`` and ``clk_lane`` at each panel lie within
-2.0 ps of each other at SS and 2.3 ps at FF, so about 43 ps of the reading at
-SS is OCV on the two branches from their split, which are 311 to 320 ps long
-at SS (R14, the tree stage's figures on the routed top). In shift mode
-``clk_lane`` arrives 5.8 to 8.1 ps later on average at SS, and its largest
-lead after ``clk``, 33.3 ps, is inside the 50 ps that the shift budget allows
+2.7 ps of each other at SS and 4.4 ps at FF, so about 42 ps of the reading at
+SS is OCV on the two branches from their split, which are 305 to 314 ps long
+at SS (R15, the tree stage's figures on the routed top). In shift mode
+``clk_lane`` arrives 4.6 to 7.8 ps later on average at SS, and its largest
+lead after ``clk``, 32.2 ps, is inside the 50 ps that the shift budget allows
 that direction.
 
 4 Resets
@@ -386,7 +383,7 @@ Specification, sections 11.2 and 11.4).
 The minimum input delay of the spine and scan inputs stands 15 ps below zero,
 so that the panel pads its own inputs for hold, because the top cannot add
 buffers inside a panel (BCS Design Specification, section 11.2). With it,
-flat timing of Q5 reads a worst hold slack of +7.5 ps at FF in functional
+flat timing of R15 reads a worst hold slack of +7.9 ps at FF in functional
 mode and +8.5 ps in shift mode, and a worst setup slack of +7.0 ps at SS in
 functional mode.
 
@@ -432,24 +429,24 @@ activity.
    ============= ========= ===================== ========================== =======
    Level         Share     Worst drop            Power                      Run
    ============= ========= ===================== ========================== =======
-   ``bcs_panel`` 0.5%      0.341% (2.39 mV)      33.7 mW                    R14
-   ``bcs_top``   1.5%      1.085% (7.60 mV)      160.4 mW with four panels  Q5
-   sum           2.0%      1.426%                                           R14, Q5
+   ``bcs_panel`` 0.5%      0.341% (2.39 mV)      33.7 mW                    R15
+   ``bcs_top``   1.5%      1.077% (7.54 mV)      160.4 mW with four panels  R15
+   sum           2.0%      1.418%                                           R15
    ============= ========= ===================== ========================== =======
 
 The sum adds the worst drop of each level, and the two lie at different
 places, so the sum is conservative. The panel's worst drop is on VDD at the
 codebook macro ``u_codebook/g_pair[0].g_half[0].u_bank/u_macro`` near its
 north-west corner (8.4, 81.4 um), and the top's on VSS at the clock tree
-buffer ``clk_panel_tree`` in the spine column west of the panels (64.6,
-235.4 um), as the sign-off command's IR reports of R14 and Q5 give them.
+buffer ``clk_panel_tree_n_s`` in the spine column west of the panels (64.6,
+293.2 um), as the sign-off command's IR reports of R15 give them.
 
 7 Scan
 ======
 
 The block has eight scan chains. Chain k runs from ``scan_in[k]`` through the
 top's own segment k and then through panels 0 to 3 in turn, to
-``scan_out[k]``. The chains are given in the following table (run R14, scan
+``scan_out[k]``. The chains are given in the following table (run R15, scan
 stages of both levels).
 
 .. table:: Scan chains
@@ -554,9 +551,9 @@ following table, against the targets of the sign-off configuration.
    ================================================== ============ =============== =====
    Figure                                             Limit        Measured        Run
    ================================================== ============ =============== =====
-   strobe to first corrected weight, each panel       14 cycles    12 cycles       Q5
-   sweep of 128 weights                               32 cycles    32 cycles       Q5
-   strobe to last frame bit at the ports              1,116 cycles 871 cycles      Q5
+   strobe to first corrected weight, each panel       14 cycles    12 cycles       R15
+   sweep of 128 weights                               32 cycles    32 cycles       R15
+   strobe to last frame bit at the ports              1,116 cycles 871 cycles      R15
    ================================================== ============ =============== =====
 
 The latency is counted from the cycle in which ``tu_strobe`` is high at the
@@ -654,7 +651,7 @@ which the sources take from the layout as they are read. The written file
 gives each such budget with ``-reference_pin`` on the clock pin of the
 register nearest that mean, so that a timer adds that register's insertion
 delay at the corner it times. The register nearest the mean can differ
-between SS and FF (in R14 and Q5 it does for every clock of both levels and
+between SS and FF (in R15 it does for every clock of both levels and
 modes but the panel's ``clk_lane`` in shift mode), and a port can hold only
 one reference pin for its minimum and maximum delay, so no single file serves
 both corners. Each level and mode therefore has one file written at SS, with
@@ -723,12 +720,11 @@ sessions, and in ``check/`` the logs and endpoint lists of the check, are
 kept in ``build/handoff_sdc``.
 
 The files were written and checked by ``make handoff`` on the hand-off views
-of Q5, and the panel's rows read as they did on R14's views. In every
-analysis the source and the hand-off file gave the same worst slack, and no
-endpoint differed by 0.0001 ps or more. The worst slacks and the largest
-difference at any endpoint are given in the following table, in ps.
+of R15. In every analysis the source and the hand-off file gave the same worst
+slack, and no endpoint differed by 0.0001 ps or more. The worst slacks and the
+largest difference at any endpoint are given in the following table, in ps.
 
-.. table:: Hand-off constraint check, Q5's views
+.. table:: Hand-off constraint check, R15's views
 
    =========  ======  =========  ===========  ==========  ===========  ==========  ==========
    Level      Mode    Endpoints  Setup at SS  Hold at SS  Setup at FF  Hold at FF  Largest
@@ -736,8 +732,8 @@ difference at any endpoint are given in the following table, in ps.
    =========  ======  =========  ===========  ==========  ===========  ==========  ==========
    bcs_panel  func    7,595      +6.9353      +18.1807    +310.6253    +7.8224     0.0000
    bcs_panel  shift   1,716      +1538.4646   +29.5310    +1704.7831   +8.5086     0.0000
-   bcs_top    func    6,473      +32.6279     +5.5225     +253.5808    +5.7173     0.0000
-   bcs_top    shift   649        +1596.5296   +34.4179    +1758.4221   +11.5909    0.0000
+   bcs_top    func    6,473      +31.1789     +7.4770     +255.5392    +5.5588     0.0000
+   bcs_top    shift   649        +1596.5254   +36.3888    +1758.4221   +12.2498    0.0000
    =========  ======  =========  ===========  ==========  ===========  ==========  ==========
 
 Note that in shift mode these sessions give no setup or hold check to any
@@ -748,10 +744,10 @@ the shift lists, while the functional lists hold them. The shift rows
 therefore cover the ungated registers, the gate enables, the ports and the
 macro and panel pins only. The sign-off command's own shift timing does reach
 the gated registers, since the worst shift hold paths of both levels end at
-gated registers (a frame buffer word in the panel of R14, and in the top of
-Q5 a schedule write data register at SS and a host data register at FF, both
-in ``u_regs``). A chip-level analysis of shift mode that reads these files
-must check that it times the gated registers.
+gated registers (in R15 a frame buffer word in the panel, and in the top a
+sweep maximum register of ``u_latmon`` at SS and a host data register of
+panel 2's spine at FF). A chip-level analysis of shift mode that reads these
+files must check that it times the gated registers.
 
 11 Changes from Releases 1.2 and 1.3
 ====================================
@@ -777,24 +773,24 @@ made for release 1.2 must take the new saturation before it is compared with
 the current design.
 
 The ports, pin names and pin order, the outline and the LEF obstructions are
-those of release 1.2. The pins of the panel of R14 and the top of Q5 lie at
-the positions of section 2, which are those of release 1.2, because the pin
-placement stages of both levels are unchanged. The frame format, the CRC-8
-rule, the latency of section 9 and the register map are unchanged as well.
-The Liberty views are written by the same sessions from the same constraints
-and hold the same pins, with the values of the new layouts. The clock figures
-that changed most are given in the following table, against release 1.2 (run
-R11), whose clock trees release 1.3 left as they were.
+those of release 1.2. The pins of R15's layouts lie at the positions of
+section 2, which are those of release 1.2, because the pin placement stages of
+both levels are unchanged. The frame format, the CRC-8 rule, the latency of
+section 9 and the register map are unchanged as well. The Liberty views are
+written by the same sessions from the same constraints and hold the same pins,
+with the values of the new layouts. The clock figures that changed most are
+given in the following table, against release 1.2 (run R11), whose clock trees
+release 1.3 left as they were.
 
 .. table:: Clock figures against release 1.2
 
    ==================================================== ==================== ==================== =====
    Figure                                               Release 1.2 (R11)    Current              Run
    ==================================================== ==================== ==================== =====
-   ``bcs_top`` ``clk`` insertion delay, SS              522.3 ps             532.5 ps             Q5
-   ``bcs_top`` ``s_axi_aclk`` insertion delay, SS       526.4 ps             540.5 ps             Q5
-   ``bcs_panel`` ``clk`` insertion delay, SS / FF       161.8 / 109.2 ps     163.6 / 108.8 ps     R14
-   ``bcs_panel`` ``clk_lane`` insertion delay, SS / FF  176.5 / 115.9 ps     173.9 / 112.1 ps     R14
-   ``bcs_panel`` ``clk`` register spread, SS            31.6 ps              60.8 ps              R14
-   ``bcs_panel`` ``clk_lane`` register spread, SS       37.1 ps              32.7 ps              R14
+   ``bcs_top`` ``clk`` insertion delay, SS              522.3 ps             532.7 ps             R15
+   ``bcs_top`` ``s_axi_aclk`` insertion delay, SS       526.4 ps             540.6 ps             R15
+   ``bcs_panel`` ``clk`` insertion delay, SS / FF       161.8 / 109.2 ps     163.6 / 108.8 ps     R15
+   ``bcs_panel`` ``clk_lane`` insertion delay, SS / FF  176.5 / 115.9 ps     173.9 / 112.1 ps     R15
+   ``bcs_panel`` ``clk`` register spread, SS            31.6 ps              60.8 ps              R15
+   ``bcs_panel`` ``clk_lane`` register spread, SS       37.1 ps              32.7 ps              R15
    ==================================================== ==================== ==================== =====

@@ -663,11 +663,11 @@ directions. Each site feeds the M9 straps of its net under a 16 um pad.
 Sign-off power analysis of the top's workload at the typical corner gives
 171 mW, of which the four panels draw 141 mW (35.2 mW each) through M7 to M9
 (run G1). This is more than the estimate above and sets the density of the
-M8 and M9 straps. With clock gating throughout, run R14 reads 33.7 mW for the
+M8 and M9 straps. With clock gating throughout, run R15 reads 33.7 mW for the
 panel and 160.4 mW for the top with its four panels. The estimated drops
 before layout were about 0.2% in the panel and about 1.05% in the top
 (finding R11 of the BCS Design Review). The measured drops are 0.341% in the
-panel and 1.08% in the top (run R14, Run Record: Clock Gating Throughout).
+panel and 1.077% in the top (run R15).
 
 10 Routing Layers
 =================
