@@ -398,6 +398,42 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - eco_saturation.rst
+   * - R15
+     - 5ddd13f
+     - both levels
+     - make signoff from a clean checkout: SIGNOFF PASS bcs_panel (29), bcs_top (30); every own check passes; the panel equals R14's, the top departs from R14's at its tree repair
+     - 25,361 / 18,226
+     - 3,468 / 15,783; 2,629 / 102,385
+     - +6.9 / +31.2
+     - 0
+     - +7.8 / +5.6 (FF), +7.5 (SS)
+     - 0
+     - 0
+     - gated_signoff.rst
+   * - RC15
+     - 5ddd13f
+     - both levels
+     - signoff run --record on R15's layouts, each level into a folder of its own: runs/signoff.csv
+     - 25,361 / 18,226
+     - 3,468 / 15,783; 2,629 / 102,385
+     - +6.9 / +31.2
+     - 0
+     - +7.8 / +5.6
+     - 0
+     - 0
+     - gated_signoff.rst
+   * - OC15
+     - 5ddd13f
+     - both levels
+     - tests/cases/own_checks.sh (make test-own-cases) on R15's databases: every own check fails on each of its bad inputs
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - gated_signoff.rst
    * - Q5
      - 7337a06
      - bcs_top

@@ -324,8 +324,8 @@ timing in both modes at SS and FF (setup +7.0 ps at SS, hold +7.5 ps at FF in
 functional mode and +8.5 ps in shift), the run records and the hand-off
 views. The figures in runs/signoff.csv are those of Q2 and Q3, written by
 ``signoff run --record``; R14's panel and Q5's top pass the record check
-against them (within 2%). No ``make signoff`` of 7337a06 or later has been
-run, so the design is not signed off by one run of one commit.
+against them (within 2%). The clean ``make signoff`` of 5ddd13f that
+followed, R15, is given in Run Record: Sign-off of the Gated RTL.
 
 5 Not Run
 =========

@@ -35,18 +35,18 @@ bcs_top,bench_cycles,97611
 bcs_top,bench_frame_cycles,871
 bcs_top,bench_latency_cycles,12
 bcs_top,bench_sweep_cycles,32
-bcs_top,cell_area_um2,2593.34
+bcs_top,cell_area_um2,2629.26
 bcs_top,core_area_um2,102385
 bcs_top,die_area_um2,103367
 bcs_top,excepted_endpoints,0
 bcs_top,exceptions,4
-bcs_top,hold_slack_ns,-0.001349
+bcs_top,hold_slack_ns,0.005559
 bcs_top,period_ns,1
-bcs_top,power_mw,160.28
-bcs_top,setup_slack_ns,0.016025
+bcs_top,power_mw,160.386
+bcs_top,setup_slack_ns,0.031179
 bcs_top,synth_cells,15341
 bcs_top,timed_endpoints,12938
-bcs_top,wire_length_um,162886
+bcs_top,wire_length_um,164909
 bcs_top-eco,bench_cycles,97611
 bcs_top-eco,bench_frame_cycles,871
 bcs_top-eco,bench_latency_cycles,12

@@ -9,20 +9,17 @@ four 256x64 and one 64x256 in each panel). The memory release withdraws the
 kit set-up script removes the withdrawn views, so that any instance of the old
 shape fails the build.
 
-![bcs_top after routing, with the four panels (run R14)](runs/images/bcs_top_routed_r14.png)
+![bcs_top after routing, with the four panels (run R15)](runs/images/bcs_top_routed_r15.png)
 
 The RTL of both levels clocks every register group that loads under a common
 enable and is 5 bits wide or more through a clock gate (BCS Design
 Specification, section 3.5), and it carries the symmetric saturation of the
 weight words to [-31, +31] that release 1.3 made by ECO. Both levels are
-built with it from synthesis. Run R14, a `make signoff` from a clean
-checkout of 63a03b8, printed
-`SIGNOFF PASS bcs_panel: 29 passed` and failed `bcs_top` on one hold
-endpoint at SS (-0.66 ps in both modes, a scan path into a gated register).
-Commit 7337a06 adds a hold pass at SS to the top's ECO stage, and run Q5,
-that stage and the top's finish on R14's routed top, printed `SIGNOFF PASS
-bcs_top: 30 passed`. A clean `make signoff` of 7337a06 or later has not been
-run, so the design is not signed off by one run of one commit. Release 1.3
+built with it from synthesis. The design is signed off: run R15, a `make
+signoff` from a clean checkout of commit 5ddd13f with the locked limits,
+printed `SIGNOFF PASS bcs_panel: 29 passed` and `SIGNOFF PASS bcs_top: 30
+passed`, and every own check step passed in that run. The commits after
+5ddd13f change only documents and run records. Release 1.3
 is commit fae3e91: it made the saturation change as a functional ECO on release 1.2's routed database.
 Its patch and scripts stay in the tree outside the build and CI (eco/,
 flow/eco.mk, flow/bcs_panel_eco/, flow/bcs_top_eco/, flow/scripts/eco_*,
@@ -30,6 +27,7 @@ designs/bcs_*_eco*.json, signoff/bcs_*_eco.toml,
 tests/cases/eco_gates_cases.sh) and run at fae3e91, since the RTL and the
 testbench now hold the change. Release 1.2 is commit c6af73c (run R12),
 release 1.1 is a812f53 (run R9). The runs are recorded in
+[runs/gated_signoff.rst](runs/gated_signoff.rst),
 [runs/clock_gating.rst](runs/clock_gating.rst),
 [runs/eco_saturation.rst](runs/eco_saturation.rst),
 [runs/make_signoff.rst](runs/make_signoff.rst) and
@@ -37,45 +35,44 @@ release 1.1 is a812f53 (run R9). The runs are recorded in
 
 ## Targets and Results
 
-The table gives each target of the specification against run R14, a `make
-signoff` from a clean checkout of 63a03b8, or against run Q5 where it is
-named: Q5 is R14's routed top after the ECO stage of 7337a06. Runs are
-recorded in [runs/](runs/README.rst), and the generated run records of R14's
-panel and Q5's top (five worst paths per mode, hold cells by cause, cells by
-stage, flat timing) in [runs/records/](runs/records/).
+The table gives each target of the specification against run R15, a `make
+signoff` from a clean checkout of 5ddd13f. Runs are recorded in
+[runs/](runs/README.rst), and the generated run records of R15 (five worst
+paths per mode, hold cells by cause, cells by stage, flat timing) in
+[runs/records/](runs/records/).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +6.9 ps, top +32.6 ps, flat +7.0 ps | R14; top and flat Q5 |
-| Hold at FF, 8 ps uncertainty | met | panel +7.8 ps, top +5.7 ps (+5.5 ps at SS), flat +7.5 ps in functional mode and +8.5 ps in shift | R14; top and flat Q5 |
-| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | R14 (bench) |
-| Sweep of 128 weights | at most 32 cycles | 32 cycles at LANES = 4 | R14 (bench) |
-| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | R14 (bench) |
-| Weight words | yI and yQ saturated to [-31, +31] | no weight field 6'b100000 in the saturation run, every lane of four panels, backoff 0 and 2 | R14 (bench) |
-| Full scan | every flop a scan flop but the synchronizers' first stages | eight chains a level, flushed through every chain of the final netlists | R14 (scan-flush) |
-| Clock gating throughout | every register group that loads under a common enable, of 5 bits or more (BCS Design Specification, section 3.5) | 13,511 of 16,236 flop bits (83.2%) behind a gate, against 37.8% in release 1.3; no group of 5 bits or more on an enable multiplexer at either level | R14 (clock-gating) |
-| Cells | about 118,000 (26,000 per panel, 14,000 top); synthesized at most 52,000 and 28,000 | 102,752 logic cells at all levels (sign-off's count); 119,674 cells after routing without taps and fill (4 x 25,361 + 18,230); synthesized 23,233 and 15,341 | R14 |
-| Die area | panel at most 16,500 um2, top at most 105,000 um2 | panel 16,462 um2, top 103,367 um2 | R14 |
-| SRAMs | 24, no 256x128 | 24; the kit test stops a 256x128 instance | R14, CI |
-| SLVT share | at most 32% of cells | panel 28.5%, top 19.9%, all levels 27.2% of logic cells | R14 (vt-share) |
-| Panel utilization | 53% routed | 50.1% | R14 |
-| Channels between panels | at most 12 um | 10.44 um | R14 (floorplan-top) |
-| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | no router or DRC violation at either level | R14 |
-| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.341%, top 1.085% | R14 |
-| Clock slew | within the kit's limits | sign-off, at register and SRAM pins: panel 48.9 ps, top 42.7 ps; own checks at every pin of the clock networks: panel 48.9 ps at TT (66.0 ps at SS), top 49.9 ps at TT (65.4 ps at SS) | R14; top Q5 |
-| Power, typical, workload | not given | panel 33.66 mW (release 1.3: 35.27 mW); top 160.39 mW with the four panels (170.71 mW) | R14 |
-| Port budgets, both modes | requirements' I/O delays | sdc, constrained and slack checks of both levels | R14 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty | 1.0 GHz | panel +6.9 ps, top +31.2 ps, flat +7.0 ps | R15 |
+| Hold at FF, 8 ps uncertainty | met | panel +7.8 ps, top +5.6 ps (+7.5 ps at SS), flat +7.9 ps in functional mode and +8.5 ps in shift | R15 |
+| Strobe to first weight in every serializer | at most 14 cycles | 12 cycles on every panel and symbol | R15 (bench) |
+| Sweep of 128 weights | at most 32 cycles | 32 cycles at LANES = 4 | R15 (bench) |
+| Strobe to last frame bit | inside the 1,116-cycle symbol | 871 cycles | R15 (bench) |
+| Weight words | yI and yQ saturated to [-31, +31] | no weight field 6'b100000 in the saturation run, every lane of four panels, backoff 0 and 2 | R15 (bench) |
+| Full scan | every flop a scan flop but the synchronizers' first stages | eight chains a level, flushed through every chain of the final netlists | R15 (scan-flush) |
+| Clock gating throughout | every register group that loads under a common enable, of 5 bits or more (BCS Design Specification, section 3.5) | 13,511 of 16,236 flop bits (83.2%) behind a gate, against 37.8% in release 1.3; no group of 5 bits or more on an enable multiplexer at either level | R15 (clock-gating) |
+| Cells | about 118,000 (26,000 per panel, 14,000 top); synthesized at most 52,000 and 28,000 | 102,752 logic cells at all levels (sign-off's count); 119,670 cells after routing without taps and fill (4 x 25,361 + 18,226); synthesized 23,233 and 15,341 | R15 |
+| Die area | panel at most 16,500 um2, top at most 105,000 um2 | panel 16,462 um2, top 103,367 um2 | R15 |
+| SRAMs | 24, no 256x128 | 24; the kit test stops a 256x128 instance | R15, CI |
+| SLVT share | at most 32% of cells | panel 28.5%, top 19.9%, all levels 27.2% of logic cells | R15 (vt-share) |
+| Panel utilization | 53% routed | 50.1% | R15 |
+| Channels between panels | at most 12 um | 10.44 um | R15 (floorplan-top) |
+| Routing layers | panel M1 to M6, top M1 to M7, M8 and M9 power | no router or DRC violation at either level | R15 |
+| Static IR drop | 2% (0.5% panel, 1.5% top) | panel 0.341%, top 1.077% | R15 |
+| Clock slew | within the kit's limits | sign-off, at register and SRAM pins: panel 48.9 ps, top 49.1 ps; own checks at every pin of the clock networks: panel 48.9 ps at TT (66.0 ps at SS), top 49.6 ps at TT (65.0 ps at SS) | R15 |
+| Power, typical, workload | not given | panel 33.66 mW (release 1.3: 35.27 mW); top 160.39 mW with the four panels (170.71 mW) | R15 |
+| Port budgets, both modes | requirements' I/O delays | sdc, constrained and slack checks of both levels | R15 |
 
 ## Closed and Open
 
-Closed (figures from R14 unless named):
+Closed (figures from R15 unless named):
 
 - Specification (doc/specification.rst, doc/interface.rst) with clock gating
   throughout (section 3.5) and the symmetric saturation, the reset timing at
   the AXI slave and the rules that the BCS Interface Specification now states;
   design review with the closure findings C1 to C11 and the clock gating
   findings G1 to G4 (doc/design_review.rst); integration notes
-  (doc/integration.rst) with the figures of R14's panel and Q5's top.
+  (doc/integration.rst) with the figures of R15.
 - Reference model and all RTL at full size, LANES = 4, with every register
   group of 5 bits or more behind a clock gate.
 - Top-level testbench: twelve runs, all passing at RTL and on both levels'
@@ -91,32 +88,28 @@ Closed (figures from R14 unless named):
   panel; chains 0 to 6 through the top's segment and then panels 0 to 3,
   chain 7 on clk_lane), clock trees with every gate split to at most 12
   registers, routing, ECO and GDS of both levels, all from `make signoff`.
-- `bcs_panel`: `SIGNOFF PASS bcs_panel: 29 passed` (R14). `bcs_top`: R14
-  printed `SIGNOFF FAIL bcs_top: 29 passed; failed: slack` on hold at SS,
-  -0.661 ps from `u_regs/lat_max_clear[1]` to
-  `u_latmon/g_panel[0].lat_max_q[6]/SI`, 1 of 6,390 endpoints, in both modes.
-  The hold pass at SS that 7337a06 adds to the top's ECO stage swaps five
-  launching flops to RVT on R14's routed top (the miss to +21.1 ps), and
-  run Q5 printed `SIGNOFF PASS bcs_top: 30 passed` on the result.
+- Sign-off of both levels by one run of one commit: R15, a `make signoff`
+  from a clean checkout of 5ddd13f, printed `SIGNOFF PASS bcs_panel: 29
+  passed` and `SIGNOFF PASS bcs_top: 30 passed` (runs/gated_signoff.rst).
+  signoff/pending is empty.
 - Own checks run by `make signoff`: scan flush of the final netlists,
   four-state simulation, SLVT share, floorplan (utilization, channels),
   clock slew at every clock network pin of each level, clock gating of both
   synthesized netlists, the power-source table and flat timing of both levels
-  in both modes at SS and FF (every one PASS in R14; clock slew, scan flush
-  and flat timing of the top also on Q5). The clock gating check fails the
-  release netlists and its bad cases (CI); the other checks were seen failing
-  on their bad inputs by `make test-own-cases` at fae3e91 (all 20 cases),
-  which was not run on this design.
-- Run records (`make run-record` on Q5, whose panel is R14's): the five worst
+  in both modes at SS and FF, every one PASS in R15. The clock gating check
+  fails the release netlists and its bad cases (CI); the other checks fail on
+  their bad inputs in tests/cases/own_checks.sh, the script of `make
+  test-own-cases`, which passed all 20 cases on R15's databases after the
+  run (row OC15 of the BCS Runs table).
+- Run records (`make run-record` in R15): the five worst
   setup and hold paths of each level, mode and corner, hold cells by cause,
   cells by stage and flat timing, in runs/records/bcs_panel.rst and
   bcs_top.rst.
 - Hand-off views: `make handoff` writes each level's GDS, LEF, Liberty (one
   session a corner), netlist, SPEF for each corner and SDC for each mode and
   corner, each compared with its source constraints at its corner, with the
-  kit set-up script and the latency figures (R14, and Q5 for the final top:
-  all four level and mode pairs pass setup and hold at SS and FF, largest
-  difference 0.0000 ps).
+  kit set-up script and the latency figures (R15: all four level and mode
+  pairs pass setup and hold at SS and FF, largest difference 0.0000 ps).
 - Stages redone by content, not by date (content stamps).
 - `.ci/run` from a fresh clone with an empty HOME: passed in 913 s at
   c607a5b (CI13, beside R14) and in 751 s at 22c4d82 (CI14; the commits
@@ -124,11 +117,13 @@ Closed (figures from R14 unless named):
 
 Open:
 
-- No `make signoff` of 7337a06 or later has been run. R14 (63a03b8) failed
-  the top's hold at SS by 0.66 ps; the top that passes is Q5, R14's routed
-  top after 7337a06's ECO stage. A clean run of the final commit is the next
-  sign-off step; signoff/pending is empty, since every sign-off check passes
-  on the latest layouts (R14's panel, Q5's top).
+- Results repeat exactly at fixed thread counts at every stage of the
+  panel (R15 equals R14 in every database) and at the top up to its clock
+  tree stage. The top's tree repair does not repeat: its mirroring step
+  (`optimize_mirroring`) mirrored 5,409 cells in R14 and 5,407 in R15 on the
+  same database at the same thread count, and the top's later stages differ
+  by that (R15's top held +7.5 ps of hold at SS where R14's missed by
+  0.66 ps). The cause inside the step was not looked into.
 - The panel's setup margin at SS fell from +18.9 ps (release 1.3) to +6.9 ps.
   The worst path starts at the codebook row register, which its gate clocks
   26 ps after the lane register that captures the product; the tree builder
@@ -141,9 +136,9 @@ Open:
   section 10.1). Sign-off's shift timing checks them, and its worst shift hold
   paths of both levels end at gated registers.
 - The panel's clk to clk_lane skew budget stays at 50 ps: flat timing reads
-  clk_lane later by up to 44.8 ps and earlier by up to 43.1 ps at SS in
-  functional mode (Q5).
-- The top's IR drop is 1.085%, within the top's 1.5%.
+  clk_lane later by up to 42.7 ps and earlier by up to 44.2 ps at SS in
+  functional mode.
+- The top's IR drop is 1.077%, within the top's 1.5%.
 - The scan chains are stitched by placement, not by clock gate.
 - The clock gating check can miss a group whose enable needs more than four
   literals or lies beyond its cone limits, splits the bits of some counters
@@ -191,22 +186,22 @@ load (BCS Design Specification, section 3.5). The change, against release
   section 3.5), the review findings G1 to G4, and the reset timing and rules
   of the BCS Interface Specification that the RTL already had.
 
-The figures of the gated design are given in the following table, from R14
-(the top from Q5) against release 1.3 (R13, its ECO top from R13-rel).
+The figures of the gated design are given in the following table, from R15
+against release 1.3 (R13, its ECO top from R13-rel).
 
-| Figure | Release 1.3 (R13) | Gated (R14) |
+| Figure | Release 1.3 (R13) | Gated (R15) |
 |---|---|---|
 | Flop bits behind a clock gate, design | 6,144 of 16,246 (37.8%) | 13,511 of 16,236 (83.2%) |
 | Clock gates, panel / top (after the tree stage's split) | 129 / 0 | 259 / 291 |
 | Synthesized cells, panel / top | 25,639 / 21,630 | 23,233 / 15,341 |
-| Cell area after routing, panel / top | 3,703 / 2,943 um2 | 3,468 / 2,630 um2 |
+| Cell area after routing, panel / top | 3,703 / 2,943 um2 | 3,468 / 2,629 um2 |
 | Typical power, panel / top with four panels | 35.27 / 170.71 mW | 33.66 / 160.39 mW |
-| Clock power, panel / top (sign-off's clock part) | | 1.54 / 2.06 mW |
-| Setup at SS, panel / top / flat | +18.9 / +50.5 / +18.9 ps | +6.9 / +32.6 / +7.0 ps |
-| Hold at FF, panel / top / flat | +0.227 / +3.3 / +3.3 ps | +7.8 / +5.7 / +7.5 ps |
-| Register spread at SS, panel clk / top clk | 31.6 / 30.4 ps | 60.8 / 37.9 ps |
-| IR drop, panel / top | 0.374% / 1.199% | 0.341% / 1.085% |
-| Wire length, panel / top | 146,217 / 186,760 um | 137,749 / 165,086 um |
+| Clock power, panel / top (sign-off's clock part) | | 1.54 / 2.05 mW |
+| Setup at SS, panel / top / flat | +18.9 / +50.5 / +18.9 ps | +6.9 / +31.2 / +7.0 ps |
+| Hold at FF, panel / top / flat | +0.227 / +3.3 / +3.3 ps | +7.8 / +5.6 / +7.9 ps |
+| Register spread at SS, panel clk / top clk | 31.6 / 30.4 ps | 60.8 / 38.1 ps |
+| IR drop, panel / top | 0.374% / 1.199% | 0.341% / 1.077% |
+| Wire length, panel / top | 146,217 / 186,760 um | 137,749 / 164,909 um |
 
 ## Release 1.3
 
@@ -410,9 +405,10 @@ every clock network pin, clock gating, power sources, flat timing), the run
 records (into runs/records) and `make handoff`, which writes the views into
 build/handoff. Steps run beside each other where they can; every step runs
 even when an earlier one fails, the steps and their results are listed in
-build/signoff/steps.txt, and the target fails if any step did. R14 took 2 h 27 min on eight threads
+build/signoff/steps.txt, and the target fails if any step did. R15 took 2 h 50 min on eight threads
 (NUM_CORES, BACKEND_CORES, TOP_CORES, JOBS and PANEL_JOBS set the threads;
-results repeat exactly at fixed thread counts).
+results repeat exactly at fixed thread counts but for the top's tree repair,
+whose mirroring step did not repeat between R14 and R15).
 
 Each stage depends on content stamps in build/stamps rather than on the dates
 of the committed files. A stamp holds the checksum of one source (RTL,
