@@ -150,6 +150,13 @@ Open:
   test checks which shadow rows a cleared CAL_EN leaves written (the
   reference model marks the whole set unknown); the panel's own design
   description leaves out the run `+test=collisions`, which the top's runs.
+- The lane cycle of 3, 5 or 6 core cycles that the divider's phase load can
+  put in the frame that a short reset cuts (BCS Interface Specification,
+  section 7.2) has no testbench check. Its ranges of reset lengths come from
+  a simulation of the reset path alone (divider, per-panel reset register,
+  lane reset and the `fe_clk` gate) at every divider phase, once with zero
+  delay and once with the panel reset arriving after the lane edge, as in
+  the timed design; that simulation is not in the repository.
 
 ## Clock Gating
 
