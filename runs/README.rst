@@ -530,6 +530,18 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - eco_saturation.rst
+   * - CI15
+     - 8b38867
+     - CI
+     - bcs_panel global placement, both levels early, clock gating of both netlists and its cases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
    * - CI14
      - 22c4d82
      - CI
@@ -674,6 +686,10 @@ hold at FF. A dash marks a figure that the stage does not give.
      - -
      - -
      - this table
+
+CI15 ran ``.ci/run`` in a fresh clone of 8b38867, the head after the
+sign-off run R15 and its records, with an empty HOME in 749 s, and every step
+passed.
 
 CI10 and CI11 ran ``.ci/run`` in fresh clones of 9c4fa5c and fae3e91 with
 an empty HOME, in 1,150 s and 1,245 s beside other runs, with the ECO's

@@ -111,9 +111,9 @@ Closed (figures from R15 unless named):
   kit set-up script and the latency figures (R15: all four level and mode
   pairs pass setup and hold at SS and FF, largest difference 0.0000 ps).
 - Stages redone by content, not by date (content stamps).
-- `.ci/run` from a fresh clone with an empty HOME: passed in 913 s at
-  c607a5b (CI13, beside R14) and in 751 s at 22c4d82 (CI14; the commits
-  after it change only documents).
+- `.ci/run` from a fresh clone with an empty HOME: passed in 749 s at
+  8b38867 (CI15; the commits after it change only the README and run
+  records), as it did at c607a5b (CI13) and 22c4d82 (CI14).
 
 Open:
 
