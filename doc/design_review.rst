@@ -61,8 +61,9 @@ findings are listed in the following table.
    R7   A low half of word A, then an AXI reset or a   medium    The held half carries its word address and a One case for each of these sequences.
         write elsewhere, then the high half of word B            valid bit that either reset clears. Only a
         committed a mixed word with OKAY. A write                matching high half commits, anything else
-        waiting behind a refresh at a core reset was             answers SLVERR, and a transfer in flight at
-        lost while answered OKAY, or never answered.             a core reset ends with SLVERR.
+        waiting behind a refresh at a core reset was             answers SLVERR, and a transfer whose turn
+        lost while answered OKAY, or never answered.             comes while the core is in reset is answered
+                                                                 SLVERR.
 
    R8   With one length register, shortening it below  medium    The schedule is kept in slots with a length  The inactive bank's length changed and
         the current pointer ran the walker through               per bank, read at each slot wrap. The symbol swapped while running, one strobe dropped,

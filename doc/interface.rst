@@ -547,7 +547,7 @@ applied. The effect of each reset is given in the following table.
      - Effect
    * - ``rst_n``
      - 4 ``clk`` cycles
-     - core and lane domains of the top and every panel. The AXI slave refuses new transfers and ends every transfer it holds with SLVERR.
+     - core and lane domains of the top and every panel. The AXI slave refuses new transfers and answers SLVERR to each transfer whose turn comes while the core is in reset.
    * - ``s_axi_aresetn``
      - 4 ``s_axi_aclk`` cycles
      - AXI slave only; clears the held half of a memory word and the calibration row sequence
