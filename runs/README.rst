@@ -530,6 +530,18 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - eco_saturation.rst
+   * - CI16
+     - 29a20cc
+     - CI
+     - bcs_panel global placement, both levels early, clock gating of both netlists and its cases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
    * - CI15
      - 8b38867
      - CI
@@ -686,6 +698,11 @@ hold at FF. A dash marks a figure that the stage does not give.
      - -
      - -
      - this table
+
+CI16 ran ``.ci/run`` in a fresh clone of 29a20cc, whose only change after
+CI15 is the text of two documents, with an empty HOME in 840 s, and every
+step passed. Its log holds the same lines as CI15's apart from times, paths,
+log hashes and the order of checks that run side by side.
 
 CI15 ran ``.ci/run`` in a fresh clone of 8b38867, the head after the
 sign-off run R15 and its records, with an empty HOME in 749 s, and every step
