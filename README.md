@@ -157,6 +157,13 @@ Open:
   lane reset and the `fe_clk` gate) at every divider phase, once with zero
   delay and once with the panel reset arriving after the lane edge, as in
   the timed design; that simulation is not in the repository.
+- No testbench check says which response a transfer gets that the AXI slave
+  holds through `rst_n` and passes to the core only after the core has left
+  reset (OKAY, by the BCS Interface Specification, section 7.2). The
+  testbench's pass-end reset case accepts OKAY or SLVERR for its write and
+  checks only that CAL_SLOPE agrees with the response, and its
+  held-response case with `rst_n` expects SLVERR for its write. Which of
+  them gives the order above was not worked out.
 
 ## Clock Gating
 
