@@ -699,10 +699,10 @@ hold at FF. A dash marks a figure that the stage does not give.
      - -
      - this table
 
-CI16 ran ``.ci/run`` in a fresh clone of 29a20cc, whose only change after
-CI15 is the text of two documents, with an empty HOME in 840 s, and every
-step passed. Its log holds the same lines as CI15's apart from times, paths,
-log hashes and the order of checks that run side by side.
+CI16 ran ``.ci/run`` in a fresh clone of 29a20cc, whose changes after CI15
+are to two documents, the README and this table, with an empty HOME in
+840 s, and every step passed. Its log holds the same lines as CI15's apart
+from times, paths, log hashes and the order of checks that run side by side.
 
 CI15 ran ``.ci/run`` in a fresh clone of 8b38867, the head after the
 sign-off run R15 and its records, with an empty HOME in 749 s, and every step
