@@ -530,6 +530,18 @@ hold at FF. A dash marks a figure that the stage does not give.
      - 0
      - 0
      - eco_saturation.rst
+   * - CI17
+     - a36b6bd
+     - CI
+     - bcs_panel global placement, both levels early, clock gating of both netlists and its cases
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - this table
    * - CI16
      - 29a20cc
      - CI
@@ -698,6 +710,10 @@ hold at FF. A dash marks a figure that the stage does not give.
      - -
      - -
      - this table
+
+CI17 ran ``.ci/run`` in a fresh clone of a36b6bd, whose changes after CI16
+are to the README and this table, with an empty HOME in 850 s, and it exited
+with status 0.
 
 CI16 ran ``.ci/run`` in a fresh clone of 29a20cc, whose changes after CI15
 are to two documents, the README and this table, with an empty HOME in

@@ -111,9 +111,10 @@ Closed (figures from R15 unless named):
   kit set-up script and the latency figures (R15: all four level and mode
   pairs pass setup and hold at SS and FF, largest difference 0.0000 ps).
 - Stages redone by content, not by date (content stamps).
-- `.ci/run` from a fresh clone with an empty HOME: passed in 840 s at
-  29a20cc (CI16; the commits after it change only the README and run
-  table), as it did at c607a5b (CI13), 22c4d82 (CI14) and 8b38867 (CI15).
+- `.ci/run` from a fresh clone with an empty HOME: passed in 850 s at
+  a36b6bd (CI17; the commits after it change only the run table and this
+  line), as it did at c607a5b (CI13), 22c4d82 (CI14), 8b38867 (CI15) and
+  29a20cc (CI16).
 
 Open:
 
