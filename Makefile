@@ -26,6 +26,7 @@ help:
 	@echo "make signoff      both levels from synthesis to GDS, the sign-off command on"
 	@echo "                  each, the own checks and the hand-off views"
 	@echo "make handoff      hand-off views from the signed-off layouts"
+	@echo "make tools        the commands that make signoff needs, before its first step"
 	@echo "make layer-rc     layer capacitance of the global-route estimate, fitted to"
 	@echo "                  the extraction of both routed levels"
 
@@ -102,7 +103,25 @@ SIGNOFF_LAST   := signoff-run-top power-sources floorplan-top scan-flush-top fou
 SIGNOFF_STEPS  := $(SIGNOFF_FIRST) $(SIGNOFF_TOP) $(SIGNOFF_PANEL) $(SIGNOFF_LAST)
 PANEL_JOBS     ?= 6
 
-.PHONY: signoff $(SIGNOFF_STEPS) handoff
+.PHONY: signoff $(SIGNOFF_STEPS) handoff tools
+
+# The commands that make signoff runs, checked before its first step, so that
+# a missing one stops the run at once with its name. The layout pictures need
+# OpenROAD's GUI, which renders on Qt's offscreen platform without an X server.
+SIGNOFF_TOOLS := $(SIGNOFF) openroad sta yosys verilator iverilog klayout python3 perl patch cmp timeout /usr/bin/time
+
+tools:
+	@missing=""; \
+	for tool in $(SIGNOFF_TOOLS); do command -v $$tool > /dev/null || missing="$$missing $$tool"; done; \
+	[ -n "$(FLOW_HOME)" ] && [ -f "$(FLOW_HOME)/Makefile" ] && [ -d "$(FLOW_HOME)/platforms/asap7" ] \
+	  || missing="$$missing OpenROAD-flow-scripts with the ASAP7 platform (FLOW_HOME=$(FLOW_HOME))"; \
+	mkdir -p $(SIGNOFF_BUILD); echo "module tools_probe; endmodule" > $(SIGNOFF_BUILD)/tools_probe.sv; \
+	yosys -q -p "read_slang $(SIGNOFF_BUILD)/tools_probe.sv" > /dev/null 2>&1 || missing="$$missing yosys's read_slang"; \
+	echo "puts gui_probe" > $(SIGNOFF_BUILD)/tools_probe.tcl; \
+	QT_QPA_PLATFORM=offscreen timeout 120 openroad -gui -no_splash -exit $(SIGNOFF_BUILD)/tools_probe.tcl 2>&1 | grep -qx gui_probe \
+	  || missing="$$missing OpenROAD's GUI on Qt's offscreen platform"; \
+	if [ -n "$$missing" ]; then echo "FAIL tools: missing$$missing"; exit 1; fi; \
+	echo "PASS tools: $(words $(SIGNOFF_TOOLS)) commands, OpenROAD-flow-scripts in $(FLOW_HOME), read_slang, OpenROAD's GUI offscreen"
 
 signoff_steps = for step in $(1); do \
 	  start=$$(date +%s); \
@@ -110,7 +129,7 @@ signoff_steps = for step in $(1); do \
 	  printf "%-21s %s %6d s\n" $$step $$result $$(( $$(date +%s) - start )) | tee -a $(SIGNOFF_BUILD)/steps.txt; \
 	done
 
-signoff:
+signoff: tools
 	@mkdir -p $(SIGNOFF_BUILD); : > $(SIGNOFF_BUILD)/steps.txt
 	@$(call signoff_steps,$(SIGNOFF_FIRST))
 	@{ $(call signoff_steps,$(SIGNOFF_PANEL),JOBS=$(PANEL_JOBS)); } > $(SIGNOFF_BUILD)/panel.log 2>&1 & \
@@ -124,6 +143,7 @@ flow-panel:
 	$(MAKE) --no-print-directory final-panel abstract-panel
 
 flow-top:
+	@[ -f $(ROUTED_VIEWS)/bcs_panel.lef ] || { echo "FAIL flow-top: no routed panel views in $(ROUTED_VIEWS), which flow-panel writes"; exit 1; }
 	$(MAKE) --no-print-directory PANEL_VIEWS=$(ROUTED_VIEWS) place-top
 	$(MAKE) --no-print-directory PANEL_VIEWS=$(ROUTED_VIEWS) final-top
 

@@ -146,9 +146,9 @@ test-withdrawn: kit
 # ------------------------------------------------------------------------------
 # Pictures
 # ------------------------------------------------------------------------------
-# The GUI renders into a virtual X server.
+# The GUI renders on Qt's offscreen platform, which needs no X server.
 $(FLOW_BUILD)/%.png: $(FLOW_BUILD)/%.odb $(call script_stamp,save_image.tcl)
-	BCS_IN=$< BCS_IMAGE=$@ xvfb-run -a -s "-screen 0 1920x1200x24" \
+	BCS_IN=$< BCS_IMAGE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_splash -exit $(BCS_ROOT)/flow/scripts/save_image.tcl > $(basename $@)_image.log 2>&1 \
 	  || { tail -20 $(basename $@)_image.log; exit 1; }
 

@@ -447,9 +447,12 @@ input),
 The project needs the machine's `signoff` command, which is the project's
 sign-off: only SIGNOFF PASS is signed off. It also needs OpenROAD and
 OpenROAD-flow-scripts with the ASAP7 platform ($FLOW_HOME), Yosys with
-read_slang, Verilator, Icarus Verilog, KLayout, ImageMagick and `xvfb-run`
-(Debian package xvfb) for layout pictures. `make layer-rc` also needs
-Python's numpy (Debian package python3-numpy); no other target does.
+read_slang, Verilator, Icarus Verilog, KLayout, Python 3, Perl, patch and GNU
+time. OpenROAD's GUI draws the placement pictures on Qt's offscreen platform,
+and KLayout the routed ones, so no X server is needed. `make tools` checks
+these and is the first thing that `make signoff` runs: a missing tool stops
+the run at once with its name. `make layer-rc` also needs Python's numpy
+(Debian package python3-numpy); no other target does.
 
 ## Layout
 
