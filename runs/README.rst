@@ -711,6 +711,18 @@ hold at FF. A dash marks a figure that the stage does not give.
      - -
      - this table
 
+R16 is a ``make signoff`` from a clean checkout of 35311fb, with an empty
+build folder, on a machine without ``xvfb-run``. Every step passed
+(flow-panel 7,559 s, signoff-run-panel 2,124 s, flow-top 4,704 s,
+signoff-run-top 2,820 s, handoff 517 s): ``SIGNOFF PASS bcs_panel: 29
+passed`` with every sign-off figure equal to R15's, and ``SIGNOFF PASS
+bcs_top: 30 passed`` with setup +32.6 ps, worst hold +5.5 ps, 18,230 placed
+cells, 160.39 mW and an IR drop of 1.085%. Its panel picture is byte for
+byte R14's; the top's is ``images/bcs_top_routed_r16.png``.
+
+CI18 ran ``.ci/run`` in a fresh clone of 35311fb with an empty HOME in
+28 min 5 s, beside R16, and exited with status 0.
+
 CI17 ran ``.ci/run`` in a fresh clone of a36b6bd, whose changes after CI16
 are to the README and this table, with an empty HOME in 850 s, and it exited
 with status 0.

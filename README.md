@@ -19,13 +19,25 @@ built with it from synthesis. The design is signed off: run R15, a `make
 signoff` from a clean checkout of commit 5ddd13f with the locked limits,
 printed `SIGNOFF PASS bcs_panel: 29 passed` and `SIGNOFF PASS bcs_top: 30
 passed`, and every own check step passed in that run. The commits after
-5ddd13f change only documents and run records. Release 1.3
+5ddd13f change only documents and run records, except 35311fb, which draws
+the placement pictures on Qt's offscreen platform in place of `xvfb-run` and
+adds `make tools`. Run R16, a `make signoff` from a clean checkout of 35311fb
+on a machine without `xvfb-run`, printed `SIGNOFF PASS bcs_panel: 29 passed`
+and `SIGNOFF PASS bcs_top: 30 passed`, and every own check step passed
+(build/signoff/steps.txt of that run). Its panel has R15's sign-off figures
+and routed picture; its top departs from R15's (setup +32.6 ps, worst hold
++5.5 ps, 18,230 placed cells, 160.39 mW, IR drop 1.085%; where this stage
+first differs from R15 was not looked into). The table below gives R15's
+figures. Release 1.3
 is commit fae3e91: it made the saturation change as a functional ECO on release 1.2's routed database.
 Its patch and scripts stay in the tree outside the build and CI (eco/,
 flow/eco.mk, flow/bcs_panel_eco/, flow/bcs_top_eco/, flow/scripts/eco_*,
 designs/bcs_*_eco*.json, signoff/bcs_*_eco.toml,
 tests/cases/eco_gates_cases.sh) and run at fae3e91, since the RTL and the
-testbench now hold the change. Release 1.2 is commit c6af73c (run R12),
+testbench now hold the change. `make signoff` signs off bcs_panel and
+bcs_top only; runs/signoff.csv, the sign-off record, also keeps the figures
+of the ECO levels bcs_panel-eco and bcs_top-eco from run E3, which no target
+of this commit builds again. Release 1.2 is commit c6af73c (run R12),
 release 1.1 is a812f53 (run R9). The runs are recorded in
 [runs/gated_signoff.rst](runs/gated_signoff.rst),
 [runs/clock_gating.rst](runs/clock_gating.rst),
