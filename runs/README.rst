@@ -715,7 +715,7 @@ R16 is a ``make signoff`` from a clean checkout of 35311fb, with an empty
 build folder, on a machine without ``xvfb-run``. Every step passed
 (flow-panel 7,559 s, signoff-run-panel 2,124 s, flow-top 4,704 s,
 signoff-run-top 2,820 s, handoff 517 s): ``SIGNOFF PASS bcs_panel: 29
-passed`` with every sign-off figure equal to R15's, and ``SIGNOFF PASS
+passed`` with the figures that runs/signoff.csv records equal to R15's, and ``SIGNOFF PASS
 bcs_top: 30 passed`` with setup +32.6 ps, worst hold +5.5 ps, 18,230 placed
 cells, 160.39 mW and an IR drop of 1.085%. Its panel picture is byte for
 byte R14's; the top's is ``images/bcs_top_routed_r16.png``.

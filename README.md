@@ -24,8 +24,8 @@ the placement pictures on Qt's offscreen platform in place of `xvfb-run` and
 adds `make tools`. Run R16, a `make signoff` from a clean checkout of 35311fb
 on a machine without `xvfb-run`, printed `SIGNOFF PASS bcs_panel: 29 passed`
 and `SIGNOFF PASS bcs_top: 30 passed`, and every own check step passed
-(build/signoff/steps.txt of that run). Its panel has R15's sign-off figures
-and routed picture; its top departs from R15's (setup +32.6 ps, worst hold
+(build/signoff/steps.txt of that run). Its panel has R15's recorded sign-off
+figures (runs/signoff.csv) and routed picture; its top departs from R15's (setup +32.6 ps, worst hold
 +5.5 ps, 18,230 placed cells, 160.39 mW, IR drop 1.085%; where this stage
 first differs from R15 was not looked into). The table below gives R15's
 figures. Release 1.3
