@@ -136,7 +136,11 @@ Open:
   (`optimize_mirroring`) mirrored 5,409 cells in R14 and 5,407 in R15 on the
   same database at the same thread count, and the top's later stages differ
   by that (R15's top held +7.5 ps of hold at SS where R14's missed by
-  0.66 ps). The cause inside the step was not looked into.
+  0.66 ps). The cause inside the step was not looked into. R16's top, on
+  another machine, mirrored 5,407 cells as R15's did and still came out
+  different (its ECO stage found 5 functional endpoints under 3 ps of hold
+  at SS, worst -0.7 ps, and repaired them to +5.5 ps); where it first
+  departs from R15 was not looked into.
 - The panel's setup margin at SS fell from +18.9 ps (release 1.3) to +6.9 ps.
   The worst path starts at the codebook row register, which its gate clocks
   26 ps after the lane register that captures the product; the tree builder
